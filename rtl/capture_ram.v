@@ -1,0 +1,38 @@
+module capture_ram (
+    input  wire        clk,
+    input  wire        test_mode,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [7:0]  address,
+    input  wire [63:0] write_data,
+    output reg  [63:0] read_data
+);
+
+    wire        macro_enable;
+    wire [63:0] macro_read_data;
+    reg         read_pending;
+
+    // shift must never write a RAM
+    assign macro_enable = enable & ~test_mode;
+
+    fakeram_256x64 u_macro (
+        .clk(clk),
+        .ce_in(macro_enable),
+        .we_in(write),
+        .addr_in(address),
+        .wd_in(write_data),
+        .rd_out(macro_read_data)
+    );
+
+    // output register
+    always @(posedge clk) begin
+        read_pending <= macro_enable & ~write;
+    end
+
+    always @(posedge clk) begin
+        if (read_pending) begin
+            read_data <= macro_read_data;
+        end
+    end
+
+endmodule
