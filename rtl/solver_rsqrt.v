@@ -6,8 +6,9 @@ module solver_rsqrt (
 
     wire [7:0] exponent = pivot[30:23];
 
-    // a pivot must be positive and normal
-    assign fail = pivot[31] | (exponent == 8'd0) | (exponent == 8'd255);
+    // a pivot must be positive and lie in [2^-100, 2^100), where the seed and
+    // the three newton steps stay clear of flush and overflow
+    assign fail = pivot[31] | (exponent < 8'd27) | (exponent > 8'd226);
 
     // an even biased exponent is an odd unbiased one
     wire [4:0] index = {~exponent[0], pivot[22:19]};
