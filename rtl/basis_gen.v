@@ -16,20 +16,40 @@ module basis_gen (
     reg  [11:0]  basis_q;
     reg  [11:0]  target_i;
     reg  [11:0]  target_q;
+    reg  [17:0]  square_i_high;
+    reg  [17:0]  square_i_low;
+    reg  [17:0]  square_q_high;
+    reg  [17:0]  square_q_low;
     reg  [23:0]  energy;
     reg  [15:0]  power2;
+    reg  [23:0]  power4_high;
+    reg  [23:0]  power4_low;
+    reg  [19:0]  order3_high_i;
+    reg  [19:0]  order3_low_i;
+    reg  [19:0]  order3_high_q;
+    reg  [19:0]  order3_low_q;
     reg  [31:0]  power4_product;
     reg  [28:0]  order3_product_i;
     reg  [28:0]  order3_product_q;
     reg  [15:0]  power4;
     reg  [11:0]  order3_i;
     reg  [11:0]  order3_q;
+    reg  [23:0]  power6_high;
+    reg  [23:0]  power6_low;
+    reg  [19:0]  order5_high_i;
+    reg  [19:0]  order5_low_i;
+    reg  [19:0]  order5_high_q;
+    reg  [19:0]  order5_low_q;
     reg  [31:0]  power6_product;
     reg  [28:0]  order5_product_i;
     reg  [28:0]  order5_product_q;
     reg  [15:0]  power6;
     reg  [11:0]  order5_i;
     reg  [11:0]  order5_q;
+    reg  [19:0]  order7_high_i;
+    reg  [19:0]  order7_low_i;
+    reg  [19:0]  order7_high_q;
+    reg  [19:0]  order7_low_q;
     reg  [28:0]  order7_product_i;
     reg  [28:0]  order7_product_q;
     reg  [11:0]  order7_i;
@@ -95,11 +115,19 @@ module basis_gen (
         end
     endfunction
 
-    function [28:0] scale_sample;
+    function [19:0] scale_sample;
         input [11:0] sample;
-        input [15:0] power;
+        input [7:0]  power_byte;
         begin
-            scale_sample = $signed(sample) * $signed({1'b0, power});
+            scale_sample = $signed(sample) * $signed({1'b0, power_byte});
+        end
+    endfunction
+
+    function [28:0] join_sample;
+        input [19:0] high;
+        input [19:0] low;
+        begin
+            join_sample = ($signed(high) <<< 8) + $signed(low);
         end
     endfunction
 
@@ -120,7 +148,9 @@ module basis_gen (
     );
 
     // the replay pair holds for a whole sample, so the stages below run free
-    // and settle within nine cycles without valid bits
+    // and settle within thirteen cycles without valid bits
+    // every product is split on the bytes (or six-bit halves) of its second
+    // factor, and the parts are added in the next stage
 
     // 12-bit samples
     always @(posedge pipeline_clk) begin
@@ -132,7 +162,14 @@ module basis_gen (
 
     // |x|^2
     always @(posedge pipeline_clk) begin
-        energy <= $signed(basis_i) * $signed(basis_i) + $signed(basis_q) * $signed(basis_q);
+        square_i_high <= $signed(basis_i) * $signed(basis_i[11:6]);
+        square_i_low <= $signed(basis_i) * $signed({1'b0, basis_i[5:0]});
+        square_q_high <= $signed(basis_q) * $signed(basis_q[11:6]);
+        square_q_low <= $signed(basis_q) * $signed({1'b0, basis_q[5:0]});
+    end
+
+    always @(posedge pipeline_clk) begin
+        energy <= ($signed(square_i_high) <<< 6) + ($signed(square_q_high) <<< 6) + $signed(square_i_low) + $signed(square_q_low);
     end
 
     // |x|^2 / 2
@@ -142,9 +179,18 @@ module basis_gen (
 
     // |x|^4 / 4 and order 3
     always @(posedge pipeline_clk) begin
-        power4_product <= power2 * power2;
-        order3_product_i <= scale_sample(basis_i, power2);
-        order3_product_q <= scale_sample(basis_q, power2);
+        power4_high <= power2 * power2[15:8];
+        power4_low <= power2 * power2[7:0];
+        order3_high_i <= scale_sample(basis_i, power2[15:8]);
+        order3_low_i <= scale_sample(basis_i, power2[7:0]);
+        order3_high_q <= scale_sample(basis_q, power2[15:8]);
+        order3_low_q <= scale_sample(basis_q, power2[7:0]);
+    end
+
+    always @(posedge pipeline_clk) begin
+        power4_product <= {power4_high, 8'd0} + power4_low;
+        order3_product_i <= join_sample(order3_high_i, order3_low_i);
+        order3_product_q <= join_sample(order3_high_q, order3_low_q);
     end
 
     always @(posedge pipeline_clk) begin
@@ -155,9 +201,18 @@ module basis_gen (
 
     // |x|^6 / 8 and order 5
     always @(posedge pipeline_clk) begin
-        power6_product <= power2 * power4;
-        order5_product_i <= scale_sample(basis_i, power4);
-        order5_product_q <= scale_sample(basis_q, power4);
+        power6_high <= power2 * power4[15:8];
+        power6_low <= power2 * power4[7:0];
+        order5_high_i <= scale_sample(basis_i, power4[15:8]);
+        order5_low_i <= scale_sample(basis_i, power4[7:0]);
+        order5_high_q <= scale_sample(basis_q, power4[15:8]);
+        order5_low_q <= scale_sample(basis_q, power4[7:0]);
+    end
+
+    always @(posedge pipeline_clk) begin
+        power6_product <= {power6_high, 8'd0} + power6_low;
+        order5_product_i <= join_sample(order5_high_i, order5_low_i);
+        order5_product_q <= join_sample(order5_high_q, order5_low_q);
     end
 
     always @(posedge pipeline_clk) begin
@@ -168,8 +223,15 @@ module basis_gen (
 
     // order 7
     always @(posedge pipeline_clk) begin
-        order7_product_i <= scale_sample(basis_i, power6);
-        order7_product_q <= scale_sample(basis_q, power6);
+        order7_high_i <= scale_sample(basis_i, power6[15:8]);
+        order7_low_i <= scale_sample(basis_i, power6[7:0]);
+        order7_high_q <= scale_sample(basis_q, power6[15:8]);
+        order7_low_q <= scale_sample(basis_q, power6[7:0]);
+    end
+
+    always @(posedge pipeline_clk) begin
+        order7_product_i <= join_sample(order7_high_i, order7_low_i);
+        order7_product_q <= join_sample(order7_high_q, order7_low_q);
     end
 
     always @(posedge pipeline_clk) begin

@@ -34,8 +34,8 @@ module crossbar #(
     localparam SLOTS = (230 + LANES - 1) / LANES;
 
     // the first slot waits for the terms of sample 0, which need the replay read,
-    // three cycles of RAM and output register and nine basis stages
-    localparam PRIME_CYCLES = 13;
+    // three cycles of RAM and output register and thirteen basis stages
+    localparam PRIME_CYCLES = 17;
 
     // the last write-back lands three cycles after the last read
     localparam DRAIN_CYCLES = HOLD_TO_READ + 4;
@@ -45,7 +45,7 @@ module crossbar #(
     wire                   last_slot;
 
     reg                    priming;
-    reg  [3:0]             prime_count;
+    reg  [4:0]             prime_count;
     reg                    running;
     reg  [5:0]             slot;
     reg  [9:0]             sample;
@@ -61,7 +61,7 @@ module crossbar #(
         if (reset) begin
             sweep_active <= 1'b0;
             priming <= 1'b0;
-            prime_count <= 4'd0;
+            prime_count <= 5'd0;
             running <= 1'b0;
             slot <= 6'd0;
             sample <= 10'd0;
@@ -92,8 +92,8 @@ module crossbar #(
                     aborted <= 1'b1;
                     drain[0] <= 1'b1;
                 end else if (priming) begin
-                    prime_count <= prime_count - 4'd1;
-                    if (prime_count == 4'd0) begin
+                    prime_count <= prime_count - 5'd1;
+                    if (prime_count == 5'd0) begin
                         priming <= 1'b0;
                         running <= 1'b1;
                     end

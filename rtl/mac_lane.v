@@ -33,10 +33,14 @@ module mac_lane (
     reg         first5;
     reg  [6:0]  address5;
 
-    reg  [23:0] product_ii;
-    reg  [23:0] product_qq;
-    reg  [23:0] product_iq;
-    reg  [23:0] product_qi;
+    reg  [17:0] product_ii_high;
+    reg  [17:0] product_ii_low;
+    reg  [17:0] product_qq_high;
+    reg  [17:0] product_qq_low;
+    reg  [17:0] product_iq_high;
+    reg  [17:0] product_iq_low;
+    reg  [17:0] product_qi_high;
+    reg  [17:0] product_qi_low;
     reg  [24:0] product_re;
     reg  [24:0] product_im;
 
@@ -93,16 +97,22 @@ module mac_lane (
     end
 
     // conj(a) * b
+    // each 12x12 product is split on the six-bit halves of b and summed in the
+    // next cycle together with the complex sum, which keeps the bank read in place
     always @(posedge pipeline_clk) begin
-        product_ii <= $signed(operand_a[23:12]) * $signed(operand_b[23:12]);
-        product_qq <= $signed(operand_a[11:0]) * $signed(operand_b[11:0]);
-        product_iq <= $signed(operand_a[23:12]) * $signed(operand_b[11:0]);
-        product_qi <= $signed(operand_a[11:0]) * $signed(operand_b[23:12]);
+        product_ii_high <= $signed(operand_a[23:12]) * $signed(operand_b[23:18]);
+        product_ii_low <= $signed(operand_a[23:12]) * $signed({1'b0, operand_b[17:12]});
+        product_qq_high <= $signed(operand_a[11:0]) * $signed(operand_b[11:6]);
+        product_qq_low <= $signed(operand_a[11:0]) * $signed({1'b0, operand_b[5:0]});
+        product_iq_high <= $signed(operand_a[23:12]) * $signed(operand_b[11:6]);
+        product_iq_low <= $signed(operand_a[23:12]) * $signed({1'b0, operand_b[5:0]});
+        product_qi_high <= $signed(operand_a[11:0]) * $signed(operand_b[23:18]);
+        product_qi_low <= $signed(operand_a[11:0]) * $signed({1'b0, operand_b[17:12]});
     end
 
     always @(posedge pipeline_clk) begin
-        product_re <= $signed(product_ii) + $signed(product_qq);
-        product_im <= $signed(product_iq) - $signed(product_qi);
+        product_re <= ($signed(product_ii_high) <<< 6) + ($signed(product_qq_high) <<< 6) + $signed(product_ii_low) + $signed(product_qq_low);
+        product_im <= ($signed(product_iq_high) <<< 6) - ($signed(product_qi_high) <<< 6) + $signed(product_iq_low) - $signed(product_qi_low);
     end
 
     // saturating accumulate
