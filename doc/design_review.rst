@@ -1,0 +1,208 @@
+======================
+Quarto-ACE plan review
+======================
+
+The plan of Quarto-ACE was reviewed against the requirements before any
+design work. The reviewers worked concrete cases through the plan and reported
+only faults that they could show. A first review found R1 to R13 and a second
+review of the corrected plan found S1 to S6. The specification and the
+interface specification carry every fix, and S5 is still open. A later change
+to the architecture gets the same review.
+
+The last column names the testbench run (``+test=NAME``) or the check that
+covers the case. A run or check that does not exist yet is marked planned.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's RAM model ORs every write into the stored word and drives X
+       after a cycle without a chip enable. The first capture replays X, and
+       the second job replays DPD data ORed with PIM data.
+     - high
+     - The project has its own models of both macros. A write replaces the
+       word, read data holds until the next read, and the wrapper registers
+       it.
+     - ``+test=workload`` (jobs of different data through the same capture
+       words, bit-exact)
+   * - R2
+     - Bank access by the solver and the register port relied on bubbles,
+       which need a running sweep. With a single job, or after the last job,
+       the solve never gets its bank accesses and a coefficient read is never
+       acknowledged. The gated bank-port registers of an idle lane would also
+       stop.
+     - high
+     - While no sweep runs, the arbiter grants the bank ports directly with
+       the bubble's timing. A lane's bank-port registers are clocked while
+       the lane is busy or its bank is granted.
+     - ``+test=single`` (one job with no second job, readback with both
+       types disabled)
+   * - R3
+     - A full-scale tone saturates a diagonal Gram entry, because
+       2,047^2 x 1,024 exceeds 2^31. The clipped matrix has a negative second
+       pivot, the reciprocal square root returns NaN and 20 meaningless
+       coefficients are sent.
+     - high
+     - Every pivot is checked before its reciprocal square root. A pivot that
+       is not positive and finite, or lies outside 2^-100 to 2^100, ends the
+       job with an error, no coefficients and the previous set kept, and
+       ERROR records the job type and column. A sticky flag per job type records saturation. The
+       reference model does the same.
+     - ``+test=pivot`` (saturation flag, pivot error, no ``coef_valid``, then
+       a good job)
+   * - R4
+     - A unit that is idle at reset keeps its clock gate closed, so the
+       registers behind it never see the synchronous reset and stay X.
+     - high
+     - Every clock gate's enable includes the domain's synchronous reset, and
+       the minimum reset length covers the gate's latch.
+     - four-state reset check on the RTL and the synthesized netlist,
+       ``+test=reset_cross`` (random start state), the same check on the
+       final netlist (planned)
+   * - R5
+     - The draft size limit of 106,000 cells, with the sign-off factor of
+       1.5, let 159,000 synthesized cells pass, three times the plan.
+     - high
+     - The limit is 70,700 cells, so synthesized logic may reach 106,000,
+       twice the estimate, because synthesis settings alone move the count by
+       half.
+     - sign-off size check at every synthesis
+   * - R6
+     - A capture that stops short holds ``cap_req`` and the capture buffer
+       forever. A second ``cap_first`` in a capture merges two bursts. A
+       consumer that holds ``coef_ready`` low blocks both job types, and
+       disabling the job releases nothing.
+     - medium
+     - ``cap_first`` restarts the count, and the restart is counted. Clearing
+       a job type's enable aborts its job at any stage until its output
+       starts (S4) and frees its half. STATUS shows a stalled capture or
+       output. A set whose output has started waits for its consumer, and
+       only a core reset releases it.
+     - ``+test=abort`` (short capture then disable, restart, ``coef_ready``
+       held low then disable), ``+test=single`` (stall status)
+   * - R7
+     - A register read of a spare bank word in the cycle the solver writes it
+       is a read and a write of one address. A readback that overlaps the
+       next solve returns a mixed set. A setup write during a solve gives a
+       result that matches neither value.
+     - medium
+     - The setup is copied into the job context at the capture start, and
+       the solver uses only the copy. The arbiter delays a register read of a
+       word written in the same cycle. Each stored set carries a sequence
+       number (extended by S6).
+     - ``+test=workload`` (setup rewritten during a solve), ``+test=race``
+       (readback racing a solve)
+   * - R8
+     - Gate-level simulation from all ones, or scan shift, reads and writes
+       one register-file address in one cycle, and a model that stops on it
+       fails every such run.
+     - medium
+     - The model returns X for that read. The assertion sits in
+       ``bank_ram``, active out of reset with ``test_mode`` low. The RAM
+       enables are held low while ``test_mode`` is high.
+     - ``+test=race``, ``+test=reset_cross`` (random start state), scan shift
+       simulation through every chain of the stitched netlist (planned)
+   * - R9
+     - The regions did not fit their widths. The capture region needed
+       55.4 um in 48, the gaps between banks left 3 um rows, six lanes did
+       not fit, and rows under 14 um beside a macro get no tap cells.
+     - medium
+     - The regions are split again (capture 56 um, basis 22 um, lanes 87 um
+       at a 15 um bank pitch, solver 24 um). Narrow channels carry routing
+       only, and the six-lane case is sized before the outline is frozen.
+     - floorplan check in CI, first placement
+   * - R10
+     - The 504-bit term bus was to run east over the bank row, where the
+       banks block M1 to M4 and only M6 runs east to west, 525 tracks for
+       504 bits.
+     - medium
+     - The term bus has its own band of about 20 um beside the bank row and
+       crosses the row only vertically, on M5 and M7.
+     - congestion and overflow of the first global route
+   * - R11
+     - Selecting one of three groups in crossbar cycle 2 registers a whole
+       group (168 bits) for each operand port, 1,680 flip-flops instead of
+       800.
+     - medium
+     - Cycle 2 selects within each group and registers the three candidates
+       (72 bits a port), and cycle 3 picks one of the three.
+     - flip-flop count by unit at the first synthesis
+   * - R12
+     - A ``coef_ready`` registered at the port without a buffer repeats a
+       coefficient when ready rises and loses one when it falls.
+     - medium
+     - A two-entry skid buffer was planned first. S1 replaces it.
+     - every testbench run (random ``coef_ready``, each coefficient checked
+       once)
+   * - R13
+     - No bound was set on the crossing delay, so any ``set_max_delay`` on
+       the register address and data would pass, although the handshake
+       needs them settled before the synchronized request is seen.
+     - low
+     - Every crossing bound is at most one core period, 0.909 ns, in the
+       limits.
+     - sign-off constraint check in every mode
+   * - S1
+     - With ``coef_ready`` registered, the coefficient register reacts to the
+       consumer's ready one cycle late, so the port still repeats a
+       coefficient or loses one whenever ready changes.
+     - high
+     - ``coef_ready`` drives the load enable of the coefficient output
+       registers directly. It is the one port not registered at the edge,
+       and its path has about 470 ps after its 410 ps input delay. There is
+       no skid buffer.
+     - every testbench run (random ``coef_ready``, offered coefficient held,
+       each checked once), sign-off port budget check
+   * - S2
+     - After an abort, the front end could still deliver a late burst for
+       the old request, and the capture stored it as data of the next job.
+     - high
+     - Every request carries a 4-bit number on ``cap_req_id``, and the
+       front end returns it on ``cap_id`` with ``cap_first``. A burst with
+       another number is discarded and its pairs are counted as dropped.
+     - ``+test=abort`` (late burst with an old ``cap_id``)
+   * - S3
+     - Legal 16-bit samples overflowed the 12-bit basis and target. An
+       unscaled seventh-order term of a sample at 0.8 of full scale on I and
+       Q reaches 1.68 of full scale, and 32,767 rounded to 12 bits wraps to
+       -2,048.
+     - high
+     - Order k carries the fixed scale 2^-(k-1)/2, which keeps every term
+       within the sample's own range, and terms, target and coefficients
+       saturate after nearest-even rounding.
+     - ``+test=race`` (case ``pim_edge``)
+   * - S4
+     - Clearing an enable while a set is on the coefficient bus stopped the
+       set part way, so the consumer was left with a partly updated set.
+     - medium
+     - A set is discarded only before its output starts, which is its first
+       write to the coefficient store, just before its first ``coef_valid``.
+       A set that has started is completed through ``coef_last`` and stored.
+     - ``+test=abort`` (``coef_ready`` held low then disable, disable during
+       a solve)
+   * - S5
+     - Sign-off timing is run on the block alone, without the top level's
+       wires on the reserved M7 tracks, so their coupling to the block's own
+       wires is never timed.
+     - medium
+     - Open. A timing run on a copy of the routed database, with a wire on
+       every reserved track as a switching neighbour, will cover it once the
+       block is routed.
+     - planned
+   * - S6
+     - A single sequence number written after the set cannot show a mixed
+       readback. A read that begins before an update and ends after it sees
+       the new number with old words.
+     - medium
+     - The solver writes the sequence word 0 before the first coefficient
+       word changes and the new number after the last. Software reads the
+       sequence word before and after the 40 words and accepts only two
+       equal non-zero values.
+     - ``+test=race`` (back-to-back readbacks during updates, at least one
+       rejected)

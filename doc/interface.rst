@@ -1,0 +1,824 @@
+===================================
+Quarto-ACE interface specification
+===================================
+
+Quarto-ACE has three functional interfaces. The capture bus on the west edge
+takes sample pairs from the digital front end. The coefficient bus on the east
+edge delivers coefficient sets to the DPD actuator and the PIM canceller. The
+register port on the north edge, on its own clock, carries setup, status and
+readback. The function and the number formats are given in the specification.
+
+Every port is sampled or launched on the rising edge of its clock. Every port
+except ``coef_ready`` is registered at the edge: an input goes straight to a
+flip-flop and an output comes straight from one. The budget of a port is the
+delay allowed outside the block, counted from the clock edge at the port
+registers. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs drive 5 fF.
+
+
+Ports
+=====
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 18 6 6 8 7 14 41
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - core clock, 909 ps (10 ns in shift)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     - south
+     - settles within 909 ps
+     - core reset, active low, asynchronous
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     -
+     - register port clock, 5 ns (10 ns in shift), asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - none
+     - north
+     - settles within 909 ps
+     - register port reset, active low, asynchronous
+   * - ``test_mode``
+     - in
+     - 1
+     - core
+     - south
+     - 30% of the period
+     - 1 in scan shift and scan test, 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - south
+     - 30% of the period
+     - scan shift enable and clock-gate test enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 12
+     - core, reg
+     - south
+     - 30% of the period
+     - scan chain inputs, chains 0 to 10 on ``core_clk``, chain 11 on
+       ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 12
+     - core, reg
+     - south
+     - 30% of the period
+     - scan chain outputs
+   * - ``cap_valid``
+     - in
+     - 1
+     - core
+     - west
+     - 320 ps
+     - a pair is on the capture bus
+   * - ``cap_first``
+     - in
+     - 1
+     - core
+     - west
+     - 320 ps
+     - first pair of a burst, qualified by ``cap_valid``
+   * - ``cap_id``
+     - in
+     - 4
+     - core
+     - west
+     - 320 ps
+     - request number of the burst, sampled with ``cap_first``
+   * - ``cap_basis_i``, ``cap_basis_q``
+     - in
+     - 16 each
+     - core
+     - west
+     - 320 ps
+     - basis sample, two's complement
+   * - ``cap_target_i``, ``cap_target_q``
+     - in
+     - 16 each
+     - core
+     - west
+     - 320 ps
+     - target sample, two's complement
+   * - ``cap_req``
+     - out
+     - 1
+     - core
+     - west
+     - 320 ps
+     - a capture is requested
+   * - ``cap_job``
+     - out
+     - 1
+     - core
+     - west
+     - 320 ps
+     - job type of the request, 0 DPD, 1 PIM
+   * - ``cap_req_id``
+     - out
+     - 4
+     - core
+     - west
+     - 320 ps
+     - request number, valid while ``cap_req`` is 1
+   * - ``coef_valid``
+     - out
+     - 1
+     - core
+     - east
+     - 410 ps
+     - a coefficient is offered
+   * - ``coef_job``
+     - out
+     - 1
+     - core
+     - east
+     - 410 ps
+     - job type of the set, 0 DPD, 1 PIM
+   * - ``coef_index``
+     - out
+     - 5
+     - core
+     - east
+     - 410 ps
+     - coefficient index, 0 to 19
+   * - ``coef_last``
+     - out
+     - 1
+     - core
+     - east
+     - 410 ps
+     - last coefficient of the set (index 19)
+   * - ``coef_i``, ``coef_q``
+     - out
+     - 16 each
+     - core
+     - east
+     - 410 ps
+     - coefficient, two's complement
+   * - ``coef_ready``
+     - in
+     - 1
+     - core
+     - east
+     - 410 ps
+     - the consumer takes the offered coefficient; not registered at the
+       edge
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - north
+     - 2.0 ns
+     - register request
+   * - ``reg_write``
+     - in
+     - 1
+     - reg
+     - north
+     - 2.0 ns
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 10
+     - reg
+     - north
+     - 2.0 ns
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - north
+     - 2.0 ns
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - north
+     - 2.0 ns
+     - register acknowledge
+   * - ``reg_error``
+     - out
+     - 1
+     - reg
+     - north
+     - 2.0 ns
+     - the access failed, valid while ``reg_ack`` is 1
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - north
+     - 2.0 ns
+     - read data, valid while ``reg_ack`` is 1
+
+The budgets hold in the functional mode. 30% of the period is 272.7 ps on
+``core_clk`` and 1.5 ns on ``reg_clk`` (scan chain 11). In the shift mode every
+port has 30% of the 10 ns period each way. ``test_mode`` and ``scan_en`` are
+held at 0 in functional use. The resets are asynchronous and enter two-stage
+synchronizers, so only their settling within one core period is bounded.
+
+``coef_ready`` drives the load enable of the coefficient output registers
+directly. Its path from the pin to those enables has about 470 ps, the 909 ps
+period less the 410 ps input delay and the setup uncertainty.
+
+
+Capture bus
+===========
+
+Protocol
+--------
+
+The block raises ``cap_req`` with ``cap_job`` and a new ``cap_req_id`` when
+it starts a capture. The request number is a 4-bit count that is incremented
+for every request and wraps. The front end answers with a burst of 1,024
+pairs on ``cap_valid``. The first pair carries ``cap_first`` = 1 and the
+request number on ``cap_id``. The pairs of a burst need not be in consecutive
+cycles.
+
+A pair on the pins in cycle t is taken when ``cap_valid`` is 1 and
+``cap_req`` is 1 at the pin in cycle t and still 1 in cycle t + 1. It is
+stored as pair 0 when it carries ``cap_first`` with ``cap_id`` equal to
+``cap_req_id``, and otherwise as the next pair of the accepted burst. ``cap_first`` and
+``cap_id`` are ignored without ``cap_valid``. When the 1,024th pair is on the
+pins in cycle t, ``cap_req`` is 0 from cycle t + 2, and the pair in cycle
+t + 1 is dropped.
+
+A dropped pair is not stored and increments DROPPED.
+
+Capture outcomes
+----------------
+
+.. list-table:: Capture bus outcomes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ``cap_valid`` while ``cap_req`` is 0, or in the last cycle in which
+       ``cap_req`` is 1
+     - The pair is dropped.
+   * - Pairs of an active request before its first ``cap_first`` with a
+       matching ``cap_id``
+     - Every pair is dropped.
+   * - ``cap_first`` with a ``cap_id`` other than ``cap_req_id``
+     - The burst is discarded. This pair and every following pair up to the
+       next ``cap_first`` are dropped, also when they continue a burst that
+       was accepted before. The pair count is kept, and the next matching
+       ``cap_first`` restarts it.
+   * - A second ``cap_first`` with a matching ``cap_id``
+     - The count restarts at 0 with this pair, which is stored as pair 0.
+       RESTARTS is incremented when the count was not 0.
+   * - A burst that stops short of 1,024 pairs
+     - ``cap_req`` stays 1. After STALL_LIMIT cycles STATUS.capture_stalled
+       is set. The front end can restart with ``cap_first``, or software can
+       clear the job type's enable, which drops the capture.
+   * - The front end never answers
+     - As for a short burst.
+   * - A late burst of an aborted request
+     - Its ``cap_id`` differs from the number of any later request until the
+       4-bit number has wrapped, so it is dropped and counted.
+
+The front end must return the request number it was given. A burst that
+starts with ``cap_first`` before ``cap_req`` is seen is dropped whole, because
+its first pair is lost and its later pairs have no matching ``cap_first``.
+
+
+Coefficient bus
+===============
+
+Transfers
+---------
+
+A coefficient set is 20 transfers with ``coef_index`` 0 to 19 in order,
+``coef_job`` constant, and ``coef_last`` = 1 on index 19 only. A transfer
+happens in every cycle in which ``coef_valid`` and ``coef_ready`` are both 1.
+An offered coefficient (``coef_valid``, ``coef_job``, ``coef_index``,
+``coef_last``, ``coef_i``, ``coef_q``) stays unchanged until it is taken. Each
+coefficient is offered until taken and transferred exactly once.
+``coef_ready`` is ignored while ``coef_valid`` is 0, and the consumer can hold
+it high. With ``coef_ready`` held high the set takes 20 consecutive cycles.
+
+The sets of both job types leave on the same bus in the order the solves
+finish. ``coef_job`` tells the actuator and the canceller apart.
+
+Before the first ``coef_valid`` of a set, the set and its sequence number are
+already in the coefficient store.
+
+Stalls, aborts and errors
+-------------------------
+
+.. list-table:: Coefficient bus outcomes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ``coef_ready`` held 0
+     - The offered coefficient holds. After STALL_LIMIT cycles
+       STATUS.output_stalled is set. The next solve cannot start until the
+       set is sent, so both job types wait behind it.
+   * - The job type is disabled before the output of its set starts
+     - The set is discarded. No coefficient is offered, and the coefficient
+       store keeps the previous set. A disable during the store writes, just
+       before the first ``coef_valid``, no longer discards the set (see
+       Collisions).
+   * - The job type is disabled after the first ``coef_valid`` of its set
+     - The set is completed through ``coef_last``. A consumer that holds
+       ``coef_ready`` low keeps the set waiting, and only a core reset
+       releases it.
+   * - Pivot error
+     - No coefficient is offered. ERROR records the job type and the column,
+       and the store keeps the previous set.
+   * - Core reset during a set
+     - ``coef_valid`` falls and the rest of the set is lost. The consumer
+       must discard a set that ended without ``coef_last``.
+
+
+Register port
+=============
+
+Handshake
+---------
+
+The register port is a four-phase request/acknowledge port on ``reg_clk``:
+
+1. The master drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
+   ``reg_req``.
+2. The master holds all four until ``reg_ack`` is 1. ``reg_rdata`` and
+   ``reg_error`` are valid while ``reg_ack`` is 1.
+3. The master drops ``reg_req``.
+4. The block drops ``reg_ack``. The master waits for ``reg_ack`` = 0 before
+   its next request.
+
+A write takes effect in the core before ``reg_ack`` rises. An access to an
+address that is not in the register map, or a write to a read-only register
+other than the clear actions in the map, ends with ``reg_error`` = 1 and read
+data 0, and changes nothing.
+
+Latency
+-------
+
+Latency is counted in ``reg_clk`` edges. Edge 0 is the first edge at which
+``reg_req`` = 1 at the pin, and a figure N means that ``reg_ack`` is 1 at the
+pin from just after edge N. Every range includes one edge for a synchronizer
+that resolves late.
+
+.. list-table:: Register port latency
+   :header-rows: 1
+   :widths: 70 30
+
+   * - access
+     - ``reg_ack`` rises after edge
+   * - any register, an address that ends with an error, or a coefficient
+       window whose set is not stored
+     - 4 to 5
+   * - coefficient window of a stored set
+     - 5 to 13
+   * - any request while the port sees the core in reset
+     - 1
+   * - the first request after ``reg_rst_n`` rises
+     - one or two edges more than the figures above
+
+``reg_ack`` falls just after the first edge that follows the edge at which
+``reg_req`` = 0 is first sampled. ``reg_rdata`` and ``reg_error`` are 0
+whenever ``reg_ack`` is 0.
+
+
+Registers
+=========
+
+Registers are 32-bit words, and ``reg_addr`` is the word address. Every
+register lives in the core domain, so a core reset returns it to its reset
+value and a register reset alone leaves it unchanged. Fields not listed read
+0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 14 18 12 42
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CAPABILITY
+     - RO
+     - 0x0ACE2E05 at five lanes
+     - [7:0] LANES, [15:8] S = ceil(230/LANES), [31:16] 0x0ACE
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0
+     - [0] DPD enable, [1] PIM enable
+   * - 0x002
+     - STATUS
+     - RO
+     - 0
+     - [0] capture active (``cap_req``), [1] accumulating, [2] solving,
+       [3] output active, [4] capture stalled, [5] output stalled, [8] DPD
+       set stored, [9] PIM set stored
+   * - 0x003
+     - STALL_LIMIT
+     - RW
+     - 0x00010000
+     - [31:0] stall limit in core cycles
+   * - 0x004
+     - DPD_LOAD
+     - RW
+     - 0
+     - [31:0] diagonal load of DPD jobs, binary32
+   * - 0x005
+     - DPD_SCALE
+     - RW
+     - 14
+     - [5:0] output scale of DPD jobs, two's complement, -32 to 31
+   * - 0x006
+     - PIM_LOAD
+     - RW
+     - 0
+     - [31:0] diagonal load of PIM jobs, binary32
+   * - 0x007
+     - PIM_SCALE
+     - RW
+     - 14
+     - [5:0] output scale of PIM jobs, two's complement
+   * - 0x008
+     - ERROR
+     - RO, write 1 to [0] clears
+     - 0
+     - [0] pivot error, [1] job type, [6:2] column, of the latest error
+   * - 0x009
+     - SATURATION
+     - RO, write 1 clears that bit
+     - 0
+     - [0] a DPD job saturated, [1] a PIM job saturated
+   * - 0x00A
+     - RESTARTS
+     - RO, any write clears
+     - 0
+     - [15:0] restarts by ``cap_first``, saturating
+   * - 0x00B
+     - DROPPED
+     - RO, any write clears
+     - 0
+     - [31:0] dropped pairs, saturating
+   * - 0x00C
+     - SEQUENCE
+     - RO
+     - 0
+     - [31:0] last sequence number issued
+   * - 0x200 + 0x40J + 2k
+     - COEF_I(J, k)
+     - RO
+     - 0
+     - coefficient k = 0 to 19 of job type J, I part sign-extended
+   * - 0x201 + 0x40J + 2k
+     - COEF_Q(J, k)
+     - RO
+     - 0
+     - coefficient k of job type J, Q part sign-extended
+   * - 0x228 + 0x40J
+     - SET_SEQ(J)
+     - RO
+     - 0
+     - [31:0] sequence number of the stored set of job type J, 0 when none
+       is stored or an update is in progress
+   * - 0x229 + 0x40J
+     - reserved
+     - RO
+     - 0
+     - reads 0
+
+J is 0 for DPD and 1 for PIM, so the DPD window is 0x200 to 0x229 and the PIM
+window 0x240 to 0x269. Offsets 0x2A to 0x3F of each window and every address
+not in the map end with an error. CAPABILITY reads 0x0ACE3A04 at four lanes
+and 0x0ACE2706 at six.
+
+STATUS.solving is 1 while the solver works on a set, and STATUS.output active
+is 1 from the solver's first write of the set into the coefficient store
+until its last coefficient is taken. STATUS.accumulating is 1 while a half
+is accumulated. A stall bit is 1 while its condition lasts, that is while
+``cap_req`` has been 1 for more than STALL_LIMIT cycles, or ``coef_valid``
+has been 1 without a transfer for more than STALL_LIMIT cycles. A transfer
+or the fall of ``cap_req`` clears it.
+
+The set stored bit of type J rises when the last store write of the first set
+of that type after a core reset is granted, before the first ``coef_valid``
+of that set, and stays 1 until the next core reset. A window read that
+reaches the arbiter after the bit rose is served after every store write of
+the set.
+
+A write with bit 0 set clears the whole ERROR register, and a write with bit
+0 clear changes nothing. A SCALE register reads back zero-extended. SEQUENCE
+and the sequence numbers count the sets of both job types together, start at
+1 after a core reset and go from 0xFFFFFFFF to 1.
+
+Reads of the coefficient windows go to the banks through the arbiter, so
+their latency varies. While a job type has no stored set (STATUS bit 8 + J is
+0) its window reads 0 without a bank access, so uninitialized RAM is never
+seen. The reserved word reads 0 without a bank access.
+
+Setup
+-----
+
+The diagonal load and the scale of a job type are copied into the job context
+when its capture starts, and the solver uses only that copy. A write to
+DPD_LOAD, DPD_SCALE, PIM_LOAD or PIM_SCALE therefore takes effect at the next
+capture of that type. A write acknowledged before ``cap_req`` rises for a job
+applies to that job, a write requested after ``cap_req`` rose applies to the
+next one, and for a write between the two either job may take it.
+
+Consistent readback
+-------------------
+
+The solver writes a new set into the store in this order: SET_SEQ(J) = 0,
+the 20 coefficient words, then SET_SEQ(J) = new number. Software reads a
+consistent set as follows:
+
+1. Read SET_SEQ(J).
+2. Read the 40 coefficient words of job type J.
+3. Read SET_SEQ(J) again.
+4. Accept the set only if both values are equal and not 0, and otherwise
+   read it again.
+
+A single sequence read cannot tell a mixed set, because a readback that
+starts before an update and ends after it sees the new number only at its
+end.
+
+
+Collisions
+==========
+
+The capture and coefficient bus cases are given with those buses. The other
+places where two requests meet on one address or resource are these.
+
+Enables and job stages
+----------------------
+
+Clearing CONTROL.enable[J] aborts the job of type J in whatever stage it is.
+The abort acts in the core cycle after the write has taken effect, before
+``reg_ack`` of the write rises, and wins over a stage that ends in the same
+cycle.
+
+.. list-table:: Disable by stage
+   :header-rows: 1
+   :widths: 35 65
+
+   * - stage of the job
+     - outcome
+   * - capture requested or in progress
+     - ``cap_req`` falls two core cycles after the write has taken effect,
+       so it is 0 before ``reg_ack`` rises. The stored pairs are discarded,
+       later pairs are dropped and counted, and the capture buffer and the
+       half are freed.
+   * - capture complete, waiting for the lanes
+     - The capture buffer and the half are freed.
+   * - accumulation
+     - The sweep and the replay stop, and the capture buffer and the half
+       are freed. The job's saturation is not recorded.
+   * - waiting for the solver
+     - The half is freed.
+   * - solve, before STATUS.output active
+     - The solve stops and the set is discarded. No coefficient is offered,
+       and the store keeps the previous set.
+   * - solve, after STATUS.output active
+     - The set is stored and completed through ``coef_last``, and the set
+       stored bit of the type is set. The half is freed at once.
+
+The solver writes a set into the coefficient store with 22 bank writes just
+before the first ``coef_valid``, which follows six cycles after the last of
+them is granted. The first of these writes comes about 90 core cycles before
+the first ``coef_valid`` when no sweep runs, and STATUS.output active rises
+with it. From the first of these writes on the set is always completed. A
+disable in that window therefore still delivers the set, and a consumer never
+sees part of one.
+
+Setting the enable again starts a new job with a new request number. A
+disable in the core cycle in which a capture of the same type is decided can
+leave ``cap_req`` 1 for a single cycle. The burst that answers it is dropped
+and counted.
+
+Register port and core
+----------------------
+
+.. list-table:: Register collisions
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - Setup written during a job
+     - Takes effect at the next job of that type, as given under Setup.
+   * - Coefficient readback racing a solve of the same type
+     - Each word read is either the old or the new value. The sequence rule
+       detects a mixed set.
+   * - Register read and solver write of the same bank word in one cycle
+     - The arbiter delays the read by a cycle, and it returns the new word.
+   * - Register read and solver access to the same bank at once
+     - The arbiter serves one operation at a time and alternates between
+       the two when both wait. Results do not depend on the order.
+   * - Clear of ERROR, SATURATION, RESTARTS or DROPPED in the core cycle of
+       a new event
+     - The event is kept. ERROR then holds the new error, SATURATION the new
+       bit, and RESTARTS or DROPPED reads 1.
+
+
+Resets
+======
+
+Each reset clears only its own domain. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+   :widths: 25 75
+
+   * - reset
+     - effect
+   * - core reset alone
+     - Every core register returns to its reset value. Both enables are
+       cleared, the setup returns to its defaults, the counters and the
+       sequence count restart, the request number restarts (the first
+       request carries 1), and no set is stored. A capture, an accumulation,
+       a solve and an output in progress are lost. ``cap_req`` and
+       ``coef_valid`` are 0 from the third ``core_clk`` edge after
+       ``core_rst_n`` falls (the fourth if the synchronizer resolves late)
+       until a job is started after the reset. The
+       register port answers every request with ``reg_ack`` and
+       ``reg_error`` = 1 and read data 0 while it sees the core in reset.
+   * - register reset alone
+     - The register port returns to idle. ``reg_ack``, ``reg_error`` and
+       ``reg_rdata`` are 0 from the third ``reg_clk`` edge after
+       ``reg_rst_n`` falls (the fourth if the synchronizer resolves late).
+       The core domain, every register and the jobs in
+       progress are not affected.
+   * - both resets
+     - Both domains return to their reset state.
+
+Register access and resets
+--------------------------
+
+An access passes through four phases after the port is idle. It is pending
+while ``reg_req`` is 1 and the core has not yet answered it, answered while
+the core has done it and its acknowledge is on the way to the register side,
+acknowledged while ``reg_ack`` and ``reg_req`` are both 1, and closing while
+``reg_req`` is 0 and ``reg_ack`` still 1. At the boundary between two phases
+the outcome of either phase can occur.
+
+.. list-table:: Resets during a register access
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - phase
+     - core reset alone
+     - register reset alone
+     - both resets
+   * - idle
+     - A request during the reset ends with ``reg_ack`` and ``reg_error`` =
+       1.
+     - A request during the reset is not taken until the reset ends, and is
+       then served.
+     - As for the register reset, then as for the core reset.
+   * - pending
+     - Ends with ``reg_ack`` and ``reg_error`` = 1 and read data 0. The
+       access has no lasting effect.
+     - ``reg_ack`` stays 0. The access is dropped. A write that the core has
+       already taken completes. A ``reg_req`` still held after the reset is
+       served as a new request, so whether a write is done again is free and
+       must not be checked.
+     - The access is lost.
+   * - answered
+     - Ends normally with the read data. A write is undone by the reset.
+     - ``reg_ack`` stays 0. The write is done, and the core drops its answer.
+       A ``reg_req`` still held after the reset is served as a new request.
+     - The access is lost.
+   * - acknowledged
+     - ``reg_ack``, ``reg_error`` and ``reg_rdata`` hold until ``reg_req``
+       falls.
+     - ``reg_ack`` falls. A ``reg_req`` still held after the reset is served
+       as a new request.
+     - ``reg_ack`` falls.
+   * - closing
+     - The access ends normally.
+     - ``reg_ack`` falls.
+     - ``reg_ack`` falls.
+
+After a core reset the core waits for the request of an access cut by the
+reset to fall before it takes a new one, so a request raised before the
+reset is never served twice.
+
+First access after a reset
+--------------------------
+
+After ``core_rst_n`` rises, the register port still sees the core in reset
+for up to two ``reg_clk`` edges. Counting the first ``reg_clk`` edge after
+``core_rst_n`` rises as edge 1, a request first sampled at edge 1 ends with
+``reg_error`` = 1 and has no effect. One first sampled at edge 2 either ends
+the same way or is served, and one first sampled at edge 3 or later is served
+normally, with every register at its reset value. A pair in the first core
+cycle after the reset is dropped, because ``cap_req`` is 0.
+
+After ``reg_rst_n`` rises, a request first sampled at the next ``reg_clk``
+edge is served normally, one or two edges later than usual while the
+register reset synchronizer releases.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 32 ``core_clk`` periods and at least
+6 ``reg_clk`` periods, with both clocks running. At the nominal clocks this is
+30 ns. In the derivation below every two-stage synchronizer is counted at
+three periods of its clock, two stages and one for a first stage that
+resolves late.
+
+A core reset must clear the core and must also be seen by the register side,
+so that an access pending at the reset ends with an error while the core is
+still in reset:
+
+.. list-table:: Core reset
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - periods
+     - ns
+   * - core reset synchronizer asserts the reset
+     - 3 core
+     - 2.7
+   * - clock-gate latch opens, and the gated registers take the reset
+     - 2 core
+     - 1.8
+   * - the register side sees the core reset through its synchronizer
+     - 3 reg
+     - 15.0
+   * - the register side ends a pending access and drops its request
+     - 1 reg
+     - 5.0
+   * - total
+     - 5 core + 4 reg
+     - 24.5
+
+A register reset must bring the register side to idle and must outlast the
+handshake. While it is asserted the request to the core falls, the core
+drops its acknowledge, and that acknowledge must have fallen on the register
+side before the port takes a new request. Otherwise the new request would
+take the old acknowledge.
+
+.. list-table:: Register reset
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - periods
+     - ns
+   * - register reset synchronizer asserts the reset
+     - 3 reg
+     - 15.0
+   * - the request to the core falls
+     - 1 reg
+     - 5.0
+   * - the core sees the fall through its synchronizer and drops its
+       acknowledge
+     - 4 core
+     - 3.6
+   * - the acknowledge falls through the register side's synchronizer
+     - 3 reg
+     - 15.0
+   * - less the release of the register reset synchronizer and the edge that
+       raises the next request
+     - -3 reg
+     - -15.0
+   * - total
+     - 4 reg + 4 core
+     - 23.6
+
+The core chain needs 24.5 ns, 27 core periods, and the register chain
+23.6 ns, under 5 register periods. Both resets are held to the same rule of
+32 core and 6 register periods, which leaves at least 4.6 ns of margin at the
+nominal clocks and lets the testbench use one length for both. In the shift
+mode the synchronizers are bypassed and the reset acts directly.

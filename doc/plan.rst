@@ -1,0 +1,813 @@
+========================
+Quarto-ACE specification
+========================
+
+Quarto-ACE computes the predistortion (DPD) and passive-intermodulation (PIM)
+cancellation coefficients for one antenna path of the radio unit. It captures
+1,024 time-aligned sample pairs from the digital front end, expands every
+sample into a 20-term memory-polynomial basis, accumulates the Gram matrix and
+the cross-correlation with the target, and solves the regularized normal
+equations by Cholesky factorization. The 20 complex coefficients go on a
+valid/ready bus to the DPD actuator or the PIM canceller. Software sets up the
+block and reads the coefficients back through a register port on its own
+clock.
+
+The block is hardened flat in ASAP7 as one macro, ``quarto_ace``, for a core
+clock of 1.1 GHz at the slow corner. The SoC places eight of them, one for each
+antenna path. Every result is bit-exact against the reference model, which
+implements the number formats and rounding given below.
+
+The ports, the registers and the outcome of every collision at the ports are
+given in the interface specification.
+
+
+Job flow
+========
+
+A job is a capture, an accumulation and a solve. There are two job types. They
+share every unit and differ only in what the front end sends and where the
+coefficients go.
+
+.. table:: Job types
+
+   ========  ============================  ==========================  ===============
+   job       basis (``cap_basis_*``)       target (``cap_target_*``)   destination
+   ========  ============================  ==========================  ===============
+   DPD (0)   observation receiver          transmit reference          DPD actuator
+   PIM (1)   transmit reference            receive residual            PIM canceller
+   ========  ============================  ==========================  ===============
+
+In normal operation software enables one or both job types, and DPD and PIM
+jobs alternate. A job passes through these stages:
+
+1. **Capture.** The job arbiter starts a capture when the job type is enabled,
+   the capture buffer is free, a bank half is free and the job type has no job
+   in capture or accumulation. It copies the type's diagonal load and output
+   scale into the job context of the half, increments the 4-bit request number
+   and raises ``cap_req`` with ``cap_job`` and ``cap_req_id``. The front end
+   returns the request number on ``cap_id`` with the first pair of its burst
+   and sends 1,024 pairs, which are written into the four capture RAMs.
+   ``cap_req`` falls when the 1,024th pair has been taken.
+
+2. **Accumulation.** When the capture is complete and the lanes are free, the
+   capture RAMs are replayed one pair per sample period. The basis generator
+   forms the 20 terms and the rounded target of each sample. The sweep counter
+   walks S = ceil(230/LANES) slots per sample, and in every slot each lane
+   multiplies one pair of words and adds the product into its own bank. The
+   capture buffer is free again two cycles after replay has read the last
+   pair, about S + 8 cycles before the last write-back lands, so the next
+   capture can start then.
+
+3. **Solve.** When the last write-back of the job has landed and the solver is
+   free, the solver converts the 230 entries to binary32, adds the diagonal
+   load, factors the matrix in place and runs the forward and back
+   substitutions. It works on one half while the lanes accumulate the next job
+   in the other half.
+
+4. **Output.** The solver writes the 20 rounded coefficients and a sequence
+   number into the coefficient store of the job type, then sends them on the
+   ``coef_*`` bus as 20 transfers, index 0 to 19, the last marked by
+   ``coef_last``. The half is freed when the solve ends.
+
+The arbiter alternates the captures. After a capture of type J the next capture
+is of the other type if that type is enabled, else J again.
+
+Special cases are handled as follows. Every pivot is checked before its
+reciprocal square root, and a pivot that fails ends the job with an error. No
+coefficients are then sent, the coefficient store keeps the previous set, and
+the ERROR register records the job type and the column. A sticky flag per job
+type records that an accumulator saturated. Clearing a job type's enable aborts
+its job at any stage up to the first ``coef_valid`` of its set. A set whose
+first coefficient has been offered is always completed through ``coef_last``,
+so a consumer never sees part of a set. The STATUS register shows a capture or
+an output that has waited longer than STALL_LIMIT cycles.
+
+
+Units
+=====
+
+.. table:: Units at five lanes (cell and flip-flop counts are estimates)
+
+   ==============================================  ==============================================  ===========  ==========
+   module                                          function                                        cells        flip-flops
+   ==============================================  ==============================================  ===========  ==========
+   ``capture``                                     request number, pair counter, capture RAM       900          160
+                                                   writes, replay reads, ``cap_*`` port registers
+   ``basis_gen``                                   powers of \|x\|, odd-order terms, rounding,     6,500        900
+                                                   five-tap history (the 21 crossbar words)
+   ``crossbar``                                    sweep counter, slot schedule, selection of      5,000        900
+                                                   21 words for ten operand ports
+   ``mac_lane`` (LANES)                            complex multiply, 32-bit saturating             4,800 each   500 each
+                                                   read-accumulate-write, bank port
+   ``solver``                                      binary32 FMA, conversion, reciprocal square     8,500        2,000
+                                                   root, Cholesky and substitution sequencer,
+                                                   coefficient rounding, ``coef_*`` port
+                                                   registers
+   ``job_arbiter``                                 job order, half ownership and job contexts,     800          220
+                                                   bank grants and bubbles
+   ``reg_port``, ``reg_bridge``, ``reg_file``      register port on ``reg_clk``, crossing,         1,800        450
+                                                   setup, status and readback
+   wrappers                                        ``capture_ram``, ``bank_ram``, ``clock_gate``,  100          20
+                                                   ``sync_cell``, ``reset_sync``
+   ==============================================  ==============================================  ===========  ==========
+
+This is about 47,600 synthesized cells and 7,150 flip-flops at five lanes. The
+clock tree, repair and hold buffers are expected to bring it to about 53,000
+placed cells. The first synthesis replaces these figures.
+
+LANES is a parameter of 4 to 6. It is set after the first synthesis to the value
+that comes nearest 53,000 placed cells, and every unit works at each of the
+three values. Five lanes are planned.
+
+
+Memories
+========
+
+.. table:: Memory macros
+
+   =============  ========================  =====  ===============  ============================================
+   instance       macro                     count  size (um)        use
+   =============  ========================  =====  ===============  ============================================
+   capture RAM    ``fakeram_256x64``,       4      16.72 x 42.0     RAM n holds pairs 256n to 256n + 255
+                  single port
+   lane bank      ``fakeregfile_128x64``,   LANES  8.36 x 33.6      lane l owns bank l, two halves of 64 words
+                  one read, one write port
+   =============  ========================  =====  ===============  ============================================
+
+Every macro sits behind a wrapper (``capture_ram``, ``bank_ram``). A read
+issued in cycle t is registered in the wrapper at the end of cycle t + 1, so
+the data is valid from cycle t + 2 and holds until the next read. A bank write
+in cycle t is stored at the end of cycle t. The register file's write mask is
+tied to all ones. While ``test_mode`` is high, every RAM enable is held low
+inside the wrappers, so scan shift never writes a RAM.
+
+The kit ships only a typical Liberty view of both macros, so every timing
+figure that involves them is an estimate and carries a 10% derate. The kit's
+simulation models are not used, because its RAM model ORs a write into the
+stored word and its register-file model does not match the LEF pins. The
+project's own models have the same module names and pins. In them a write
+replaces the word, read data holds until the next read, and a register-file
+read of the address written in the same cycle returns X. The design never
+issues that read. An assertion in ``bank_ram``, active out of reset with
+``test_mode`` low, checks it.
+
+Capture words
+-------------
+
+Pair n is stored in capture RAM n div 256 at word n mod 256. The word holds
+basis I in bits [63:48], basis Q in [47:32], target I in [31:16] and target Q
+in [15:0], each as the 16-bit two's complement sample.
+
+Bank words
+----------
+
+A bank word holds a real (I) part in bits [63:32] and an imaginary (Q) part in
+[31:0]. Half h occupies addresses 64h to 64h + 63. Entry e of a job in half h
+is held by lane (e mod LANES) at address 64h + (e div LANES). Addresses
+64h + S to 64h + 63 are spare, and the lanes accumulate only below S.
+
+Entries 0 to 209 are the upper triangle of the Gram matrix, (i, j) with
+i <= j, row by row, so entry e = 20i - i(i-1)/2 + (j - i). Entries 210 to 229
+are the cross-correlations (i, target), entry 210 + i.
+
+Coefficient store
+-----------------
+
+The coefficient store belongs to the job type, not to the half. The set of job
+type J (0 DPD, 1 PIM) is held in the spare words of half J. Word k is in lane
+(k mod LANES) at address 64J + S + (k div LANES). Words 0 to 19 are the
+coefficients, with I sign-extended in [63:32] and Q sign-extended in [31:0].
+Word 20 is the sequence word, with the sequence number in [63:32] and zero in
+[31:0]. A sweep never touches the store.
+
+Before a set is offered on the port the solver writes, in this order, sequence
+word 0, the 20 coefficient words and then the new sequence number. The number
+comes from a global count of sets that starts at 1 after reset and skips 0 when
+it wraps. A sequence word of 0 therefore means that no set is stored or that an
+update is in progress.
+
+
+Pipelines
+=========
+
+Capture and replay
+------------------
+
+``capture`` registers the west-edge inputs in the first flip-flop behind each
+pin and writes one 64-bit word per accepted pair. Replay reads one pair per
+sample period from the capture RAM that holds it.
+
+Basis generator
+---------------
+
+The basis generator computes the powers of \|x\| and the odd-order terms of the
+newest sample, rounds them as given under number formats, and shifts them into
+a five-tap history. The history registers, placed at the centre-west, drive the
+21 crossbar source words (20 terms and the target) as a 504-bit term bus, with
+word w in bits [24w+23:24w]. The history shifts when slot 0 of a sample leaves
+the sweep counter, and the replay read of the next pair is issued in the same
+cycle. The basis pipeline needs twelve of the S cycles that it then has, so no
+shadow copy of the history is needed.
+
+Crossbar
+--------
+
+The path from the sweep counter to the multiplier input registers is three
+cycles, because the arbiter's hazard window allows no more:
+
+1. Each lane's slot schedule is registered (two 5-bit word selects, the entry
+   address, valid).
+2. At each lane, every one of the ten operand ports selects within each of
+   three groups of seven words and registers the three candidates (72 bits a
+   port, 720 flip-flops at five lanes).
+3. One of the three candidates goes into the multiplier input register.
+
+A sweep takes 1,024 S + 20 cycles from its start to the last write-back
+(47,124 at five lanes). The extra 20 cycles are 13 to fill the replay and
+basis pipelines before the first slot and 7 to drain the last slot. Every
+hold of the sweep counter adds one cycle.
+
+Lanes
+-----
+
+A lane's read-accumulate-write spans four cycles from the read address to the
+write-back. The bank is read in cycle r, the wrapper registers the data at the
+end of r + 1, the saturating add is registered in r + 2 and the sum is written
+in r + 3. Within a sweep every entry is touched once per sample, so a lane
+never reads an entry whose write is still in flight. The first sample of a job
+writes its product without a read, so no clearing pass is needed.
+
+Bank access by the solver and the register port
+-----------------------------------------------
+
+While a sweep runs, the solver and the register port reach a bank only through
+a bubble. The arbiter holds the sweep counter for one cycle (``sweep_hold``),
+and the empty slot gives its owner every bank's read port and, three cycles
+later, every bank's write port. For a hold in cycle c the read port is free in
+cycle c + HOLD_TO_READ and the write port in c + HOLD_TO_READ + 3, where
+HOLD_TO_READ is 3, a constant of the crossbar. A sweep slot that met an
+external operation in a lane would win over it, so the arbiter must never let
+the two meet. While no sweep runs the arbiter grants the ports directly with
+the same timing. A lane registers an external operation once, so an operation
+presented in cycle t reaches the bank in t + 1, and read data is returned to
+the solver or the register port in t + 3. The lane's bank-port registers are
+clocked whenever the lane is busy or its bank is granted.
+
+The solver and the register port are served one operation at a time, in
+turn when both wait, and during a sweep every operation costs one sweep cycle.
+The arbiter never presents a read and a write of one lane and address in the
+same cycle. It delays the read instead, so a register read of a coefficient
+word that the solver writes in that cycle returns the new word. At a job
+hand-over the solver's first read of a half comes at least eight cycles after
+the last lane read of that half, where four are needed, and a new
+accumulation into a half starts only after the solver has released it.
+
+Solver
+------
+
+The solver is built around one binary32 fused multiply-add. The FMA registers
+its operands at issue and has four stages behind them: the partial products
+with the addend aligned in parallel, the three-operand add with magnitude
+select, normalization, and rounding with the range and special cases. An
+operation that depends on a result issues five cycles after its producer.
+
+Operands and results are held in a file of 46 words: the working row t(0..20)
+as complex pairs and the four Newton words h, y, p and q. A pending bit on
+each word holds an operation until its operands have been written back, so
+independent chains fill the FMA's latency. Row k of the factor is computed
+left-looking. Its Gram entries and its cross entry are read, converted and
+loaded, and every earlier row of R is read once and applied to all columns of
+row k. The cross entry rides along as column 20, so the forward substitution
+is part of the factorization. The back substitution then reads one row of R
+per step. The order of the FMA operations within every chain is exactly that
+of the number formats below.
+
+The conversion from int32 and the coefficient rounding are also done by the
+FMA, with exact operands, so they give the results defined below. A solve
+takes 8,060 FMA operations, 508 bank reads of all lanes and 232 bank writes at
+five lanes. It takes about 11,500 to 11,800 cycles when its bank accesses are
+granted at once, and about 13,900 when each waits 8 cycles. After a solve the
+half holds D and R in place of the Gram entries.
+
+The output of a set starts with its first write to the coefficient store. The
+solver writes the sequence word 0, the 20 coefficient words and the new
+sequence word, and the first ``coef_valid`` follows six cycles after the last
+of these writes is granted, when that write has landed. An abort is ignored from the first store
+write on, so an aborted set never leaves a partly written store.
+
+
+Number formats and rounding
+===========================
+
+The reference model implements exactly the rules of this section, and the
+design's results are bit-exact against it.
+
+Two operators are used throughout. For an integer v and s >= 1,
+rne_shift(v, s) is v / 2^s rounded to the nearest integer, ties to even.
+sat_n(v) clips v to the range -2^(n-1) to 2^(n-1) - 1.
+
+Samples
+-------
+
+Samples arrive as 16-bit two's complement I and Q. Basis sample x16 and target
+sample t16 are rounded to 12 bits, component by component::
+
+   x12 = sat12(rne_shift(x16, 4))
+   t12 = sat12(rne_shift(t16, 4))
+
+Inputs from 32,760 to 32,767 round to 2,048 and are clipped to 2,047. This is
+the only place where the saturation of a sample acts.
+
+Basis terms
+-----------
+
+The odd orders k = 1, 3, 5, 7 (order index o = 0 to 3) are formed from
+x12 with powers of the squared magnitude in Q16::
+
+   e = xi12^2 + xq12^2                        0 to 2^23
+   a = min(65535, rne_shift(e, 7))            |x|^2/2
+   b = min(65535, rne_shift(a*a, 16))         |x|^4/4
+   c = min(65535, rne_shift(a*b, 16))         |x|^6/8
+
+   o = 0:  x12
+   o = 1:  sat12(rne_shift(x12*a, 16))
+   o = 2:  sat12(rne_shift(x12*b, 16))
+   o = 3:  sat12(rne_shift(x12*c, 16))
+
+The term products are formed for I and Q separately. Term j = 4d + o belongs to
+tap delay d = 0 to 4, where d = 0 is the newest sample. Taps that reach before
+sample 0 read as zero. Crossbar words 0 to 19 are the terms and word 20 is the
+target t12 of the newest sample, each 24 bits with I in [23:12] and Q in
+[11:0].
+
+Order k thus carries the fixed scale 2^-(k-1)/2, and the term is x times
+(\|x\|^2/2)^((k-1)/2). With each component within full scale, \|x\|^2 is at
+most 2, so the scaled magnitude is at most 1 and every power of it is at most
+1. Each term component is then no larger than the sample component and stays
+within 12 bits. Without the scale, a sample of 0.8 of full scale on both I and
+Q would overflow orders 3, 5 and 7:
+
+.. table:: Worked example, I = Q = 0.8 of full scale
+
+   ======================  ===========================  ============================
+   quantity                value                        note
+   ======================  ===========================  ============================
+   x16 (I and Q)           26,214                       0.8 x 32,768, rounded
+   x12                     1,638                        26,214 / 16 = 1,638.375
+   e                       5,366,088                    2 x 1,638^2
+   a                       41,923                       \|x\|^2/2 = 0.640
+   b                       26,818                       \|x\|^4/4 = 0.409
+   c                       17,155                       \|x\|^6/8 = 0.262
+   terms, k = 1, 3, 5, 7   1,638, 1,048, 670, 429       per component
+   without the scale       1,638, 2,096, 2,681, 3,430   orders 3 to 7 above 2,047
+   ======================  ===========================  ============================
+
+The limit of ``a`` acts only when both components are -2,048, and the limits
+of ``b`` and ``c`` never act. With all three at most 65,535 no term leaves the
+12-bit range, so the saturation of the terms is a guard at the range edge.
+
+Accumulation
+------------
+
+For every sample n = 0 to 1,023 and every entry, a lane forms the product
+P = conj(a) b, where a is word i and b is word j or the target::
+
+   P.re = a.i*b.i + a.q*b.q
+   P.im = a.i*b.q - a.q*b.i
+
+The product is exact and fits 25 bits. The accumulator is
+acc = sat32(acc + P), separately for the real and the imaginary part, starting
+from 0, and sample 0 writes P without a read. The job's saturation flag is set
+if any clip happened in any entry of the job. A full-scale tone saturates the
+diagonal, because 2 x 2,047^2 x 1,024 exceeds 2^31 - 1.
+
+Fused multiply-add
+------------------
+
+Every floating-point operation of the solver is one binary32 FMA,
+fma(a, b, c) = a b + c, and a negation is an exact sign flip.
+
+* Subnormal inputs are read as zero of the same sign.
+* A NaN input, Inf x 0 or Inf - Inf gives the canonical NaN 0x7FC00000.
+* An infinite operand with a finite non-zero partner gives the exact infinite
+  result, and Inf + finite = Inf.
+* Otherwise v = a b + c is formed exactly. If v = 0 the result is -0 only when
+  a b and c are both zeros of negative sign (a b is a zero when a or b is
+  zero), else +0.
+* A non-zero v is rounded to a 24-bit significand, nearest-even, with an
+  unbounded exponent. A rounded magnitude of 2^128 or more gives Inf of v's
+  sign, and one below 2^-126 gives a zero of v's sign, so subnormal results
+  are flushed after rounding.
+
+The conversion cvt(int32) is the nearest-even binary32 of the integer. It is
+applied to the real and the imaginary part of every entry.
+
+Diagonal load, factor and substitutions
+---------------------------------------
+
+The diagonal load (binary32 bits lambda of the job context) is added to the
+real part of each diagonal entry as A(i,i).re = fma(A(i,i).re, 1.0, lambda),
+i = 0 to 19. Any value is accepted. A subnormal load acts as zero, a NaN or
++Inf load ends the job with a pivot error in column 0, and a negative load can
+end it with a pivot error in any column. The imaginary part of a diagonal
+entry is zero from the accumulation and is not used.
+
+The Cholesky factor R is upper triangular with G = R^H R and is formed in
+place, column by column. For k = 0 to 19::
+
+   s = A(k,k).re
+   for m = 0 .. k-1:
+       s = fma(-R(m,k).re, R(m,k).re, s)
+       s = fma(-R(m,k).im, R(m,k).im, s)
+   pivot check on s
+   r = rsqrt(s)
+   D(k) = r, stored in entry (k,k) with im = +0
+   for j = k+1 .. 19:
+       t = A(k,j)
+       for m = 0 .. k-1, with a = R(m,k) and b = R(m,j):
+           t.re = fma(-a.re, b.re, t.re)
+           t.re = fma(-a.im, b.im, t.re)
+           t.im = fma(-a.re, b.im, t.im)
+           t.im = fma( a.im, b.re, t.im)
+       R(k,j) = (fma(t.re, r, +0), fma(t.im, r, +0))
+
+The pivot check fails when s is NaN, +Inf or -Inf, +0 or -0, or negative, and
+also when s is below 2^-100 or at least 2^100 (biased exponent below 27 or
+above 226), because the seed and the Newton steps break down outside that
+range. The job then ends with an error for its job type and column k, and
+nothing more is computed or sent.
+
+The forward substitution solves R^H y = c, where c are the cross-correlation
+entries. For k = 0 to 19, t = c(k), then for m = 0 to k - 1 with a = R(m,k)
+and b = y(m) the same four FMA lines as in the factor, and finally
+y(k) = (fma(t.re, D(k), +0), fma(t.im, D(k), +0)).
+
+The back substitution solves R w = y. For k = 19 down to 0::
+
+   t = y(k)
+   for m = k+1 .. 19, with a = R(k,m) and b = w(m):
+       t.re = fma(-a.re, b.re, t.re)
+       t.re = fma( a.im, b.im, t.re)
+       t.im = fma(-a.re, b.im, t.im)
+       t.im = fma(-a.im, b.re, t.im)
+   w(k) = (fma(t.re, D(k), +0), fma(t.im, D(k), +0))
+
+The order of the FMA operations within each chain is fixed as written.
+Independent chains may be interleaved in any order, because that does not
+change the results.
+
+Reciprocal square root
+----------------------
+
+rsqrt(s) is evaluated for a positive normal s with biased exponent B,
+E = B - 127 and fraction f. The table index is idx = {odd, f4}, where
+odd = E & 1 (1 when B is even) and f4 is fraction bits [22:19]. The seed y0
+has sign 0, biased exponent 126 - (E - odd)/2 and fraction T[idx] << 15. The
+table entry is
+
+   T[idx] = round(512 / sqrt(m)) - 256, with m = (33 + 2 f4)/32 x 2^odd,
+
+which is the reciprocal square root at the middle of the interval. Then
+h = fma(s, 0.5, +0), and three Newton steps follow::
+
+   p = fma(y, y, +0)
+   q = fma(-h, p, 1.5)
+   y = fma(y, q, +0)
+
+The result r is y after the third step.
+
+.. table:: Seed table T[idx]
+
+   ====  ============  ============
+   f4    odd = 0       odd = 1
+   ====  ============  ============
+   0     248           101
+   1     234           90
+   2     220           81
+   3     208           72
+   4     196           64
+   5     186           56
+   6     176           49
+   7     166           43
+   8     158           37
+   9     150           31
+   10    142           25
+   11    135           20
+   12    128           15
+   13    121           11
+   14    115           6
+   15    109           2
+   ====  ============  ============
+
+Coefficients
+------------
+
+Coefficient k is (qz(w(k).re), qz(w(k).im)) with
+
+   qz(v) = sat16(round-nearest-even(v x 2^scale)),
+
+evaluated exactly, without an intermediate rounding. NaN gives 0, +Inf gives
+32,767 and -Inf gives -32,768. The scale is the job context's 6-bit two's
+complement value (-32 to 31), 14 by default, so a coefficient of 1.0 reads
+16,384 by default.
+
+
+Clocks, resets and modes
+========================
+
+.. table:: Clocks
+
+   ============  ============  =====================================  ==========
+   clock         port          functional mode                        shift mode
+   ============  ============  =====================================  ==========
+   core          ``core_clk``  909 ps (1.1 GHz)                       10 ns
+   register      ``reg_clk``   5 ns (200 MHz), asynchronous to core   10 ns
+   ============  ============  =====================================  ==========
+
+Setup uncertainty is 3% of each period (27.3 ps, 150 ps and 300 ps) and hold
+uncertainty is 8 ps. Timing carries 5% OCV. Setup is met at SS (0.63 V,
+100 C), and hold at SS and FF.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the ports.
+Each enters its own domain through ``reset_sync``, two plain flip-flops, whose
+output is the active-high synchronous reset of the domain. Every flip-flop that
+needs a reset is reset synchronously, because the ASAP7 scan flip-flops have no
+asynchronous reset. Wide data registers whose meaning is qualified by a valid
+bit go without reset. Each reset clears only its own domain, and the register
+port's bridge sees the other domain's reset through a two-stage synchronizer.
+What a reset of one domain does at the ports, and each reset's minimum length,
+are given in the interface specification.
+
+Clock gates
+-----------
+
+The clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, one for
+each unit's idle state and one for each wide register enable. The wrapper ORs
+the domain's synchronous reset into the enable, so the registers behind a
+closed gate still see the reset. The gate's test enable is driven from
+``scan_en``.
+
+.. table:: Clock gates
+
+   ===========  =======================================  ==============================================
+   unit         registers                                enable
+   ===========  =======================================  ==============================================
+   capture      pair and ``cap_id`` port registers       ``cap_req``
+   basis_gen    basis pipeline                           sweep active
+   basis_gen    history and target registers             history clear or advance
+   crossbar     schedule, candidate and operand          sweep active
+                registers of every lane
+   mac_lane     lane pipeline                            sweep active
+   mac_lane     bank port registers                      lane busy, an external operation for the lane,
+                                                         or an enable still set
+   solver       control, requests and coefficient port   solve busy or solve start
+   solver       each word of the word file               a write of that word
+   solver       read buffers and factor register         their load
+   solver       each FMA stage                           the valid bit ahead of the stage
+   job_arbiter  external write address and data          a granted write
+   job_arbiter  job context of each half                 a capture request into that half
+   reg_bridge   request address, data and direction      the request taken
+   reg_file     setup registers                          a write to one of them
+   ===========  =======================================  ==============================================
+
+The ``cap_valid`` and ``cap_first`` port registers, the solver's status
+outputs and the small control registers are not gated.
+
+Modes
+-----
+
+.. table:: Modes
+
+   ===================  ====================================  =========================================
+   setting              ``func``                              ``shift``
+   ===================  ====================================  =========================================
+   ``test_mode``        0                                     1
+   ``scan_en``          0                                     1
+   clocks               909 ps and 5 ns                       10 ns on both
+   reset synchronizers  in use                                bypassed, reset is the inverted port
+   clock gates          by enable and reset                   open through the test enable
+   RAM enables          by the design                         held low
+   port budgets         by edge (interface specification)     30% of the period each way
+   ===================  ====================================  =========================================
+
+The design has full scan in 12 chains, with chains 0 to 10 on ``core_clk`` and
+chain 11 on ``reg_clk``. No chain crosses a clock domain, and no chain ends on
+the first stage of a synchronizer. The chains are stitched in the layout, so
+the RTL leaves ``scan_in`` unused and ties ``scan_out`` to 0. Because the ASAP7
+scan flip-flop has only a QN output, the chains invert.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.5 times as wide as it is high, sized for 46%
+starting utilization, where utilization counts the standard cells and the
+macros over the core area. The estimate made before the first synthesis, at
+five lanes, is:
+
+.. table:: Outline derivation (plan estimates, replaced by the first synthesis)
+
+   ======================================  =====================================
+   item                                    estimate
+   ======================================  =====================================
+   synthesized cells                       6,700 um2
+   macros, 4 x 16.72 x 42.0 + 5 x 8.36     4,213 um2
+   x 33.6
+   core area, (6,700 + 4,213) / 0.46       about 23,700 um2
+   core at 1.5 : 1                         about 189 x 126 um
+   ======================================  =====================================
+
+The macro sizes come from the kit's abstract views, so these figures are
+estimates. They are replaced by the first synthesis, and the outline is fixed
+at RTL freeze. The six-lane case is sized before the outline is frozen. Scaled
+by cell count from the five-lane estimate, it needs about 25,800 um2, or about
+197 x 131 um.
+
+Regions
+-------
+
+The floorplan follows the data flow from west to east. Samples enter at the
+west edge, the term bus runs east through the middle of the block to the
+lanes, and the coefficients leave at the east edge.
+
+.. table:: Regions (first estimate at 189 um wide)
+
+   ============  ==========  ========================================================
+   region        x (um)      contents
+   ============  ==========  ========================================================
+   capture       0 to 56     the four capture RAMs in two columns of two, with the
+                             ``capture`` logic in the 16 um channel between them,
+                             and the ``cap_*`` port registers in the rows beside the
+                             RAM stack at the west edge
+   basis         56 to 78    basis generator and the history registers that drive the
+                             term bus
+   lanes         78 to 165   the banks in one row across the middle (y about 46 to
+                             80) at a 15 um pitch, so six fit in 90 um, and each
+                             lane's selection, multipliers and accumulator in the
+                             column north or south of its bank, with the accumulator
+                             at the bank's pin end
+   term bus      along the   a band of 20 um south of the bank row
+                 lanes
+   solver        165 to 189  FMA and sequencer, the bank return multiplexer and the
+                             ``coef_*`` port registers at the east edge
+   north strip   middle      ``reg_port``, ``reg_bridge`` and the ``reg_clk`` reset
+                             synchronizer
+   ============  ==========  ========================================================
+
+Macros
+------
+
+Macros are placed R0 or MY only, because their pins are horizontal M4 shapes on
+one edge (the west edge in R0). The west column of capture RAMs is flush with
+the west edge and mirrored (MY), and the east column is R0, so both columns
+face the 16 um channel between them with their pins. The RAM stack is centred
+vertically. The banks are R0, with their pins to the west, in one row centred
+vertically and centred between the capture region and the east edge. Each
+macro has a 2 um halo, and every channel that carries pins is at least 5 um
+wide. The 15 um bank pitch
+leaves 6.64 um between banks, and the first bank gets the same channel on its
+west side. A channel or strip beside a macro narrower than 14 um gets no rows,
+because such rows would get no tap cells, and carries routing only. Tap cells
+are placed every 25 um.
+
+Term bus
+--------
+
+The 504-bit term bus runs east in its own band of 20 um south of the bank row,
+on M4 and M6 at about 70% track use. Placement in the band is limited to 50%
+density, so that M4 and M6 stay free for the bus. The bus crosses the bank
+row only vertically, on M5 and M7. Over a macro only M5 to M7 carry signals,
+so no bus runs east over the bank row.
+
+Reserved M7 tracks
+------------------
+
+Signals route on M1 to M7, with wires from M2 up and clock wires on M4 to M7.
+The top level takes every third M7 track across the whole block for the
+sample trunk between the front end and the SerDes. M7 is vertical with a
+64 nm pitch and a 16 nm offset, so the reserved tracks lie at
+x = 0.016 + 0.192k um from the west edge of the die (k = 0, 1, 2 and so on),
+which is 985 tracks at 189 um. A routing blockage covers each of them. No shape
+of any net, signal or supply, lies on them, and the abstract LEF leaves them
+open. A script on the routed database counts the signal shapes on these tracks,
+and the count must be zero.
+
+Power grid
+----------
+
+Every row has M1 and M2 rails. Horizontal M8 straps and vertical M9 straps
+carry the supply across the block, and the M9 straps are also the supply pins.
+No supply strap runs on M3 to M7.
+
+.. table:: Supply straps
+
+   =====  ===========  ===========  ========  =============================
+   layer  direction    width (um)   pitch     first centre
+   =====  ===========  ===========  ========  =============================
+   M8     horizontal   0.1          10.8 um   y = 5.805 um
+   M9     vertical     1.6          7.488 um  x = 3.344 um (VDD), VSS
+                                              2.688 um east of each VDD
+   =====  ===========  ===========  ========  =============================
+
+Every M9 centre lies on the second M7 track after a reserved one, at
+x = 0.080 + 0.192k um, and the M9 pitch is 39 reserved-track pitches. The via
+stacks from M2 to M9, and from the macros' M4 supply pins up to M9, use one
+column of cuts, so their M7 landing shapes stay on that free track. The macro
+grids connect each macro within its 2 um halo.
+
+Pins and clock entry
+--------------------
+
+The capture bus pins are on the west edge, outside the height of the capture
+RAM stack, and the coefficient bus pins are on the east edge, both on M4. The
+register port pins are on M5 in the middle half of the north edge. The test
+and reset pins are on M5 within 20 um of the middle of the south edge, and
+the scan pins of chain k (k = 0 to 10) sit under the k-th eleventh of the
+block's width, where that chain is stitched.
+
+``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
+middle of the north edge, both on M5. The core tree is balanced over the
+register sinks, and the macros' clock pins hang on the same tree. Unit clock
+gates are placed near their registers.
+
+
+Budgets
+=======
+
+.. table:: Budgets
+
+   ==============================  ==============================================================
+   item                            figure
+   ==============================  ==============================================================
+   core period                     909 ps, less 27.3 ps setup uncertainty and a 5% derate on
+                                   each path
+   west edge ports                 320 ps outside the block each way, which leaves about 560 ps
+                                   inside for a registered port
+   ``coef_ready``                  410 ps outside, which leaves about 470 ps from the pin to
+                                   the enable of the coefficient output registers
+   other east edge ports           410 ps outside
+   register port                   2.0 ns outside each way, in a 5 ns period
+   scan and test ports             30% of the period each way
+   crossings                       every ``set_max_delay`` at most one core period, 0.909 ns
+   expected worst paths            crossbar cycles 2 and 3 across the bank row, the lane
+                                   multipliers behind the operand registers, the order-7 term
+                                   product, the FMA's partial products and add, and the bank
+                                   and capture RAM reads (218 ps clock to output, 240 ps
+                                   derated, estimates)
+   SLVT                            at most 32% of cells, spent first on the FMA and the RAM
+                                   read paths
+   static IR drop                  3% of the supply on each rail, from the M9 pins at TT, with
+                                   each SRAM counted at 4 mW
+   cells                           about 53,000 placed (estimate), and synthesized logic
+                                   cells up to 1.5 x 70,700 allowed by the limits
+   set interval                    1,024 x ceil(230/LANES) + 9,000 cycles at most
+   ==============================  ==============================================================
+
+Every port but ``coef_ready`` is registered at the edge, and port budgets count
+from the mean clock arrival at the port registers. ``coef_ready`` is the
+exception because a registered ready makes the port repeat or lose
+coefficients. It drives the load enable of the coefficient output registers
+directly, so its path must fit the 470 ps inside the block.
+
+The SRAMs have only a typical model, so every timing figure through them is
+an estimate. The static drop counts each SRAM at a fixed 4 mW instead of its
+model's power, and is an estimate as well.
+
+Throughput
+----------
+
+With both job types alternating, the block must deliver one coefficient set
+per accumulation time plus 9,000 cycles. Accumulation costs S = ceil(230/LANES)
+cycles per sample, so the target interval between sets is
+1,024 x ceil(230/LANES) + 9,000 cycles.
+
+.. table:: Set interval target
+
+   =====  ==  ============  ===============
+   LANES  S   accumulation  target interval
+   =====  ==  ============  ===============
+   4      58  59,392        68,392
+   5      46  47,104        56,104
+   6      39  39,936        48,936
+   =====  ==  ============  ===============
+
+The capture of the next job can start only when replay has read the last pair
+of the current one, so captures and accumulations follow each other while the
+solve of the previous job overlaps both. The expected interval at five lanes is
+about 50,200 cycles, an estimate made of:
+
+* capture, about 2,290 cycles (1,024 pairs with the front end at 491.52 Msps),
+* the sweep, 47,124 cycles,
+* bubbles for the solver's bank accesses that fall outside the capture, at
+  most about 740 cycles,
+* hand-over between the capture, the lanes and the solver, under 100 cycles.
+
+The testbench's sustained workload run measures the longest interval between
+the last coefficients of two successive sets after the first, together with
+LANES read from the CAPABILITY register.
