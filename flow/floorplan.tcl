@@ -1,0 +1,290 @@
+source flow/setup.tcl
+open_design ""
+source_hook floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# outline
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [setting CORE_AREA_UM2 [expr {($cell_area + $macro_area) / 0.46}]]
+
+set height [snap [expr {sqrt($core_area / 1.5)}] 0.54]
+set width [expr {1.5 * $height}]
+puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# macros by master, ordered by the index in their instance names
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            dict set found [$inst getName] $inst
+        }
+    }
+    set ordered {}
+    foreach name [lsort -dictionary [dict keys $found]] {
+        lappend ordered [dict get $found $name]
+    }
+    return $ordered
+}
+
+# A supply strap that crosses a macro edge would land its via stack off the free M7
+# tracks, so every macro edge keeps 0.1 um clear of the M9 straps.
+proc clear_of_straps {x} {
+    set half [expr {$::strap_width / 2 + 0.1}]
+    foreach centre [list $::strap_offset [expr {$::strap_offset + $::strap_width + $::strap_spacing}]] {
+        set phase [expr {fmod($x - $centre, $::strap_pitch)}]
+        if {$phase < 0} {
+            set phase [expr {$phase + $::strap_pitch}]
+        }
+        if {$phase < $half || $phase > $::strap_pitch - $half} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clear_position {x width {count 1} {pitch 0} {step 0.054}} {
+    for {set tries 0} {$tries < 200} {incr tries} {
+        set clear 1
+        for {set index 0} {$index < $count} {incr index} {
+            set left [expr {$x + $index * $pitch}]
+            if {![clear_of_straps $left] || ![clear_of_straps [expr {$left + $width}]]} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return $x
+        }
+        set x [expr {$x + $step}]
+    }
+    error "no position near $x clears the supply straps"
+}
+
+proc put_macro {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+set halo 2.0
+set capture_rams [macros_of fakeram_256x64]
+set lane_banks [macros_of fakeregfile_128x64]
+if {![clear_of_straps 0]} {
+    error "the supply straps cross the west edge"
+}
+if {[llength $capture_rams] != 4 || [llength $lane_banks] < 4 || [llength $lane_banks] > 6} {
+    error "expected 4 capture RAMs and 4 to 6 lane banks, found [llength $capture_rams] and [llength $lane_banks]"
+}
+
+# capture RAMs: two columns of two, pins facing the capture channel
+set ram [lindex $capture_rams 0]
+set ram_width [expr {[[$ram getMaster] getWidth] / double($dbu)}]
+set ram_height [expr {[[$ram getMaster] getHeight] / double($dbu)}]
+set capture_channel 16.0
+set stack_gap [expr {ceil(2 * $halo / 0.048) * 0.048}]
+
+# 2.16 um holds whole rows and whole M4 tracks, so the macro pins stay on the track grid
+set stack_bottom [snap [expr {($height - 2 * $ram_height - $stack_gap) / 2}] 2.16]
+set east_column [clear_position [snap [expr {$ram_width + $capture_channel}] 0.216] $ram_width]
+foreach inst $capture_rams column {0 0 1 1} level {0 1 0 1} {
+    set y [expr {$stack_bottom + $level * ($ram_height + $stack_gap)}]
+    if {$column == 0} {
+        put_macro $inst 0 $y MY
+    } else {
+        put_macro $inst $east_column $y R0
+    }
+}
+set stack_top [expr {$stack_bottom + 2 * $ram_height + $stack_gap}]
+set capture_east [expr {$east_column + $ram_width}]
+puts [format "capture channel %.3f um" [expr {$east_column - $ram_width}]]
+
+# lane banks: one row across the middle at a 15 um pitch, pins to the west
+set bank [lindex $lane_banks 0]
+set bank_width [expr {[[$bank getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
+set bank_pitch 15.0
+set bank_channel [expr {$bank_pitch - $bank_width}]
+set row_span [expr {([llength $lane_banks] - 1) * $bank_pitch + $bank_width}]
+set first_bank [clear_position [snap [expr {($capture_east + $width - $row_span) / 2}] 0.216] \
+    $bank_width [llength $lane_banks] $bank_pitch]
+set bank_bottom [snap [expr {($height - $bank_height) / 2}] 2.16]
+set index 0
+foreach inst $lane_banks {
+    put_macro $inst [expr {$first_bank + $index * $bank_pitch}] $bank_bottom R0
+    incr index
+}
+set bank_top [expr {$bank_bottom + $bank_height}]
+set bank_row_west [expr {$first_bank - $bank_channel}]
+set bank_row_east [expr {$first_bank + $row_span + $halo}]
+puts [format "bank row %.3f to %.3f um, y %.3f to %.3f um" $bank_row_west $bank_row_east $bank_bottom $bank_top]
+
+# keep-outs
+foreach inst [concat $capture_rams $lane_banks] {
+    $inst setHalo [to_dbu $halo] [to_dbu $halo] [to_dbu $halo] [to_dbu $halo]
+}
+
+# A gap under 14 um beside a macro would hold rows without taps, so it gets no rows
+# and carries routing only.
+set narrow 14.0
+set no_rows {}
+set macros [concat $capture_rams $lane_banks]
+foreach a $macros {
+    set box_a [$a getBBox]
+    foreach b $macros {
+        if {$a eq $b} {
+            continue
+        }
+        set box_b [$b getBBox]
+        set gap_x [expr {([$box_b xMin] - [$box_a xMax]) / double($dbu)}]
+        set gap_y [expr {([$box_b yMin] - [$box_a yMax]) / double($dbu)}]
+        set low_y [expr {max([$box_a yMin], [$box_b yMin]) / double($dbu)}]
+        set high_y [expr {min([$box_a yMax], [$box_b yMax]) / double($dbu)}]
+        set low_x [expr {max([$box_a xMin], [$box_b xMin]) / double($dbu)}]
+        set high_x [expr {min([$box_a xMax], [$box_b xMax]) / double($dbu)}]
+        if {$gap_x > 0 && $gap_x < $narrow && $high_y > $low_y} {
+            lappend no_rows [list [expr {[$box_a xMax] / double($dbu)}] [expr {$low_y - $halo}] \
+                [expr {[$box_b xMin] / double($dbu)}] [expr {$high_y + $halo}]]
+        }
+        if {$gap_y > 0 && $gap_y < $narrow && $high_x > $low_x} {
+            lappend no_rows [list [expr {$low_x - $halo}] [expr {[$box_a yMax] / double($dbu)}] \
+                [expr {$high_x + $halo}] [expr {[$box_b yMin] / double($dbu)}]]
+        }
+    }
+}
+
+# the first bank gets the same pin channel as the others
+lappend no_rows [list $bank_row_west [expr {$bank_bottom - $halo}] $first_bank [expr {$bank_top + $halo}]]
+
+foreach box $no_rows {
+    lassign $box x1 y1 x2 y2
+    create_blockage -region [list [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
+        [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+}
+
+# Term bus band south of the bank row, kept for the bus on M4 and M6. Global placement
+# leaves a soft blockage empty. A density limit would do instead, but it leaves the band's
+# taps under a blockage, which the placement check refuses.
+set band_height 20.0
+set band_top [expr {$bank_bottom - $halo}]
+create_blockage -region [list $bank_row_west [expr {$band_top - $band_height}] $bank_row_east $band_top] -soft
+
+# rows
+proc cut_row_pieces {box} {
+    lassign $box x1 y1 x2 y2
+    set x1 [to_dbu $x1]
+    set y1 [to_dbu $y1]
+    set x2 [to_dbu $x2]
+    set y2 [to_dbu $y2]
+    foreach row [$::block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $y1 || [$row_box yMin] >= $y2 || [$row_box xMax] <= $x1 || [$row_box xMin] >= $x2} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_y [$row_box yMin]
+        set row_x1 [$row_box xMin]
+        set row_x2 [$row_box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x1 - $row_x1) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $::block ${name}_w $site $row_x1 $row_y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_start [expr {$row_x1 + (($x2 - $row_x1 + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {($row_x2 - $east_start) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $::block ${name}_e $site $east_start $row_y $orient HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+
+foreach box $no_rows {
+    cut_row_pieces $box
+}
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# pins
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+
+proc ports_matching {pattern} {
+    return [lsearch -all -inline -glob $::ports $pattern]
+}
+
+proc put_pin {name layer x y} {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+put_pin core_clk M5 [expr {$width / 2}] 0
+put_pin reg_clk M5 [expr {$width / 2}] $height
+
+# Scan pins sit under the strip of their chain, since chain k is stitched from the k-th
+# eleventh of the core flops counted from the west.
+set core_chains 11
+for {set k 0} {$k < $core_chains} {incr k} {
+    set x [expr {($k + 0.5) * $width / $core_chains}]
+    put_pin scan_in\[$k\] M5 [expr {$x - 1.0}] 0
+    put_pin scan_out\[$k\] M5 [expr {$x + 1.0}] 0
+}
+put_pin scan_in\[11\] M5 [expr {$width / 2 - 3.0}] 0
+put_pin scan_out\[11\] M5 [expr {$width / 2 + 3.0}] 0
+
+set placed [concat core_clk reg_clk [ports_matching scan_in*] [ports_matching scan_out*]]
+set west [ports_matching cap_*]
+set east [ports_matching coef_*]
+set north [lsearch -all -inline -not -exact [ports_matching reg_*] reg_clk]
+set south {}
+foreach name $ports {
+    if {$name ni [concat $placed $west $east $north]} {
+        lappend south $name
+    }
+}
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $north -region top:[expr {$width / 4}]-[expr {3 * $width / 4}]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$width / 2 - 20}]-[expr {$width / 2 + 20}]
+place_pins -hor_layers M4 -ver_layers M5 \
+    -exclude left:[expr {$stack_bottom - $halo}]-[expr {$stack_top + $halo}]
+
+# The top level owns every third M7 track for its sample trunk: x = 0.016 + 0.192 k um.
+set m7 [[ord::get_db_tech] findLayer M7]
+set trunk_pitch [to_dbu 0.192]
+set trunk_width [$m7 getWidth]
+for {set x 0} {$x + $trunk_width <= [to_dbu $width]} {incr x $trunk_pitch} {
+    odb::dbObstruction_create $block $m7 $x 0 [expr {$x + $trunk_width}] [to_dbu $height]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+save_checkpoint floorplan
