@@ -1,0 +1,94 @@
+module quarto_ace (core_clk, core_rst_n, reg_clk, reg_rst_n, scan_en, test_mode, scan_in, scan_out,
+    cap_valid, cap_first, cap_id, cap_basis_i, cap_basis_q, cap_target_i, cap_target_q,
+    cap_req, cap_job, cap_req_id, coef_valid, coef_job, coef_last, coef_index, coef_i, coef_q,
+    coef_ready, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_error, reg_rdata);
+ input core_clk;
+ input core_rst_n;
+ input reg_clk;
+ input reg_rst_n;
+ input scan_en;
+ input test_mode;
+ input [11:0] scan_in;
+ output [11:0] scan_out;
+ input cap_valid;
+ input cap_first;
+ input [3:0] cap_id;
+ input [15:0] cap_basis_i;
+ input [15:0] cap_basis_q;
+ input [15:0] cap_target_i;
+ input [15:0] cap_target_q;
+ output cap_req;
+ output cap_job;
+ output [3:0] cap_req_id;
+ output coef_valid;
+ output coef_job;
+ output coef_last;
+ output [4:0] coef_index;
+ output [15:0] coef_i;
+ output [15:0] coef_q;
+ input coef_ready;
+ input reg_req;
+ input reg_write;
+ input [9:0] reg_addr;
+ input [31:0] reg_wdata;
+ output reg_ack;
+ output reg_error;
+ output [31:0] reg_rdata;
+
+ wire gated_clk;
+ wire core_clk_buf;
+ wire \u_capture/net_a ;
+ wire \u_capture/net_b ;
+ wire [23:0] q;
+ wire n3;
+ wire n5;
+ wire n9;
+ wire n6;
+
+ ICGx1_ASAP7_75t_L \u_capture/u_gate/u_icg  (.CLK(core_clk), .ENA(cap_valid), .SE(scan_en), .GCLK(gated_clk));
+ BUFx2_ASAP7_75t_L clkbuf_0 (.A(core_clk), .Y(core_clk_buf));
+ NAND2xp5_ASAP7_75t_SL \u_capture/_12_  (.A(cap_first), .B(q[1]), .Y(\u_capture/net_a ));
+ INVx1_ASAP7_75t_L \u_capture/_13_  (.A(\u_capture/net_a ), .Y(\u_capture/net_b ));
+
+ SDFHx1_ASAP7_75t_L \u_capture/count_reg[0]  (.CLK(gated_clk), .D(\u_capture/net_b ), .SE(scan_en), .SI(scan_in[0]), .QN(q[0]));
+ SDFHx1_ASAP7_75t_L \u_capture/count_reg[1]  (.CLK(gated_clk), .D(q[0]), .SE(scan_en), .SI(q[0]), .QN(q[1]));
+ SDFHx1_ASAP7_75t_SL \u_capture/count_reg[2]  (.CLK(gated_clk), .D(cap_id[0]), .SE(scan_en), .SI(scan_in[1]), .QN(q[2]));
+ SDFHx2_ASAP7_75t_L \u_capture/count_reg[3]  (.CLK(gated_clk), .D(cap_id[1]), .SE(scan_en), .SI(q[2]), .QN(q[3]));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[0]  (.CLK(core_clk_buf), .D(cap_id[2]), .SE(scan_en), .SI(scan_in[2]), .QN(q[4]));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[1]  (.CLK(core_clk_buf), .D(q[4]), .SE(scan_en), .SI(q[4]), .QN(q[5]));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[2]  (.CLK(core_clk_buf), .D(cap_id[3]), .SE(scan_en), .SI(scan_in[3]), .QN(q[6]));
+ INVx2_ASAP7_75t_SL scan_inv_3 (.A(q[6]), .Y(n3));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[3]  (.CLK(core_clk_buf), .D(q[6]), .SE(scan_en), .SI(n3), .QN(q[7]));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[4]  (.CLK(core_clk_buf), .D(cap_basis_i[0]), .SE(scan_en), .SI(scan_in[4]), .QN(q[8]));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[5]  (.CLK(core_clk_buf), .D(q[8]), .SE(scan_en), .SI(q[8]), .QN(q[9]));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[6]  (.CLK(core_clk_buf), .D(cap_basis_i[1]), .SE(scan_en), .SI(scan_in[5]), .QN(q[10]));
+ HB1xp67_ASAP7_75t_L hold_5 (.A(q[10]), .Y(n5));
+ SDFHx1_ASAP7_75t_L \u_solver/state_reg[7]  (.CLK(core_clk_buf), .D(q[10]), .SE(scan_en), .SI(n5), .QN(q[11]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[0]  (.CLK(core_clk_buf), .D(cap_basis_i[2]), .SE(scan_en), .SI(scan_in[6]), .QN(q[12]));
+ TIELOx1_ASAP7_75t_L tie_6 (.L(n6));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[1]  (.CLK(core_clk_buf), .D(cap_basis_q[0]), .SE(n6), .SI(q[12]), .QN(q[13]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[2]  (.CLK(core_clk_buf), .D(cap_basis_i[3]), .SE(scan_en), .SI(scan_in[7]), .QN(q[14]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[3]  (.CLK(core_clk_buf), .D(q[14]), .SE(scan_en), .SI(q[14]), .QN(q[15]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[4]  (.CLK(core_clk_buf), .D(q[15]), .SE(scan_en), .SI(q[15]), .QN(q[16]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[5]  (.CLK(core_clk_buf), .D(cap_basis_i[4]), .SE(scan_en), .SI(scan_in[8]), .QN(q[17]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[6]  (.CLK(core_clk_buf), .D(q[17]), .SE(scan_en), .SI(q[17]), .QN(q[18]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[7]  (.CLK(core_clk_buf), .D(cap_basis_i[5]), .SE(scan_en), .SI(scan_in[9]), .QN(q[19]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[8]  (.CLK(core_clk_buf), .D(q[19]), .SE(scan_en), .SI(q[19]), .QN(q[20]));
+ SDFHx1_ASAP7_75t_L \u_lane/acc_reg[9]  (.CLK(core_clk_buf), .D(cap_basis_i[6]), .SE(scan_en), .SI(scan_in[10]), .QN(q[21]));
+ SDFHx1_ASAP7_75t_L \u_reg_file/control_reg[0]  (.CLK(reg_clk), .D(reg_wdata[0]), .SE(scan_en), .SI(scan_in[11]), .QN(q[22]));
+ SDFHx1_ASAP7_75t_L \u_reg_file/control_reg[1]  (.CLK(reg_clk), .D(reg_wdata[1]), .SE(scan_en), .SI(q[22]), .QN(q[23]));
+
+ BUFx2_ASAP7_75t_L output_9 (.A(q[20]), .Y(n9));
+ assign scan_out[0] = q[1];
+ assign scan_out[1] = q[3];
+ assign scan_out[2] = q[5];
+ assign scan_out[3] = q[7];
+ assign scan_out[4] = q[9];
+ assign scan_out[5] = q[11];
+ assign scan_out[6] = q[13];
+ assign scan_out[7] = q[16];
+ assign scan_out[8] = q[18];
+ assign scan_out[9] = n9;
+ assign scan_out[10] = q[21];
+ assign scan_out[11] = q[23];
+endmodule
