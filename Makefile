@@ -1,0 +1,155 @@
+DESIGN := quarto_ace
+LANES ?= 5
+
+BUILD := $(shell mkdir -p build/$(DESIGN) && cd build/$(DESIGN) && pwd -P)
+STAMPS := $(BUILD)/stamps
+EQ_DIR := $(BUILD)/equivalence
+
+RTL := $(sort $(wildcard rtl/*.v))
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place equivalence early checks check-flow check-floorplan \
+        check-floorplan-cases check-tracks xcheck xcheck-final scan-shift slvt check-cases bench ci clean
+
+all: place equivalence
+
+FORCE:
+
+# content stamps
+# a stamp is rewritten only when the hashes of its inputs change, so a stage reruns on new content, never on new dates
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(STAMPS)/synth.sha: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call hash_inputs,$(SYNTH_SETTINGS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports/synth
+	$(synthesize)
+
+synth: $(BUILD)/synth.v
+
+# layout stages
+STAGE_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=constraints/flow.sdc \
+            SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc \
+            PLATFORM_DIR=$(PLATFORM_DIR) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS)
+
+define layout_stage
+$(STAMPS)/$(1).sha: $(2) flow/$(1).tcl flow/setup.tcl $(SDC_FILES) $(wildcard $(HOOK_DIR)/$(1).tcl) FORCE
+	$$(call hash_inputs)
+
+$(BUILD)/$(1).odb $(BUILD)/$(1).def $(3) &: $(STAMPS)/$(1).sha
+	@mkdir -p $(BUILD)/logs
+	@echo "$(1): flow/$(1).tcl, log in $(BUILD)/logs/$(1).log"
+	@$(STAGE_ENV) $(PNR) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,pdn,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,place,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/place.odb,$(BUILD)/scan_stitch.v))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb,$(BUILD)/detail_place.v))
+
+floorplan: $(BUILD)/floorplan.odb
+scan_swap: $(BUILD)/scan_swap.odb
+pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/place.odb
+scan_stitch: $(BUILD)/scan_stitch.odb
+place: $(BUILD)/detail_place.odb
+
+# equivalence of the last netlist against the RTL
+EQ_NETLIST ?= $(BUILD)/detail_place.v
+
+$(STAMPS)/equivalence.sha: $(EQ_NETLIST) $(RTL) $(BUILD)/synth.v tools/tools.mk tools/drop_port.py FORCE
+	$(call hash_inputs,$(EQ_NETLIST))
+
+$(BUILD)/equivalence.pass: $(STAMPS)/equivalence.sha
+	$(call check_equivalence,$(EQ_NETLIST))
+	touch $@
+
+equivalence: $(BUILD)/equivalence.pass
+
+# constraints and taps of the placed design
+EARLY_DEF ?= $(BUILD)/detail_place.def
+EARLY_OUT ?= build/signoff-early
+
+early: $(EARLY_DEF)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
+
+# placed design against the floorplan and scan targets
+CHECK_DEF ?= $(BUILD)/detail_place.def
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.def))
+
+checks: check-flow check-floorplan check-floorplan-cases
+
+check-flow: $(CHECK_DEF)
+	$(call check_flow,$(CHECK_DEF:.def=.odb),constraints/func.sdc)
+	$(call check_flow,$(CHECK_DEF:.def=.odb),constraints/shift.sdc)
+
+check-floorplan: $(CHECK_DEF)
+	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl
+
+# every broken floorplan must be refused
+check-floorplan-cases:
+	@for case in $(FLOORPLAN_CASES); do \
+	    if $(STAGE_ENV) CHECK_DEF=$$case $(PNR) scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    then echo "$$case: passed the floorplan check"; exit 1; else echo "$$case: refused"; fi; \
+	done
+
+# signal shapes on the reserved M7 tracks of the routed design
+check-tracks:
+	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_tracks.tcl
+
+# own checks: four-state reset, scan shift, SLVT share
+CHECK_ENV = SIM4='$(SIM4)' PLATFORM_DIR=$(PLATFORM_DIR)
+FINAL_NETLIST ?= $(BUILD)/detail_place.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SLVT_NETLIST ?= $(FINAL_NETLIST)
+
+xcheck: $(BUILD)/synth.v
+	$(CHECK_ENV) scripts/xcheck.sh rtl
+	$(CHECK_ENV) scripts/xcheck.sh $(BUILD)/synth.v
+
+xcheck-final: $(FINAL_NETLIST)
+	$(CHECK_ENV) scripts/xcheck.sh $(FINAL_NETLIST)
+
+scan-shift: $(SCAN_NETLIST)
+	$(CHECK_ENV) scripts/scan_shift.sh $(SCAN_NETLIST)
+
+slvt: $(BUILD)/synth.v $(SLVT_NETLIST)
+	python3 scripts/slvt_share.py $(BUILD)/synth.v
+	python3 scripts/slvt_share.py $(SLVT_NETLIST)
+
+# every check must fail on its bad inputs
+check-cases:
+	$(CHECK_ENV) scripts/xcheck.sh bad
+	$(CHECK_ENV) scripts/scan_shift.sh bad
+	python3 scripts/slvt_share.py bad
+
+# testbench through sign-off
+bench:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+
+# everything that continuous integration runs, each step counted
+CI_STEPS := bench xcheck check-cases place checks scan-shift slvt equivalence early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) $$step EARLY_OUT=build/signoff-early-ci; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD) build/signoff-early build/signoff-early-ci build/signoff-bench
