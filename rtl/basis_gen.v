@@ -115,11 +115,13 @@ module basis_gen (
         end
     endfunction
 
+    // the caller adds the zero top bit of the factor, because the simulator drops a zero bit
+    // added inside a function when it inlines the function, and then sign-extends the byte
     function [19:0] scale_sample;
         input [11:0] sample;
-        input [7:0]  power_byte;
+        input [8:0]  factor;
         begin
-            scale_sample = $signed(sample) * $signed({1'b0, power_byte});
+            scale_sample = $signed(sample) * $signed(factor);
         end
     endfunction
 
@@ -181,10 +183,10 @@ module basis_gen (
     always @(posedge pipeline_clk) begin
         power4_high <= power2 * power2[15:8];
         power4_low <= power2 * power2[7:0];
-        order3_high_i <= scale_sample(basis_i, power2[15:8]);
-        order3_low_i <= scale_sample(basis_i, power2[7:0]);
-        order3_high_q <= scale_sample(basis_q, power2[15:8]);
-        order3_low_q <= scale_sample(basis_q, power2[7:0]);
+        order3_high_i <= scale_sample(basis_i, {1'b0, power2[15:8]});
+        order3_low_i <= scale_sample(basis_i, {1'b0, power2[7:0]});
+        order3_high_q <= scale_sample(basis_q, {1'b0, power2[15:8]});
+        order3_low_q <= scale_sample(basis_q, {1'b0, power2[7:0]});
     end
 
     always @(posedge pipeline_clk) begin
@@ -203,10 +205,10 @@ module basis_gen (
     always @(posedge pipeline_clk) begin
         power6_high <= power2 * power4[15:8];
         power6_low <= power2 * power4[7:0];
-        order5_high_i <= scale_sample(basis_i, power4[15:8]);
-        order5_low_i <= scale_sample(basis_i, power4[7:0]);
-        order5_high_q <= scale_sample(basis_q, power4[15:8]);
-        order5_low_q <= scale_sample(basis_q, power4[7:0]);
+        order5_high_i <= scale_sample(basis_i, {1'b0, power4[15:8]});
+        order5_low_i <= scale_sample(basis_i, {1'b0, power4[7:0]});
+        order5_high_q <= scale_sample(basis_q, {1'b0, power4[15:8]});
+        order5_low_q <= scale_sample(basis_q, {1'b0, power4[7:0]});
     end
 
     always @(posedge pipeline_clk) begin
@@ -223,10 +225,10 @@ module basis_gen (
 
     // order 7
     always @(posedge pipeline_clk) begin
-        order7_high_i <= scale_sample(basis_i, power6[15:8]);
-        order7_low_i <= scale_sample(basis_i, power6[7:0]);
-        order7_high_q <= scale_sample(basis_q, power6[15:8]);
-        order7_low_q <= scale_sample(basis_q, power6[7:0]);
+        order7_high_i <= scale_sample(basis_i, {1'b0, power6[15:8]});
+        order7_low_i <= scale_sample(basis_i, {1'b0, power6[7:0]});
+        order7_high_q <= scale_sample(basis_q, {1'b0, power6[15:8]});
+        order7_low_q <= scale_sample(basis_q, {1'b0, power6[7:0]});
     end
 
     always @(posedge pipeline_clk) begin
