@@ -1,5 +1,5 @@
 DESIGN := quarto_ace
-LANES ?= 5
+LANES ?= 6
 
 BUILD := $(shell mkdir -p build/$(DESIGN) && cd build/$(DESIGN) && pwd -P)
 STAMPS := $(BUILD)/stamps

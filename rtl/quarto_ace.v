@@ -1,5 +1,5 @@
 module quarto_ace #(
-    parameter LANES = 5
+    parameter LANES = 6
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
