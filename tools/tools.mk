@@ -20,7 +20,7 @@ endef
 # synthesis
 SYNTH_EFFORT ?= high
 SLVT_PRICE ?= 0.3
-SYNTH_DERATE ?= 0.05
+SYNTH_DERATE ?= 0.12
 SYNTH_UNITS := capture basis_gen crossbar mac_lane solver job_arbiter reg_port reg_bridge reg_file
 SYNTH_SETTINGS = units=$(SYNTH_UNITS) effort=$(SYNTH_EFFORT) slvt_price=$(SLVT_PRICE) derate=$(SYNTH_DERATE) LANES=$(LANES)
 
