@@ -11,7 +11,8 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place equivalence early checks check-flow check-floorplan \
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
+        views signoff signoff-quick clock-report equivalence early checks check-flow check-floorplan \
         check-floorplan-cases check-tracks xcheck xcheck-final scan-shift slvt check-cases bench ci clean
 
 all: place equivalence
@@ -41,14 +42,15 @@ STAGE_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=constraints/flow.sdc
             SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc \
             PLATFORM_DIR=$(PLATFORM_DIR) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS)
 
+# stage, inputs, further outputs, threads (THREADS unless given)
 define layout_stage
 $(STAMPS)/$(1).sha: $(2) flow/$(1).tcl flow/setup.tcl $(SDC_FILES) $(wildcard $(HOOK_DIR)/$(1).tcl) FORCE
-	$$(call hash_inputs)
+	$$(call hash_inputs,threads=$(or $(4),$(THREADS)))
 
 $(BUILD)/$(1).odb $(BUILD)/$(1).def $(3) &: $(STAMPS)/$(1).sha
 	@mkdir -p $(BUILD)/logs
 	@echo "$(1): flow/$(1).tcl, log in $(BUILD)/logs/$(1).log"
-	@$(STAGE_ENV) $(PNR) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	@$(STAGE_ENV) THREADS=$(or $(4),$(THREADS)) $(call pnr,$(or $(4),$(THREADS))) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -58,6 +60,12 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/place.odb,$(BUILD)/scan_stitch.v))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb,$(BUILD)/detail_place.v))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb,$(BUILD)/cts.v))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts.odb,$(BUILD)/global_route.guide))
+$(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb $(BUILD)/global_route.guide,,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb,,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,fill,$(BUILD)/eco.odb))
+$(eval $(call layout_stage,final,$(BUILD)/fill.odb,$(BUILD)/final.v $(BUILD)/final.spef))
 
 floorplan: $(BUILD)/floorplan.odb
 scan_swap: $(BUILD)/scan_swap.odb
@@ -65,6 +73,25 @@ pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/place.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
+fill: $(BUILD)/fill.odb
+final: $(BUILD)/final.odb
+
+# GDS: the final DEF with the cell layouts; the SRAM macros have none and stay abstracts
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	@echo "gds: scripts/merge_gds.py, log in $(BUILD)/logs/gds.log"
+	@klayout -zz -r scripts/merge_gds.py -rd design=$(BUILD)/final.def -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+	    -rd allow_empty='fake.*' > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+gds: $(BUILD)/final.gds
 
 # equivalence of the last netlist against the RTL
 EQ_NETLIST ?= $(BUILD)/detail_place.v
@@ -137,7 +164,7 @@ check-cases:
 
 # testbench through sign-off
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # everything that continuous integration runs, each step counted
 CI_STEPS := bench xcheck check-cases place checks scan-shift slvt equivalence early
