@@ -36,13 +36,6 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "port resets are asynchronous; each enters its domain through a two-stage reset synchronizer"
 
-# in scan the synchronizers are bypassed by test_mode
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "with test_mode high each reset_sync passes its port reset straight to the domain, so the tester controls reset directly"
-
 # register handshake and each side's view of the other's reset
 [[crossing]]
 scheme = "synchroniser"
