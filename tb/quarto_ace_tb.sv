@@ -2,7 +2,7 @@ module quarto_ace_tb;
 
   // vector files
   localparam int WORDS = 2076;
-  localparam int CASES = 11;
+  localparam int CASES = 12;
   localparam logic [31:0] FORMAT_TAG = 32'h51AC0001;
 
   localparam int DPD_RANDOM_0 = 0;
@@ -16,6 +16,7 @@ module quarto_ace_tb;
   localparam int DPD_LOAD_LARGE = 8;
   localparam int PIM_EDGE = 9;
   localparam int PIM_RANDOM_2 = 10;
+  localparam int DPD_PIVOT_SMALL = 11;
 
   localparam int DPD = 0;
   localparam int PIM = 1;
@@ -349,6 +350,7 @@ module quarto_ace_tb;
     case_names[DPD_LOAD_LARGE] = "dpd_load_large";
     case_names[PIM_EDGE] = "pim_edge";
     case_names[PIM_RANDOM_2] = "pim_random_2";
+    case_names[DPD_PIVOT_SMALL] = "dpd_pivot_small";
     for (int c = 0; c < CASES; c++) begin
       for (int w = 0; w < WORDS; w++)
         file_words[w] = 32'd0;
@@ -1492,6 +1494,7 @@ module quarto_ace_tb;
     check_alternation = 1'b1;
     plan_job(DPD, DPD_RANDOM_1, ANSWER_NORMAL, 0, 1'b0);
     plan_job(DPD, DPD_FULLSCALE, ANSWER_NORMAL, 0, 1'b0);
+    plan_job(DPD, DPD_PIVOT_SMALL, ANSWER_NORMAL, 0, 1'b0);
     plan_job(PIM, PIM_PIVOT, ANSWER_NORMAL, 0, 1'b0);
     plan_job(PIM, PIM_RANDOM_2, ANSWER_NORMAL, 0, 1'b0);
     program_setup(DPD, DPD_RANDOM_1);
@@ -1503,7 +1506,7 @@ module quarto_ace_tb;
     check_store(PIM, "R3: PIM store after a pivot error with no earlier set");
     wait_jobs(3);
     check_store(DPD, "R3: previous DPD set kept after the full-scale job");
-    wait_jobs(4);
+    wait_jobs(5);
     set_control(2'b00);
     wait_cap_req_low(64, "disable after the pivot test");
     settle();

@@ -163,6 +163,22 @@ def pim_edge():
     return name, case, None
 
 
+def dpd_pivot_small():
+    # One sample value, (0, 384) in 12 bits, and its quarter turns, 119 times and eight samples
+    # apart, so that every tap sees the same rank-one Gram block with orders 5 and 7 at zero.
+    # The order 3 pivot is then the residual 0x3305C000, which lies in the lowest ten bits of
+    # the exact product and must pass. Value and count come from a search of the model. The
+    # 2^-100 load keeps the pivots of the zero columns legal.
+    generator = random.Random(1005)
+    basis = [(0, 0)] * SAMPLES
+    turns = [(0, 6144), (-6144, 0), (0, -6144), (6144, 0)]
+    for index in range(119):
+        basis[16 + 8 * index] = turns[index % 4]
+    target = quantize16(add_noise(generator, [0j] * SAMPLES, -24.0))
+    return "dpd_pivot_small", {"job": model.DPD, "load": f32(Fraction(1, 2 ** 100)), "scale": 0,
+                               "basis": basis, "target": target}, None
+
+
 def build_cases():
     cases = []
     cases.append(random_job("dpd_random_0", model.DPD, 1001, -8.0, 0.5, 64, 14))
@@ -180,6 +196,7 @@ def build_cases():
     cases.append(random_job("dpd_load_large", model.DPD, 1004, -9.0, 0.5, 2 ** 21, 14))
     cases.append(pim_edge())
     cases.append(random_job("pim_random_2", model.PIM, 1103, -11.0, 0.7, 1024, 17))
+    cases.append(dpd_pivot_small())
     return cases
 
 
@@ -221,6 +238,8 @@ def float_solution(result):
     factor = [[0j] * model.TERMS for _ in range(model.TERMS)]
     for k in range(model.TERMS):
         pivot = gram[k][k].real - sum(abs(factor[m][k]) ** 2 for m in range(k))
+        if pivot <= 0.0:
+            return None
         factor[k][k] = math.sqrt(pivot)
         for j in range(k + 1, model.TERMS):
             value = gram[k][j] - sum(factor[m][k].conjugate() * factor[m][j] for m in range(k))
@@ -237,9 +256,12 @@ def float_solution(result):
 
 
 def float_difference_lsb(result):
+    solution = float_solution(result)
+    if solution is None:
+        return None
     scale = 2.0 ** result["scale"]
     worst = 0.0
-    for (coef_i, coef_q), w in zip(result["coefficients"], float_solution(result)):
+    for (coef_i, coef_q), w in zip(result["coefficients"], solution):
         reference = (min(32767.0, max(-32768.0, w.real * scale)), min(32767.0, max(-32768.0, w.imag * scale)))
         worst = max(worst, abs(coef_i - reference[0]), abs(coef_q - reference[1]))
     return worst
@@ -284,7 +306,8 @@ def main():
 
         fit = first = difference = "-"
         if result["outcome"] == 0:
-            difference = "%.1f" % float_difference_lsb(result)
+            worst = float_difference_lsb(result)
+            difference = "singular" if worst is None else "%.1f" % worst
         if truth is not None and result["outcome"] == 0:
             fit = "%.1f" % reconstruction_error_db(result, truth)
             first = "%.4f" % first_order_error(result, truth)
