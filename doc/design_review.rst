@@ -9,8 +9,8 @@ review of the corrected plan found S1 to S6. The specification and the
 interface specification carry every fix, and S5 is still open. A later change
 to the architecture gets the same review.
 
-The last column names the testbench run (``+test=NAME``) or the check that
-covers the case. A run or check that does not exist yet is marked planned.
+The last column names the testbench run (``+test=NAME``), the project's own
+check or the sign-off run that covers the case. Every case but S5 has one.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -62,9 +62,9 @@ covers the case. A run or check that does not exist yet is marked planned.
      - high
      - Every clock gate's enable includes the domain's synchronous reset, and
        the minimum reset length covers the gate's latch.
-     - four-state reset check on the RTL and the synthesized netlist,
-       ``+test=reset_cross`` (random start state), the same check on the
-       final netlist (planned)
+     - four-state reset check on the RTL and the synthesized netlist (CI)
+       and on the final netlist (``make signoff``), ``+test=reset_cross``
+       (random start state)
    * - R5
      - The draft size limit of 106,000 cells, with the sign-off factor of
        1.5, let 159,000 synthesized cells pass, three times the plan.
@@ -72,7 +72,8 @@ covers the case. A run or check that does not exist yet is marked planned.
      - The limit is 70,700 cells, so synthesized logic may reach 106,000,
        twice the estimate, because synthesis settings alone move the count by
        half.
-     - sign-off size check at every synthesis
+     - cell limit of the whole sign-off run (42,865 synthesized cells in
+       run 5)
    * - R6
      - A capture that stops short holds ``cap_req`` and the capture buffer
        forever. A second ``cap_first`` in a capture merges two bursts. A
@@ -107,7 +108,8 @@ covers the case. A run or check that does not exist yet is marked planned.
        ``bank_ram``, active out of reset with ``test_mode`` low. The RAM
        enables are held low while ``test_mode`` is high.
      - ``+test=race``, ``+test=reset_cross`` (random start state), scan shift
-       simulation through every chain of the stitched netlist (planned)
+       simulation through every chain of the stitched netlist (CI and
+       ``make signoff``)
    * - R9
      - The regions did not fit their widths. The capture region needed
        55.4 um in 48, the gaps between banks left 3 um rows, six lanes did
@@ -115,8 +117,10 @@ covers the case. A run or check that does not exist yet is marked planned.
      - medium
      - The regions are split again (capture 56 um, basis 22 um, lanes 87 um
        at a 15 um bank pitch, solver 24 um). Narrow channels carry routing
-       only, and the six-lane case is sized before the outline is frozen.
-     - floorplan check in CI, first placement
+       only. The outline is sized at six lanes at RTL freeze, where the bank
+       row spans 92 um (specification, sections RTL freeze and Floorplan).
+     - floorplan check on the placed design (CI and ``make signoff``),
+       placement checks of the whole sign-off run
    * - R10
      - The 504-bit term bus was to run east over the bank row, where the
        banks block M1 to M4 and only M6 runs east to west, 525 tracks for
@@ -124,7 +128,7 @@ covers the case. A run or check that does not exist yet is marked planned.
      - medium
      - The term bus has its own band of about 20 um beside the bank row and
        crosses the row only vertically, on M5 and M7.
-     - congestion and overflow of the first global route
+     - global route and routing checks of the whole sign-off run
    * - R11
      - Selecting one of three groups in crossbar cycle 2 registers a whole
        group (168 bits) for each operand port, 1,680 flip-flops instead of
@@ -132,7 +136,8 @@ covers the case. A run or check that does not exist yet is marked planned.
      - medium
      - Cycle 2 selects within each group and registers the three candidates
        (72 bits a port), and cycle 3 picks one of the three.
-     - flip-flop count by unit at the first synthesis
+     - flip-flop count by unit at the first synthesis (run 5): 1,380 in the
+       crossbar at six lanes
    * - R12
      - A ``coef_ready`` registered at the port without a buffer repeats a
        coefficient when ready rises and loses one when it falls.
@@ -147,7 +152,8 @@ covers the case. A run or check that does not exist yet is marked planned.
      - low
      - Every crossing bound is at most one core period, 0.909 ns, in the
        limits.
-     - sign-off constraint check in every mode
+     - constraint check of both modes in CI, crossing and exception checks
+       of the whole sign-off run
    * - S1
      - With ``coef_ready`` registered, the coefficient register reacts to the
        consumer's ready one cycle late, so the port still repeats a
@@ -158,7 +164,7 @@ covers the case. A run or check that does not exist yet is marked planned.
        and its path has about 470 ps after its 410 ps input delay. There is
        no skid buffer.
      - every testbench run (random ``coef_ready``, offered coefficient held,
-       each checked once), sign-off port budget check
+       each checked once), port budget check of the whole sign-off run
    * - S2
      - After an abort, the front end could still deliver a late burst for
        the old request, and the capture stored it as data of the next job.
@@ -184,17 +190,18 @@ covers the case. A run or check that does not exist yet is marked planned.
      - A set is discarded only before its output starts, which is its first
        write to the coefficient store, just before its first ``coef_valid``.
        A set that has started is completed through ``coef_last`` and stored.
-     - ``+test=abort`` (``coef_ready`` held low then disable, disable during
-       a solve)
+     - ``+test=abort`` (disable with the first coefficient waiting and
+       ``coef_ready`` low, disable during a solve)
    * - S5
      - Sign-off timing is run on the block alone, without the top level's
        wires on the reserved M7 tracks, so their coupling to the block's own
        wires is never timed.
      - medium
-     - Open. A timing run on a copy of the routed database, with a wire on
-       every reserved track as a switching neighbour, will cover it once the
-       block is routed.
-     - planned
+     - Open. No timing run with the top level's wires on the reserved
+       tracks has been made, so the block's sign-off timing leaves this
+       coupling out. A run on a copy of the routed database, with a wire on
+       every reserved track as a switching neighbour, would cover it.
+     - none
    * - S6
      - A single sequence number written after the set cannot show a mixed
        readback. A read that begins before an update and ends after it sees

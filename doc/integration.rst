@@ -13,31 +13,50 @@ and protocols are given in the interface specification.
 Hand-off views
 ==============
 
+``make views`` builds every view from the final database of the layout flow.
+The files are written under ``build/quarto_ace/`` of the checkout.
+
 .. list-table:: Views
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 30 54
 
    * - view
+     - file
      - content
    * - GDS
-     - the full layout of the macro
+     - ``final.gds`` (``make gds``)
+     - the routed layout with the kit's cell layouts merged in. The kit has no
+       layout of the two SRAM masters, so they are empty cells that the chip
+       merge must fill.
    * - abstract LEF
-     - outline, pins, obstructions by layer, and the reserved M7 tracks left
-       open
+     - ``views/quarto_ace.lef``
+     - outline of 189.54 x 126.36 um, signal and supply pins, and obstructions
+       over the whole block on M1 to M6, M8 and M9. On M7 the obstruction is
+       cut into strips over the two tracks between reserved tracks, so the
+       reserved tracks stay open.
    * - Liberty, SS
-     - 0.63 V, 100 C, for setup and hold
+     - ``views/quarto_ace_ss.lib``
+     - timing model at 0.63 V, 100 C, for setup and hold
    * - Liberty, FF
-     - for hold
+     - ``views/quarto_ace_ff.lib``
+     - timing model at 0.77 V, 0 C, for hold
    * - netlist
-     - the routed Verilog netlist, with the scan chains stitched
+     - ``final.v``
+     - the routed Verilog netlist with the scan chains stitched, without fill
+       cells
    * - SPEF
+     - ``final.spef``
      - the parasitics extracted from the routed layout
    * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - ``views/quarto_ace_func.sdc``, ``views/quarto_ace_shift.sdc``
+     - the constraints of each mode as applied to the final netlist, with
+       propagated clocks
 
-The kit has only a typical Liberty view of the SRAM macros, so every arc of
-the macro's Liberty views that passes through a capture RAM or a bank is an
-estimate.
+Each Liberty view is written with only its own corner loaded, from the
+extracted parasitics and the functional constraints without their input
+driving cell, so no arc carries the driver that the block's constraints
+assume. The kit has only a typical Liberty view of the SRAM macros, so every
+arc that passes through a capture RAM or a bank is an estimate.
 
 
 Pins
@@ -63,12 +82,15 @@ Pins
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
 
-The west and east pins are on M4, and the north and south pins on M5. The
-west pins lie outside the height of the capture RAM stack, the north pins in
-the middle half of the edge, and the south pins within 20 um of its middle,
-except the scan pins, which are spread along the south edge. ``core_clk``
-enters at the middle of the south edge and ``reg_clk`` at the middle of the
-north edge. The block's signal routing uses M1 to M7.
+The west and east pins are on M4, and the north and south pins on M5. The west
+pins lie outside the capture RAM stack and its halo, below y = 17.44 um and
+above y = 109.472 um. The north pins lie in the middle half of the edge.
+``core_rst_n``, ``scan_en`` and ``test_mode`` lie within 20 um of the middle of
+the south edge. The scan pins of chains 0 to 10 are spread along the south
+edge, each under the strip of the block where its chain is stitched, and those
+of chain 11 sit 3 um either side of ``core_clk``. ``core_clk`` enters at the
+middle of the south edge and ``reg_clk`` at the middle of the north edge. The
+block's signal routing uses M2 to M7.
 
 
 Reserved M7 tracks
@@ -77,23 +99,25 @@ Reserved M7 tracks
 Every third M7 track across the block is left to the top level for the sample
 trunk between the front end and the SerDes. M7 is vertical, and the reserved
 tracks lie at x = 0.016 + 0.192k um from the west edge of the macro, for every
-k that falls inside it. No shape of the block, signal or supply, lies on
-them, and the abstract LEF leaves them open. The trunk can therefore cross the
-macro from south to north on these tracks. The block's own M7 wires run on the
-two tracks between each pair of reserved tracks, so every trunk wire has block
-wires as neighbours. The block's sign-off timing does not yet include the
-coupling from the trunk (the plan review, S5).
+k that falls inside it, which is 988 tracks. No shape of the block, signal or
+supply, lies on them, and the abstract LEF leaves them open. The trunk can
+therefore cross the macro from south to north on these tracks. The block's own
+M7 wires run on the two tracks between each pair of reserved tracks, so every
+trunk wire has block wires as neighbours. The block's sign-off timing does not
+include the coupling from the trunk (plan review, finding S5).
 
 
 Power
 =====
 
-The supply pins are the block's vertical M9 straps, 1.6 um wide at a pitch
-of 7.488 um. The first VDD strap is centred at x = 3.344 um from the west edge
-of the macro, and each VSS strap lies 2.688 um east of a VDD strap. The
-block's grid below them uses horizontal M8 straps and M1 and M2 rails. No
-supply strap of the block runs on M3 to M7. The chip grid must connect every
-M9 strap.
+The supply pins are the block's vertical M9 straps, 25 for VDD and 25 for VSS,
+1.6 um wide at a pitch of 7.488 um. The first VDD strap is centred at
+x = 3.344 um from the west edge of the macro, and each VSS strap lies 2.688 um
+east of a VDD strap. The block's grid below them uses horizontal M8 straps and
+M1 and M2 rails. No supply strap of the block runs on M3 to M7. The chip grid
+must connect every M9 strap. The abstract LEF also lists the rails and the M8
+straps as ports of VDD and VSS, and the supply shapes reach 40 nm beyond the
+north and south edges.
 
 The static IR drop of the block is at most 3% of the supply on each rail,
 measured from its M9 pins with each SRAM counted at 4 mW. This is the block's
@@ -162,8 +186,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` can be asserted asynchronously, and each must
-be held for the minimum length in the interface specification, with both
-clocks running.
+be held for the minimum length given in the interface specification (section
+Minimum reset length), with both clocks running.
 
 
 Scan

@@ -343,12 +343,12 @@ Stalls, aborts and errors
        set is sent, so both job types wait behind it.
    * - The job type is disabled before the output of its set starts
      - The set is discarded. No coefficient is offered, and the coefficient
-       store keeps the previous set. A disable during the store writes, just
-       before the first ``coef_valid``, no longer discards the set (see
-       Collisions).
-   * - The job type is disabled after the first ``coef_valid`` of its set
-     - The set is completed through ``coef_last``. A consumer that holds
-       ``coef_ready`` low keeps the set waiting, and only a core reset
+       store keeps the previous set.
+   * - The job type is disabled after the output of its set has started,
+       that is from the solver's first coefficient-store write on, which
+       comes before the first ``coef_valid``
+     - The set is stored and completed through ``coef_last``. A consumer that
+       holds ``coef_ready`` low keeps the set waiting, and only a core reset
        releases it.
    * - Pivot error
      - No coefficient is offered. ERROR records the job type and the column,
@@ -428,7 +428,7 @@ value and a register reset alone leaves it unchanged. Fields not listed read
    * - 0x000
      - CAPABILITY
      - RO
-     - 0x0ACE2E05 at five lanes
+     - 0x0ACE2706 at six lanes
      - [7:0] LANES, [15:8] S = ceil(230/LANES), [31:16] 0x0ACE
    * - 0x001
      - CONTROL
@@ -517,15 +517,15 @@ value and a register reset alone leaves it unchanged. Fields not listed read
 J is 0 for DPD and 1 for PIM, so the DPD window is 0x200 to 0x229 and the PIM
 window 0x240 to 0x269. Offsets 0x2A to 0x3F of each window and every address
 not in the map end with an error. CAPABILITY reads 0x0ACE3A04 at four lanes
-and 0x0ACE2706 at six.
+and 0x0ACE2E05 at five.
 
-STATUS.solving is 1 while the solver works on a set, and STATUS.output active
-is 1 from the solver's first write of the set into the coefficient store
-until its last coefficient is taken. STATUS.accumulating is 1 while a half
-is accumulated. A stall bit is 1 while its condition lasts, that is while
-``cap_req`` has been 1 for more than STALL_LIMIT cycles, or ``coef_valid``
-has been 1 without a transfer for more than STALL_LIMIT cycles. A transfer
-or the fall of ``cap_req`` clears it.
+STATUS.solving is 1 while the solver works on a set, up to the solver's first
+write of the set into the coefficient store. STATUS.output active is 1 from
+that write until its last coefficient is taken. STATUS.accumulating is 1 while
+a half is accumulated. A stall bit is 1 while its condition lasts, that is
+while ``cap_req`` has been 1 for more than STALL_LIMIT cycles, or
+``coef_valid`` has been 1 without a transfer for more than STALL_LIMIT cycles.
+A transfer or the fall of ``cap_req`` clears it.
 
 The set stored bit of type J rises when the last store write of the first set
 of that type after a core reset is granted, before the first ``coef_valid``
@@ -538,10 +538,13 @@ A write with bit 0 set clears the whole ERROR register, and a write with bit
 and the sequence numbers count the sets of both job types together, start at
 1 after a core reset and go from 0xFFFFFFFF to 1.
 
-Reads of the coefficient windows go to the banks through the arbiter, so
-their latency varies. While a job type has no stored set (STATUS bit 8 + J is
-0) its window reads 0 without a bank access, so uninitialized RAM is never
-seen. The reserved word reads 0 without a bank access.
+Reads of the coefficient windows go to the banks through the arbiter, so their
+latency varies. COEF_I(J, k) and COEF_Q(J, k) read bits [63:32] and [31:0] of
+store word k, and SET_SEQ(J) reads bits [63:32] of word 20, at the bank
+addresses given in the specification (section Coefficient store). While a job
+type has no stored set (STATUS bit 8 + J is 0) its window reads 0 without a
+bank access, so uninitialized RAM is never seen. The reserved word reads 0
+without a bank access.
 
 Setup
 -----
@@ -713,7 +716,9 @@ the outcome of either phase can occur.
        must not be checked.
      - The access is lost.
    * - answered
-     - Ends normally with the read data. A write is undone by the reset.
+     - Ends normally with the read data when the acknowledge reaches the
+       register side before the reset does, and otherwise as in the pending
+       phase. A write is undone by the reset.
      - ``reg_ack`` stays 0. The write is done, and the core drops its answer.
        A ``reg_req`` still held after the reset is served as a new request.
      - The access is lost.
@@ -735,13 +740,32 @@ reset is never served twice.
 First access after a reset
 --------------------------
 
-After ``core_rst_n`` rises, the register port still sees the core in reset
-for up to two ``reg_clk`` edges. Counting the first ``reg_clk`` edge after
-``core_rst_n`` rises as edge 1, a request first sampled at edge 1 ends with
-``reg_error`` = 1 and has no effect. One first sampled at edge 2 either ends
-the same way or is served, and one first sampled at edge 3 or later is served
-normally, with every register at its reset value. A pair in the first core
-cycle after the reset is dropped, because ``cap_req`` is 0.
+The register side sees the core reset through its own two-stage synchronizer,
+which samples the core's synchronized reset. After ``core_rst_n`` rises, the
+core reset synchronizer releases at the second or third ``core_clk`` edge, and
+the register side sees the release at the second or third ``reg_clk`` edge
+after that. A
+request ends with ``reg_error`` = 1 and has no effect when the register side
+still sees the core in reset at the edge that first samples it. Counting the
+first ``reg_clk`` edge after ``core_rst_n`` rises as edge 1:
+
+.. list-table:: Request after a core reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``reg_req`` first sampled at
+     - outcome
+   * - edge 1
+     - ``reg_error`` = 1, no effect
+   * - edge 2 or 3
+     - either ``reg_error`` = 1 with no effect, or served normally
+   * - edge 4 or later
+     - served normally, with every register at its reset value
+
+Pairs on the capture bus after the reset are dropped until a capture is
+requested, because ``cap_req`` is 0. Pairs in the first four core cycles after ``core_rst_n`` rises may go
+uncounted in DROPPED, because the counter is still held in reset when they
+reach it.
 
 After ``reg_rst_n`` rises, a request first sampled at the next ``reg_clk``
 edge is served normally, one or two edges later than usual while the

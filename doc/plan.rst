@@ -54,9 +54,9 @@ jobs alternate. A job passes through these stages:
    forms the 20 terms and the rounded target of each sample. The sweep counter
    walks S = ceil(230/LANES) slots per sample, and in every slot each lane
    multiplies one pair of words and adds the product into its own bank. The
-   capture buffer is free again two cycles after replay has read the last
-   pair, about S + 8 cycles before the last write-back lands, so the next
-   capture can start then.
+   capture buffer is free again two cycles after replay has requested the
+   last pair, which is 2S + 4 cycles (82 at six lanes) before the sweep ends,
+   so the next capture can start then.
 
 3. **Solve.** When the last write-back of the job has landed and the solver is
    free, the solver converts the 230 entries to binary32, adds the diagonal
@@ -77,47 +77,97 @@ reciprocal square root, and a pivot that fails ends the job with an error. No
 coefficients are then sent, the coefficient store keeps the previous set, and
 the ERROR register records the job type and the column. A sticky flag per job
 type records that an accumulator saturated. Clearing a job type's enable aborts
-its job at any stage up to the first ``coef_valid`` of its set. A set whose
-first coefficient has been offered is always completed through ``coef_last``,
-so a consumer never sees part of a set. The STATUS register shows a capture or
+its job at any stage up to the solver's first write of its set into the
+coefficient store, which comes just before the first ``coef_valid``. A set
+whose store writes have begun is always completed through ``coef_last``, so a
+consumer never sees part of a set. The STATUS register shows a capture or
 an output that has waited longer than STALL_LIMIT cycles.
 
 
 Units
 =====
 
-.. table:: Units at five lanes (cell and flip-flop counts are estimates)
+.. list-table:: Units at six lanes (run 5) beside the plan estimate at five lanes
+   :header-rows: 1
+   :widths: 20 38 9 9 9 15
 
-   ==============================================  ==============================================  ===========  ==========
-   module                                          function                                        cells        flip-flops
-   ==============================================  ==============================================  ===========  ==========
-   ``capture``                                     request number, pair counter, capture RAM       900          160
-                                                   writes, replay reads, ``cap_*`` port registers
-   ``basis_gen``                                   powers of \|x\|, odd-order terms, rounding,     6,500        900
-                                                   five-tap history (the 21 crossbar words)
-   ``crossbar``                                    sweep counter, slot schedule, selection of      5,000        900
-                                                   21 words for ten operand ports
-   ``mac_lane`` (LANES)                            complex multiply, 32-bit saturating             4,800 each   500 each
-                                                   read-accumulate-write, bank port
-   ``solver``                                      binary32 FMA, conversion, reciprocal square     8,500        2,000
-                                                   root, Cholesky and substitution sequencer,
-                                                   coefficient rounding, ``coef_*`` port
-                                                   registers
-   ``job_arbiter``                                 job order, half ownership and job contexts,     800          220
-                                                   bank grants and bubbles
-   ``reg_port``, ``reg_bridge``, ``reg_file``      register port on ``reg_clk``, crossing,         1,800        450
-                                                   setup, status and readback
-   wrappers                                        ``capture_ram``, ``bank_ram``, ``clock_gate``,  100          20
-                                                   ``sync_cell``, ``reset_sync``
-   ==============================================  ==============================================  ===========  ==========
+   * - module
+     - function
+     - cells
+     - flip-flops
+     - area (um2)
+     - plan cells / flip-flops
+   * - ``capture``
+     - request number, pair counter, capture RAM writes, replay reads,
+       ``cap_*`` port registers, four ``capture_ram`` wrappers
+     - 1,320
+     - 377
+     - 192.2
+     - 900 / 160
+   * - ``basis_gen``
+     - powers of \|x\|, odd-order terms, rounding, five-tap history (the
+       21 crossbar words)
+     - 7,343
+     - 1,342
+     - 1,060.2
+     - 6,500 / 900
+   * - ``crossbar``
+     - sweep counter, slot schedule, selection of 21 words for the 2 x LANES
+       operand ports
+     - 5,466
+     - 1,380
+     - 932.6
+     - 5,000 / 900
+   * - ``mac_lane`` (each of six)
+     - complex multiply, 32-bit saturating read-accumulate-write, bank port,
+       ``bank_ram`` wrapper
+     - 2,413 to 2,434
+     - 367
+     - 347.4 to 349.5
+     - 4,800 / 500
+   * - ``solver``
+     - binary32 FMA, conversion, reciprocal square root, Cholesky and
+       substitution sequencer, coefficient rounding, ``coef_*`` port registers
+     - 11,477
+     - 3,192
+     - 1,885.1
+     - 8,500 / 2,000
+   * - ``job_arbiter``
+     - job order, half ownership and job contexts, bank grants and bubbles
+     - 1,247
+     - 289
+     - 180.2
+     - 800 / 220
+   * - ``reg_port``, ``reg_bridge``, ``reg_file``
+     - register port on ``reg_clk``, crossing, setup, status and readback
+     - 1,433
+     - 384
+     - 202.2
+     - 1,800 / 450
+   * - top level
+     - reset synchronizers and glue
+     - 26
+     - 4
+     - 2.7
+     - 100 / 20 with the wrappers
+   * - total
+     -
+     - 42,865
+     - 9,170
+     - 6,544.6
+     - 47,600 / 7,150
 
-This is about 47,600 synthesized cells and 7,150 flip-flops at five lanes. The
-clock tree, repair and hold buffers are expected to bring it to about 53,000
-placed cells. The first synthesis replaces these figures.
+The plan's figures were made at five lanes before any RTL existed. The lanes
+came out at half the estimate, and the solver above it because of its 46-word
+operand file and its two read buffers. The basis generator carries 408 more
+flip-flops than planned because every product is split over two stages.
+Synthesis runs with a 12% late derate margin for placement (commit 0e87cfc).
+After detailed placement, with tap cells and before the clock tree and repair,
+the block has 48,179 cells (run 5).
 
-LANES is a parameter of 4 to 6. It is set after the first synthesis to the value
-that comes nearest 53,000 placed cells, and every unit works at each of the
-three values. Five lanes are planned.
+LANES is a parameter of 4 to 6, and every unit works at each of the three
+values. It is set to 6 (commit de5281c), the value that comes nearest 53,000
+placed cells, as given in the run record "Lane count".
 
 
 Memories
@@ -164,7 +214,9 @@ Bank words
 A bank word holds a real (I) part in bits [63:32] and an imaginary (Q) part in
 [31:0]. Half h occupies addresses 64h to 64h + 63. Entry e of a job in half h
 is held by lane (e mod LANES) at address 64h + (e div LANES). Addresses
-64h + S to 64h + 63 are spare, and the lanes accumulate only below S.
+64h + S to 64h + 63 are spare, and the lanes accumulate only below S. At six
+lanes S is 39, and at address 64h + 38 only lanes 0 and 1 hold an entry (228
+and 229).
 
 Entries 0 to 209 are the upper triangle of the Gram matrix, (i, j) with
 i <= j, row by row, so entry e = 20i - i(i-1)/2 + (j - i). Entries 210 to 229
@@ -178,7 +230,10 @@ type J (0 DPD, 1 PIM) is held in the spare words of half J. Word k is in lane
 (k mod LANES) at address 64J + S + (k div LANES). Words 0 to 19 are the
 coefficients, with I sign-extended in [63:32] and Q sign-extended in [31:0].
 Word 20 is the sequence word, with the sequence number in [63:32] and zero in
-[31:0]. A sweep never touches the store.
+[31:0]. A sweep never touches the store. At six lanes the store of type J
+fills addresses 64J + 39 to 64J + 42. Words 0 to 5 are at 64J + 39 in lanes 0
+to 5, words 6 to 11 at 64J + 40, words 12 to 17 at 64J + 41, and words 18 to 20
+at 64J + 42 in lanes 0 to 2.
 
 Before a set is offered on the port the solver writes, in this order, sequence
 word 0, the 20 coefficient words and then the new sequence number. The number
@@ -202,12 +257,14 @@ Basis generator
 
 The basis generator computes the powers of \|x\| and the odd-order terms of the
 newest sample, rounds them as given under number formats, and shifts them into
-a five-tap history. The history registers, placed at the centre-west, drive the
-21 crossbar source words (20 terms and the target) as a 504-bit term bus, with
-word w in bits [24w+23:24w]. The history shifts when slot 0 of a sample leaves
-the sweep counter, and the replay read of the next pair is issued in the same
-cycle. The basis pipeline needs twelve of the S cycles that it then has, so no
-shadow copy of the history is needed.
+a five-tap history. The history registers drive the 21 crossbar source words
+(20 terms and the target) as a 504-bit term bus, with word w in bits
+[24w+23:24w]. The history shifts when slot 0 of a sample leaves the sweep
+counter, and the replay read of the next pair is issued in the same cycle. The
+basis pipeline has thirteen stages, because every product is split over two
+stages (the partial products, then their sum). With the replay read and the
+wrapper register it needs sixteen of the S cycles that it then has, so no
+shadow copy of the history is needed at any lane count.
 
 Crossbar
 --------
@@ -217,24 +274,29 @@ cycles, because the arbiter's hazard window allows no more:
 
 1. Each lane's slot schedule is registered (two 5-bit word selects, the entry
    address, valid).
-2. At each lane, every one of the ten operand ports selects within each of
-   three groups of seven words and registers the three candidates (72 bits a
-   port, 720 flip-flops at five lanes).
+2. At each lane, each of its two operand ports selects within each of three
+   groups of seven words and registers the three candidates (72 bits a port,
+   864 flip-flops for the twelve ports at six lanes).
 3. One of the three candidates goes into the multiplier input register.
 
-A sweep takes 1,024 S + 20 cycles from its start to the last write-back
-(47,124 at five lanes). The extra 20 cycles are 13 to fill the replay and
-basis pipelines before the first slot and 7 to drain the last slot. Every
-hold of the sweep counter adds one cycle.
+A sweep takes 1,024 S + 24 cycles from ``sweep_start`` to ``sweep_done``,
+39,960 at six lanes. The first slot enters the sweep counter 18 cycles after
+the start, which covers the replay read of pair 0, the RAM and its wrapper
+register and the thirteen basis stages. The write-back of the last slot lands
+six cycles after it leaves the counter, and ``sweep_done`` follows one cycle
+later, four cycles after the last lane read. Every hold of the sweep counter
+adds one cycle.
 
 Lanes
 -----
 
 A lane's read-accumulate-write spans four cycles from the read address to the
-write-back. The bank is read in cycle r, the wrapper registers the data at the
-end of r + 1, the saturating add is registered in r + 2 and the sum is written
-in r + 3. Within a sweep every entry is touched once per sample, so a lane
-never reads an entry whose write is still in flight. The first sample of a job
+write-back. The bank is read in cycle r, together with the partial products of
+the complex multiply. The wrapper registers the read data at the end of r + 1,
+where the complex sum is also formed. The saturating add is registered in
+r + 2, and the sum is written in r + 3. Within a sweep every entry is touched
+once per sample, so a lane never reads an entry whose write is still in
+flight. The first sample of a job
 writes its product without a read, so no clearing pass is needed.
 
 Bank access by the solver and the register port
@@ -284,10 +346,12 @@ of the number formats below.
 
 The conversion from int32 and the coefficient rounding are also done by the
 FMA, with exact operands, so they give the results defined below. A solve
-takes 8,060 FMA operations, 508 bank reads of all lanes and 232 bank writes at
-five lanes. It takes about 11,500 to 11,800 cycles when its bank accesses are
-granted at once, and about 13,900 when each waits 8 cycles. After a solve the
-half holds D and R in place of the Gram entries.
+takes 8,060 FMA operations, 232 bank writes and, at four, five and six lanes,
+628, 508 and 490 bank reads of all lanes. At six lanes it takes 11,419 to
+11,759 cycles when its bank accesses are granted after short random waits.
+At five lanes it took 13,719 to 13,891 cycles when every access waited 8
+cycles. These figures come from the solver's unit testbench (commit 3dc1dc9).
+After a solve the half holds D and R in place of the Gram entries.
 
 The output of a set starts with its first write to the coefficient store. The
 solver writes the sequence word 0, the 20 coefficient words and the new
@@ -600,65 +664,88 @@ the RTL leaves ``scan_in`` unused and ties ``scan_out`` to 0. Because the ASAP7
 scan flip-flop has only a QN output, the chains invert.
 
 
-Floorplan
-=========
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit de5281c, the first version at six
+lanes. Every later change to the RTL needs a reason from a report, a review or
+a failing test, and its commit message gives that reason. A change to the
+architecture is reviewed again, as described in the plan review.
 
 Outline
 -------
 
-The outline is a rectangle 1.5 times as wide as it is high, sized for 46%
+The outline is fixed at RTL freeze from the first synthesis at six lanes
+(run 5). It is a rectangle 1.5 times as wide as it is high, sized for 46%
 starting utilization, where utilization counts the standard cells and the
-macros over the core area. The estimate made before the first synthesis, at
-five lanes, is:
+macros over the core area. The height is rounded to a whole number of row
+pairs (0.54 um, two 0.27 um rows of opposite orientation), so the top row ends
+on the same rail as the bottom one. The width is 1.5 times the rounded height.
 
-.. table:: Outline derivation (plan estimates, replaced by the first synthesis)
+.. table:: Outline derivation
 
-   ======================================  =====================================
-   item                                    estimate
-   ======================================  =====================================
-   synthesized cells                       6,700 um2
-   macros, 4 x 16.72 x 42.0 + 5 x 8.36     4,213 um2
-   x 33.6
-   core area, (6,700 + 4,213) / 0.46       about 23,700 um2
-   core at 1.5 : 1                         about 189 x 126 um
-   ======================================  =====================================
+   ==========================================  ==============
+   item                                        figure
+   ==========================================  ==============
+   synthesized cells                           6,544.6 um2
+   capture RAMs, 4 x 16.72 x 42.0 um           2,809.0 um2
+   lane banks, 6 x 8.36 x 33.6 um              1,685.4 um2
+   cells and macros                            11,038.9 um2
+   core area at 46%, 11,038.9 / 0.46           23,997.6 um2
+   height at 1.5 : 1, sqrt(23,997.6 / 1.5)     126.48 um
+   height in row pairs, 234 x 0.54             126.36 um
+   width, 1.5 x 126.36                         189.54 um
+   starting utilization, 11,038.9 / 23,950.3   46.1%
+   ==========================================  ==============
 
-The macro sizes come from the kit's abstract views, so these figures are
-estimates. They are replaced by the first synthesis, and the outline is fixed
-at RTL freeze. The six-lane case is sized before the outline is frozen. Scaled
-by cell count from the five-lane estimate, it needs about 25,800 um2, or about
-197 x 131 um.
+.. table:: Outline
+
+   =====  ==========  ===========  ============
+   area   width (um)  height (um)  area (um2)
+   =====  ==========  ===========  ============
+   die    189.54      126.36       23,950.3
+   core   189.54      126.36       23,950.3
+   =====  ==========  ===========  ============
+
+The macro sizes come from the kit's abstract views, for which no layout
+exists, so the macro part of the derivation is an estimate. From the freeze
+on, the outline stays at these figures, even where a later synthesis moves the
+cell area.
+
+
+Floorplan
+=========
+
+The floorplan follows the data flow from west to east. Samples enter at the
+west edge, the term bus runs east beside the bank row, and the coefficients
+leave at the east edge. The floorplan script places the macros, the keep-outs,
+the rows, the pins and the M7 blockages by query, and leaves the standard
+cells to the placer. The figures below are those of the frozen outline
+(run 5).
 
 Regions
 -------
 
-The floorplan follows the data flow from west to east. Samples enter at the
-west edge, the term bus runs east through the middle of the block to the
-lanes, and the coefficients leave at the east edge.
+.. table:: Regions at 189.54 x 126.36 um
 
-.. table:: Regions (first estimate at 189 um wide)
+   ==============  ===================  ==================  ============================================
+   region          x (um)               y (um)              contents
+   ==============  ===================  ==================  ============================================
+   capture RAMs    0 to 53.656          19.44 to 107.472    two columns of two capture RAMs, 16.72 um
+                                                            wide, with a 20.216 um channel between them
+   lane banks      75.224 to 167.224    45.36 to 78.96      six banks at a 15 um pitch from
+                                                            x = 81.864 um, each with a 6.64 um pin
+                                                            channel on its west side
+   term-bus band   75.224 to 167.224    23.36 to 43.36      kept free of cells for the term bus
+   east strip      167.224 to 189.54    0 to 126.36         rows for the solver and the ``coef_*`` port
+                                                            registers
+   ==============  ===================  ==================  ============================================
 
-   ============  ==========  ========================================================
-   region        x (um)      contents
-   ============  ==========  ========================================================
-   capture       0 to 56     the four capture RAMs in two columns of two, with the
-                             ``capture`` logic in the 16 um channel between them,
-                             and the ``cap_*`` port registers in the rows beside the
-                             RAM stack at the west edge
-   basis         56 to 78    basis generator and the history registers that drive the
-                             term bus
-   lanes         78 to 165   the banks in one row across the middle (y about 46 to
-                             80) at a 15 um pitch, so six fit in 90 um, and each
-                             lane's selection, multipliers and accumulator in the
-                             column north or south of its bank, with the accumulator
-                             at the bank's pin end
-   term bus      along the   a band of 20 um south of the bank row
-                 lanes
-   solver        165 to 189  FMA and sequencer, the bank return multiplexer and the
-                             ``coef_*`` port registers at the east edge
-   north strip   middle      ``reg_port``, ``reg_bridge`` and the ``reg_clk`` reset
-                             synchronizer
-   ============  ==========  ========================================================
+The placer is given no regions. In run 5 it put the basis generator over and
+north of the capture RAM stack, the crossbar in the south-west, the solver
+east of about x = 134 um, the arbiter and the register units in the middle of
+the north edge, lanes 0 to 2 north-west of the bank row and lanes 3 to 5 south
+of the term-bus band.
 
 Macros
 ------
@@ -666,37 +753,58 @@ Macros
 Macros are placed R0 or MY only, because their pins are horizontal M4 shapes on
 one edge (the west edge in R0). The west column of capture RAMs is flush with
 the west edge and mirrored (MY), and the east column is R0, so both columns
-face the 16 um channel between them with their pins. The RAM stack is centred
+face the channel between them with their pins. The two levels of the stack
+start at y = 19.44 and 65.472 um, 4.032 um apart, so the stack is centred
 vertically. The banks are R0, with their pins to the west, in one row centred
-vertically and centred between the capture region and the east edge. Each
-macro has a 2 um halo, and every channel that carries pins is at least 5 um
-wide. The 15 um bank pitch
-leaves 6.64 um between banks, and the first bank gets the same channel on its
-west side. A channel or strip beside a macro narrower than 14 um gets no rows,
-because such rows would get no tap cells, and carries routing only. Tap cells
-are placed every 25 um.
+vertically and centred between the capture RAMs and the east edge.
+
+Each macro has a 2 um halo. A channel or strip beside a macro narrower than
+14 um gets no rows, because such rows would get no tap cells, and carries
+routing only. This applies to the 6.64 um channel west of every bank (the first
+bank gets the same channel) and to the gap between the two levels of capture
+RAMs. Tap cells are placed every 25 um.
+
+Every macro edge is kept 0.1 um clear of the M9 straps, because a strap that
+only partly covers a macro's supply pins lands its one-column via stack off
+the free M7 track. Each macro is therefore moved east from its nominal place in
+0.054 um steps until both of its edges are clear. The capture channel was
+planned at 16 um, but there the west edge of the east column lies under a VDD
+strap. Both edges of that column clear the straps only with a channel below
+13.9 um, which would have no rows, or of at least 20.2 um, so the channel is
+20.216 um. The capture region, with its halo, still ends at 55.7 um. The bank
+row moves from its centred position at 79.92 um to 81.864 um for the same
+reason. The 15 um bank pitch differs from two strap pitches by only 24 nm, so
+one position clears all six banks.
+
+The 15 um pitch is 312.5 M5 tracks, so every second bank has an M5 track
+across its pins. A via landed on such a pin puts its M4 cover next to the
+macro's M4 supply pin, so the router is kept off every M5 track that crosses a
+macro signal pin, along the pin edge, and the pins are reached on M4.
 
 Term bus
 --------
 
 The 504-bit term bus runs east in its own band of 20 um south of the bank row,
-on M4 and M6 at about 70% track use. Placement in the band is limited to 50%
-density, so that M4 and M6 stay free for the bus. The bus crosses the bank
-row only vertically, on M5 and M7. Over a macro only M5 to M7 carry signals,
-so no bus runs east over the bank row.
+from y = 23.36 to 43.36 um, on M4 and M6. The band spans the bank row from the
+west end of the first pin channel to the east halo of the last bank. A soft
+placement blockage keeps global placement out of it, so that M4 and M6 stay
+free for the bus. A density limit would do the same, but it would leave the
+band's tap cells under a blockage. The bus crosses the bank row only
+vertically, on M5 and M7. Over a macro only M5 to M7 carry signals, so no bus
+runs east over the bank row.
 
 Reserved M7 tracks
 ------------------
 
-Signals route on M1 to M7, with wires from M2 up and clock wires on M4 to M7.
-The top level takes every third M7 track across the whole block for the
-sample trunk between the front end and the SerDes. M7 is vertical with a
-64 nm pitch and a 16 nm offset, so the reserved tracks lie at
-x = 0.016 + 0.192k um from the west edge of the die (k = 0, 1, 2 and so on),
-which is 985 tracks at 189 um. A routing blockage covers each of them. No shape
-of any net, signal or supply, lies on them, and the abstract LEF leaves them
-open. A script on the routed database counts the signal shapes on these tracks,
-and the count must be zero.
+Signals route on M2 to M7, and clock wires on M4 to M7. The top level takes
+every third M7 track across the whole block for the sample trunk between the
+front end and the SerDes. M7 is vertical with a 64 nm pitch and a 16 nm
+offset, so the reserved tracks lie at x = 0.016 + 0.192k um from the west edge
+of the die (k = 0, 1, 2 and so on), which is 988 tracks at 189.54 um. A routing
+blockage of the wire width (32 nm) covers each of them. No shape of any net,
+signal or supply, lies on them, and the abstract LEF leaves them open. A
+script on the routed database counts the signal and supply shapes on these
+tracks, and the count must be zero.
 
 Power grid
 ----------
@@ -710,31 +818,42 @@ No supply strap runs on M3 to M7.
    =====  ===========  ===========  ========  =============================
    layer  direction    width (um)   pitch     first centre
    =====  ===========  ===========  ========  =============================
-   M8     horizontal   0.1          10.8 um   y = 5.805 um
+   M8     horizontal   0.1          10.8 um   y = 5.805 um (VDD), VSS
+                                              0.81 um above each VDD
    M9     vertical     1.6          7.488 um  x = 3.344 um (VDD), VSS
                                               2.688 um east of each VDD
    =====  ===========  ===========  ========  =============================
 
-Every M9 centre lies on the second M7 track after a reserved one, at
-x = 0.080 + 0.192k um, and the M9 pitch is 39 reserved-track pitches. The via
-stacks from M2 to M9, and from the macros' M4 supply pins up to M9, use one
-column of cuts, so their M7 landing shapes stay on that free track. The macro
-grids connect each macro within its 2 um halo.
+The outline holds 25 M9 straps of each net. Every M9 centre lies on the second
+M7 track after a reserved one, at x = 0.080 + 0.192k um, and the M9 pitch is
+39 reserved-track pitches. Each M8 strap lies between two rails, because one
+laid over a rail stops the via stacks of the rails beside it. The via stacks
+from M2 to M9, and from the macros' M4 supply pins up to M9, use one column of
+cuts, so their M7 landing shapes stay on that free track. The macro grids
+connect each macro within its 2 um halo. The grid builder gives up on every
+layer that a blockage crosses, so the M7 blockages are lifted while the grid
+is built and put back after it.
 
 Pins and clock entry
 --------------------
 
 The capture bus pins are on the west edge, outside the height of the capture
-RAM stack, and the coefficient bus pins are on the east edge, both on M4. The
-register port pins are on M5 in the middle half of the north edge. The test
-and reset pins are on M5 within 20 um of the middle of the south edge, and
-the scan pins of chain k (k = 0 to 10) sit under the k-th eleventh of the
-block's width, where that chain is stitched.
+RAM stack and its halo (y = 17.44 to 109.472 um), and the coefficient bus pins
+are on the east edge, both on M4. The register port pins, ``reg_rst_n``
+included, are on M5 in the middle half of the north edge. ``core_rst_n``,
+``test_mode`` and ``scan_en`` are on M5 within 20 um of the middle of the south
+edge. The scan pins of chain k (k = 0 to 10) sit under the k-th eleventh of the
+block's width, where that chain is stitched, and those of chain 11 sit 3 um
+either side of ``core_clk``.
 
 ``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
-middle of the north edge, both on M5. The core tree is balanced over the
-register sinks, and the macros' clock pins hang on the same tree. Unit clock
-gates are placed near their registers.
+middle of the north edge, both on M5. The core tree is built from LVT buffers
+over the register sinks, and every unit clock gate is moved next to its
+registers before the tree is built. The SRAM clock pins are kept off the tree.
+After it is built, each SRAM gets a buffer of its own beside its clock pins,
+fed from the net that drives the nearest register leaf, so the macro is
+clocked at the depth of the registers without loading a leaf with its 25 fF
+pins.
 
 
 Budgets
@@ -764,9 +883,12 @@ Budgets
                                    read paths
    static IR drop                  3% of the supply on each rail, from the M9 pins at TT, with
                                    each SRAM counted at 4 mW
-   cells                           about 53,000 placed (estimate), and synthesized logic
-                                   cells up to 1.5 x 70,700 allowed by the limits
-   set interval                    1,024 x ceil(230/LANES) + 9,000 cycles at most
+   cells                           about 53,000 placed, planned; at six lanes 42,865
+                                   synthesized and 48,179 after detailed placement (run 5);
+                                   synthesized logic cells up to 1.5 x 70,700 allowed by
+                                   the limits
+   set interval                    1,024 x ceil(230/LANES) + 9,000 cycles at most, 48,936
+                                   at six lanes
    ==============================  ==============================================================
 
 Every port but ``coef_ready`` is registered at the edge, and port budgets count
@@ -797,17 +919,20 @@ cycles per sample, so the target interval between sets is
    6      39  39,936        48,936
    =====  ==  ============  ===============
 
-The capture of the next job can start only when replay has read the last pair
-of the current one, so captures and accumulations follow each other while the
-solve of the previous job overlaps both. The expected interval at five lanes is
-about 50,200 cycles, an estimate made of:
+The capture of the next job can start only when replay has requested the last
+pair of the current one, so captures and accumulations follow each other while
+the solve of the previous job overlaps both. The testbench's sustained workload
+run measures the longest interval between the last coefficients of two
+successive sets after the first, together with LANES read from the CAPABILITY
+register. At six lanes it measured 42,731 cycles (commit de5281c), 6,205
+under the target. The interval is made of:
 
-* capture, about 2,290 cycles (1,024 pairs with the front end at 491.52 Msps),
-* the sweep, 47,124 cycles,
-* bubbles for the solver's bank accesses that fall outside the capture, at
-  most about 740 cycles,
-* hand-over between the capture, the lanes and the solver, under 100 cycles.
+* the capture, about 2,290 cycles (1,024 pairs with the front end at
+  491.52 Msps), less the 82 cycles by which it overlaps the end of the
+  previous sweep,
+* the sweep, 39,960 cycles,
+* about 560 cycles of bubbles for the solver's bank accesses that fall during
+  the sweep, and the hand-over between the capture, the lanes and the solver.
 
-The testbench's sustained workload run measures the longest interval between
-the last coefficients of two successive sets after the first, together with
-LANES read from the CAPABILITY register.
+At five lanes the same run measured 49,901 cycles against 56,104 (run record
+"Lane count").

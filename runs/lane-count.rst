@@ -9,16 +9,19 @@ clocks, before the clock tree and repair.
 
 .. table::
 
-   =====  ================  ==========  =================  ======================
-   lanes  synthesized       flip-flops  placed (with taps)  accumulation a sample
-   =====  ================  ==========  =================  ======================
-   4      --                --          40,081              58 cycles
-   5      39,142            8,448       44,254              46 cycles
-   6      42,271            9,170       47,913              39 cycles
-   =====  ================  ==========  =================  ======================
+   =====  ===========  ==========  ==================  ======================
+   lanes  synthesized  flip-flops  placed (with taps)  accumulation a sample
+   =====  ===========  ==========  ==================  ======================
+   4      --           --          40,081              58 cycles
+   5      39,105       8,448       44,208              46 cycles
+   6      42,271       9,170       47,680              39 cycles
+   =====  ===========  ==========  ==================  ======================
 
-By unit at five lanes (synthesis report): solver 11,114 cells, basis generator 7,226,
-crossbar 4,553, each lane 2,460, capture 1,302, job arbiter 1,166, register units 1,424.
+The five- and six-lane rows are runs 1 and 3; the four-lane count comes from a run of the same
+flow and settings whose synthesis report was not kept.
+
+By unit at five lanes (synthesis report of run 1): solver 11,154 cells, basis generator 7,176,
+crossbar 4,567, each lane about 2,460, capture 1,301, job arbiter 1,167, register units 1,412.
 The plan estimated 47,600 synthesized cells at five lanes; the datapath came out smaller and the
 solver larger (its operand file and read buffers).
 
