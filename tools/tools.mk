@@ -1,8 +1,10 @@
 THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# place and route
-PNR := laypnr -exit -no_splash -threads $(THREADS)
+# place and route; routing stages take eight threads
+ROUTE_THREADS := 8
+pnr = laypnr -exit -no_splash -threads $(1)
+PNR := $(call pnr,$(THREADS))
 HOOK_DIR := tools/hooks
 
 # four-state simulation, as a template for the check scripts
