@@ -12,8 +12,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
-        views signoff signoff-quick clock-report equivalence early checks check-flow check-floorplan \
-        check-floorplan-cases check-tracks xcheck xcheck-final scan-shift slvt check-cases bench ci clean
+        views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-floorplan \
+        check-floorplan-cases check-tracks xcheck xcheck-final scan-shift slvt check-cases throughput bench ci clean
 
 all: place equivalence
 
@@ -93,6 +93,26 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 
 gds: $(BUILD)/final.gds
 
+# hand-off views from the final database, one router session each
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(VIEWS)/quarto_ace.lef $(VIEWS)/quarto_ace_ss.lib $(VIEWS)/quarto_ace_ff.lib \
+              $(VIEWS)/quarto_ace_func.sdc $(VIEWS)/quarto_ace_shift.sdc
+
+$(VIEWS)/quarto_ace.lef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW=lef $(PNR) flow/views.tcl > $(BUILD)/logs/view_lef.log 2>&1 || { tail -20 $(BUILD)/logs/view_lef.log; exit 1; }
+
+$(VIEWS)/quarto_ace_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW=liberty VIEW_CORNER=$* $(PNR) flow/views.tcl > $(BUILD)/logs/view_$*.log 2>&1 || { tail -20 $(BUILD)/logs/view_$*.log; exit 1; }
+
+$(VIEWS)/quarto_ace_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW=sdc VIEW_MODE=$* $(PNR) flow/views.tcl > $(BUILD)/logs/view_$*.log 2>&1 || { tail -20 $(BUILD)/logs/view_$*.log; exit 1; }
+
+views: $(VIEW_FILES) $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef
+	@ls -l $^
+
 # equivalence of the last netlist against the RTL
 EQ_NETLIST ?= $(BUILD)/detail_place.v
 
@@ -156,18 +176,54 @@ slvt: $(BUILD)/synth.v $(SLVT_NETLIST)
 	python3 scripts/slvt_share.py $(BUILD)/synth.v
 	python3 scripts/slvt_share.py $(SLVT_NETLIST)
 
+# interval between coefficient sets, from the bench's figures
+throughput:
+	python3 scripts/check_throughput.py build/signoff-bench/report.json
+
 # every check must fail on its bad inputs
 check-cases:
+	! python3 scripts/check_throughput.py tests/cases/check_throughput_slow.json
 	$(CHECK_ENV) scripts/xcheck.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
+
+# clock tree of the routed design at every corner and mode
+CLOCK_CORNERS := ss tt ff
+CLOCK_MODES := func shift
+
+clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
+	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    $(STAGE_ENV) CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef MODE=$$mode CORNER=$$corner \
+	        $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(clock report|utilization|core_clk|reg_clk|clock tree|limit|.*sets no limit|  over|CLOCK)' \
+	        $(BUILD)/logs/clock_$${mode}_$$corner.log || { tail -5 $(BUILD)/logs/clock_$${mode}_$$corner.log; failed=1; }; \
+	done; done; test $$failed -eq 0
+
+# the whole sign-off, then the checks it leaves to the project, each counted
+SIGNOFF_STEPS := signoff-run check-tracks xcheck-final scan-shift slvt clock-report
+
+signoff-run: $(BUILD)/final.gds $(BUILD)/final.def
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS)
+
+signoff: $(BUILD)/final.gds $(VIEW_FILES)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) $$step CHECK_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# slack and electrical checks alone, between layouts
+signoff-quick: $(BUILD)/final.def
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff-quick
 
 # testbench through sign-off
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # everything that continuous integration runs, each step counted
-CI_STEPS := bench xcheck check-cases place checks scan-shift slvt equivalence early
+CI_STEPS := bench throughput xcheck check-cases place checks scan-shift slvt equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -179,4 +235,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) build/signoff-early build/signoff-early-ci build/signoff-bench
+	rm -rf $(BUILD) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-quick

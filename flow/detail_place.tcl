@@ -2,6 +2,35 @@ source flow/setup.tcl
 open_design scan_stitch
 source_hook detail_place
 
+# port buffers
+# Under the sign-off aim the repairs leave an input alone whose outside the constraints
+# give, so every input that still meets logic other than a buffer or the data pin of a
+# flip-flop gets a buffer here (the scan input counts as logic at sign-off).
+set block [ord::get_db_block]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set load "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal] && ![regexp {^(BUF[^/]*/A|SDF[^/]*/D|DFF[^/]*/D)$} $load]} {
+            incr logic
+        }
+    }
+    if {$logic == 0} {
+        continue
+    }
+    set pattern [string map {[ \\[ ] \\]} [$net getName]]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $pattern] -buffer_name port_buffer]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -202,6 +202,11 @@ proc drive_output {name net} {
     $bterm connect $net
 }
 
+# The last flop of a chain is mostly a data register without reset, so scan_out is gated
+# with scan_en to read 0 in functional mode instead of an unknown after reset.
+set scan_enable [port_net scan_en]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+
 set report [open $build_dir/reports/scan_chains.txt w]
 for {set k 0} {$k < [llength $chains]} {incr k} {
     set chain [lindex $chains $k]
@@ -214,7 +219,16 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
             [$inst findITerm QN] connect $previous
         }
     }
-    drive_output scan_out\[$k\] $previous
+
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$k]
+    set gated [odb::dbNet_create $block scan_out_gate_${k}_net]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    lassign [centre [lindex $chain end]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    drive_output scan_out\[$k\] $gated
     puts $report [format "chain %2d %-8s %5d flops" $k [dict get $clock_of [lindex $chain 0]] [llength $chain]]
 }
 close $report
@@ -274,18 +288,17 @@ proc tiles {iterms size} {
     return $groups
 }
 
-set scan_enable [port_net scan_en]
 set enables [lsearch -all -inline -not -exact [lmap iterm [$scan_enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
 if {[llength $enables] > 32} {
     set leaf_inputs {}
     set index 0
     foreach group [tiles $enables 32] {
-        lappend leaf_inputs [buffer_group $group BUFx4f_ASAP7_75t_R scan_en_leaf_$index $scan_enable]
+        lappend leaf_inputs [buffer_group $group BUFx4f_ASAP7_75t_L scan_en_leaf_$index $scan_enable]
         incr index
     }
     set index 0
     foreach group [tiles $leaf_inputs 16] {
-        buffer_group $group BUFx12f_ASAP7_75t_R scan_en_trunk_$index $scan_enable
+        buffer_group $group BUFx12f_ASAP7_75t_L scan_en_trunk_$index $scan_enable
         incr index
     }
     puts "scan enable buffers: [llength $leaf_inputs] leaves"

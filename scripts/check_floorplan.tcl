@@ -470,7 +470,20 @@ proc clock_of {inst} {
     return "none"
 }
 
-# scan inputs and outputs reached from a net through buffers and inverters
+# an AND gate whose other input is scan_en holds scan_out low outside shift
+proc scan_enable_gate {inst through} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $through} {
+            set source [source_of $iterm]
+            if {$source eq "" || ![is_port $source] || [$source getName] ne "scan_en"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# scan inputs and outputs reached from a net through buffers, inverters and scan_en gates
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -491,6 +504,8 @@ proc scan_loads {net} {
                     lappend found $iterm
                 } elseif {[single_input $inst] ne "" && [output_of $inst] ne ""
                           && ![[$inst getMaster] isSequential]} {
+                    lappend next [[output_of $inst] getNet]
+                } elseif {[string match AND2* [[$inst getMaster] getName]] && [scan_enable_gate $inst $iterm]} {
                     lappend next [[output_of $inst] getNet]
                 }
             }

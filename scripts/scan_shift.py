@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 OTHER_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND2 = re.compile(r"^AND2x")
 
 
 class NetlistError(Exception):
@@ -254,6 +255,28 @@ class Netlist:
         return driver
 
 
+def is_scan_enable(netlist, driver, net):
+    # scan_en through its buffer tree, inverters in pairs
+    seen, inverters = set(), 0
+    while net not in seen:
+        seen.add(net)
+        sources = driver.get(net, [])
+        if len(sources) != 1:
+            return False
+        name, pin = sources[0]
+        if name == "port":
+            return pin == "scan_en" and inverters % 2 == 0
+        cell, connections = netlist.instances[name]
+        if INVERTER.match(cell):
+            inverters += 1
+        elif not BUFFER.match(cell):
+            return False
+        if "A" not in connections:
+            return False
+        net = netlist.find(connections["A"])
+    return False
+
+
 def trace(netlist, driver, chain):
     # walk back from scan_out through buffers, inverters and scan flops to scan_in
     net = netlist.find(f"scan_out[{chain}]")
@@ -281,6 +304,11 @@ def trace(netlist, driver, chain):
         elif INVERTER.match(cell):
             inverters += 1
             net = connections.get("A")
+        elif AND2.match(cell) and pin == "Y" and any(
+                is_scan_enable(netlist, driver, netlist.find(connections.get(gate, ""))) for gate in ("A", "B")):
+            # scan_out gated by scan_en, which is high in shift
+            other = "A" if is_scan_enable(netlist, driver, netlist.find(connections.get("B", ""))) else "B"
+            net = connections.get(other)
         else:
             raise NetlistError(f"chain {chain}: broken at {cell} {name} (pin {pin}) after {len(flops)} flops from scan_out")
         if net is None:

@@ -1,0 +1,198 @@
+set timing_corners {ss ff}
+source flow/setup.tcl
+open_design detail_place
+source_hook cts
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The platform's clock wire is 51 ohm/um, while the tree's long wires run on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# macro clock pins
+# The SRAM clock pins are taken off the clock net before the tree, so that the builder does
+# not give them a macro tree of their own, and are hung on the register tree afterwards.
+set macro_clocks {}
+foreach cell [get_cells -filter "is_memory==1"] {
+    set inst [$block findInst [get_full_name $cell]]
+    foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# clock gates next to their registers
+# A gate that global placement left away from its registers is moved to their centre, so
+# its branch of the tree stays short and balances with the rest.
+set gate_distance 15
+set gate_report [open $build_dir/reports/clock_gates.txt w]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [$iterm getInst]] x y
+            incr xs $x
+            incr ys $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        continue
+    }
+    set target_x [expr {$xs / $count}]
+    set target_y [expr {$ys / $count}]
+    lassign [centre $inst] x y
+    set distance [expr {hypot($x - $target_x, $y - $target_y) / $dbu}]
+    if {$distance > $gate_distance} {
+        set box [$inst getBBox]
+        $inst setLocation [expr {$target_x - [$box getDX] / 2}] [expr {$target_y - [$box getDY] / 2}]
+        incr moved
+    }
+    puts $gate_report [format "%-60s %5d sinks %7.1f um from their centre" [$inst getName] $count $distance]
+}
+close $gate_report
+puts "clock gates moved to their registers: $moved"
+detailed_placement
+
+# the trees
+# LVT cells throughout, sized from the slow corner. The slew aim keeps register clock pins
+# under 60 ps at the typical corner, which runs about 0.7 times the slow one.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+    -max_slew 75 -max_skew 35 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# Leaves are nets that drive scan flip-flops straight from a buffer of the ungated tree.
+proc ungated_leaves {clock_net_name} {
+    set leaves {}
+    set visit [list [$::block findNet $clock_net_name]]
+    while {[llength $visit]} {
+        set net [lindex $visit 0]
+        set visit [lrange $visit 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match SDF* [$master getName]]} {
+                incr registers
+            } elseif {[$master getType] eq "CORE" && [regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend visit [$out getNet]
+                    }
+                }
+            }
+        }
+        set driver [driver_of $net]
+        if {$registers && $driver ne ""} {
+            lappend leaves [list $net {*}[centre [$driver getInst]]]
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that drives the
+# nearest register leaf, so that it sits at the depth of the registers. The pins load
+# 25 fF each, which on a register leaf would slow its edges past the slew limit.
+set leaves_of [dict create]
+set macro_leaves [dict create]
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    dict lappend macro_leaves [$iterm getInst] $iterm
+    if {![dict exists $leaves_of $net_name]} {
+        dict set leaves_of $net_name [ungated_leaves $net_name]
+    }
+}
+set index 0
+dict for {macro iterms} $macro_leaves {
+    set net_name [lindex [lsearch -inline -index 0 $macro_clocks [lindex $iterms 0]] 1]
+    set box [[lindex $iterms 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves_of $net_name] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set leaf_driver [[driver_of $best] getInst]
+    set parent [[lindex [lmap iterm [$leaf_driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set master [$db findMaster [expr {[llength $iterms] > 1 ? "BUFx12f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+    set leaf [odb::dbNet_create $block macro_clock_leaf_$index]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $iterms {
+        $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$x - [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d clock pins on %s, fed from %s" [$macro getName] [llength $iterms] [$buffer getName] [$parent getName]]
+    incr index
+}
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+set report $build_dir/reports/cts_timing.rpt
+set out [open $report w]
+puts $out "before repair: setup [worst_slack -max -scene ss] hold ss [worst_slack -min -scene ss] ff [worst_slack -min -scene ff]"
+close $out
+
+# repair
+repair_design
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports at both corners
+estimate_parasitics -placement
+set out [open $report a]
+puts $out "after repair: setup [worst_slack -max -scene ss] hold ss [worst_slack -min -scene ss] ff [worst_slack -min -scene ff]"
+foreach corner $timing_corners {
+    puts $out "mean core_clk arrival at $corner: [mean_clock_arrival core_clk $corner]"
+    puts $out "mean reg_clk arrival at $corner: [mean_clock_arrival reg_clk $corner]"
+}
+close $out
+report_clock_skew >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 3 >> $report
+report_design_area >> $report
+
+write_verilog $build_dir/cts.v
+save_checkpoint cts

@@ -1,0 +1,171 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+    set platform $::env(PLATFORM_DIR)
+}
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+set process [string toupper $corner]
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+if {[info exists ::env(CHECK_ODB)]} {
+    read_db $::env(CHECK_ODB)
+} else {
+    read_def $::env(CHECK_DEF)
+}
+
+set ::clock_tree_built 1
+set sdc_file constraints/$mode.sdc
+read_sdc $sdc_file
+read_spef $::env(CHECK_SPEF)
+
+proc ps {time} {
+    return [format "%.1f" $time]
+}
+
+# a limit on clock slew in the mode's constraints, following their source lines
+proc clock_slew_limit {file} {
+    set limit ""
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^source\s+(\S+)} $line -> other] && [string match constraints/* $other]} {
+            set found [clock_slew_limit $other]
+            if {$found ne ""} {
+                set limit $found
+            }
+        } elseif {[regexp {^set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+            foreach word [lrange $line 1 end] {
+                if {[string is double -strict $word]} {
+                    set limit $word
+                }
+            }
+        }
+    }
+    return $limit
+}
+
+set failures 0
+puts "clock report: mode $mode, corner $corner"
+
+# utilization: cells, taps and macros over the core, fill left out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+puts [format "utilization %.1f%% of the core" [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+
+# insertion delay and skew at the registers of each clock
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} {
+            lappend latencies $arrival
+        }
+    }
+    if {![llength $latencies]} {
+        puts "$name: no register reached"
+        incr failures
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts [format "%s: %d registers, insertion delay %s to %s ps, mean %s ps, skew %s ps" \
+        $name [llength $latencies] [ps $low] [ps $high] [ps $mean] [ps [expr {$high - $low}]]]
+}
+report_clock_skew
+
+# every pin of the trees, from the clock ports through buffers, inverters and gates
+set limit [clock_slew_limit $sdc_file]
+set visited {}
+set pins {}
+set nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend nets {*}[get_nets -quiet -of_objects $source]
+    }
+}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set net_name [get_full_name $net]
+    if {[dict exists $visited $net_name]} {
+        continue
+    }
+    dict set visited $net_name 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+        lappend pins $pin
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer] || [get_property [get_lib_cells -of_objects $cell] is_inverter] \
+                || [string match ICG* $master]} {
+            foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+                lappend pins $out
+                lappend nets {*}[get_nets -quiet -of_objects $out]
+            }
+        }
+    }
+}
+
+set worst ""
+set worst_slew 0
+set over 0
+foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} {
+        continue
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst [get_full_name $pin]
+    }
+    if {$limit ne "" && $slew > $limit} {
+        incr over
+        if {$over <= 20} {
+            puts "  over the limit: [get_full_name $pin] [ps $slew] ps"
+        }
+    }
+}
+puts [format "clock tree pins: %d, worst slew %s ps at %s" [llength $pins] [ps $worst_slew] $worst]
+if {$limit eq ""} {
+    puts "$sdc_file sets no limit on clock slew"
+} else {
+    puts "limit from $sdc_file: $limit ps, $over pins over"
+    incr failures $over
+}
+
+if {$failures} {
+    puts "CLOCK FAIL: $mode $corner"
+    exit 1
+}
+puts "CLOCK PASS: $mode $corner"
