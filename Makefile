@@ -177,8 +177,10 @@ slvt: $(BUILD)/synth.v $(SLVT_NETLIST)
 	python3 scripts/slvt_share.py $(SLVT_NETLIST)
 
 # interval between coefficient sets, from the bench's figures
+THROUGHPUT_REPORT ?= build/signoff-bench/report.json
+
 throughput:
-	python3 scripts/check_throughput.py build/signoff-bench/report.json
+	python3 scripts/check_throughput.py $(THROUGHPUT_REPORT)
 
 # every check must fail on its bad inputs
 check-cases:
@@ -200,15 +202,19 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	done; done; test $$failed -eq 0
 
 # the whole sign-off, then the checks it leaves to the project, each counted
-SIGNOFF_STEPS := signoff-run check-tracks xcheck-final scan-shift slvt clock-report
+SIGNOFF_STEPS := signoff-run throughput check-tracks xcheck-final scan-shift slvt clock-report
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 signoff-run: $(BUILD)/final.gds $(BUILD)/final.def
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS)
 
 signoff: $(BUILD)/final.gds $(VIEW_FILES)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) $$step CHECK_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v; then passed=$$((passed + 1)); \
+	    if $(MAKE) $$step CHECK_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v \
+	        THROUGHPUT_REPORT=build/signoff/$(DESIGN)/report.json; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
