@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-floorplan \
-        check-floorplan-cases check-tracks xcheck xcheck-final scan-shift slvt check-cases throughput bench ci clean
+        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases throughput bench ci clean
 
 all: place equivalence
 
@@ -156,6 +156,15 @@ check-floorplan-cases:
 check-tracks:
 	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_tracks.tcl
 
+# setup and hold with a switching wire on every reserved M7 track, and the block as delivered
+trunk-timing: $(BUILD)/final.def flow/trunk_timing.tcl scripts/trunk_spef.py constraints/func.sdc
+	@mkdir -p $(BUILD)/logs
+	@failed=0; for wires in 0 1; do \
+	    $(STAGE_ENV) TRUNK_WIRES=$$wires openroad -exit -no_splash -threads $(THREADS) flow/trunk_timing.tcl \
+	        > $(BUILD)/logs/trunk_timing_$$wires.log 2>&1 || failed=1; \
+	    grep -E '^(m7 nets|nets coupled|delivered:|trunk:|max ss:|min ff:|PASS|FAIL|Error)' $(BUILD)/logs/trunk_timing_$$wires.log; \
+	done; exit $$failed
+
 # own checks: four-state reset, scan shift, SLVT share
 CHECK_ENV = SIM4='$(SIM4)' PLATFORM_DIR=$(PLATFORM_DIR)
 FINAL_NETLIST ?= $(BUILD)/detail_place.v
@@ -202,7 +211,7 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	done; done; test $$failed -eq 0
 
 # the whole sign-off, then the checks it leaves to the project, each counted
-SIGNOFF_STEPS := signoff-run throughput check-tracks xcheck-final scan-shift slvt clock-report
+SIGNOFF_STEPS := signoff-run throughput check-tracks trunk-timing xcheck-final scan-shift slvt clock-report
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=

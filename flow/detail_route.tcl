@@ -11,7 +11,7 @@ if {[check_antennas -report_file $antenna_report] > 0} {
     repair_antennas -jumper_only
 }
 
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -top_routing_layer M6 -verbose 1
 check_antennas -report_file $antenna_report
 global_connect
 

@@ -59,7 +59,7 @@ if {$setup_extracted < $setup_margin || $hold_extracted < $hold_margin} {
     }
     puts $out "nets routed again: $touched"
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -top_routing_layer M6 -verbose 1
     global_connect
 
     extract_parasitics -for_timing -ext_model_file $rules

@@ -285,6 +285,8 @@ for {set x 0} {$x + $trunk_width <= [to_dbu $width]} {incr x $trunk_pitch} {
     odb::dbObstruction_create $block $m7 $x 0 [expr {$x + $trunk_width}] [to_dbu $height]
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals and clocks stop at M6. In the SoC every free M7 track lies beside a switching
+# trunk wire, whose coupling the block's own extraction cannot see.
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 save_checkpoint floorplan

@@ -38,12 +38,12 @@ foreach inst [$block getInsts] {
 puts "M5 tracks blocked over macro pins: $blocked"
 
 # layer capacity
-# Unadjusted, the die uses 15% of its tracks and the one hot spot (105%) is the pin edge of
-# the middle banks. M2 and M3 keep room for pin access in the rows, and the rest is spread
-# upwards, which moved the hot spot to 101% with no overflow.
+# The hot spot is the pin edge of the middle banks, where the row is crossed over the banks
+# on M5 alone. M2 and M3 keep room for pin access in the rows, and the rest is spread upwards,
+# which leaves the hot spot at 109% with no overflow.
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.1
+set_global_routing_layer_adjustment M4-M6 0.1
 
 set report $build_dir/reports/global_route.rpt
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose

@@ -119,8 +119,14 @@ foreach side {max min} {
 }
 
 # worst paths through M7
+# A block with no wire on M7 meets the trunk only where M6 crosses it, so its worst paths
+# of all are reported instead.
+set through {}
+if {[llength $m7_timing_nets]} {
+    set through [list -through $m7_timing_nets]
+}
 proc m7_path {side scene} {
-    set ends [find_timing_paths -path_delay $side -scene $scene -through $::m7_timing_nets -sort_by_slack]
+    set ends [find_timing_paths -path_delay $side -scene $scene {*}$::through -sort_by_slack]
     if {![llength $ends]} {
         error "no $side path through M7 at $scene"
     }
@@ -150,12 +156,12 @@ proc m7_path {side scene} {
         format "%s (%.2f fF)" $name [expr {[dict exists $::coupling $name] ? [dict get $::coupling $name] : 0}]
     }]
     return [format "%s %s: %.1f ps, %s to %s, M7 nets %s" $side $scene [sta::time_sta_ui [$end slack]] \
-        [get_full_name $start] [get_full_name [lindex $pins 0]] [join $coupled ", "]]
+        [get_full_name $start] [get_full_name [lindex $pins 0]] [expr {[llength $coupled] ? [join $coupled ", "] : "none"}]]
 }
 
 set report $out_dir/timing.rpt
-report_checks -path_delay max -scene ss -through $m7_timing_nets -fields {slew cap fanout net} > $report
-report_checks -path_delay min -scene ff -through $m7_timing_nets -fields {slew cap fanout net} >> $report
+report_checks -path_delay max -scene ss {*}$through -fields {slew cap fanout net} > $report
+report_checks -path_delay min -scene ff {*}$through -fields {slew cap fanout net} >> $report
 report_checks -path_delay max -scene ss -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scene ff -group_path_count 5 -format end >> $report
 
