@@ -9,20 +9,30 @@ included, macros excluded. Area is the core outline.
 
 .. table::
 
-   ===  ========  =====  ===================  ========  ========  =========  ==========  =====  ===================
-   run  commit    lanes  stage reached        WNS (ps)  TNS (ps)  hold (ps)  overflow    DRC    area (um)
-   ===  ========  =====  ===================  ========  ========  =========  ==========  =====  ===================
-   1    5bd5ad9   5      detailed placement   +2.4      0         -8.7       0.0999 gp   --     182.25 x 121.50
-   2    0e87cfc   4-6    detailed placement   --        --        --         --          --     see lane-count
-   3    de5281c   6      detailed placement   -40.7     -48.4     -9.5       0.0999 gp   --     189.54 x 126.36
-   4    0e87cfc   6      detailed placement   -33.8     -236.5    -10.5      0.0995 gp   --     189.54 x 126.36
-   5    0e87cfc   6      detailed placement   +19.3     0         -10.4      0.0995 gp   --     189.54 x 126.36
-   ===  ========  =====  ===================  ========  ========  =========  ==========  =====  ===================
+   ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
+   run  commit    lanes  stage reached           WNS (ps)  TNS (ps)  hold (ps)  overflow    DRC    area
+   ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
+   1    5bd5ad9   5      detailed placement      +2.4      0         --         0.0999 gp   --     182.25 x 121.50 um
+   2    595b320   4-6    detailed placement      --        --        --         --          --     see lane-count.rst
+   3    595b320   6      detailed placement      -40.7     -48.4     --         0.0999 gp   --     189.54 x 126.36 um
+   4    0e87cfc   6      detailed placement      -33.8     -236.5    --         0.0995 gp   --     189.54 x 126.36 um
+   5    0e87cfc   6      detailed placement      +19.3     0         --         0.0995 gp   --     189.54 x 126.36 um
+   6    --        5      GDS                     +109.6    0         +1.6       0 gr        0      50.2% utilization
+   7    88f6602   6      GDS, whole sign-off     -2510     -4820     -9.6       0 gr        10     51,583 cells, 52.7%
+   8    88f6602   6      GDS, whole sign-off     +16.2     0         +5.7       0 gr        0      52,143 cells, 52.9%
+   9    88f6602   6      GDS, whole sign-off     +37.4     0         +9.1       0 gr        0      53,249 cells, 53.3%
+   10   0a5b597   6      trunk timing on run 9   -70.3     --        -8.2       --          --     see trunk-timing.rst
+   ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
-"gp" is the global placer's final overflow; no global route had been run in these runs. DRC
-is counted only after detailed routing.
+"gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
+clocks, so their hold is not given. From run 7 on, WNS and hold are sign-off's worst over both
+modes and all corners with extracted parasitics, and DRC counts the markers sign-off judges.
+Run 7 missed in shift mode through a constraint (see routing.rst); run 6 was a five-lane trial
+with the flow's own extraction. Runs 3 and 4 used the commit named with LANES set to six.
 
 Records:
 
 - lane-count.rst: runs 1 and 2, the choice of six lanes.
 - placement-margin.rst: runs 3 to 5, the lanes' saturating add and the RVT swap.
+- routing.rst: runs 6 to 9, the bank pins, the first whole sign-off and the repair margins.
+- trunk-timing.rst: run 10, timing with a switching wire on every reserved M7 track.

@@ -1,6 +1,6 @@
-================================
+=============================
 Placement margin at six lanes
-================================
+=============================
 
 The first placement at six lanes (run 3) missed by 40.7 ps. Every failing path ran from a
 lane's bank read register through the 33-bit saturating add into the write-back register:
@@ -24,13 +24,13 @@ Run 5, with both changes, met the period at detailed placement:
 
 .. table::
 
-   ===  ===============  ==========  ========  ========  =====  =====
+   ===  ================  ==========  ========  ========  =====  ======
    run  synthesis margin  layout Vt   WNS (ps)  TNS (ps)  SLVT   cells
-   ===  ===============  ==========  ========  ========  =====  =====
-   3    5%               RVT first   -40.7     -48.4     --     47,680
-   4    12%              RVT first   -33.8     -236.5    --     48,425
-   5    12%              LVT, SLVT   +19.3     0         5.0%   48,179
-   ===  ===============  ==========  ========  ========  =====  =====
+   ===  ================  ==========  ========  ========  =====  ======
+   3    5%                RVT first   -40.7     -48.4     --     47,680
+   4    12%               RVT first   -33.8     -236.5    --     48,425
+   5    12%               LVT, SLVT   +19.3     0         5.0%   48,179
+   ===  ================  ==========  ========  ========  =====  ======
 
 Clocks were ideal in all three runs; the clock tree, repair and routing come next. The SLVT
 share is from the project's own count on the placed netlist.
