@@ -6,11 +6,11 @@ The plan of Quarto-ACE was reviewed against the requirements before any
 design work. The reviewers worked concrete cases through the plan and reported
 only faults that they could show. A first review found R1 to R13 and a second
 review of the corrected plan found S1 to S6. The specification and the
-interface specification carry every fix, and S5 is still open. A later change
+interface specification carry every fix. A later change
 to the architecture gets the same review.
 
 The last column names the testbench run (``+test=NAME``), the project's own
-check or the sign-off run that covers the case. Every case but S5 has one.
+check or the sign-off run that covers the case.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -127,7 +127,8 @@ check or the sign-off run that covers the case. Every case but S5 has one.
        504 bits.
      - medium
      - The term bus has its own band of about 20 um beside the bank row and
-       crosses the row only vertically, on M5 and M7.
+       crosses the row only vertically, on M5 (on M3 and M5 between the
+       banks).
      - global route and routing checks of the whole sign-off run
    * - R11
      - Selecting one of three groups in crossbar cycle 2 registers a whole
@@ -197,11 +198,12 @@ check or the sign-off run that covers the case. Every case but S5 has one.
        wires on the reserved M7 tracks, so their coupling to the block's own
        wires is never timed.
      - medium
-     - Open. No timing run with the top level's wires on the reserved
-       tracks has been made, so the block's sign-off timing leaves this
-       coupling out. A run on a copy of the routed database, with a wire on
-       every reserved track as a switching neighbour, would cover it.
-     - none
+     - Fixed. A timing run on a copy of the routed database puts a wire on
+       every reserved track, doubles its coupling for setup and removes it
+       for hold. Routed up to M7 the block missed setup by 70 ps and hold by
+       8 ps, so signals and clocks now stop at M6, and the block meets both
+       with the trunk present (+28.4 ps setup at SS, +5.2 ps hold at FF).
+     - trunk timing (``make trunk-timing``, a step of ``make signoff``)
    * - S6
      - A single sequence number written after the set cannot show a mixed
        readback. A read that begins before an update and ends after it sees

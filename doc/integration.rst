@@ -90,7 +90,7 @@ the south edge. The scan pins of chains 0 to 10 are spread along the south
 edge, each under the strip of the block where its chain is stitched, and those
 of chain 11 sit 3 um either side of ``core_clk``. ``core_clk`` enters at the
 middle of the south edge and ``reg_clk`` at the middle of the north edge. The
-block's signal routing uses M2 to M7.
+block's signal routing uses M2 to M6, and its clock routing M4 to M6.
 
 
 Reserved M7 tracks
@@ -101,10 +101,11 @@ trunk between the front end and the SerDes. M7 is vertical, and the reserved
 tracks lie at x = 0.016 + 0.192k um from the west edge of the macro, for every
 k that falls inside it, which is 988 tracks. No shape of the block, signal or
 supply, lies on them, and the abstract LEF leaves them open. The trunk can
-therefore cross the macro from south to north on these tracks. The block's own
-M7 wires run on the two tracks between each pair of reserved tracks, so every
-trunk wire has block wires as neighbours. The block's sign-off timing does not
-include the coupling from the trunk (plan review, finding S5).
+therefore cross the macro from south to north on these tracks. The block has
+no signal or clock wire on M7, only supply via landings between the reserved
+tracks, so the trunk meets the block's wires only where M6 crosses under it.
+The block meets setup and hold with a switching wire on every reserved track
+(plan review, finding S5).
 
 
 Power

@@ -790,21 +790,30 @@ west end of the first pin channel to the east halo of the last bank. A soft
 placement blockage keeps global placement out of it, so that M4 and M6 stay
 free for the bus. A density limit would do the same, but it would leave the
 band's tap cells under a blockage. The bus crosses the bank row only
-vertically, on M5 and M7. Over a macro only M5 to M7 carry signals, so no bus
-runs east over the bank row.
+vertically, on M5 over the banks and on M3 and M5 in the gaps between them.
+Over a macro only M5 and M6 carry signals, so no bus runs east over the bank
+row.
 
 Reserved M7 tracks
 ------------------
 
-Signals route on M2 to M7, and clock wires on M4 to M7. The top level takes
-every third M7 track across the whole block for the sample trunk between the
-front end and the SerDes. M7 is vertical with a 64 nm pitch and a 16 nm
+The top level takes every third M7 track across the whole block for the
+sample trunk between the front end and the SerDes. M7 is vertical with a 64 nm pitch and a 16 nm
 offset, so the reserved tracks lie at x = 0.016 + 0.192k um from the west edge
 of the die (k = 0, 1, 2 and so on), which is 988 tracks at 189.54 um. A routing
 blockage of the wire width (32 nm) covers each of them. No shape of any net,
 signal or supply, lies on them, and the abstract LEF leaves them open. A
 script on the routed database counts the signal and supply shapes on these
 tracks, and the count must be zero.
+
+Signals route on M2 to M6, and clock wires on M4 to M6, although the
+requirements allow M7. Every free M7 track lies beside a reserved one, so in
+the SoC every M7 wire of the block would have a switching trunk wire as its
+neighbour, whose coupling the block's own extraction cannot see. Routed up to
+M7, the block missed setup at SS by 70 ps and hold at FF by 8 ps once a
+switching wire was timed on every reserved track. With no wire on M7 it meets
+both, and the same timing run stays part of sign-off. M7 keeps only the
+supply via landings between the reserved tracks.
 
 Power grid
 ----------
