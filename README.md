@@ -10,44 +10,48 @@ PIM canceller. Every result is bit-exact against the reference model in `model/`
 hardened flat in ASAP7 as the macro `quarto_ace` for 1.1 GHz at the slow corner, with four
 256x64 capture RAMs and six 128x64 register-file banks.
 
-![placed block, six lanes](runs/placed.png)
+![placed block after the clock tree, six lanes](runs/placed.png)
 
-The picture is the detailed placement of run 5 (see `runs/index.rst`): capture RAMs at the
-west edge, the six lane banks across the middle with the term-bus band below them, the solver
-to the east.
+The picture is the block after the clock tree in the run recorded in `runs/signoff.csv`:
+capture RAMs at the west edge, the six lane banks across the middle with the term-bus band
+below them, the solver to the east.
 
 ## Targets and results
 
-Figures are from commit 0e87cfc and the runs named; "open" means not yet measured or not met.
+Figures are from the whole sign-off run on commit 367ba35 (run 11 in `runs/index.rst`,
+recorded in `runs/signoff.csv`) unless the row names another source.
 
-| target | limit | measured | from | status |
-|---|---|---|---|---|
-| bit-exact coefficients, DPD and PIM jobs | every bench run | 12 of 12 bench items pass | sign-off bench, commit 0e87cfc | met on RTL |
-| lanes | 4 to 6 | 6 | bench capability read | met |
-| interval between coefficient sets | 1,024 x 39 + 9,000 = 48,936 cycles | 42,731 cycles | bench workload run | met |
-| core clock setup at SS with OCV | 909 ps | +19.3 ps at detailed placement, ideal clocks | run 5 | open until routed |
-| hold at SS and FF | 8 ps uncertainty | not measured (no clock tree yet) | | open |
-| register port clock | 5 ns, asynchronous | constrained; crossings bounded to 909 ps | early sign-off run | open until routed |
-| port budgets (west 320 ps, east 410 ps, north 2.0 ns) | SDC from mean clock arrival | constrained, early run passes | early sign-off run | open until routed |
-| modes and scan | func and shift, 12 chains | 12 chains (701 to 702 flops on core_clk, 87 on reg_clk), shift simulation passes | make scan-shift, run 1 | met on placement |
-| outline | 1.5:1 at 46% starting utilization | 189.54 x 126.36 um, 46.1% | run 5 | met (frozen at RTL freeze) |
-| routing layers and reserved M7 tracks | signals M1 to M7, every third M7 track free | blockages on every reserved track, 0 shapes after placement | make check-floorplan, check-tracks | open until routed |
-| SLVT share | at most 32% of cells | 5.0% | run 5, scripts/slvt_share.py | met on placement |
-| static IR drop | at most 3% per rail, SRAMs at 4 mW | not measured | | open |
-| placed cells | about 53,000 (estimate) | 48,179 before the clock tree | run 5 | estimate |
-| sign-off | SIGNOFF PASS | not run on a routed layout | | open |
+| target | limit | measured | status |
+|---|---|---|---|
+| bit-exact coefficients, DPD and PIM jobs | every bench run | 12 of 12 bench items, gate-level runs 16 of 16 | met |
+| lanes | 4 to 6 | 6 | met |
+| interval between coefficient sets | 1,024 x 39 + 9,000 = 48,936 cycles | 42,731 cycles (own check; sign-off cannot read the locked formula) | met, goal open with a `tool:` row |
+| core clock setup at SS with 5% OCV, both modes | 909 ps, 27.3 ps uncertainty | worst slack +27.4 ps | met |
+| hold at SS and FF | 8 ps uncertainty | worst slack +7.2 ps | met |
+| port budgets (west 320 ps, east 410 ps, north 2.0 ns), port register skew | from the mean clock arrival, within 5% | 9.2 ps worst port register skew at SS | met |
+| setup and hold with the SoC's trunk on every reserved M7 track | 0 ps | +28.4 ps setup at SS, +5.2 ps hold at FF | met (own check, `make trunk-timing`) |
+| modes and scan | func and shift, 12 chains | 12 chains, shift simulation through all of them passes | met |
+| outline | 1.5:1 at 46% starting utilization | 189.54 x 126.36 um, 46.1% at freeze, 53.3% placed | met |
+| routing layers, reserved M7 tracks | signals M1 to M7, every third M7 track free | signals M2 to M6, 0 signal and 0 supply shapes on the reserved tracks | met |
+| SLVT share | at most 32% of cells | under 1% of the final netlist | met |
+| static IR drop, SRAMs at 4 mW | at most 3% per rail | VDD 2.27%, VSS 2.73% (estimate: typical-only SRAM views) | met |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS passes | met |
+| placed cells | about 53,000 (estimate) | 53,160 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the locked goal on the set interval stays open | not signed off |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model and its vectors, the full RTL at six
-lanes, the self-checking testbench passing through sign-off's bench check, constraints for both
-modes, and the flow through detailed placement with its floorplan, scan, equivalence and early
-sign-off checks, all run by CI.
+Closed: the specification and review table (`doc/`), the reference model and its vectors, the
+full RTL at six lanes (frozen), the testbench with coverage and mutants, constraints for both
+modes, the flow from synthesis to GDS with its ECO stage and hand-off views, and every check of
+the whole sign-off run but one.
 
-Open: the clock tree, routing, GDS and hand-off views, the whole sign-off run and the targets
-that need a routed layout (timing with extracted parasitics, hold, IR drop, DRC and LVS, the
-track check on the routed database). Open items of the sign-off command stand in
-`signoff/pending` and the bench's in `tb/pending`.
+Open: the block is not signed off. The locked goal `set_overhead_cycles` uses `ceil()`, which
+the sign-off command's formulas do not take, so the goal ends in an error at every run; it
+stands in `tb/pending` with a `tool:` reason, and `scripts/check_throughput.py` stands in for
+it. Not checked: shift mode with the trunk wires, crosstalk noise on quiet nets, and flat timing
+with the SoC top level. Figures that involve the SRAMs rest on their typical-only views and are
+estimates.
 
 ## Building and testing
 
@@ -55,12 +59,14 @@ The test command is
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the project's own checks
-(four-state reset check, scan shift, SLVT share, floorplan and track checks, each also shown to
-fail on its bad inputs in `tests/cases/`), the flow from synthesis through detailed placement,
-equivalence of the placed netlist against the RTL, and the early sign-off run on the placed
-DEF. It ends with a line counting passed and failed steps. `make` rebuilds every result from
-the committed files into `build/`.
+It runs the bench, coverage and mutants through the sign-off command, the throughput check,
+the project's own checks (four-state reset check, scan shift, SLVT share, floorplan and track
+checks, each also shown to fail on its bad inputs in `tests/cases/`), the flow from synthesis
+through detailed placement, equivalence of the placed netlist against the RTL, and the early
+sign-off run on the placed DEF. It ends with a line counting passed and failed steps. `make`
+rebuilds every result from the committed files into `build/`; `make signoff` rebuilds to GDS
+and the hand-off views and runs the whole sign-off with the project's own checks on the routed
+layout (reserved tracks, trunk timing, four-state reset, scan shift, SLVT share, clock report).
 
 The project needs the installed sign-off command `signoff` (it judges every result; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools
@@ -79,6 +85,6 @@ four tools lives in `tools/`.
 | `constraints/` | one SDC per mode, and the flow's |
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks and the picture script |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits; the pending list is `tb/pending` |
 | `tools/` | the tool layer: make include, synthesis script, hooks, log excerpts |
 | `runs/` | the run table and the records of the runs that decided something |
