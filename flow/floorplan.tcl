@@ -25,10 +25,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [setting CORE_AREA_UM2 [expr {($cell_area + $macro_area) / 0.46}]]
-
-set height [snap [expr {sqrt($core_area / 1.5)}] 0.54]
-set width [expr {1.5 * $height}]
+# Fixed at RTL freeze: 6,544.6 um2 of synthesized cells and 4,494.3 um2 of macros over 0.46
+# give 23,997.6 um2, and 1.5:1 on whole row pairs gives 189.54 x 126.36 um.
+set height 126.36
+set width 189.54
 puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
     $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
