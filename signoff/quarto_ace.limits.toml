@@ -74,8 +74,18 @@ value = "bench_lanes"
 min = 4
 max = 6
 
-# one coefficient set per accumulation time plus 9,000 cycles, both jobs alternating
+# one coefficient set per accumulation time plus 9,000 cycles, both jobs alternating.
+# An accumulation takes ceil(230 / lanes) cycles per sample: 58, 46 and 39 at four, five
+# and six lanes. Formulas have no ceil, so the quadratic through those three points
+# stands in for it, exact over the lane range of the goal above.
 [[goal]]
 figure = "set_overhead_cycles"
-value = "bench_set_cycles - 1024 * ceil(230 / bench_lanes)"
+value = "bench_set_cycles - 1024 * (2.5 * bench_lanes ** 2 - 34.5 * bench_lanes + 156)"
 max = 9000
+
+# outline fixed at RTL freeze: 1.5:1 at 46% starting utilization on whole row pairs,
+# 189.54 x 126.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 23950
+max = 23951
