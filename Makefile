@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-floorplan \
-        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases throughput bench ci clean
+        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases bench ci clean
 
 all: place equivalence
 
@@ -185,15 +185,8 @@ slvt: $(BUILD)/synth.v $(SLVT_NETLIST)
 	python3 scripts/slvt_share.py $(BUILD)/synth.v
 	python3 scripts/slvt_share.py $(SLVT_NETLIST)
 
-# interval between coefficient sets, from the bench's figures
-THROUGHPUT_REPORT ?= build/signoff-bench/report.json
-
-throughput:
-	python3 scripts/check_throughput.py $(THROUGHPUT_REPORT)
-
 # every check must fail on its bad inputs
 check-cases:
-	! python3 scripts/check_throughput.py tests/cases/check_throughput_slow.json
 	$(CHECK_ENV) scripts/xcheck.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
@@ -211,7 +204,7 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	done; done; test $$failed -eq 0
 
 # the whole sign-off, then the checks it leaves to the project, each counted
-SIGNOFF_STEPS := signoff-run throughput check-tracks trunk-timing xcheck-final scan-shift slvt clock-report
+SIGNOFF_STEPS := signoff-run check-tracks trunk-timing xcheck-final scan-shift slvt clock-report
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -222,8 +215,8 @@ signoff-run: $(BUILD)/final.gds $(BUILD)/final.def
 signoff: $(BUILD)/final.gds $(VIEW_FILES)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) $$step CHECK_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v \
-	        THROUGHPUT_REPORT=build/signoff/$(DESIGN)/report.json; then passed=$$((passed + 1)); \
+	    if $(MAKE) $$step CHECK_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v; then \
+	        passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -238,7 +231,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # everything that continuous integration runs, each step counted
-CI_STEPS := bench throughput xcheck check-cases place checks scan-shift slvt equivalence early
+CI_STEPS := bench xcheck check-cases place checks scan-shift slvt equivalence early
 
 ci:
 	@passed=0; failed=0; \

@@ -945,3 +945,9 @@ under the target. The interval is made of:
 
 At five lanes the same run measured 49,901 cycles against 56,104 (run record
 "Lane count").
+
+The sign-off goal on the interval subtracts the accumulation time from the
+measured interval and holds the rest to 9,000 cycles. Because its formulas
+have no ceiling function, the goal writes S as the quadratic through the
+three points of the table above, 2.5 x LANES^2 - 34.5 x LANES + 156, which is
+exact for four to six lanes.

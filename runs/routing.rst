@@ -39,8 +39,9 @@ merge had copied from the LEF into the empty macro cells. The merge now leaves a
 a layout as an empty cell. Detailed placement now buffers every input that meets logic. The
 shift-mode miss came from the constraints, which gave the reset pins the 3 ns shift budget
 and then held them to the 909 ps crossing bound (fixed in e8de398). The other failures were
-the crossing entry for shift mode, mutants (fixed in 68c5211), the locked goal whose formula
-sign-off cannot read, and the missing record.
+the crossing entry for shift mode, mutants (fixed in 68c5211), the locked goal on the set
+interval, whose formula then used ceil() and so could not be evaluated (the limit has since
+been corrected, see run 12), and the missing record.
 
 Repair margins (runs 8 and 9)
 =============================

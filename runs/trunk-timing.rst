@@ -63,8 +63,8 @@ edge of bank 3) and detailed routing ended with 0 violations.
    ========================================  ============  ============
 
 Run 11 is the whole sign-off on this layout, recorded in runs/signoff.csv: every check
-passed but the locked goal on the set interval, which stays open because its formula uses
-ceil(). The trunk timing is a step of make signoff and passed there:
+passed but the locked goal on the set interval, whose formula then used ceil() and could not
+be evaluated (the limit has since been corrected, see run 12 in index.rst). The trunk timing is a step of make signoff and passed there:
 
 ::
 

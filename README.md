@@ -25,7 +25,7 @@ recorded in `runs/signoff.csv`) unless the row names another source.
 |---|---|---|---|
 | bit-exact coefficients, DPD and PIM jobs | every bench run | 12 of 12 bench items, gate-level runs 16 of 16 | met |
 | lanes | 4 to 6 | 6 | met |
-| interval between coefficient sets | 1,024 x 39 + 9,000 = 48,936 cycles | 42,731 cycles (own check; sign-off cannot read the locked formula) | met, goal open with a `tool:` row |
+| interval between coefficient sets | 1,024 x 39 + 9,000 = 48,936 cycles | 42,731 cycles, 2,795 over the accumulation time (bench workload run) | met |
 | core clock setup at SS with 5% OCV, both modes | 909 ps, 27.3 ps uncertainty | worst slack +27.4 ps | met |
 | hold at SS and FF | 8 ps uncertainty | worst slack +7.2 ps | met |
 | port budgets (west 320 ps, east 410 ps, north 2.0 ns), port register skew | from the mean clock arrival, within 5% | 9.2 ps worst port register skew at SS | met |
@@ -46,12 +46,12 @@ full RTL at six lanes (frozen), the testbench with coverage and mutants, constra
 modes, the flow from synthesis to GDS with its ECO stage and hand-off views, and every check of
 the whole sign-off run but one.
 
-Open: the block is not signed off. The locked goal `set_overhead_cycles` uses `ceil()`, which
-the sign-off command's formulas do not take, so the goal ends in an error at every run; it
-stands in `tb/pending` with a `tool:` reason, and `scripts/check_throughput.py` stands in for
-it. Not checked: shift mode with the trunk wires, crosstalk noise on quiet nets, and flat timing
-with the SoC top level. Figures that involve the SRAMs rest on their typical-only views and are
-estimates.
+Open: the block is not signed off yet. The last whole sign-off run (run 11) predates the
+corrected locked limits, in which the goal on the set interval no longer uses `ceil()` and the
+outline is a goal of its own; the pending list is now empty. Not checked: shift mode with the
+trunk wires and crosstalk noise on quiet nets. Flat timing across a hierarchy does not apply,
+because the block is flat and is the only level of this project. Figures that involve the
+SRAMs rest on their typical-only views and are estimates.
 
 ## Building and testing
 
@@ -59,7 +59,7 @@ The test command is
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the throughput check,
+It runs the bench, coverage and mutants through the sign-off command,
 the project's own checks (four-state reset check, scan shift, SLVT share, floorplan and track
 checks, each also shown to fail on its bad inputs in `tests/cases/`), the flow from synthesis
 through detailed placement, equivalence of the placed netlist against the RTL, and the early
@@ -85,6 +85,6 @@ four tools lives in `tools/`.
 | `constraints/` | one SDC per mode, and the flow's |
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks and the picture script |
-| `signoff/` | the sign-off configuration and the locked limits; the pending list is `tb/pending` |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `tools/` | the tool layer: make include, synthesis script, hooks, log excerpts |
 | `runs/` | the run table and the records of the runs that decided something |
