@@ -10,11 +10,12 @@ PIM canceller. Every result is bit-exact against the reference model in `model/`
 hardened flat in ASAP7 as the macro `quarto_ace` for 1.1 GHz at the slow corner, with four
 256x64 capture RAMs and six 128x64 register-file banks.
 
-![placed block after the clock tree, six lanes](runs/placed.png)
+![routed block, M4 to M7](runs/routed.png)
 
-The picture is the block after the clock tree in the run recorded in `runs/signoff.csv`:
-capture RAMs at the west edge, the six lane banks across the middle with the term-bus band
-below them, the solver to the east.
+The picture is the routed block of the run recorded in `runs/signoff.csv`, drawn by
+`make picture` with the cells, the macros and the wires on M4 to M7: capture RAMs at the west
+edge, the six lane banks across the middle, the solver to the east. M7 holds only supply via
+landings between the reserved tracks, which are too narrow to show at this scale.
 
 ## Targets and results
 
