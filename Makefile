@@ -157,13 +157,20 @@ check-tracks:
 	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_tracks.tcl
 
 # setup and hold with a switching wire on every reserved M7 track, and the block as delivered
-trunk-timing: $(BUILD)/final.def flow/trunk_timing.tcl scripts/trunk_spef.py constraints/func.sdc
-	@mkdir -p $(BUILD)/logs
-	@failed=0; for wires in 0 1; do \
-	    $(STAGE_ENV) TRUNK_WIRES=$$wires openroad -exit -no_splash -threads $(THREADS) flow/trunk_timing.tcl \
-	        > $(BUILD)/logs/trunk_timing_$$wires.log 2>&1 || failed=1; \
-	    grep -E '^(m7 nets|nets coupled|delivered:|trunk:|max ss:|min ff:|PASS|FAIL|Error)' $(BUILD)/logs/trunk_timing_$$wires.log; \
-	done; exit $$failed
+# each mode in a session of its own, as delivered (no wires) and with the trunk
+TRUNK_DEF ?= $(BUILD)/final.def
+TRUNK_DIR ?= $(BUILD)/trunk
+
+trunk-timing: $(TRUNK_DEF) flow/trunk_timing.tcl scripts/trunk_spef.py constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(TRUNK_DIR)
+	@failed=0; for wires in 0 1; do for mode in func shift; do \
+	    log=$(TRUNK_DIR)/trunk_timing_$${mode}_$$wires.log; \
+	    $(STAGE_ENV) TRUNK_DEF=$(TRUNK_DEF) TRUNK_DIR=$(TRUNK_DIR) TRUNK_WIRES=$$wires TRUNK_MODE=$$mode \
+	        openroad -exit -no_splash -threads $(THREADS) flow/trunk_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(m7 nets|nets coupled|noise:|(func|shift) (delivered|trunk)|PASS|FAIL|Error)' $$log; \
+	    grep -q "^PASS trunk timing, $$mode " $$log || failed=1; \
+	done; done; exit $$failed
+
 
 # own checks: four-state reset, scan shift, SLVT share
 CHECK_ENV = SIM4='$(SIM4)' PLATFORM_DIR=$(PLATFORM_DIR)

@@ -3,11 +3,23 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 
 set routed_def [setting TRUNK_DEF $build_dir/final.def]
-set trunk_sdc [setting TRUNK_SDC [setting SDC_FUNC constraints/func.sdc]]
 set with_trunk [setting TRUNK_WIRES 1]
 set miller [setting TRUNK_MILLER 2]
 set variant [expr {$with_trunk ? "trunk" : "delivered"}]
-set out_dir [setting TRUNK_DIR $build_dir/trunk]/$variant
+
+# One mode a session, because a second read_sdc adds to the first. Shift runs at 100 MHz, so
+# its setup is checked at SS and its hold at FF only.
+set mode [setting TRUNK_MODE func]
+set mode_checks {
+    func {max ss max ff min ss min ff}
+    shift {max ss min ff}
+}
+if {![dict exists $mode_checks $mode]} {
+    error "unknown mode $mode"
+}
+set checks [dict get $mode_checks $mode]
+set mode_sdc [setting TRUNK_SDC [setting SDC_[string toupper $mode] constraints/$mode.sdc]]
+set out_dir [setting TRUNK_DIR $build_dir/trunk]/$variant/$mode
 file mkdir $out_dir
 
 read_def $routed_def
@@ -72,13 +84,20 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -coupling_thresh
 set spef $out_dir/extracted.spef
 write_spef $spef
 
+# The share of each victim's capacitance that couples to the trunk bounds its noise. It is
+# reported with func alone, because every mode has the same extraction.
+set noise {}
+if {$mode eq "func"} {
+    set noise [list --noise $out_dir/noise.txt]
+}
+
 # trunk coupling, late and early
 # A switching trunk can slow or speed any net beside it, so the late parasitics count each
 # trunk coupling at the Miller factor (opposite switching) and the early ones at zero
 # (switching with the victim). Setup then sees a slow launch and data path against a fast
 # capture clock, and hold the reverse. Other coupling stays as extracted and is grounded.
 exec python3 scripts/trunk_spef.py $spef --trunk trunk_ --expect $trunk_count --miller $miller \
-    --late $out_dir/late.spef --early $out_dir/early.spef --victims $out_dir/victims.txt >@ stdout
+    --late $out_dir/late.spef --early $out_dir/early.spef --victims $out_dir/victims.txt {*}$noise >@ stdout
 
 set coupling {}
 set victims [open $out_dir/victims.txt]
@@ -95,8 +114,11 @@ proc read_parasitics {} {
     }
 }
 read_parasitics
-read_sdc $trunk_sdc
+read_sdc $mode_sdc
 read_parasitics
+if {![llength [all_clocks]]} {
+    error "$mode_sdc defines no clock"
+}
 
 set m7_timing_nets {}
 foreach net $m7_nets {
@@ -108,14 +130,15 @@ if {[llength $m7_timing_nets] != [llength $m7_nets]} {
 
 # worst slacks
 set slacks {}
-foreach side {max min} {
-    foreach scene {ss ff} {
-        set value [worst_slack -$side -scene $scene]
-        if {![string is double -strict $value] || abs($value) > 1e6} {
-            error "no $side path at $scene"
-        }
-        dict set slacks $side $scene $value
+foreach {side scene} $checks {
+    if {$scene ni [get_scenes]} {
+        error "no corner $scene"
     }
+    set value [worst_slack -$side -scene $scene]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "no $side path at $scene in $mode"
+    }
+    dict set slacks $side $scene $value
 }
 
 # worst paths through M7
@@ -165,15 +188,19 @@ report_checks -path_delay min -scene ff {*}$through -fields {slew cap fanout net
 report_checks -path_delay max -scene ss -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scene ff -group_path_count 5 -format end >> $report
 
-puts "m7 nets: [llength $m7_nets], $m7_clock_nets of them in clock trees"
-puts [format "%s: setup ss %.1f ps, setup ff %.1f ps, hold ss %.1f ps, hold ff %.1f ps" $variant \
-    [dict get $slacks max ss] [dict get $slacks max ff] [dict get $slacks min ss] [dict get $slacks min ff]]
-puts [m7_path max ss]
-puts [m7_path min ff]
+if {$mode eq "func"} {
+    puts "m7 nets: [llength $m7_nets], $m7_clock_nets of them in clock trees"
+}
+set figures [lmap {side scene} $checks {
+    format "%s %s %.1f ps" [dict get {max setup min hold} $side] $scene [dict get $slacks $side $scene]
+}]
+puts "$mode $variant: [join $figures {, }]"
+puts "$mode $variant [m7_path max ss]"
+puts "$mode $variant [m7_path min ff]"
 puts "paths in $report"
 set worst [tcl::mathfunc::min {*}[lmap {side scenes} $slacks { tcl::mathfunc::min {*}[dict values $scenes] }]]
 if {$worst < 0} {
-    puts "FAIL trunk timing"
+    puts "FAIL trunk timing, $mode $variant"
     exit 1
 }
-puts "PASS trunk timing"
+puts "PASS trunk timing, $mode $variant"
