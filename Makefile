@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-floorplan \
-        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases bench ci clean
+        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases bench ci picture excerpt clean
 
 all: place equivalence
 
@@ -156,6 +156,15 @@ check-floorplan-cases:
 check-tracks:
 	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_tracks.tcl
 
+# pin and obstruction shapes of the abstract LEF on the reserved M7 tracks, read by the open
+# tools as the chip flow will read them
+.PHONY: check-lef-tracks view-timing view-timing-case
+CHECK_LEF ?= $(VIEWS)/quarto_ace.lef
+check_lef_tracks = CHECK_LEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 1 scripts/check_lef_tracks.tcl
+
+check-lef-tracks:
+	$(call check_lef_tracks,$(CHECK_LEF))
+
 # setup and hold with a switching wire on every reserved M7 track, and the block as delivered
 # each mode in a session of its own, as delivered (no wires) and with the trunk
 TRUNK_DEF ?= $(BUILD)/final.def
@@ -171,6 +180,38 @@ trunk-timing: $(TRUNK_DEF) flow/trunk_timing.tcl scripts/trunk_spef.py constrain
 	    grep -q "^PASS trunk timing, $$mode " $$log || failed=1; \
 	done; done; exit $$failed
 
+# interface timing of the Liberty views against the routed block; each corner, and the
+# block and its view, in a timer session of their own
+VIEW_TIMING_DIR ?= $(BUILD)/view_timing
+VIEW_TIMING_CORNERS := ss ff
+VIEW_TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(VIEW_TIMING_DIR)
+TIMER = sta -no_splash -threads $(THREADS) -exit
+
+$(VIEW_TIMING_DIR)/block_%.tsv: $(BUILD)/final.v $(BUILD)/final.spef scripts/view_timing.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	@$(VIEW_TIMING_ENV) TIMING_SIDE=block CORNER=$* NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef \
+	    $(TIMER) scripts/view_timing.tcl > $(@D)/block_$*.log 2>&1 || { tail -5 $(@D)/block_$*.log; exit 1; }
+
+$(VIEW_TIMING_DIR)/view_%.tsv: $(VIEWS)/quarto_ace_%.lib scripts/view_timing.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	@$(VIEW_TIMING_ENV) TIMING_SIDE=view CORNER=$* VIEW_LIB=$< \
+	    $(TIMER) scripts/view_timing.tcl > $(@D)/view_$*.log 2>&1 || { tail -5 $(@D)/view_$*.log; exit 1; }
+
+view-timing: $(foreach corner,$(VIEW_TIMING_CORNERS),$(VIEW_TIMING_DIR)/block_$(corner).tsv $(VIEW_TIMING_DIR)/view_$(corner).tsv)
+	python3 scripts/view_timing.py $(VIEW_TIMING_DIR)
+
+# the SS view with the late clock-to-output of coef_valid 30 ps slower must be refused
+VIEW_CASE_DIR = $(VIEW_TIMING_DIR)/case
+
+view-timing-case: $(VIEW_TIMING_DIR)/block_ss.tsv $(VIEWS)/quarto_ace_ss.lib
+	@mkdir -p $(VIEW_CASE_DIR)
+	python3 tests/cases/view_timing_slow_coef_valid.py < $(VIEWS)/quarto_ace_ss.lib > $(VIEW_CASE_DIR)/quarto_ace_ss.lib
+	@PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(VIEW_CASE_DIR) TIMING_SIDE=view CORNER=ss VIEW_LIB=$(VIEW_CASE_DIR)/quarto_ace_ss.lib \
+	    $(TIMER) scripts/view_timing.tcl > $(VIEW_CASE_DIR)/view_ss.log 2>&1 || { tail -5 $(VIEW_CASE_DIR)/view_ss.log; exit 1; }
+	@out=$$(python3 scripts/view_timing.py $(VIEW_TIMING_DIR) $(VIEW_CASE_DIR) --corners ss); status=$$?; \
+	    echo "$$out" | grep -E '^  ss east outputs|FAIL|PASS'; \
+	    test $$status -ne 0 && echo "$$out" | grep -q '^  ss east outputs late: .* worst coef_valid' \
+	    && echo "tests/cases/view_timing_slow_coef_valid.py: refused"
 
 # own checks: four-state reset, scan shift, SLVT share
 CHECK_ENV = SIM4='$(SIM4)' PLATFORM_DIR=$(PLATFORM_DIR)
@@ -197,6 +238,10 @@ check-cases:
 	$(CHECK_ENV) scripts/xcheck.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
+	@case=tests/cases/check_lef_tracks_obstruction_on_track.lef; \
+	out=$$($(call check_lef_tracks,$$case) 2>&1); status=$$?; \
+	echo "$$out" | grep -E '^(  OBS|  PIN|FAIL|PASS)'; \
+	test $$status -ne 0 && echo "$$out" | grep -q '^FAIL lef tracks: 1 shapes on reserved tracks' && echo "$$case: refused"
 
 # clock tree of the routed design at every corner and mode
 CLOCK_CORNERS := ss tt ff
@@ -211,7 +256,7 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	done; done; test $$failed -eq 0
 
 # the whole sign-off, then the checks it leaves to the project, each counted
-SIGNOFF_STEPS := signoff-run check-tracks trunk-timing xcheck-final scan-shift slvt clock-report
+SIGNOFF_STEPS := signoff-run check-tracks check-lef-tracks trunk-timing view-timing xcheck-final scan-shift slvt clock-report
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -248,6 +293,17 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# picture of the routed block and report excerpts for runs/, from the last whole sign-off
+EXCERPT_RUN ?= the last whole sign-off run
+
+picture: $(BUILD)/final.def
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/routed.png PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_WIDTH=640 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+	    > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+excerpt:
+	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-quick

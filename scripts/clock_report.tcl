@@ -79,26 +79,45 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 puts [format "utilization %.1f%% of the core" [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
 
-# insertion delay and skew at the registers of each clock
+# insertion delay and skew, registers and SRAM clock pins apart
+# The minimum is the earliest early arrival and the maximum the latest late one, while the skew
+# is taken on late arrivals alone. Times count from the edge at the clock port, so they include
+# the driving cell of the constraints.
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set latencies {}
+    set sinks {registers {} srams {}}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival ne "INF"} {
-            lappend latencies $arrival
+        set kind registers
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+            set kind srams
         }
+        dict lappend sinks $kind $pin
     }
-    if {![llength $latencies]} {
-        puts "$name: no register reached"
-        incr failures
-        continue
+    foreach kind {registers srams} {
+        set early {}
+        set late {}
+        foreach pin [dict get $sinks $kind] {
+            set minimum [get_property $pin arrival_min_rise]
+            set maximum [get_property $pin arrival_max_rise]
+            if {$minimum ni {"" INF -INF} && $maximum ni {"" INF -INF}} {
+                lappend early $minimum
+                lappend late $maximum
+            }
+        }
+        if {![llength $late]} {
+            puts "$name $kind: none reached"
+            if {$kind eq "registers"} {
+                incr failures
+            }
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$late]
+        set high [tcl::mathfunc::max {*}$late]
+        set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        puts [format "%s %s: %d clock pins, insertion delay %s to %s ps, late %s to %s ps, mean %s ps, skew %s ps" \
+            $name $kind [llength $late] [ps [tcl::mathfunc::min {*}$early]] [ps $high] [ps $low] [ps $high] \
+            [ps $mean] [ps [expr {$high - $low}]]]
     }
-    set low [tcl::mathfunc::min {*}$latencies]
-    set high [tcl::mathfunc::max {*}$latencies]
-    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    puts [format "%s: %d registers, insertion delay %s to %s ps, mean %s ps, skew %s ps" \
-        $name [llength $latencies] [ps $low] [ps $high] [ps $mean] [ps [expr {$high - $low}]]]
 }
 report_clock_skew
 
