@@ -102,7 +102,7 @@ $(VIEWS)/quarto_ace.lef: $(BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
 	$(STAGE_ENV) VIEW=lef $(PNR) flow/views.tcl > $(BUILD)/logs/view_lef.log 2>&1 || { tail -20 $(BUILD)/logs/view_lef.log; exit 1; }
 
-$(VIEWS)/quarto_ace_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl constraints/func.sdc
+$(VIEWS)/quarto_ace_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(wildcard $(HOOK_DIR)/views.tcl) constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	$(STAGE_ENV) VIEW=liberty VIEW_CORNER=$* $(PNR) flow/views.tcl > $(BUILD)/logs/view_$*.log 2>&1 || { tail -20 $(BUILD)/logs/view_$*.log; exit 1; }
 

@@ -67,6 +67,7 @@ if {$view eq "lef"} {
 
     open_design final
     read_spef $build_dir/final.spef
+    source_hook views
     write_timing_model -library_name quarto_ace_$timing_corners $views_dir/quarto_ace_$timing_corners.lib
 } else {
     set mode [setting VIEW_MODE func]
