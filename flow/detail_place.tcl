@@ -6,7 +6,11 @@ source_hook detail_place
 # Under the sign-off aim the repairs leave an input alone whose outside the constraints
 # give, so every input that still meets logic other than a buffer or the data pin of a
 # flip-flop gets a buffer here (the scan input counts as logic at sign-off).
+# An input whose load lies more than 50 um from the pin gets one too. The Liberty view can
+# give such a net only as a lumped pin load, which made the reset input's setup arc 8 ps
+# pessimistic at 113 um.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -14,10 +18,16 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
         continue
     }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set logic 0
     foreach iterm [$net getITerms] {
         set load "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
         if {[$iterm isInputSignal] && ![regexp {^(BUF[^/]*/A|SDF[^/]*/D|DFF[^/]*/D)$} $load]} {
+            incr logic
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$distance > 50 * $dbu} {
             incr logic
         }
     }
