@@ -9,6 +9,11 @@ coefficient sets to the DPD actuator and the PIM canceller on its east edge,
 and is set up through a register port on its north edge. The ports, registers
 and protocols are given in the interface specification.
 
+Figures in these notes come from the layout of run 11 (commit 367ba35), its
+views and its whole sign-off run, unless a figure names another run. Figures
+that involve the SRAM macros are estimates, because the kit has only typical
+views of them.
+
 
 Hand-off views
 ==============
@@ -52,11 +57,47 @@ The files are written under ``build/quarto_ace/`` of the checkout.
      - the constraints of each mode as applied to the final netlist, with
        propagated clocks
 
-Each Liberty view is written with only its own corner loaded, from the
-extracted parasitics and the functional constraints without their input
-driving cell, so no arc carries the driver that the block's constraints
-assume. The kit has only a typical Liberty view of the SRAM macros, so every
-arc that passes through a capture RAM or a bank is an estimate.
+How the views are made
+----------------------
+
+Every view is made from the flow's final checkpoint, which holds the fill
+cells, and from the parasitics and the netlist that the last stage writes.
+``make views`` runs one router session for each LEF, Liberty and SDC view, and
+KLayout for the GDS.
+
+The GDS merge reads the final DEF with the kit's technology LEF and the LEF
+views of the three threshold-voltage libraries and of the two SRAM masters.
+Every standard cell is then replaced by its layout from the kit's GDS
+libraries. Any cell left without a layout stops the merge, except the two SRAM
+masters, which are written as empty cells of their own names. The top cell is
+``quarto_ace``, and the database unit is 0.25 nm, as in the kit's layer setup.
+
+The abstract LEF is written from the routed layout with every occupied layer
+turned into one obstruction over the whole block. The M7 obstruction is then
+replaced by strips 0.096 um wide at x = 0.064 + 0.192k um, one over each pair
+of free tracks between two reserved tracks. A strip ends at the edges of those
+tracks' wires, so a trunk wire keeps its 32 nm spacing on both sides.
+
+Each Liberty view is written in a session that loads only its own corner,
+because with both corners loaded the fast view took the slow clock-to-output
+times. It is made from the routed layout, the extracted parasitics and the
+functional constraints without their ``set_driving_cell`` lines, so no arc
+carries the input driver that the block's constraints assume. The kit has only
+a typical Liberty view of the SRAM macros, which is read into both corners, so
+every arc that passes through a capture RAM or a bank is an estimate.
+
+Each SDC view is the mode's constraints read on the routed layout with its
+parasitics and written out again with every object resolved in the final
+netlist. The clocks are propagated, and the port delays refer to the clock pin
+of one register near the mean clock arrival, as in the block's own
+constraints. The views keep the block's input driver (``BUFx2_ASAP7_75t_L``)
+and output load (5 fF), which the chip constraints should replace with the
+real ones.
+
+The netlist is written by the last stage without the fill cells, which hold no
+logic. It contains the tap cells, the stitched scan chains and the ten SRAM
+instances. The SPEF is extracted by the same stage with the kit's RC rules,
+and one set of rules serves both corners.
 
 
 Pins
@@ -64,33 +105,50 @@ Pins
 
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 12 88
+   :widths: 9 7 7 27 50
 
    * - edge
+     - layer
+     - bits
+     - pin centres (um)
      - ports
    * - west
+     - M4
+     - 76
+     - y = 14.508 to 17.388 and 109.548 to 113.772
      - ``cap_valid``, ``cap_first``, ``cap_id``, ``cap_basis_i``,
        ``cap_basis_q``, ``cap_target_i``, ``cap_target_q``, ``cap_req``,
        ``cap_job``, ``cap_req_id``
    * - east
+     - M4
+     - 41
+     - y = 77.292 to 107.244
      - ``coef_valid``, ``coef_job``, ``coef_index``, ``coef_last``,
        ``coef_i``, ``coef_q``, ``coef_ready``
    * - north
+     - M5
+     - 80
+     - x = 94.764 to 142.092
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_error``, ``reg_rdata``
    * - south
+     - M5
+     - 28
+     - x = 7.596 to 181.932
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
 
-The west and east pins are on M4, and the north and south pins on M5. The west
-pins lie outside the capture RAM stack and its halo, below y = 17.44 um and
-above y = 109.472 um. The north pins lie in the middle half of the edge.
-``core_rst_n``, ``scan_en`` and ``test_mode`` lie within 20 um of the middle of
-the south edge. The scan pins of chains 0 to 10 are spread along the south
-edge, each under the strip of the block where its chain is stitched, and those
-of chain 11 sit 3 um either side of ``core_clk``. ``core_clk`` enters at the
-middle of the south edge and ``reg_clk`` at the middle of the north edge. The
-block's signal routing uses M2 to M6, and its clock routing M4 to M6.
+Every signal pin is a 24 nm wide shape that reaches 84 nm into the block from
+its edge, on the edge's track grid. The LEF gives every signal pin, the clocks
+included, as USE SIGNAL. The west pins lie outside the capture RAM stack and
+its halo, below y = 17.44 um and above y = 109.472 um. The north pins lie in
+the middle half of the edge. ``core_rst_n``, ``scan_en`` and ``test_mode`` lie
+within 20 um of the middle of the south edge. The scan pins of chains 0 to 10
+are spread along the south edge, each under the strip of the block where its
+chain is stitched, and those of chain 11 sit 3 um either side of ``core_clk``.
+``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
+middle of the north edge. The block's signal routing uses M2 to M6, and its
+clock routing M4 to M6.
 
 
 Reserved M7 tracks
@@ -104,26 +162,134 @@ supply, lies on them, and the abstract LEF leaves them open. The trunk can
 therefore cross the macro from south to north on these tracks. The block has
 no signal or clock wire on M7, only supply via landings between the reserved
 tracks, so the trunk meets the block's wires only where M6 crosses under it.
-The block meets setup and hold with a switching wire on every reserved track
-(plan review, finding S5).
+
+The reserved tracks lie on the kit's M7 track grid (0.016 + 0.064n um) when the
+macro is placed R0 or MX with its x origin on a multiple of 0.064 um. A copy
+that is mirrored in x (MY or R180) needs an x origin 0.060 um above such a
+multiple instead, because the tracks do not lie symmetrically about the middle
+of the block.
+
+What the block assumes of the trunk
+-----------------------------------
+
+The block was timed with the trunk in place (run record "Timing with the M7
+trunk"). The timing run adds one minimum-width (32 nm) M7 wire on each of the
+988 reserved tracks of a copy of the routed layout, from the south edge to the
+north edge, and extracts the copy with coupling. Every coupling to a trunk
+wire is then doubled for late paths, as for a neighbour that switches the
+other way, and removed for early paths, as for one that switches with the
+victim. The functional mode is timed at SS and FF.
+
+.. list-table:: Timing with the trunk, layout of run 11
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - block as delivered
+     - with the trunk
+   * - setup at SS
+     - +29.4 ps
+     - +28.4 ps
+   * - setup at FF
+     - +253.4 ps
+     - +245.9 ps
+   * - hold at SS
+     - +14.0 ps
+     - +11.2 ps
+   * - hold at FF
+     - +5.7 ps
+     - +5.2 ps
+
+In that run 6,809 nets of the block couple to the trunk, with 1,236.6 fF in
+all, about 1.25 fF on each trunk wire. The abstract LEF does not carry this
+load, so the chip's own timing of the trunk must allow for it. The result
+holds for trunk wires of minimum width on the reserved tracks only. A wider
+trunk wire, or a chip wire on any other layer over the block, was not timed.
+What else the run leaves out is listed under Not checked.
 
 
 Power
 =====
 
-The supply pins are the block's vertical M9 straps, 25 for VDD and 25 for VSS,
-1.6 um wide at a pitch of 7.488 um. The first VDD strap is centred at
-x = 3.344 um from the west edge of the macro, and each VSS strap lies 2.688 um
-east of a VDD strap. The block's grid below them uses horizontal M8 straps and
-M1 and M2 rails. No supply strap of the block runs on M3 to M7. The chip grid
-must connect every M9 strap. The abstract LEF also lists the rails and the M8
-straps as ports of VDD and VSS, and the supply shapes reach 40 nm beyond the
-north and south edges.
+The supply pins are the block's vertical M9 straps, 25 for VDD and 25 for VSS.
+Each runs the full height of the block and ends up to 40 nm beyond the north
+and south edges. Positions are given from the west edge of the macro.
 
-The static IR drop of the block is at most 3% of the supply on each rail,
-measured from its M9 pins with each SRAM counted at 4 mW. This is the block's
-share only. The drop of the chip grid down to the M9 pins adds to it and must
-be budgeted by the chip team.
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 10 10 14 22 22 22
+
+   * - net
+     - layer
+     - width
+     - first centre
+     - last centre
+     - pitch
+   * - VDD
+     - M9
+     - 1.6 um
+     - x = 3.344 um
+     - x = 183.056 um
+     - 7.488 um
+   * - VSS
+     - M9
+     - 1.6 um
+     - x = 6.032 um
+     - x = 185.744 um
+     - 7.488 um
+
+Every strap centre lies on the second M7 track after a reserved one
+(x = 0.080 + 0.192k um), where the block's via stacks land between the
+reserved tracks. Below the straps the block's grid has horizontal M8 straps,
+0.1 um wide at a 10.8 um pitch (VDD from y = 5.805 um, each VSS 0.81 um above a
+VDD), and M1 and M2 rails on every row. No supply strap of the block runs on M3
+to M7.
+
+The chip grid must connect every M9 strap of both nets, from the Pad layer
+above or with M9 straps of its own that continue the block's straps across the
+north and south edges. The abstract LEF also lists the ends of the M8 straps
+and of the M1 and M2 rails at the east and west edges as pins of VDD and VSS.
+These ends are 40 nm and 18 nm long, and the block's drop was measured with the
+supply at the M9 straps alone, so the chip grid should not connect there.
+
+IR drop
+-------
+
+The block's limit is a static drop of 3% of the supply on each rail, measured
+from its M9 pins at TT with each SRAM counted at 4 mW. The whole sign-off of
+run 11 measured the following.
+
+.. list-table:: Static IR drop, run 11
+   :header-rows: 1
+   :widths: 10 14 14 42 20
+
+   * - rail
+     - drop
+     - of 0.70 V
+     - worst point
+     - limit
+   * - VDD
+     - 15.9 mV
+     - 2.27%
+     - bank of lane 5, at (161.044, 62.304) um
+     - 3%
+   * - VSS
+     - 19.1 mV
+     - 2.73%
+     - bank of lane 0, at (86.044, 61.920) um
+     - 3%
+
+The run holds every M9 pin at the ideal supply, so these figures are the
+block's share alone. The drop of the chip grid down to the M9 pins of each copy
+adds to it. The chip budget should therefore reserve the full 3% per rail for
+the block and hold its own drop to the pins within the rest, because the
+measured figures rest on the SRAMs' estimated power. VSS keeps 0.27 points
+below the limit and VDD 0.73 points.
+
+The same sign-off run gives the block's power in the testbench's sustained
+workload at TT as 109.5 mW, of which 88.9 mW is the SRAMs' share from their
+typical Liberty views. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 
 Clocks and budgets
@@ -131,17 +297,27 @@ Clocks and budgets
 
 .. list-table:: Clocks
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 20 20 20 40
 
    * - clock
-     - period
-     - notes
+     - functional period
+     - shift period
+     - setup uncertainty
    * - ``core_clk``
-     - 909 ps, 10 ns in shift
-     - setup at SS, hold at SS and FF, 5% OCV
+     - 909 ps
+     - 10 ns
+     - 27.3 ps, 300 ps in shift
    * - ``reg_clk``
-     - 5 ns, 10 ns in shift
-     - asynchronous to ``core_clk``
+     - 5 ns, asynchronous
+     - 10 ns
+     - 150 ps, 300 ps in shift
+
+Setup is timed at SS (0.63 V, 100 C), and hold at SS and FF (0.77 V, 0 C)
+with 8 ps of uncertainty. Cells and wires carry 5% OCV, and the SRAM macros
+10%, because their views are typical only. The two clocks are asynchronous in
+both modes. Every path between them is bounded to one core period (909 ps)
+without clock latency and has no hold check, because the register handshake
+holds its data until the synchronized request or acknowledge is seen.
 
 The port budgets are the delays allowed outside the block, counted from the
 clock edge at the port registers. The west edge has 320 ps each way, because
@@ -149,6 +325,511 @@ the front end abuts the macro. The east edge has 410 ps each way, because the
 actuators sit farther along the path. The register port has 2.0 ns each way.
 Every other port, and every port in the shift mode, has 30% of the period.
 The clock latency inside the macro is given in the Liberty views.
+
+
+Clock insertion delay
+=====================
+
+The insertion delays below were measured by the clock report that
+``make clock-report`` runs, on the routed layout of run 11 (commit 367ba35)
+with its extracted parasitics and the 5% derates of the constraints. They
+count from the clock edge at the macro's clock pin, which the constraints
+drive from a ``BUFx2_ASAP7_75t_L`` cell, so that cell's delay is included.
+The minimum is the earliest early arrival and the maximum the latest late
+arrival. The skew is the spread of the late arrivals. The shift mode gives the
+same figures as the functional mode.
+
+.. list-table:: Clock insertion delay, run 11 (commit 367ba35)
+   :header-rows: 1
+   :widths: 14 10 26 10 14 14 12
+
+   * - clock
+     - corner
+     - sinks
+     - pins
+     - minimum (ps)
+     - maximum (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - registers
+     - 9,083
+     - 208.9
+     - 286.5
+     - 38.6
+   * - ``core_clk``
+     - SS
+     - SRAM clock pins (estimate)
+     - 10
+     - 232.9
+     - 291.7
+     - 19.0
+   * - ``reg_clk``
+     - SS
+     - registers
+     - 87
+     - 59.6
+     - 72.8
+     - 1.2
+   * - ``core_clk``
+     - FF
+     - registers
+     - 9,083
+     - 128.6
+     - 174.0
+     - 24.0
+   * - ``core_clk``
+     - FF
+     - SRAM clock pins (estimate)
+     - 10
+     - 144.4
+     - 181.0
+     - 14.3
+   * - ``reg_clk``
+     - FF
+     - registers
+     - 87
+     - 34.2
+     - 41.6
+     - 1.2
+
+No SRAM is clocked by ``reg_clk``. The SRAM rows are estimates, because the
+load of the SRAM clock pins comes from their typical views.
+
+The port budgets count from the clock pin of one register near the mean
+arrival, which the constraints pick at each corner. The top must place its
+own port delays against the arrivals of that register.
+
+.. list-table:: Registers that the port budgets count from, run 11 (commit 367ba35)
+   :header-rows: 1
+   :widths: 10 14 48 14 14
+
+   * - corner
+     - clock
+     - register clock pin
+     - early (ps)
+     - late (ps)
+   * - SS
+     - ``core_clk``
+     - ``lanes[0].u_mac_lane.u_bank.read_data[13]$_DFFE_PP_/CLK``
+     - 224.6
+     - 263.9
+   * - SS
+     - ``reg_clk``
+     - ``u_reg_port.request_address[5]$_DFF_P_/CLK``
+     - 60.1
+     - 72.3
+   * - FF
+     - ``core_clk``
+     - ``u_crossbar.lane_path[2].operand_b3[7]$_DFF_P_/CLK``
+     - 138.6
+     - 161.9
+   * - FF
+     - ``reg_clk``
+     - ``u_reg_port.reg_ack$_SDFFE_PP0P_/CLK``
+     - 34.8
+     - 41.1
+
+
+Interface timing of the Liberty views
+=====================================
+
+``make view-timing`` compares the Liberty views with the routed block at SS
+and FF. The block is timed from its netlist, its SPEF and the functional
+constraints. Each view is timed as the only instance of a top whose ports are
+wired straight to the macro's pins, under the same constraints. Every session
+loads one corner only. For each port and edge the worst path is taken and
+referred to the port. An input gives its setup and hold constraint, counted
+from the clock edge at the macro's clock pin, and an output gives its late and
+early clock-to-output time. The two sides then differ only by the model.
+
+The views' clock-to-output arcs carry no derate, while their setup and hold
+arcs carry the block's own. The chip constraints must therefore apply the 5%
+cell derate to the macro as to every other cell, and the comparison does so.
+Without that derate the late clock-to-output at SS came out up to 20 ps below
+the block's, and the early one up to 19 ps above it.
+
+The router keeps its own forecast of sign-off in the database. At this supply
+the forecast scales late data delays by 0.94, and it delays the late edge of a
+gate whose other inputs switch near it. The Liberty views are written with the
+forecast switched off, so that every arc comes from the cell tables and the
+extracted wires as the sign-off timer reads them. Written with it, as in the
+earlier views, the setup arcs of the capture, register and scan inputs were
+optimistic, by up to 10.8 ps at SS. The falling setup arc of ``coef_ready``
+was 38.9 ps pessimistic, because the gate term fell on the enable of the clock
+gate ``u_solver.unit_gate``. With the late-data factor alone set to 1 the
+input arcs at SS agreed within 0.8 ps, and ``coef_ready`` agreed once the gate
+term was off too.
+
+.. list-table:: Worst setup difference of each port group, layout of run 11, views of commits 367ba35 (before) and 9d7ceae (after)
+   :header-rows: 1
+   :widths: 10 24 10 16 16
+
+   * - corner
+     - port group
+     - check
+     - before (ps)
+     - after (ps)
+   * - SS
+     - west capture inputs
+     - setup
+     - -10.8
+     - +0.8
+   * - SS
+     - ``coef_ready``
+     - setup
+     - +38.9
+     - +0.3
+   * - SS
+     - north inputs
+     - setup
+     - -4.1
+     - +0.2
+   * - SS
+     - scan and test
+     - setup
+     - -9.5
+     - -0.2
+   * - SS
+     - resets
+     - setup
+     - +4.5
+     - +8.4
+   * - FF
+     - west capture inputs
+     - setup
+     - -5.5
+     - +0.9
+   * - FF
+     - ``coef_ready``
+     - setup
+     - +20.8
+     - +0.1
+   * - FF
+     - north inputs
+     - setup
+     - -2.2
+     - +0.2
+   * - FF
+     - scan and test
+     - setup
+     - -4.8
+     - -0.2
+   * - FF
+     - resets
+     - setup
+     - +4.0
+     - +6.6
+
+An arc may differ from the block by more than 5 ps before the check fails.
+Where the view is right, the residue comes from the port driver loading the
+pin capacitance of the view in place of the extracted port net, and from table
+interpolation. Every setup, hold and clock-to-output arc outside the resets
+shows that residue, at most 1.3 ps at SS and 0.9 ps at FF. The limit of 5 ps
+is about four times this, and it stays below the 8 ps hold uncertainty, so an
+error that passes cannot use up the hold margin at the top. A check also fails
+where an arc has no counterpart on the other side, or where the view's arc
+together with the outside budget does not fit the period.
+
+The views still fail the check on the setup arcs of ``core_rst_n``, which are
+6.5 ps (rise) and 8.4 ps (fall) pessimistic at SS, and 5.6 and 6.6 ps at FF.
+The input buffer of ``core_rst_n`` (``rebuffer2``) is placed about 110 um from
+its pin on the south edge, and the net between them has 16.8 fF in the SPEF. A
+Liberty pin can only give that wire as a lumped capacitance (17.3 fF), which
+the driver at the top charges in full, while in the block the resistance of
+the wire shields part of it from the driver. The port's BUFx2 driver takes
+38.3 ps into the view's pin at SS, and 27.5 ps into the extracted net, behind
+which the wire adds 22.4 ps. The view keeps the full capacitance, because a
+smaller one would hide load from the slew and capacitance checks at the top.
+An input buffer next to the pin would remove the error, as at ``reg_rst_n``,
+whose arcs agree within 0.2 ps. The error is on the safe side.
+
+The tables give the largest setup or hold constraint of each port group, the
+largest late and the smallest early clock-to-output. The difference is the
+view's figure minus the block's, with the largest magnitude in the group. A
+negative difference in setup, hold or late clock-to-output, or a positive one
+in early clock-to-output, is optimistic. The slacks are the margin that is
+left when the outside budget is added, counted from the registers in the table
+above, once with the view's arc and once in the block.
+
+.. list-table:: Interface timing at SS, layout of run 11, views of commit 9d7ceae
+   :header-rows: 1
+   :widths: 22 10 7 11 11 13 13 13
+
+   * - port group
+     - check
+     - arcs
+     - view (ps)
+     - block (ps)
+     - difference (ps)
+     - slack, view (ps)
+     - slack, block (ps)
+   * - west capture inputs
+     - setup
+     - 140
+     - -27.4
+     - -27.3
+     - +0.8
+     - 328.6
+     - 328.5
+   * - west capture inputs
+     - hold
+     - 140
+     - 154.2
+     - 154.9
+     - -0.7
+     - 68.4
+     - 67.7
+   * - west outputs
+     - late
+     - 12
+     - 412.9
+     - 412.8
+     - +0.2
+     - 405.2
+     - 405.3
+   * - west outputs
+     - early
+     - 12
+     - 329.3
+     - 329.9
+     - -1.3
+     - 101.8
+     - 102.5
+   * - east outputs
+     - late
+     - 80
+     - 423.3
+     - 423.2
+     - +0.2
+     - 304.8
+     - 304.9
+   * - east outputs
+     - early
+     - 80
+     - 321.1
+     - 321.4
+     - -1.2
+     - 93.6
+     - 93.9
+   * - ``coef_ready``
+     - setup
+     - 2
+     - 139.2
+     - 139.0
+     - +0.3
+     - 72.3
+     - 72.4
+   * - ``coef_ready``
+     - hold
+     - 2
+     - 162.8
+     - 162.6
+     - +0.9
+     - 47.4
+     - 47.6
+   * - north inputs
+     - setup
+     - 88
+     - 35.9
+     - 35.9
+     - +0.2
+     - 2,742.3
+     - 2,742.4
+   * - north inputs
+     - hold
+     - 88
+     - 8.7
+     - 8.6
+     - +0.2
+     - 35.0
+     - 35.2
+   * - north outputs
+     - late
+     - 68
+     - 224.7
+     - 224.3
+     - +0.4
+     - 2,683.3
+     - 2,683.7
+   * - north outputs
+     - early
+     - 68
+     - 153.3
+     - 153.7
+     - -1.0
+     - 96.6
+     - 97.0
+   * - scan and test
+     - setup
+     - 24
+     - 39.2
+     - 39.3
+     - -0.2
+     - 395.0
+     - 394.9
+   * - scan and test
+     - hold
+     - 24
+     - 142.5
+     - 142.4
+     - +0.3
+     - 28.3
+     - 28.6
+   * - resets
+     - setup
+     - 4
+     - 11.8
+     - 11.9
+     - +8.4
+     - --
+     - --
+
+.. list-table:: Interface timing at FF, layout of run 11, views of commit 9d7ceae
+   :header-rows: 1
+   :widths: 22 10 7 11 11 13 13 13
+
+   * - port group
+     - check
+     - arcs
+     - view (ps)
+     - block (ps)
+     - difference (ps)
+     - slack, view (ps)
+     - slack, block (ps)
+   * - west capture inputs
+     - setup
+     - 140
+     - -40.6
+     - -40.6
+     - +0.9
+     - 442.5
+     - 442.4
+   * - west capture inputs
+     - hold
+     - 140
+     - 107.1
+     - 107.8
+     - -0.7
+     - 26.5
+     - 25.8
+   * - west outputs
+     - late
+     - 12
+     - 238.3
+     - 238.1
+     - +0.3
+     - 481.0
+     - 481.2
+   * - west outputs
+     - early
+     - 12
+     - 194.7
+     - 195.0
+     - -0.8
+     - 51.1
+     - 51.4
+   * - east outputs
+     - late
+     - 80
+     - 231.3
+     - 231.2
+     - +0.2
+     - 398.1
+     - 398.1
+   * - east outputs
+     - early
+     - 80
+     - 183.1
+     - 183.2
+     - -0.5
+     - 39.6
+     - 39.6
+   * - ``coef_ready``
+     - setup
+     - 2
+     - 63.8
+     - 63.8
+     - +0.1
+     - 248.2
+     - 248.2
+   * - ``coef_ready``
+     - hold
+     - 2
+     - 99.5
+     - 99.3
+     - +0.1
+     - 27.5
+     - 27.7
+   * - north inputs
+     - setup
+     - 88
+     - 19.3
+     - 19.4
+     - +0.2
+     - 2,790.4
+     - 2,790.5
+   * - north inputs
+     - hold
+     - 88
+     - 10.8
+     - 10.6
+     - +0.3
+     - 11.9
+     - 12.1
+   * - north outputs
+     - late
+     - 68
+     - 116.5
+     - 116.1
+     - +0.5
+     - 2,767.2
+     - 2,767.6
+   * - north outputs
+     - early
+     - 68
+     - 84.8
+     - 85.1
+     - -0.4
+     - 48.0
+     - 48.3
+   * - scan and test
+     - setup
+     - 24
+     - 24.7
+     - 24.9
+     - -0.2
+     - 496.9
+     - 496.9
+   * - scan and test
+     - hold
+     - 24
+     - 105.5
+     - 105.3
+     - +0.4
+     - 17.6
+     - 17.9
+   * - resets
+     - setup
+     - 4
+     - 4.3
+     - 4.6
+     - +6.6
+     - --
+     - --
+
+The scan outputs, ``scan_en`` and ``test_mode`` have no arc in the functional
+mode on either side, because ``scan_en`` and ``test_mode`` are held at 0. No
+port has a timing path into or out of an SRAM in the functional mode, so no
+figure in these tables rests on the SRAM models. The reset pins are bounded in
+the block by a 909 ps maximum delay without clock latency, which no Liberty
+arc can express. Their setup arcs are compared with that bound removed on both
+sides, as ordinary checks against the clock, and they have no budget.
+
+``make view-timing-case`` shows that the check fails on a bad view. It copies
+the SS view with the late clock-to-output of ``coef_valid`` made 30 ps slower
+(``tests/cases/view_timing_slow_coef_valid.py``), and the check reports that
+arc 31.6 ps off, which is the 30 ps with the 5% derate.
 
 
 Neighbours
@@ -163,7 +844,7 @@ It must answer a request (``cap_req``, ``cap_job``, ``cap_req_id``) with
 ``cap_id`` with the first pair, marked by ``cap_first``. A burst whose
 ``cap_id`` does not match is discarded, so a late burst for an aborted request
 is never stored as data of a new job. The pairs may be spread over any number
-of cycles, and the plan assumes 491.52 Msps.
+of cycles, and the specification assumes 491.52 Msps.
 
 Coefficient consumers
 ---------------------
@@ -183,18 +864,240 @@ The register master must follow the four-phase protocol and wait for
 ``reg_ack`` after every request. An access that meets a core reset ends with
 ``reg_error`` = 1.
 
-Resets
-------
 
-``core_rst_n`` and ``reg_rst_n`` can be asserted asynchronously, and each must
-be held for the minimum length given in the interface specification (section
-Minimum reset length), with both clocks running.
+Resets and test mode
+====================
+
+``core_rst_n`` and ``reg_rst_n`` are active low and can be asserted
+asynchronously. Each clears only its own clock domain, which it enters
+through a two-stage synchronizer whose output resets the domain's flip-flops
+synchronously. Each reset must be held for the minimum length given
+in the interface specification (section Minimum reset length), with both
+clocks running. The reset pins need no timing relation to either clock. Inside
+the block each is timed to settle within one core period.
+
+In functional use the chip must hold ``test_mode`` and ``scan_en`` at 0. While
+``scan_en`` is 0, every ``scan_out`` pin reads 0, because the last flip-flop
+of each chain passes to its pin through a gate enabled by ``scan_en``. While
+``test_mode`` is 1, the reset synchronizers are bypassed, so each reset pin
+acts directly, and the SRAM enables are held low, so scan never writes an
+SRAM. ``scan_en`` also opens every clock gate through its test enable.
 
 
 Scan
 ====
 
-The block has 12 scan chains on ``scan_in`` and ``scan_out``, chains 0 to 10
-on ``core_clk`` and chain 11 on ``reg_clk``, and the chains invert. In the
-shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-100 MHz. ``test_mode`` must be 0 in functional use.
+The block has full scan in 12 chains, and all 9,170 flip-flops are on them.
+Chains 0 to 10 take the ``core_clk`` flip-flops in eleven strips of equal
+count from west to east, and chain 11 takes the ``reg_clk`` flip-flops of the
+register port. No chain crosses between the clocks, and no chain ends on the
+first stage of a synchronizer. The chains are stitched in the layout, so the
+RTL has no chains and the routed netlist is the reference for test.
+
+.. list-table:: Scan chains, run 11
+   :header-rows: 1
+   :widths: 10 16 16 19 19 20
+
+   * - chain
+     - clock
+     - flip-flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+     - end to end
+   * - 0
+     - ``core_clk``
+     - 825
+     - 7.596
+     - 9.612
+     - inverted
+   * - 1
+     - ``core_clk``
+     - 826
+     - 24.828
+     - 26.844
+     - true
+   * - 2
+     - ``core_clk``
+     - 826
+     - 42.060
+     - 44.076
+     - true
+   * - 3
+     - ``core_clk``
+     - 825
+     - 59.292
+     - 61.308
+     - inverted
+   * - 4
+     - ``core_clk``
+     - 826
+     - 76.524
+     - 78.540
+     - true
+   * - 5
+     - ``core_clk``
+     - 826
+     - 93.756
+     - 95.772
+     - true
+   * - 6
+     - ``core_clk``
+     - 826
+     - 110.988
+     - 113.004
+     - true
+   * - 7
+     - ``core_clk``
+     - 825
+     - 128.220
+     - 130.236
+     - inverted
+   * - 8
+     - ``core_clk``
+     - 826
+     - 145.452
+     - 147.468
+     - true
+   * - 9
+     - ``core_clk``
+     - 826
+     - 162.684
+     - 164.700
+     - true
+   * - 10
+     - ``core_clk``
+     - 826
+     - 179.916
+     - 181.932
+     - true
+   * - 11
+     - ``reg_clk``
+     - 87
+     - 91.788
+     - 97.788
+     - inverted
+
+To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at
+100 MHz (10 ns). Every scan port then has 30% of the period, 3 ns, each way.
+The reset pins must be held steady around the shift edges, because hold is
+not checked from them. The longest chain has 826 flip-flops, so a full load
+takes 826 shift cycles, 8.26 us. In run 11 the shift mode met setup by 176 ps
+at SS and hold by 7.2 ps at FF.
+
+The ASAP7 scan flip-flop has only a QN output, so every stage inverts. Whether
+a chain inverts from ``scan_in`` to ``scan_out`` depends on its length and on
+the inverters that the layout placed between stages, so a new layout can
+change the last column. The scan shift check of ``make signoff``
+traces every chain in the routed netlist, reports its length and polarity,
+and shifts 96 random bits through it, one clock domain at a time with the
+other clock stopped. On the netlist of run 11 no bit was wrong in any chain.
+
+
+SRAM macros
+===========
+
+The block holds ten SRAM macros from the kit, four capture RAMs and one bank
+for each of the six lanes.
+
+.. list-table:: SRAM instances, lower-left corners from the block's origin
+   :header-rows: 1
+   :widths: 42 22 14 22
+
+   * - instance
+     - master, size (um)
+     - orientation
+     - corner (um)
+   * - ``u_capture.ram[0].u_ram.u_macro``
+     - ``fakeram_256x64``, 16.72 x 42.0
+     - MY
+     - (0, 19.440)
+   * - ``u_capture.ram[1].u_ram.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - (0, 65.472)
+   * - ``u_capture.ram[2].u_ram.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - (36.936, 19.440)
+   * - ``u_capture.ram[3].u_ram.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - (36.936, 65.472)
+   * - ``lanes[k].u_mac_lane.u_bank.u_macro``, k = 0 to 5
+     - ``fakeregfile_128x64``, 8.36 x 33.6
+     - R0
+     - (81.864 + 15k, 45.360)
+
+The kit gives both masters as an abstract LEF and a typical Liberty view,
+without a layout. The block's GDS therefore holds each master as an empty cell
+of its own name, placed as in the table. The chip's GDS merge must fill these
+two cells with the real macro layouts, whose pins must match the LEF that the
+block was routed to. The block's DRC and LVS took the macros as black boxes at
+their LEF pins.
+
+The typical Liberty view is read into every corner with a 10% derate, so every
+timing figure through a macro is an estimate, in the block's sign-off and in
+its Liberty views. The static drop counts each macro at 4 mW, and the power
+figure takes the typical view's power, so both are estimates as well.
+
+The kit's simulation models of the two masters are not used, because its RAM
+model ORs a write into the stored word and its register-file model does not
+match the LEF pins. The block is simulated with its own models in ``sim/``,
+which have the same module names and pins. In them a write replaces the word
+and read data holds until the next read. A chip simulation of the netlist
+needs these models, or models of the real macros that behave the same way.
+
+
+Not checked
+===========
+
+The following was not checked for the block, with the reason for each.
+
+.. list-table:: Unchecked items
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - reason
+   * - crosstalk glitch noise, from the trunk or inside the block
+     - The timer has no noise analysis. The trunk timing covers only the
+       delay that coupling to the trunk adds or removes.
+   * - shift mode with the trunk present
+     - The trunk timing run times the functional mode only.
+   * - delay and slew of the trunk itself
+     - The block does not drive the trunk. The trunk's coupling to the block
+       is given above for the chip's own timing.
+   * - flat timing across a hierarchy
+     - Does not apply. The block is flat, holds no hardened partition of its
+       own, and is the only level of this project, so no boundary inside it
+       is timed through an abstract. The eight copies in the chip are timed
+       by the chip, from the Liberty views or from the netlist and SPEF.
+   * - timing, power and IR drop of the SRAMs
+     - Estimates, because the kit has typical views alone and no layout.
+   * - SRAM layouts in DRC and LVS
+     - The kit has no layout of them, so they were black boxes.
+   * - devices in LVS
+     - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS
+       to the cells' pins and extracted no device.
+   * - DRC of the whole die
+     - The deck ran on 50 of the die's 247 windows. 25,853 markers in 15
+       rules that stock blocks break too were not judged.
+   * - antennas
+     - The kit has no antenna rules.
+   * - scan capture (``test_mode`` 1, ``scan_en`` 0) and test patterns
+     - Sign-off times the functional and the shift mode only, and no test
+       patterns were generated.
+   * - equivalence in test mode
+     - Equivalence was proved with ``scan_en`` at 0 and without the scan
+       outputs. The chains are covered by the scan shift check instead.
+   * - part of the equivalence with the RTL
+     - 1,343 of 28,766 compare points rest on 20,000 random cycles, not on a
+       proof.
+   * - clock-domain crossings beyond structure
+     - The crossing check reads structure only, and the shift mode was not
+       searched. Gray coding, pulse widths and data stability are left to the
+       testbench.
+   * - glitch power
+     - The activity comes from a simulation without cell delays.
+   * - separate RC rules for SS and FF
+     - One set of RC rules serves both corners.

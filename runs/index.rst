@@ -23,6 +23,7 @@ included, macros excluded. Area is the core outline.
    9    88f6602   6      GDS, whole sign-off     +37.4     0         +9.1       0 gr        0      53,249 cells, 53.3%
    10   0a5b597   6      trunk timing on run 9   -70.3     --        -8.2       --          --     see trunk-timing.rst
    11   367ba35   6      GDS, whole sign-off     +27.4     0         +7.2       0 gr        0      53,160 cells, 53.3%
+   12   572c2dc   6      GDS, whole sign-off     +27.4     0         +7.2       0 gr        0      53,160 cells, 53.3%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -37,4 +38,6 @@ Records:
 - placement-margin.rst: runs 3 to 5, the lanes' saturating add and the RVT swap.
 - routing.rst: runs 6 to 9, the bank pins, the first whole sign-off and the repair margins.
 - trunk-timing.rst: run 10, timing with a switching wire on every reserved M7 track, and run
-  11, the block routed on M2 to M6 and signed off.
+  11, the block routed on M2 to M6.
+- closure.rst: run 12, the first whole sign-off from a clean checkout under the corrected
+  limits.
