@@ -64,6 +64,7 @@
       "+test=workload",
       "+test=single +seed=2",
       "+test=pivot +seed=3",
+      "+test=numeric +seed=9",
       "+test=abort +seed=4",
       "+test=race +seed=5",
       "+test=reset_core +seed=6",

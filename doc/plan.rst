@@ -951,3 +951,193 @@ measured interval and holds the rest to 9,000 cycles. Because its formulas
 have no ceiling function, the goal writes S as the quadratic through the
 three points of the table above, 2.5 x LANES^2 - 34.5 x LANES + 156, which is
 exact for four to six lanes.
+
+
+Verification
+============
+
+The self-checking top-level testbench drives the block at its ports only. Its
+jobs come from vector files that the vector generator writes with the
+reference model. A file holds the setup (load and scale), the 1,024 capture
+pairs and the expected outcome, so every coefficient, error column and
+saturation flag is compared bit for bit. Each run of the bench is one plusarg
+entry of the design description. The numeric run holds solver rounding cases
+that random captures never meet.
+
+An uncontended job takes a fixed number of core cycles from its 1,024th pair
+on the capture bus to its first ``coef_valid``, whatever its data. The single
+and numeric runs check it exactly.
+
+.. table:: Uncontended job latency
+
+   =====  ==============================
+   LANES  1,024th pair to ``coef_valid``
+   =====  ==============================
+   4      71,296 cycles
+   5      58,849 cycles
+   6      51,661 cycles
+   =====  ==============================
+
+The figures were measured in the testbench on commit 9d7ceae, at four and five
+lanes in a build with the parameter changed. They include the sweep of
+1,024 S + 24 cycles.
+
+Surviving mutants
+-----------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. A
+mutant that no run catches, and that the sign-off proof does not show
+equivalent within its fixed limit of 20 s of CPU time, is a survivor. Each
+survivor is answered below by a test, or by an argument that no input at the
+ports shows it. The default draw is the one that CI runs. The draw with seed 2
+is a probe, run outside CI with
+
+``signoff run signoff/quarto_ace.toml -j 4 --only lock,design,bench,coverage,mutants --seed 2``
+
+.. table:: Mutant draws
+
+   =======  =================================  ===========  =============
+   draw     bench                              all modules  control logic
+   =======  =================================  ===========  =============
+   default  commit 572c2dc                     26 of 30     18 of 20
+   default  commit 9d7ceae and the new tests   27 of 30     18 of 20
+   seed 2   commit f270b22                     24 of 30     20 of 20
+   seed 2   commit 9d7ceae and the new tests   25 of 30     20 of 20
+   =======  =================================  ===========  =============
+
+The bars are 26 of 30 and 14 of 20. The new tests are the vector
+``dpd_sticky_tie`` in the numeric run and the job latency check. The probe
+draw stays under the first bar, because three of its five remaining survivors
+are equivalent at the ports and two cannot be reached.
+
+.. table:: Survivors
+
+   =======  ================================================  ======================
+   draw     mutant                                            disposition
+   =======  ================================================  ======================
+   default  ``solver_fma.v:127``, trailing-one index 8 of     caught by the numeric
+            the addend read as 12                             run
+   default  ``solver_fma.v:91``, Inf - Inf taken as an        not reached, open
+            infinity and Inf + Inf as NaN
+   default  ``capture_ram.v:29``, RAM 2 wrapper loads after   equivalent
+            an idle cycle instead of after a read
+   both     ``solver_words.v:28``, write enable of word 30    equivalent
+            (default) or word 37 (seed 2) stuck at 1
+   default  ``solver.v:581``, error column loaded in every    equivalent
+            cycle
+   default  ``reg_file.v:258``, register-port bank request    equivalent
+            without its core reset
+   seed 2   ``capture_ram.v:29``, RAM 2 wrapper also loads    equivalent
+            after a write
+   seed 2   ``mac_lane.v:129``, saturation flag of lane 1     not reachable
+            stuck at 0
+   seed 2   ``solver_fma.v:75``, A operand with exponent 254  not reachable
+            read as special and 255 as finite
+   seed 2   ``reg_bridge.v:124``, ``reply_error`` loaded in   equivalent
+            every cycle but the done cycle
+   seed 2   ``solver.v:330``, write operations also wait for  caught by the job
+            their C word                                      latency check
+   =======  ================================================  ======================
+
+Sticky tie in the FMA
+   The mutant drops the sticky bit of an addend whose last set bit is bit 8
+   of its significand, when the FMA's sum grid of ulp(A) ulp(B) cuts off one
+   to four of its bits. A result changes only in a subtraction where the
+   product less the addend cut to the grid lands exactly on a rounding tie
+   with an odd lower neighbour. The diagonal load (a product by one), the
+   conversions and the coefficient rounding cannot give that pattern, so the
+   vector ``dpd_sticky_tie`` builds it in the forward substitution of term 4.
+   Its load brings the first pivot to exactly 2^24, so that R(0,4) =
+   G(0,4) 2^-12 and y(0) = C0 2^-12 are exact, and C0 and C4 are chosen so
+   that the second update of t(4) meets the tie. At scale 21 coefficient 0
+   reads I = -22216, and -22215 with the mutant.
+
+Inf - Inf in the FMA
+   The mutant exchanges NaN and infinity in a result whose product and addend
+   are both infinite, and changes nothing else. Every value is therefore
+   finite in both designs or in neither, every pivot check has the same
+   outcome, and a failed solve reports the same column. In a solve that
+   passes all 20 checks every element of R and every D(k) is at most about
+   2^50 in magnitude, because each square subtracted from a pivot must stay
+   below the loaded diagonal entry, which is below about 2^100. The product
+   is infinite only for an infinite operand, and in such a solve that can
+   only be an infinite y or w, which needs an overflow in the forward or
+   back substitution. The checks do not bound y
+   and w, so this is not excluded, but it needs growth from cross entries
+   below 2^31 to 2^128 through small pivots. No vector takes any y or w above
+   2^15, and no input that overflows was found. The mutant stays a survivor.
+
+Capture RAM read register
+   With the first mutant the wrapper of capture RAM 2 loads the macro's read
+   data in the cycle after the first idle cycle that follows a read. With the
+   second it also loads after a write. The macro's read data holds from one
+   read to the next and a write leaves it unchanged, so the wrapper never
+   holds a value that the design would not hold, and during replay it holds
+   it at most one cycle late. Replay issues one read per sample, and the
+   terms of a pair enter the history at least S cycles after its read, of
+   which the read, the wrapper register and the basis pipeline need sixteen.
+   One more cycle fits at every lane count. Pair 0, whose margin is set by the priming at
+   the start of a sweep, is in RAM 0. Capture writes to RAM 2 never fall
+   inside the replay of its pairs.
+
+Operand file write enable
+   A stuck write enable loads the word whenever the FMA's output tag names
+   it, valid or not. The FMA's output registers and its tag change only when
+   a valid operation enters the last stage, or during a core reset, so an
+   extra load rewrites the value of the last valid write to that word. A
+   value loaded after a reset is never read, because every solve writes
+   words 30 and 37 (columns 15 and 18 of row 0) in its first conversion
+   before any operation reads them.
+
+Error column
+   With the mutant the column register follows the word index of the
+   operation in issue in every cycle. The job arbiter reads it only in the
+   cycle of ``solve_error``. After a pivot error the sequencer stops with the
+   index of the failing seed operation in place and keeps it until the solve
+   ends, so the arbiter reads the same column.
+
+Register-port bank request
+   Without its reset the request survives a core reset, or starts at a
+   random value. The arbiter then grants one read two cycles after the reset
+   ends. Its data returns while no register access waits for it, so it is
+   dropped, and the grant leaves the arbiter's turn at its reset value. The
+   first register access after a core reset reaches the core later than
+   that, because the register side sees the end of the reset through a
+   two-stage synchronizer on the register clock and the bridge then waits for
+   a new request.
+
+Saturation flag of lane 1
+   A job's saturation flag is the OR of the lanes' flags. At six lanes lane 1
+   holds no diagonal Gram entry, and of the cross entries only those of terms
+   1, 7, 13 and 19, which are of order 3 or 7. Up to the first clip of a job
+   every partial sum is exact. An off-diagonal Gram entry is bounded by the
+   larger of its two diagonal entries. For every 12-bit sample x and its term
+   u of order 3, 5 or 7, 2048 (\|u.i\| + \|u.q\|) is at most \|x\|^2, with
+   equality only at x = (-2048, -2048), as a check of all 2^24 samples shows.
+   No target component exceeds 2048 in magnitude, so each component of such
+   a cross entry is bounded by the first-order diagonal entry of the same
+   delay. A lane-1 entry can therefore clip only in a sample where a diagonal
+   entry in another lane also clips, and that lane sets the flag.
+
+A operand exponent
+   The mutant reads an A operand with biased exponent 254 as infinity or NaN,
+   and one with exponent 255 as a finite number. In a solve that passes all
+   its checks every A operand is below 2^51 in magnitude. These are elements
+   of R and D, the Newton words of a checked pivot, 2^scale and the constants
+   of the conversion and the rounding. In a solve that fails, the first such
+   operand is an element R(m,k) of a row whose pivot then fails in both
+   designs, because its square enters that pivot, and all earlier checks see
+   the same values.
+
+Reply error of the register bridge
+   With the mutant ``reply_error`` follows the register file's error bit in
+   every cycle but the done cycle of an access. That bit holds from the end
+   of one access to the end of the next, so ``reply_error`` takes the new
+   value one core cycle after the done cycle and keeps it. The register side
+   loads it only on the synchronized acknowledge, at least one register
+   clock period later.
+
+C-word wait of write operations
+   With the mutant the write of D(k) waits until the imaginary part of y(k)
+   is written, which makes a solve 80 cycles longer at six lanes. The job
+   latency check catches it.

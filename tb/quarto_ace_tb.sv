@@ -2,7 +2,7 @@ module quarto_ace_tb;
 
   // vector files
   localparam int WORDS = 2076;
-  localparam int CASES = 12;
+  localparam int CASES = 13;
   localparam logic [31:0] FORMAT_TAG = 32'h51AC0001;
 
   localparam int DPD_RANDOM_0 = 0;
@@ -17,6 +17,7 @@ module quarto_ace_tb;
   localparam int PIM_EDGE = 9;
   localparam int PIM_RANDOM_2 = 10;
   localparam int DPD_PIVOT_SMALL = 11;
+  localparam int DPD_STICKY_TIE = 12;
 
   localparam int DPD = 0;
   localparam int PIM = 1;
@@ -351,6 +352,7 @@ module quarto_ace_tb;
     case_names[PIM_EDGE] = "pim_edge";
     case_names[PIM_RANDOM_2] = "pim_random_2";
     case_names[DPD_PIVOT_SMALL] = "dpd_pivot_small";
+    case_names[DPD_STICKY_TIE] = "dpd_sticky_tie";
     for (int c = 0; c < CASES; c++) begin
       for (int w = 0; w < WORDS; w++)
         file_words[w] = 32'd0;
@@ -529,6 +531,21 @@ module quarto_ace_tb;
   int seq_case [256];
   int seq_job [256];
   int errors_done = 0;
+
+  // An uncontended job takes a fixed number of core cycles from its 1024th pair to its first
+  // coef_valid, at each lane count. The single and numeric runs hold it exactly.
+  bit latency_check = 1'b0;
+  bit latency_due = 1'b0;
+  longint last_pair_cycle = 0;
+
+  function automatic longint job_latency(input int lane_count);
+    case (lane_count)
+      4: return 71296;
+      5: return 58849;
+      6: return 51661;
+      default: return -1;
+    endcase
+  endfunction
 
   // coefficient ready pattern
   int ready_percent = 70;
@@ -720,6 +737,8 @@ module quarto_ace_tb;
     front_end_burst(c, request_id, 1024, 1'b1, 1'b1, completed);
     if (!completed)
       return;
+    last_pair_cycle = core_cycles;
+    latency_due = latency_check;
     if (answer == ANSWER_LATE) begin
       front_end_burst(other, request_id, 3, 1'b0, 1'b0, completed);
       expected_dropped = expected_dropped + 3;
@@ -1052,6 +1071,18 @@ module quarto_ace_tb;
     else if (int'(value[15:8]) != (230 + lanes - 1) / lanes)
       fail($sformatf("CAPABILITY slots %0d for %0d lanes", value[15:8], lanes));
   endtask
+
+  // uncontended job latency
+  always @(posedge core_clk) begin
+    if (core_in_reset)
+      latency_due = 1'b0;
+    else if (latency_due && coef_valid === 1'b1) begin
+      latency_due = 1'b0;
+      if (core_cycles - last_pair_cycle != job_latency(lanes))
+        fail($sformatf("first coef_valid %0d core cycles after the 1024th pair, expected %0d at %0d lanes",
+                       core_cycles - last_pair_cycle, job_latency(lanes), lanes));
+    end
+  end
 
   logic [9:0] reset_address [17];
   logic [31:0] reset_mask [17];
@@ -1447,6 +1478,7 @@ module quarto_ace_tb;
     reg_expect(CONTROL, 32'hFFFF_FFFF, 32'd0, "CONTROL before the job");
 
     // R2: the second DPD request stays unanswered, so the first job solves with no sweep
+    latency_check = 1'b1;
     reg_write_word(STALL_LIMIT, 32'd200);
     plan_job(DPD, DPD_RANDOM_1, ANSWER_NORMAL, 0, 1'b0);
     program_setup(DPD, DPD_RANDOM_1);
@@ -1521,6 +1553,23 @@ module quarto_ace_tb;
       check_saturation("after clearing the DPD flag");
     end
     check_quiet("pivot end");
+  endtask
+
+  // solver rounding cases that the random vectors never meet
+  task automatic test_numeric();
+    power_on();
+    check_capability();
+    latency_check = 1'b1;
+    plan_job(DPD, DPD_STICKY_TIE, ANSWER_NORMAL, 0, 1'b0);
+    program_setup(DPD, DPD_STICKY_TIE);
+    set_control(2'b01);
+    wait_jobs(1);
+    set_control(2'b00);
+    wait_cap_req_low(64, "disable after the numeric jobs");
+    settle();
+    check_store(DPD, "numeric end");
+    check_counters("numeric end");
+    check_quiet("numeric end");
   endtask
 
   // aborts, restarts, late bursts and stalls
@@ -1899,6 +1948,14 @@ module quarto_ace_tb;
     end
   end
 
+  initial begin : run_numeric
+    wait (test_go);
+    if (test_name == "numeric") begin
+      test_numeric();
+      finish_run();
+    end
+  end
+
   initial begin : run_abort
     wait (test_go);
     if (test_name == "abort") begin
@@ -1957,6 +2014,7 @@ module quarto_ace_tb;
       "workload": watchdog_us = 450.0;
       "single": watchdog_us = 150.0;
       "pivot": watchdog_us = 450.0;
+      "numeric": watchdog_us = 150.0;
       "abort": watchdog_us = 400.0;
       "race": watchdog_us = 500.0;
       "reset_core": watchdog_us = 300.0;

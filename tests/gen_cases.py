@@ -179,6 +179,154 @@ def dpd_pivot_small():
                                "basis": basis, "target": target}, None
 
 
+def significand(value):
+    """24-bit significand of a nonzero integer with at most 24 significant bits."""
+    value = abs(value)
+    while value >= 1 << 24:
+        value >>= 1
+    while value < 1 << 23:
+        value <<= 1
+    return value
+
+
+def sticky_tie(a_bits, b_bits, c_bits):
+    """fma(a, b, c) subtracts an addend whose last set bit is 15 places below its leading one,
+    the FMA's sum grid of ulp(a) ulp(b) drops one to four of those 16 bits, and the product
+    less the addend cut to that grid falls on a tie whose lower neighbour is odd. Only the
+    sticky bit of the dropped bits then rounds the result down."""
+    sign_a, _, mant_a, exp_a = model.f32_unpack(a_bits)
+    sign_b, _, mant_b, exp_b = model.f32_unpack(b_bits)
+    sign_c, _, mant_c, exp_c = model.f32_unpack(c_bits)
+    if 0 in (mant_a, mant_b) or sign_a ^ sign_b == sign_c or mant_c & 0xFF or not mant_c & 0x100:
+        return False
+    lost = exp_a + exp_b - exp_c
+    if not 9 <= lost <= 12:
+        return False
+    difference = mant_a * mant_b - (mant_c >> lost)
+    drop = difference.bit_length() - 24
+    if drop <= 0:
+        return False
+    return difference & ((1 << drop) - 1) == 1 << (drop - 1) and (difference >> drop) & 1 == 1
+
+
+def congruence_solutions(multiplier, residue, modulus):
+    """Every x below modulus (a power of two) with multiplier x = residue."""
+    low = (multiplier & -multiplier).bit_length() - 1
+    if residue % (1 << low):
+        return []
+    step = modulus >> low
+    base = ((residue >> low) * pow(multiplier >> low, -1, step)) % step
+    return [base + k * step for k in range(1 << low)]
+
+
+def solve_complex(matrix, vector):
+    size = len(vector)
+    rows = [list(matrix[i]) + [vector[i]] for i in range(size)]
+    for k in range(size):
+        pivot = max(range(k, size), key=lambda i: abs(rows[i][k]))
+        rows[k], rows[pivot] = rows[pivot], rows[k]
+        for i in range(k + 1, size):
+            factor = rows[i][k] / rows[k][k]
+            rows[i] = [a - factor * b for a, b in zip(rows[i], rows[k])]
+    solution = [0j] * size
+    for k in range(size - 1, -1, -1):
+        solution[k] = (rows[k][size] - sum(rows[k][j] * solution[j] for j in range(k + 1, size))) / rows[k][k]
+    return solution
+
+
+def first_order_sums(basis, target):
+    """Gram entries (4d, 4e) and cross entries 4d of the first-order terms, from 12-bit pairs."""
+    words = model.basis_terms([(16 * i, 16 * q) for i, q in basis], [(16 * i, 16 * q) for i, q in target])
+    gram = {}
+    cross = []
+    for d in range(model.TAPS):
+        for e in range(model.TAPS):
+            gram[d, e] = sum(complex(*s[4 * d]).conjugate() * complex(*s[4 * e]) for s in words)
+        cross.append(sum(complex(*s[4 * d]).conjugate() * complex(*s[model.TERMS]) for s in words))
+    return gram, cross
+
+
+def tie_operands(gram_re, gram_im, generator):
+    """Cross entries C0 and C4_re for which the forward substitution of term 4 first lands on
+    t_re = n / 2^24 and then meets a sticky tie in t_re - R(0,4)_im y(0)_im."""
+    a_bits = f32(Fraction(-gram_im, 1 << 12))
+    for _ in range(200):
+        n = generator.choice((1, -1)) * (2 * generator.randrange(1 << 14, 1 << 15) + 1)
+        c_bits = f32(Fraction(n, 1 << 24))
+        candidates = set()
+        for lost in range(9, 13):
+            kept = significand(n) >> lost
+            for width in (24, 23):
+                modulus = 1 << width
+                for low in congruence_solutions(significand(gram_im), (1 << (width - 1)) + kept, modulus):
+                    for mantissa in (low, low + modulus):
+                        if not (1 << 23) <= mantissa < (1 << 24):
+                            continue
+                        for shift in range(6):
+                            for sign in (1, -1):
+                                c0_im = sign * (mantissa << shift)
+                                if abs(c0_im) < 10 ** 8 and sticky_tie(a_bits, f32(Fraction(c0_im, 1 << 12)), c_bits):
+                                    candidates.add(c0_im)
+        if candidates:
+            c0_im = generator.choice(sorted(candidates))
+            break
+    else:
+        raise RuntimeError("no sticky tie for this basis")
+    residue = (-n * pow(gram_re, -1, 1 << 24)) % (1 << 24)
+    c0_re = residue if residue < 1 << 23 else residue - (1 << 24)
+    return c0_re, c0_im, (n + gram_re * c0_re) >> 24
+
+
+def dpd_sticky_tie():
+    # First-order terms only (|x| = 128 keeps orders 3 to 7 at zero), and a load that brings
+    # the first pivot to exactly 2^24, so that R(0,4) = G(0,4) 2^-12 and y(0) = C0 2^-12 are
+    # exact. C0 and C4_re then set the two forward-substitution steps of term 4 that meet the
+    # sticky tie. The other cross entries, basis and seeds were searched so that one rounded
+    # coefficient shows the tie at scale 21.
+    stop = 880
+    generator = random.Random(38)
+    basis = [(0, 0)] * SAMPLES
+    phase = 0.0
+    for n in range(4, stop):
+        phase += 0.9 + generator.uniform(-1.2, 1.2)
+        value = 128 * cmath.exp(1j * phase)
+        basis[n] = (round(value.real), round(value.imag))
+    impulses = list(range(stop + 10, SAMPLES - 4, 6))
+    for n in impulses:
+        basis[n] = (1, 0)
+    gram, _ = first_order_sums(basis, [(0, 0)] * SAMPLES)
+    gram_re, gram_im = int(gram[0, 1].real), int(gram[0, 1].imag)
+    c0_re, c0_im, c4_re = tie_operands(gram_re, gram_im, random.Random(3801))
+
+    # target as a filter of the basis that gives the wanted cross entries, the free ones at random
+    generator = random.Random(3802)
+    wanted = [complex(c0_re, c0_im), complex(c4_re, generator.uniform(-3e7, 3e7))]
+    wanted += [complex(generator.uniform(-3e7, 3e7), generator.uniform(-3e7, 3e7)) for _ in range(3)]
+    taps = solve_complex([[gram[d, e] for e in range(model.TAPS)] for d in range(model.TAPS)], wanted)
+    target = [(0, 0)] * SAMPLES
+    for n in range(4, stop + 4):
+        value = sum(taps[d] * complex(*basis[n - d]) for d in range(model.TAPS))
+        target[n] = (round(value.real), round(value.imag))
+
+    # each lone unit sample adds its target to C0 and the next one's to C4, which makes both exact
+    _, cross = first_order_sums(basis, target)
+    remainder = [c0_re - int(cross[0].real), c0_im - int(cross[0].imag), c4_re - int(cross[1].real)]
+    for n in impulses:
+        step = [max(-2047, min(2047, v)) for v in remainder]
+        target[n] = (step[0], step[1])
+        target[n + 1] = (step[2], 0)
+        remainder = [v - s for v, s in zip(remainder, step)]
+
+    case = {"job": model.DPD, "load": f32((1 << 24) - int(gram[0, 0].real)), "scale": 21,
+            "basis": [(16 * i, 16 * q) for i, q in basis], "target": [(16 * i, 16 * q) for i, q in target]}
+    trace = []
+    model.run_job(case, trace)
+    in_range = max(max(abs(i), abs(q)) for i, q in target) <= 2047
+    if any(remainder) or not in_range or not any(sticky_tie(*operation[:3]) for operation in trace):
+        raise RuntimeError("dpd_sticky_tie does not reach its tie")
+    return "dpd_sticky_tie", case, None
+
+
 def build_cases():
     cases = []
     cases.append(random_job("dpd_random_0", model.DPD, 1001, -8.0, 0.5, 64, 14))
@@ -197,6 +345,7 @@ def build_cases():
     cases.append(pim_edge())
     cases.append(random_job("pim_random_2", model.PIM, 1103, -11.0, 0.7, 1024, 17))
     cases.append(dpd_pivot_small())
+    cases.append(dpd_sticky_tie())
     return cases
 
 
