@@ -978,7 +978,7 @@ and numeric runs check it exactly.
    6      51,661 cycles
    =====  ==============================
 
-The figures were measured in the testbench on commit 9d7ceae, at four and five
+The figures were measured in the testbench on commit a0c59dc, at four and five
 lanes in a build with the parameter changed. They include the sweep of
 1,024 S + 24 cycles.
 
@@ -1000,9 +1000,9 @@ is a probe, run outside CI with
    draw     bench                              all modules  control logic
    =======  =================================  ===========  =============
    default  commit 572c2dc                     26 of 30     18 of 20
-   default  commit 9d7ceae and the new tests   27 of 30     18 of 20
+   default  commit a0c59dc                     27 of 30     18 of 20
    seed 2   commit f270b22                     24 of 30     20 of 20
-   seed 2   commit 9d7ceae and the new tests   25 of 30     20 of 20
+   seed 2   commit a0c59dc                     25 of 30     20 of 20
    =======  =================================  ===========  =============
 
 The bars are 26 of 30 and 14 of 20. The new tests are the vector
