@@ -13,16 +13,7 @@ foreach vt {R L SL} {
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
-set process [string toupper $corner]
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
+source scripts/corner_liberty.tcl
 if {[info exists ::env(CHECK_ODB)]} {
     read_db $::env(CHECK_ODB)
 } else {
