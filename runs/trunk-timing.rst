@@ -162,3 +162,6 @@ glitches from the block's own nets, or of a trunk swing above the block's supply
 applies to the share, so it is reported and never fails the run. An unparsed SPEF, a net
 whose capacitors do not add to its stated total, or trunk coupling missing on either side
 does fail it.
+
+The layout changed once more after these runs (a buffer at the reset input's pin). Its trunk
+timing, with the shift mode and the coupling share, is given with run 13 in closure.rst.
