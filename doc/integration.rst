@@ -9,7 +9,7 @@ coefficient sets to the DPD actuator and the PIM canceller on its east edge,
 and is set up through a register port on its north edge. The ports, registers
 and protocols are given in the interface specification.
 
-Figures in these notes come from the layout of run 11 (commit 367ba35), its
+Figures in these notes come from the layout of run 13 (commit 2b001bd), its
 views and its whole sign-off run, unless a figure names another run. Figures
 that involve the SRAM macros are estimates, because the kit has only typical
 views of them.
@@ -163,11 +163,15 @@ therefore cross the macro from south to north on these tracks. The block has
 no signal or clock wire on M7, only supply via landings between the reserved
 tracks, so the trunk meets the block's wires only where M6 crosses under it.
 
-The reserved tracks lie on the kit's M7 track grid (0.016 + 0.064n um) when the
-macro is placed R0 or MX with its x origin on a multiple of 0.064 um. A copy
-that is mirrored in x (MY or R180) needs an x origin 0.060 um above such a
-multiple instead, because the tracks do not lie symmetrically about the middle
-of the block.
+The reserved tracks of every copy must fall on the chip's trunk tracks, which
+lie 0.192 um apart. In a copy placed R0 or MX they lie at 0.016 + 0.192k um
+from the copy's x origin, and in a copy mirrored in x (MY or R180) at
+0.020 + 0.192k um from it, because the tracks do not lie symmetrically about
+the middle of the block. Where the chip's M7 tracks lie at 0.016 + 0.064n um,
+like the block's, the reserved tracks are on that grid when the x origin is a
+multiple of 0.064 um (R0, MX) or 0.060 um above one (MY, R180). Only one in
+three of those origins also puts them on the trunk tracks, so the origin of
+each copy must be set from the positions of the trunk tracks.
 
 What the block assumes of the trunk
 -----------------------------------
@@ -178,9 +182,10 @@ trunk"). The timing run adds one minimum-width (32 nm) M7 wire on each of the
 north edge, and extracts the copy with coupling. Every coupling to a trunk
 wire is then doubled for late paths, as for a neighbour that switches the
 other way, and removed for early paths, as for one that switches with the
-victim. The functional mode is timed at SS and FF.
+victim. The functional mode is timed at SS and FF, and the shift mode for
+setup at SS and hold at FF.
 
-.. list-table:: Timing with the trunk, layout of run 11
+.. list-table:: Timing with the trunk, run 13 (commit 2b001bd)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -188,20 +193,26 @@ victim. The functional mode is timed at SS and FF.
      - block as delivered
      - with the trunk
    * - setup at SS
-     - +29.4 ps
-     - +28.4 ps
+     - +25.1 ps
+     - +20.4 ps
    * - setup at FF
-     - +253.4 ps
-     - +245.9 ps
+     - +266.7 ps
+     - +261.0 ps
    * - hold at SS
-     - +14.0 ps
-     - +11.2 ps
+     - +25.9 ps
+     - +20.2 ps
    * - hold at FF
-     - +5.7 ps
-     - +5.2 ps
+     - +6.2 ps
+     - +4.4 ps
+   * - shift setup at SS
+     - +193.2 ps
+     - +173.9 ps
+   * - shift hold at FF
+     - +12.0 ps
+     - +10.4 ps
 
-In that run 6,809 nets of the block couple to the trunk, with 1,236.6 fF in
-all, about 1.25 fF on each trunk wire. The abstract LEF does not carry this
+In that run 6,724 nets of the block couple to the trunk, with 1,198.3 fF in
+all, about 1.21 fF on each trunk wire. The abstract LEF does not carry this
 load, so the chip's own timing of the trunk must allow for it. The result
 holds for trunk wires of minimum width on the reserved tracks only. A wider
 trunk wire, or a chip wire on any other layer over the block, was not timed.
@@ -257,9 +268,9 @@ IR drop
 
 The block's limit is a static drop of 3% of the supply on each rail, measured
 from its M9 pins at TT with each SRAM counted at 4 mW. The whole sign-off of
-run 11 measured the following.
+run 13 measured the following.
 
-.. list-table:: Static IR drop, run 11
+.. list-table:: Static IR drop, run 13 (commit 2b001bd)
    :header-rows: 1
    :widths: 10 14 14 42 20
 
@@ -287,7 +298,7 @@ measured figures rest on the SRAMs' estimated power. VSS keeps 0.27 points
 below the limit and VDD 0.73 points.
 
 The same sign-off run gives the block's power in the testbench's sustained
-workload at TT as 109.5 mW, of which 88.9 mW is the SRAMs' share from their
+workload at TT as 109.6 mW, of which 88.9 mW is the SRAMs' share from their
 typical Liberty views. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -331,7 +342,7 @@ Clock insertion delay
 =====================
 
 The insertion delays below were measured by the clock report that
-``make clock-report`` runs, on the routed layout of run 11 (commit 367ba35)
+``make clock-report`` runs, on the routed layout of run 13 (commit 2b001bd)
 with its extracted parasitics and the 5% derates of the constraints. They
 count from the clock edge at the macro's clock pin, which the constraints
 drive from a ``BUFx2_ASAP7_75t_L`` cell, so that cell's delay is included.
@@ -339,7 +350,7 @@ The minimum is the earliest early arrival and the maximum the latest late
 arrival. The skew is the spread of the late arrivals. The shift mode gives the
 same figures as the functional mode.
 
-.. list-table:: Clock insertion delay, run 11 (commit 367ba35)
+.. list-table:: Clock insertion delay, run 13 (commit 2b001bd)
    :header-rows: 1
    :widths: 14 10 26 10 14 14 12
 
@@ -354,43 +365,43 @@ same figures as the functional mode.
      - SS
      - registers
      - 9,083
-     - 208.9
-     - 286.5
-     - 38.6
+     - 196.9
+     - 261.8
+     - 30.0
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 10
-     - 232.9
-     - 291.7
-     - 19.0
+     - 210.8
+     - 282.8
+     - 34.0
    * - ``reg_clk``
      - SS
      - registers
      - 87
-     - 59.6
-     - 72.8
+     - 61.7
+     - 75.4
      - 1.2
    * - ``core_clk``
      - FF
      - registers
      - 9,083
-     - 128.6
-     - 174.0
-     - 24.0
+     - 113.6
+     - 158.2
+     - 25.3
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 10
-     - 144.4
-     - 181.0
-     - 14.3
+     - 124.8
+     - 165.2
+     - 19.0
    * - ``reg_clk``
      - FF
      - registers
      - 87
-     - 34.2
-     - 41.6
+     - 36.1
+     - 43.7
      - 1.2
 
 No SRAM is clocked by ``reg_clk``. The SRAM rows are estimates, because the
@@ -400,7 +411,7 @@ The port budgets count from the clock pin of one register near the mean
 arrival, which the constraints pick at each corner. The top must place its
 own port delays against the arrivals of that register.
 
-.. list-table:: Registers that the port budgets count from, run 11 (commit 367ba35)
+.. list-table:: Registers that the port budgets count from, run 13 (commit 2b001bd)
    :header-rows: 1
    :widths: 10 14 48 14 14
 
@@ -411,24 +422,24 @@ own port delays against the arrivals of that register.
      - late (ps)
    * - SS
      - ``core_clk``
-     - ``lanes[0].u_mac_lane.u_bank.read_data[13]$_DFFE_PP_/CLK``
-     - 224.6
-     - 263.9
+     - ``u_solver.words.word[2].value[9]$_DFF_P_/CLK``
+     - 204.9
+     - 246.4
    * - SS
      - ``reg_clk``
-     - ``u_reg_port.request_address[5]$_DFF_P_/CLK``
-     - 60.1
-     - 72.3
+     - ``u_reg_bridge.u_core_reset_sync.stage[0]$_DFF_P_/CLK``
+     - 62.2
+     - 74.8
    * - FF
      - ``core_clk``
-     - ``u_crossbar.lane_path[2].operand_b3[7]$_DFF_P_/CLK``
-     - 138.6
-     - 161.9
+     - ``u_crossbar.lane_path[2].operand_a3[23]$_DFF_P_/CLK``
+     - 123.5
+     - 143.6
    * - FF
      - ``reg_clk``
-     - ``u_reg_port.reg_ack$_SDFFE_PP0P_/CLK``
-     - 34.8
-     - 41.1
+     - ``u_reg_port.reg_rdata[16]$_SDFFE_PP0P_/CLK``
+     - 36.6
+     - 43.3
 
 
 Interface timing of the Liberty views
@@ -446,7 +457,7 @@ early clock-to-output time. The two sides then differ only by the model.
 The views' clock-to-output arcs carry no derate, while their setup and hold
 arcs carry the block's own. The chip constraints must therefore apply the 5%
 cell derate to the macro as to every other cell, and the comparison does so.
-Without that derate the late clock-to-output at SS came out up to 20 ps below
+Without that derate the late clock-to-output at SS came out up to 18 ps below
 the block's, and the early one up to 19 ps above it.
 
 The router keeps its own forecast of sign-off in the database. At this supply
@@ -454,14 +465,14 @@ the forecast scales late data delays by 0.94, and it delays the late edge of a
 gate whose other inputs switch near it. The Liberty views are written with the
 forecast switched off, so that every arc comes from the cell tables and the
 extracted wires as the sign-off timer reads them. Written with it, as in the
-earlier views, the setup arcs of the capture, register and scan inputs were
+views of run 11, the setup arcs of the capture, register and scan inputs were
 optimistic, by up to 10.8 ps at SS. The falling setup arc of ``coef_ready``
 was 38.9 ps pessimistic, because the gate term fell on the enable of the clock
 gate ``u_solver.unit_gate``. With the late-data factor alone set to 1 the
 input arcs at SS agreed within 0.8 ps, and ``coef_ready`` agreed once the gate
 term was off too.
 
-.. list-table:: Worst setup difference of each port group, layout of run 11, views of commits 367ba35 (before) and 9d7ceae (after)
+.. list-table:: Worst setup difference of each port group, layout of run 11, views written before and after commits 545c810 and c514e9f
    :header-rows: 1
    :widths: 10 24 10 16 16
 
@@ -524,25 +535,25 @@ term was off too.
 An arc may differ from the block by more than 5 ps before the check fails.
 Where the view is right, the residue comes from the port driver loading the
 pin capacitance of the view in place of the extracted port net, and from table
-interpolation. Every setup, hold and clock-to-output arc outside the resets
-shows that residue, at most 1.3 ps at SS and 0.9 ps at FF. The limit of 5 ps
-is about four times this, and it stays below the 8 ps hold uncertainty, so an
-error that passes cannot use up the hold margin at the top. A check also fails
-where an arc has no counterpart on the other side, or where the view's arc
-together with the outside budget does not fit the period.
+interpolation. Every setup, hold and clock-to-output arc shows that residue,
+at most 1.9 ps at SS and 1.6 ps at FF. The limit of 5 ps is more than twice
+this, and it stays below the 8 ps hold uncertainty, so an error that passes
+cannot use up the hold margin at the top. A check also fails where an arc has
+no counterpart on the other side, or where the view's arc together with the
+outside budget does not fit the period.
 
-The views still fail the check on the setup arcs of ``core_rst_n``, which are
-6.5 ps (rise) and 8.4 ps (fall) pessimistic at SS, and 5.6 and 6.6 ps at FF.
-The input buffer of ``core_rst_n`` (``rebuffer2``) is placed about 110 um from
-its pin on the south edge, and the net between them has 16.8 fF in the SPEF. A
-Liberty pin can only give that wire as a lumped capacitance (17.3 fF), which
-the driver at the top charges in full, while in the block the resistance of
-the wire shields part of it from the driver. The port's BUFx2 driver takes
-38.3 ps into the view's pin at SS, and 27.5 ps into the extracted net, behind
-which the wire adds 22.4 ps. The view keeps the full capacitance, because a
-smaller one would hide load from the slew and capacitance checks at the top.
-An input buffer next to the pin would remove the error, as at ``reg_rst_n``,
-whose arcs agree within 0.2 ps. The error is on the safe side.
+Every input whose first load lies more than 50 um from its pin has a buffer
+placed at the pin. A Liberty pin can give a long input wire only as a lumped
+capacitance, which the driver at the top charges in full, while in the block
+the resistance of the wire shields part of it from the driver. On the layout
+of run 11 the first buffer of ``core_rst_n`` stood about 110 um from its pin,
+with 16.8 fF on the net between them, and the views failed the check on the
+setup arcs of that pin, which were up to 8.4 ps pessimistic at SS. In run 13
+``core_rst_n`` drives a ``BUFx4_ASAP7_75t_L`` next to its pin on the south
+edge, through less than 0.1 fF of wire, and the long wire lies behind that
+buffer inside the block. Its setup arcs now differ from the block's by 0.9 ps
+at SS and 1.1 ps at FF, those of ``reg_rst_n`` by at most 0.3 ps, and the
+views pass the check.
 
 The tables give the largest setup or hold constraint of each port group, the
 largest late and the smallest early clock-to-output. The difference is the
@@ -552,7 +563,7 @@ in early clock-to-output, is optimistic. The slacks are the margin that is
 left when the outside budget is added, counted from the registers in the table
 above, once with the view's arc and once in the block.
 
-.. list-table:: Interface timing at SS, layout of run 11, views of commit 9d7ceae
+.. list-table:: Interface timing at SS, run 13 (commit 2b001bd)
    :header-rows: 1
    :widths: 22 10 7 11 11 13 13 13
 
@@ -567,125 +578,125 @@ above, once with the view's arc and once in the block.
    * - west capture inputs
      - setup
      - 140
-     - -27.4
-     - -27.3
-     - +0.8
-     - 328.6
-     - 328.5
+     - -53.3
+     - -52.3
+     - -1.0
+     - 382.8
+     - 382.0
    * - west capture inputs
      - hold
      - 140
-     - 154.2
-     - 154.9
-     - -0.7
-     - 68.4
-     - 67.7
+     - 144.8
+     - 144.4
+     - +1.4
+     - 43.9
+     - 44.4
    * - west outputs
      - late
      - 12
-     - 412.9
-     - 412.8
-     - +0.2
-     - 405.2
-     - 405.3
+     - 372.5
+     - 371.1
+     - +1.7
+     - 414.7
+     - 416.1
    * - west outputs
      - early
      - 12
-     - 329.3
-     - 329.9
-     - -1.3
-     - 101.8
-     - 102.5
+     - 303.0
+     - 302.7
+     - +0.3
+     - 107.4
+     - 107.1
    * - east outputs
      - late
      - 80
-     - 423.3
-     - 423.2
-     - +0.2
-     - 304.8
-     - 304.9
+     - 390.6
+     - 389.1
+     - +1.6
+     - 306.6
+     - 308.2
    * - east outputs
      - early
      - 80
-     - 321.1
-     - 321.4
-     - -1.2
-     - 93.6
-     - 93.9
+     - 286.7
+     - 286.3
+     - +0.8
+     - 91.2
+     - 90.8
    * - ``coef_ready``
      - setup
      - 2
-     - 139.2
-     - 139.0
-     - +0.3
-     - 72.3
-     - 72.4
+     - 163.0
+     - 163.6
+     - -0.6
+     - 78.2
+     - 77.6
    * - ``coef_ready``
      - hold
      - 2
-     - 162.8
-     - 162.6
-     - +0.9
-     - 47.4
-     - 47.6
+     - 143.9
+     - 142.5
+     - +1.9
+     - 33.3
+     - 34.7
    * - north inputs
      - setup
      - 88
-     - 35.9
-     - 35.9
-     - +0.2
-     - 2,742.3
-     - 2,742.4
+     - 54.0
+     - 53.9
+     - +0.3
+     - 2,724.2
+     - 2,724.3
    * - north inputs
      - hold
      - 88
      - 8.7
      - 8.6
-     - +0.2
-     - 35.0
-     - 35.2
+     - +0.3
+     - 36.4
+     - 36.6
    * - north outputs
      - late
      - 68
-     - 224.7
-     - 224.3
-     - +0.4
-     - 2,683.3
-     - 2,683.7
+     - 215.2
+     - 214.8
+     - +0.5
+     - 2,694.4
+     - 2,694.8
    * - north outputs
      - early
      - 68
-     - 153.3
-     - 153.7
-     - -1.0
-     - 96.6
-     - 97.0
+     - 151.9
+     - 152.4
+     - -0.9
+     - 93.9
+     - 94.5
    * - scan and test
      - setup
      - 24
-     - 39.2
-     - 39.3
-     - -0.2
-     - 395.0
-     - 394.9
+     - 43.0
+     - 43.1
+     - -1.0
+     - 440.8
+     - 439.8
    * - scan and test
      - hold
      - 24
-     - 142.5
-     - 142.4
-     - +0.3
-     - 28.3
-     - 28.6
+     - 150.8
+     - 149.6
+     - +1.3
+     - 26.3
+     - 27.5
    * - resets
      - setup
      - 4
-     - 11.8
-     - 11.9
-     - +8.4
+     - 11.2
+     - 11.4
+     - -0.9
      - --
      - --
 
-.. list-table:: Interface timing at FF, layout of run 11, views of commit 9d7ceae
+.. list-table:: Interface timing at FF, run 13 (commit 2b001bd)
    :header-rows: 1
    :widths: 22 10 7 11 11 13 13 13
 
@@ -700,121 +711,121 @@ above, once with the view's arc and once in the block.
    * - west capture inputs
      - setup
      - 140
-     - -40.6
-     - -40.6
-     - +0.9
-     - 442.5
-     - 442.4
+     - -44.8
+     - -43.7
+     - -1.2
+     - 468.9
+     - 467.8
    * - west capture inputs
      - hold
      - 140
-     - 107.1
-     - 107.8
-     - -0.7
-     - 26.5
-     - 25.8
+     - 95.9
+     - 95.2
+     - +1.5
+     - 15.6
+     - 16.8
    * - west outputs
      - late
      - 12
-     - 238.3
-     - 238.1
-     - +0.3
-     - 481.0
-     - 481.2
+     - 210.9
+     - 209.5
+     - +1.6
+     - 483.9
+     - 485.4
    * - west outputs
      - early
      - 12
-     - 194.7
-     - 195.0
-     - -0.8
+     - 174.4
+     - 173.9
+     - +0.6
+     - 51.7
      - 51.1
-     - 51.4
    * - east outputs
      - late
      - 80
-     - 231.3
-     - 231.2
-     - +0.2
-     - 398.1
-     - 398.1
+     - 219.4
+     - 217.9
+     - +1.6
+     - 385.4
+     - 386.9
    * - east outputs
      - early
      - 80
-     - 183.1
-     - 183.2
-     - -0.5
-     - 39.6
-     - 39.6
+     - 169.2
+     - 168.5
+     - +1.0
+     - 46.5
+     - 45.8
    * - ``coef_ready``
      - setup
      - 2
-     - 63.8
-     - 63.8
-     - +0.1
-     - 248.2
-     - 248.2
+     - 72.3
+     - 73.3
+     - -1.0
+     - 263.7
+     - 262.6
    * - ``coef_ready``
      - hold
      - 2
-     - 99.5
-     - 99.3
-     - +0.1
-     - 27.5
-     - 27.7
+     - 91.1
+     - 89.6
+     - +1.5
+     - 14.6
+     - 16.1
    * - north inputs
      - setup
      - 88
-     - 19.3
-     - 19.4
+     - 25.3
+     - 25.4
      - +0.2
-     - 2,790.4
-     - 2,790.5
+     - 2,782.6
+     - 2,782.6
    * - north inputs
      - hold
      - 88
-     - 10.8
-     - 10.6
-     - +0.3
-     - 11.9
-     - 12.1
-   * - north outputs
-     - late
-     - 68
-     - 116.5
-     - 116.1
-     - +0.5
-     - 2,767.2
-     - 2,767.6
-   * - north outputs
-     - early
-     - 68
-     - 84.8
-     - 85.1
-     - -0.4
-     - 48.0
-     - 48.3
-   * - scan and test
-     - setup
-     - 24
-     - 24.7
-     - 24.9
-     - -0.2
-     - 496.9
-     - 496.9
-   * - scan and test
-     - hold
-     - 24
-     - 105.5
-     - 105.3
+     - 12.2
+     - 12.0
      - +0.4
-     - 17.6
-     - 17.9
+     - 12.1
+     - 12.3
+   * - north outputs
+     - late
+     - 68
+     - 112.6
+     - 112.1
+     - +0.6
+     - 2,772.8
+     - 2,773.3
+   * - north outputs
+     - early
+     - 68
+     - 85.1
+     - 85.2
+     - -0.3
+     - 46.8
+     - 47.0
+   * - scan and test
+     - setup
+     - 24
+     - 27.0
+     - 27.3
+     - -1.2
+     - 519.8
+     - 518.7
+   * - scan and test
+     - hold
+     - 24
+     - 96.3
+     - 94.8
+     - +1.5
+     - 9.4
+     - 10.9
    * - resets
      - setup
      - 4
-     - 4.3
-     - 4.6
-     - +6.6
+     - 3.1
+     - 3.4
+     - -1.1
      - --
      - --
 
@@ -829,7 +840,8 @@ sides, as ordinary checks against the clock, and they have no budget.
 ``make view-timing-case`` shows that the check fails on a bad view. It copies
 the SS view with the late clock-to-output of ``coef_valid`` made 30 ps slower
 (``tests/cases/view_timing_slow_coef_valid.py``), and the check reports that
-arc 31.6 ps off, which is the 30 ps with the 5% derate.
+arc 33.0 ps off, which is the 30 ps with the 5% derate on top of the arc's own
+difference of 1.5 ps.
 
 
 Neighbours
@@ -894,7 +906,7 @@ register port. No chain crosses between the clocks, and no chain ends on the
 first stage of a synchronizer. The chains are stitched in the layout, so the
 RTL has no chains and the routed netlist is the reference for test.
 
-.. list-table:: Scan chains, run 11
+.. list-table:: Scan chains, run 13 (commit 2b001bd)
    :header-rows: 1
    :widths: 10 16 16 19 19 20
 
@@ -981,8 +993,8 @@ To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at
 100 MHz (10 ns). Every scan port then has 30% of the period, 3 ns, each way.
 The reset pins must be held steady around the shift edges, because hold is
 not checked from them. The longest chain has 826 flip-flops, so a full load
-takes 826 shift cycles, 8.26 us. In run 11 the shift mode met setup by 176 ps
-at SS and hold by 7.2 ps at FF.
+takes 826 shift cycles, 8.26 us. In run 13 the shift mode met setup by 185 ps
+at SS and hold by 5.8 ps at FF.
 
 The ASAP7 scan flip-flop has only a QN output, so every stage inverts. Whether
 a chain inverts from ``scan_in`` to ``scan_out`` depends on its length and on
@@ -990,7 +1002,7 @@ the inverters that the layout placed between stages, so a new layout can
 change the last column. The scan shift check of ``make signoff``
 traces every chain in the routed netlist, reports its length and polarity,
 and shifts 96 random bits through it, one clock domain at a time with the
-other clock stopped. On the netlist of run 11 no bit was wrong in any chain.
+other clock stopped. On the netlist of run 13 no bit was wrong in any chain.
 
 
 SRAM macros
@@ -1061,9 +1073,12 @@ The following was not checked for the block, with the reason for each.
      - reason
    * - crosstalk glitch noise, from the trunk or inside the block
      - The timer has no noise analysis. The trunk timing covers only the
-       delay that coupling to the trunk adds or removes.
-   * - shift mode with the trunk present
-     - The trunk timing run times the functional mode only.
+       delay that coupling to the trunk adds or removes. As a bound, it
+       reports each net's coupling to the trunk as a share of the net's wire
+       capacitance, which limits the peak of a glitch on a quiet net to that
+       share of the trunk's swing. The worst is 23.7% (``net1495``, 1.56 of
+       6.61 fF), and of the 6,724 coupled nets 185 are over 10% and 4 over
+       20%.
    * - delay and slew of the trunk itself
      - The block does not drive the trunk. The trunk's coupling to the block
        is given above for the chip's own timing.
@@ -1080,7 +1095,7 @@ The following was not checked for the block, with the reason for each.
      - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS
        to the cells' pins and extracted no device.
    * - DRC of the whole die
-     - The deck ran on 50 of the die's 247 windows. 25,853 markers in 15
+     - The deck ran on 50 of the die's 247 windows. 25,174 markers in 15
        rules that stock blocks break too were not judged.
    * - antennas
      - The kit has no antenna rules.
@@ -1091,7 +1106,7 @@ The following was not checked for the block, with the reason for each.
      - Equivalence was proved with ``scan_en`` at 0 and without the scan
        outputs. The chains are covered by the scan shift check instead.
    * - part of the equivalence with the RTL
-     - 1,343 of 28,766 compare points rest on 20,000 random cycles, not on a
+     - 1,342 of 28,766 compare points rest on 20,000 random cycles, not on a
        proof.
    * - clock-domain crossings beyond structure
      - The crossing check reads structure only, and the shift mode was not
