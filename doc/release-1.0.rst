@@ -91,7 +91,10 @@ OpenROAD flow under ``$FLOW_HOME/platforms/asap7`` (or ``PLATFORM_DIR``).
 Figures of the release run
 ==========================
 
-RELEASE_RUN_LINE
+The figures are those of run 13 (commit 2b001bd), a whole ``make signoff``
+from a clean checkout with an empty build folder that ended SIGNOFF PASS with
+every own step passing, as recorded in ``runs/signoff.csv``. The release run
+on the release commit, with ``--release``, is listed in the run table.
 
 .. list-table:: Release figures
    :header-rows: 1
