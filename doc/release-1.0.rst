@@ -91,10 +91,12 @@ OpenROAD flow under ``$FLOW_HOME/platforms/asap7`` (or ``PLATFORM_DIR``).
 Figures of the release run
 ==========================
 
-The figures are those of run 13 (commit 2b001bd), a whole ``make signoff``
-from a clean checkout with an empty build folder that ended SIGNOFF PASS with
-every own step passing, as recorded in ``runs/signoff.csv``. The release run
-on the release commit, with ``--release``, is listed in the run table.
+The release run is run 14: ``make signoff`` and ``signoff run
+signoff/quarto_ace.toml --release`` on a clean checkout of commit 7244bf6 with
+an empty build folder. Both ended SIGNOFF PASS with 29 checks passed, and all
+nine own steps of ``make signoff`` passed. The run rebuilt the layout of run 13
+(commit 2b001bd, recorded in ``runs/signoff.csv``) exactly, with the same final
+DEF and Liberty views, so the figures below hold for both.
 
 .. list-table:: Release figures
    :header-rows: 1

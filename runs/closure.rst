@@ -95,3 +95,24 @@ setup and 1.4 ps of hold. The worst setup path is still in the basis generator's
 product (runs/signoff-excerpt.rst). Hold at FF with the trunk present is +4.4 ps, the
 thinnest margin of the block, on a capture RAM write-data input, which rests on the RAM's
 typical-only view and is an estimate.
+
+Run 14, the release run
+=======================
+
+``make signoff`` and then ``signoff run signoff/quarto_ace.toml --release`` on a clean clone
+of commit 7244bf6 with an empty build folder, without ``--record``. The commit adds the new
+testbench run and documents to run 13's. The layout was rebuilt exactly: the final DEF and
+both Liberty views have the checksums of run 13, and the view timing tables are the same to
+the digit.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1062 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS quarto_ace: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   9 passed, 0 failed
+
+The release flag ran the same checks and ended ``SIGNOFF PASS quarto_ace: 29 passed``. The
+bench has 13 items (nine runs), the gate-level simulation 18, and the mutant draw caught 27
+of 30 and 18 of 20. The make run took 40 minutes with the release flag's run beside its own
+steps.

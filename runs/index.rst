@@ -25,6 +25,7 @@ included, macros excluded. Area is the core outline.
    11   367ba35   6      GDS, whole sign-off     +27.4     0         +7.2       0 gr        0      53,160 cells, 53.3%
    12   572c2dc   6      GDS, whole sign-off     +27.4     0         +7.2       0 gr        0      53,160 cells, 53.3%
    13   2b001bd   6      GDS, whole sign-off     +22.4     0         +5.8       0 gr        0      52,587 cells, 53.0%
+   14   7244bf6   6      GDS, release sign-off   +22.4     0         +5.8       0 gr        0      52,587 cells, 53.0%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -41,5 +42,6 @@ Records:
 - trunk-timing.rst: run 10, timing with a switching wire on every reserved M7 track, and run
   11, the block routed on M2 to M6.
 - closure.rst: run 12, the first whole sign-off from a clean checkout under the corrected
-  limits, and run 13, the views made to agree with the block and the first SIGNOFF PASS.
+  limits, run 13, the views made to agree with the block and the first SIGNOFF PASS, and
+  run 14, the release run.
 - signoff-excerpt.rst: the worst paths and IR drop lines of the last recorded run.
