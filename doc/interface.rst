@@ -7,6 +7,8 @@ takes sample pairs from the digital front end. The coefficient bus on the east
 edge delivers coefficient sets to the DPD actuator and the PIM canceller. The
 register port on the north edge, on its own clock, carries setup, status and
 readback. The function and the number formats are given in the specification.
+This text describes release 1.1, and names the behaviour of release 1.0 where
+it differs.
 
 Every port is sampled or launched on the rising edge of its clock. Every port
 except ``coef_ready`` is registered at the edge: an input goes straight to a
@@ -243,7 +245,8 @@ synchronizers, so only their settling within one core period is bounded.
 
 ``coef_ready`` drives the load enable of the coefficient output registers
 directly. Its path from the pin to those enables has about 470 ps, the 909 ps
-period less the 410 ps input delay and the setup uncertainty.
+period less the 410 ps input delay and the setup uncertainty. Through the
+abandon logic it also reaches the ABANDONED register in the same cycle.
 
 
 Capture bus
@@ -317,10 +320,17 @@ A coefficient set is 20 transfers with ``coef_index`` 0 to 19 in order,
 ``coef_job`` constant, and ``coef_last`` = 1 on index 19 only. A transfer
 happens in every cycle in which ``coef_valid`` and ``coef_ready`` are both 1.
 An offered coefficient (``coef_valid``, ``coef_job``, ``coef_index``,
-``coef_last``, ``coef_i``, ``coef_q``) stays unchanged until it is taken. Each
-coefficient is offered until taken and transferred exactly once.
-``coef_ready`` is ignored while ``coef_valid`` is 0, and the consumer can hold
-it high. With ``coef_ready`` held high the set takes 20 consecutive cycles.
+``coef_last``, ``coef_i``, ``coef_q``) stays unchanged until it is taken or its
+set is abandoned, and it is transferred at most once. ``coef_ready`` is ignored
+while ``coef_valid`` is 0, and the consumer can hold it high. With
+``coef_ready`` held high the set takes 20 consecutive cycles. A set that has
+started is completed through ``coef_last`` unless it is abandoned or cut by a
+core reset.
+
+``coef_job``, ``coef_index``, ``coef_last``, ``coef_i`` and ``coef_q`` carry
+no meaning while ``coef_valid`` is 0, and the consumer must qualify them with
+``coef_valid``. After a set has ended they can hold the values of its last
+offered coefficient or of the next index.
 
 The sets of both job types leave on the same bus in the order the solves
 finish. ``coef_job`` tells the actuator and the canceller apart.
@@ -331,6 +341,12 @@ already in the coefficient store.
 Stalls, aborts and errors
 -------------------------
 
+Cycles on this bus are ``core_clk`` cycles. The value of a register in cycle t
+is the value that it holds after the edge that starts cycle t. A cycle in which
+``coef_valid`` is 1 and ``coef_ready`` is 0 is a wait cycle, and consecutive
+wait cycles form a run, in which the same coefficient stays on the pins.
+STATUS.output stalled reports a long run, by the rule given under Registers.
+
 .. list-table:: Coefficient bus outcomes
    :header-rows: 1
    :widths: 35 65
@@ -338,24 +354,117 @@ Stalls, aborts and errors
    * - case
      - outcome
    * - ``coef_ready`` held 0
-     - The offered coefficient holds. After STALL_LIMIT cycles
-       STATUS.output_stalled is set. The next solve cannot start until the
-       set is sent, so both job types wait behind it.
+     - The offered coefficient holds, and STATUS.output stalled is set. The
+       set holds the solver, so the next solve, of either type, waits and so
+       does its output. Captures and accumulations go on while a bank half is
+       free. The set is delivered when the consumer takes it, or abandoned
+       when its type is disabled.
    * - The job type is disabled before the output of its set starts
      - The set is discarded. No coefficient is offered, and the coefficient
        store keeps the previous set.
    * - The job type is disabled after the output of its set has started,
        that is from the solver's first coefficient-store write on, which
        comes before the first ``coef_valid``
-     - The set is stored and completed through ``coef_last``. A consumer that
-       holds ``coef_ready`` low keeps the set waiting, and only a core reset
-       releases it.
+     - The set is stored and offered as usual. It is completed through
+       ``coef_last`` when the consumer takes it, and abandoned when one of
+       its coefficients stalls. In release 1.0 such a set was always
+       completed, and a consumer that held ``coef_ready`` low kept it waiting
+       until a core reset.
    * - Pivot error
      - No coefficient is offered. ERROR records the job type and the column,
        and the store keeps the previous set.
    * - Core reset during a set
-     - ``coef_valid`` falls and the rest of the set is lost. The consumer
-       must discard a set that ended without ``coef_last``.
+     - ``coef_valid`` falls and the rest of the set is lost.
+
+The consumer must discard a set that ended without ``coef_last``, after a
+core reset or an abandon.
+
+A set is abandoned in cycle t when all three of these hold:
+
+1. cycle t - 1 is a wait cycle,
+2. STATUS.output stalled is 1 in cycle t,
+3. the enable bit in CONTROL of the offered set's job type (``coef_job``) is
+   0 in cycle t.
+
+The set is abandoned in the first cycle in which all three hold, and the
+enable of the other job type plays no part. While STALL_LIMIT keeps its value,
+the first two hold exactly when the coefficient offered in cycle t has waited
+in each of the STALL_LIMIT + 2 cycles t - STALL_LIMIT - 2 to t - 1. A consumer
+can therefore see part of a set only after its type was disabled and one
+coefficient waited more than STALL_LIMIT + 1 cycles.
+
+In cycle t the coefficient is still offered, and it is transferred when
+``coef_ready`` is 1 in that cycle. Unless that transfer completes the set (see
+the table below), the set is abandoned after the coefficients transferred up
+to cycle t, with these results:
+
+* ``coef_valid`` is 0 from cycle t + 1, and the rest of the set is never
+  offered.
+* Bit J of ABANDONED, for the set's job type J, reads 1 from cycle t + 1.
+* The solver is free from cycle t + 1. STATUS.solving and STATUS.output
+  active read 0, and a solve that waits starts as after a last transfer in
+  cycle t. The half of the abandoned job was already freed when its enable was
+  cleared.
+* The coefficient store and SET_SEQ(J) keep the whole set with its sequence
+  number, because the set was written before its first ``coef_valid``. The
+  set stored bit of J is 1, SEQUENCE reads the set's number until the next set
+  is numbered, and software can read the set through the window of J.
+
+When the first two conditions already hold in the first cycle in which
+CONTROL holds the cleared enable, the set is abandoned in that cycle. That
+cycle comes before ``reg_ack`` of the write rises, so a read of ABANDONED
+after that write returns 1.
+
+.. list-table:: Abandon cases
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ``coef_ready`` rises in cycle t, the coefficient is not the last
+     - The coefficient is transferred in cycle t and the set is abandoned
+       after it. ABANDONED records it.
+   * - ``coef_ready`` rises in cycle t, the coefficient is the last
+     - The transfer completes the set. It ends as a normal set, and ABANDONED
+       is not set.
+   * - The type is enabled again before STATUS.output stalled is set
+     - The set keeps waiting as any set. It is delivered when the consumer
+       takes it, or abandoned if the type is disabled again while the run
+       lasts.
+   * - The type is enabled again after STATUS.output stalled is set
+     - If the enable was 0 in a cycle in which the first two conditions held,
+       the set was abandoned in the first such cycle, and enabling the type
+       does not restore it. The enable starts a new job of the type, as after
+       any disable.
+   * - STALL_LIMIT = 0
+     - The set is abandoned in cycle t when its coefficient waited in cycles
+       t - 2 and t - 1 and the type is disabled in cycle t. The earliest
+       abandon is in the third cycle in which a coefficient is offered.
+   * - Core reset that acts at the edge ending cycle t (Resets gives that
+       edge)
+     - The reset wins. Every register returns to its reset value, ABANDONED
+       reads 0, ``coef_valid`` falls and the set is lost as after any core
+       reset during a set.
+   * - Register write to CONTROL close to cycle t
+     - The abandon reads CONTROL in cycle t. A write whose new value holds
+       from cycle t decides whether the set is abandoned, and one whose new
+       value holds from cycle t + 1 comes too late to keep or drop it. A write
+       that clears the other type's enable also aborts that type's job, as
+       given under Enables and job stages.
+   * - Write to ABANDONED in cycle t
+     - The new event is kept over a clear of the same bit, as for the other
+       flags (Register port and core).
+   * - Write to STALL_LIMIT while a coefficient waits
+     - The stall counter is compared with the value of STALL_LIMIT in each
+       cycle, as given under Registers, and a set bit is not cleared by a
+       larger value.
+   * - A job of the other type behind the stalled set
+     - Its capture and accumulation go on while a half is free, and its solve
+       waits for the solver. After the abandon the solve starts, and its set
+       is offered when the solve ends.
+   * - A set of the other type on the bus
+     - Never abandoned by a disable of this type, because only the enable of
+       ``coef_job`` counts.
 
 
 Register port
@@ -492,6 +601,11 @@ value and a register reset alone leaves it unchanged. Fields not listed read
      - RO
      - 0
      - [31:0] last sequence number issued
+   * - 0x00D
+     - ABANDONED
+     - RO, write 1 clears that bit
+     - 0
+     - [0] a DPD set was abandoned, [1] a PIM set was abandoned
    * - 0x200 + 0x40J + 2k
      - COEF_I(J, k)
      - RO
@@ -521,11 +635,25 @@ and 0x0ACE2E05 at five.
 
 STATUS.solving is 1 while the solver works on a set, up to the solver's first
 write of the set into the coefficient store. STATUS.output active is 1 from
-that write until its last coefficient is taken. STATUS.accumulating is 1 while
-a half is accumulated. A stall bit is 1 while its condition lasts, that is
-while ``cap_req`` has been 1 for more than STALL_LIMIT cycles, or
-``coef_valid`` has been 1 without a transfer for more than STALL_LIMIT cycles.
-A transfer or the fall of ``cap_req`` clears it.
+that write until its last coefficient is taken or the set is abandoned.
+STATUS.accumulating is 1 while a half is accumulated. STATUS.capture stalled
+is 1 while ``cap_req`` has been 1 for more than STALL_LIMIT cycles, and the
+fall of ``cap_req`` clears it.
+
+STATUS.output stalled comes from a counter of the wait cycles of the
+coefficient bus. ``coef_ready`` is registered before the counter, so the
+counter sees a wait cycle one cycle late. At the edge that ends core cycle c:
+
+* if cycle c - 1 was not a wait cycle, the counter and the bit are cleared,
+* else, if the counter is at or above the value of STALL_LIMIT in cycle c, the
+  bit is set and the counter holds,
+* else the counter is incremented and the bit keeps its value.
+
+While STALL_LIMIT keeps its value, the bit is therefore 1 in cycle t exactly
+when each of the STALL_LIMIT + 1 cycles t - STALL_LIMIT - 2 to t - 2 is a wait
+cycle. After a transfer in cycle c it reads 0 in cycle c + 2. After an
+abandon in cycle t it reads 1 in cycle t + 1, also in cycle t + 2 when the
+coefficient was not taken in cycle t, and 0 from cycle t + 3.
 
 The set stored bit of type J rises when the last store write of the first set
 of that type after a core reset is granted, before the first ``coef_valid``
@@ -533,10 +661,14 @@ of that set, and stays 1 until the next core reset. A window read that
 reaches the arbiter after the bit rose is served after every store write of
 the set.
 
-A write with bit 0 set clears the whole ERROR register, and a write with bit
-0 clear changes nothing. A SCALE register reads back zero-extended. SEQUENCE
-and the sequence numbers count the sets of both job types together, start at
-1 after a core reset and go from 0xFFFFFFFF to 1.
+A write with bit 0 set clears the whole ERROR register, and a write with bit 0
+clear changes nothing. A write to SATURATION or ABANDONED clears each bit that
+it sets to 1 and leaves the others. ABANDONED bit J is set by the abandon of a
+set of type J, as given under Coefficient bus. In release 1.0 the address
+0x00D was not in the map, and an access to it ended with ``reg_error``. A
+SCALE register reads back zero-extended. SEQUENCE and the sequence numbers
+count the sets of both job types together, start at 1 after a core reset and
+go from 0xFFFFFFFF to 1.
 
 Reads of the coefficient windows go to the banks through the arbiter, so their
 latency varies. COEF_I(J, k) and COEF_Q(J, k) read bits [63:32] and [31:0] of
@@ -610,16 +742,17 @@ cycle.
      - The solve stops and the set is discarded. No coefficient is offered,
        and the store keeps the previous set.
    * - solve, after STATUS.output active
-     - The set is stored and completed through ``coef_last``, and the set
-       stored bit of the type is set. The half is freed at once.
+     - The set is stored and the set stored bit of the type is set. The set
+       is completed through ``coef_last`` unless it is abandoned under the
+       rule of the coefficient bus. The half is freed at once.
 
 The solver writes a set into the coefficient store with 22 bank writes just
 before the first ``coef_valid``, which follows six cycles after the last of
 them is granted. The first of these writes comes about 90 core cycles before
 the first ``coef_valid`` when no sweep runs, and STATUS.output active rises
-with it. From the first of these writes on the set is always completed. A
-disable in that window therefore still delivers the set, and a consumer never
-sees part of one.
+with it. From the first of these writes on a disable no longer discards the
+set. The set is delivered unless it is abandoned by the rule of the
+coefficient bus. In release 1.0 such a set was always delivered whole.
 
 Setting the enable again starts a new job with a new request number. A
 disable in the core cycle in which a capture of the same type is decided can
@@ -645,10 +778,10 @@ Register port and core
    * - Register read and solver access to the same bank at once
      - The arbiter serves one operation at a time and alternates between
        the two when both wait. Results do not depend on the order.
-   * - Clear of ERROR, SATURATION, RESTARTS or DROPPED in the core cycle of
-       a new event
-     - The event is kept. ERROR then holds the new error, SATURATION the new
-       bit, and RESTARTS or DROPPED reads 1.
+   * - Clear of ERROR, SATURATION, ABANDONED, RESTARTS or DROPPED in the
+       core cycle of a new event
+     - The event is kept. ERROR then holds the new error, SATURATION and
+       ABANDONED the new bit, and RESTARTS or DROPPED reads 1.
 
 
 Resets

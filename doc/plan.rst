@@ -79,9 +79,15 @@ the ERROR register records the job type and the column. A sticky flag per job
 type records that an accumulator saturated. Clearing a job type's enable aborts
 its job at any stage up to the solver's first write of its set into the
 coefficient store, which comes just before the first ``coef_valid``. A set
-whose store writes have begun is always completed through ``coef_last``, so a
-consumer never sees part of a set. The STATUS register shows a capture or
-an output that has waited longer than STALL_LIMIT cycles.
+whose store writes have begun is completed through ``coef_last`` unless it is
+abandoned. That happens when its type is disabled and one of its coefficients
+has waited for the consumer more than STALL_LIMIT + 1 cycles. The rest of the
+set is then not sent, the solver is free for the next job, the store keeps the
+whole set, and the ABANDONED register records the job type. A consumer can
+therefore see part of a set only after its type was disabled. In release 1.0
+such a set was always completed, and only a core reset released a set that
+its consumer did not take. The STATUS register shows a capture or an output
+that has waited longer than STALL_LIMIT cycles.
 
 
 Units
@@ -357,7 +363,9 @@ The output of a set starts with its first write to the coefficient store. The
 solver writes the sequence word 0, the 20 coefficient words and the new
 sequence word, and the first ``coef_valid`` follows six cycles after the last
 of these writes is granted, when that write has landed. An abort is ignored from the first store
-write on, so an aborted set never leaves a partly written store.
+write on, so an aborted set never leaves a partly written store. An abandon
+stops the coefficient port, returns the sequencer to idle and clears the
+solver's busy state at one edge, without touching the store.
 
 
 Number formats and rounding
@@ -981,6 +989,14 @@ and numeric runs check it exactly.
 The figures were measured in the testbench on commit a0c59dc, at four and five
 lanes in a build with the parameter changed. They include the sweep of
 1,024 S + 24 cycles.
+
+Release 1.1 adds the abandon of a stalled set, and its testbench must check
+each case of the interface specification (section Stalls, aborts and errors)
+at the ports and registers. These are the cycle of the abandon at STALL_LIMIT
+0 and above, a coefficient and the last coefficient taken in that cycle, the
+enable set again before and after the stall, ABANDONED with a clear in the
+cycle of the event, the store and SET_SEQ after the abandon, and a job of the
+other type that proceeds after it.
 
 Surviving mutants
 -----------------
