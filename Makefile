@@ -2,6 +2,7 @@ DESIGN := quarto_ace
 LANES ?= 6
 
 BUILD := $(shell mkdir -p build/$(DESIGN) && cd build/$(DESIGN) && pwd -P)
+ECO := $(shell mkdir -p build/$(DESIGN)_eco && cd build/$(DESIGN)_eco && pwd -P)
 STAMPS := $(BUILD)/stamps
 EQ_DIR := $(BUILD)/equivalence
 
@@ -42,16 +43,16 @@ STAGE_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=constraints/flow.sdc
             SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc \
             PLATFORM_DIR=$(PLATFORM_DIR) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS)
 
-# stage, inputs, further outputs, threads (THREADS unless given)
+# stage, inputs, further outputs, threads (THREADS unless given), folder (BUILD unless given)
 define layout_stage
-$(STAMPS)/$(1).sha: $(2) flow/$(1).tcl flow/setup.tcl $(SDC_FILES) $(wildcard $(HOOK_DIR)/$(1).tcl) FORCE
+$(or $(5),$(BUILD))/stamps/$(1).sha: $(2) flow/$(1).tcl flow/setup.tcl $(SDC_FILES) $(wildcard $(HOOK_DIR)/$(1).tcl) FORCE
 	$$(call hash_inputs,threads=$(or $(4),$(THREADS)))
 
-$(BUILD)/$(1).odb $(BUILD)/$(1).def $(3) &: $(STAMPS)/$(1).sha
-	@mkdir -p $(BUILD)/logs
-	@echo "$(1): flow/$(1).tcl, log in $(BUILD)/logs/$(1).log"
-	@$(STAGE_ENV) THREADS=$(or $(4),$(THREADS)) $(call pnr,$(or $(4),$(THREADS))) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+$(or $(5),$(BUILD))/$(1).odb $(or $(5),$(BUILD))/$(1).def $(3) &: $(or $(5),$(BUILD))/stamps/$(1).sha
+	@mkdir -p $(or $(5),$(BUILD))/logs
+	@echo "$(1): flow/$(1).tcl, log in $(or $(5),$(BUILD))/logs/$(1).log"
+	@$(STAGE_ENV) BUILD_DIR=$(or $(5),$(BUILD)) THREADS=$(or $(4),$(THREADS)) $(call pnr,$(or $(4),$(THREADS))) \
+	    flow/$(1).tcl > $(or $(5),$(BUILD))/logs/$(1).log 2>&1 || { tail -20 $(or $(5),$(BUILD))/logs/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
@@ -85,30 +86,35 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PL
            $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
-	@echo "gds: scripts/merge_gds.py, log in $(BUILD)/logs/gds.log"
-	@klayout -zz -r scripts/merge_gds.py -rd design=$(BUILD)/final.def -rd out=$@ \
+# GDS and hand-off views of a final database, one router session each
+define handoff
+$(1)/final.gds: $(1)/final.def scripts/merge_gds.py
+	@echo "gds: scripts/merge_gds.py, log in $(1)/logs/gds.log"
+	@klayout -zz -r scripts/merge_gds.py -rd design=$(1)/final.def -rd out=$$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
-	    -rd allow_empty='fake.*' > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	    -rd allow_empty='fake.*' > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+
+$(1)/views/quarto_ace.lef: $(1)/final.odb flow/views.tcl
+	@mkdir -p $(1)/views
+	$(STAGE_ENV) BUILD_DIR=$(1) VIEW=lef $(PNR) flow/views.tcl > $(1)/logs/view_lef.log 2>&1 || { tail -20 $(1)/logs/view_lef.log; exit 1; }
+
+$(1)/views/quarto_ace_%.lib: $(1)/final.odb $(1)/final.spef flow/views.tcl $(wildcard $(HOOK_DIR)/views.tcl) constraints/func.sdc
+	@mkdir -p $(1)/views
+	$(STAGE_ENV) BUILD_DIR=$(1) VIEW=liberty VIEW_CORNER=$$* $(PNR) flow/views.tcl > $(1)/logs/view_$$*.log 2>&1 || { tail -20 $(1)/logs/view_$$*.log; exit 1; }
+
+$(1)/views/quarto_ace_%.sdc: $(1)/final.odb $(1)/final.spef flow/views.tcl constraints/%.sdc
+	@mkdir -p $(1)/views
+	$(STAGE_ENV) BUILD_DIR=$(1) VIEW=sdc VIEW_MODE=$$* $(PNR) flow/views.tcl > $(1)/logs/view_$$*.log 2>&1 || { tail -20 $(1)/logs/view_$$*.log; exit 1; }
+endef
+
+$(eval $(call handoff,$(BUILD)))
+$(eval $(call handoff,$(ECO)))
 
 gds: $(BUILD)/final.gds
 
-# hand-off views from the final database, one router session each
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(VIEWS)/quarto_ace.lef $(VIEWS)/quarto_ace_ss.lib $(VIEWS)/quarto_ace_ff.lib \
               $(VIEWS)/quarto_ace_func.sdc $(VIEWS)/quarto_ace_shift.sdc
-
-$(VIEWS)/quarto_ace.lef: $(BUILD)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
-	$(STAGE_ENV) VIEW=lef $(PNR) flow/views.tcl > $(BUILD)/logs/view_lef.log 2>&1 || { tail -20 $(BUILD)/logs/view_lef.log; exit 1; }
-
-$(VIEWS)/quarto_ace_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(wildcard $(HOOK_DIR)/views.tcl) constraints/func.sdc
-	@mkdir -p $(VIEWS)
-	$(STAGE_ENV) VIEW=liberty VIEW_CORNER=$* $(PNR) flow/views.tcl > $(BUILD)/logs/view_$*.log 2>&1 || { tail -20 $(BUILD)/logs/view_$*.log; exit 1; }
-
-$(VIEWS)/quarto_ace_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	$(STAGE_ENV) VIEW=sdc VIEW_MODE=$* $(PNR) flow/views.tcl > $(BUILD)/logs/view_$*.log 2>&1 || { tail -20 $(BUILD)/logs/view_$*.log; exit 1; }
 
 views: $(VIEW_FILES) $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef
 	@ls -l $^
@@ -305,5 +311,62 @@ picture: $(BUILD)/final.def
 excerpt:
 	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
 
+# release 1.1: a functional ECO on the routed 1.0 database
+# The RTL and the testbench of 1.1 are the 1.0 files with the patches in eco/, applied to
+# copies in the ECO's build folder, so that the 1.0 database is still rebuilt from rtl/.
+ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
+
+$(ECO_RTL) &: $(RTL) eco/rtl.patch
+	@rm -rf $(ECO)/rtl && cp -r rtl $(ECO)/rtl
+	patch -d $(ECO) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
+
+$(ECO)/tb/quarto_ace_tb.sv: tb/quarto_ace_tb.sv eco/tb.patch
+	@rm -rf $(ECO)/tb && mkdir -p $(ECO)/tb && cp tb/quarto_ace_tb.sv $(ECO)/tb/
+	patch -d $(ECO) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
+
+eco-rtl: $(ECO_RTL)
+
+eco-sources: $(ECO_RTL) $(ECO)/tb/quarto_ace_tb.sv
+
+# synthesis of the patched RTL, the reference of the ECO netlist
+$(ECO)/stamps/synth.sha: $(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call hash_inputs,$(SYNTH_SETTINGS))
+
+$(ECO)/synth.v: BUILD := $(ECO)
+$(ECO)/synth.v: RTL := $(ECO_RTL)
+$(ECO)/synth.v: $(ECO)/stamps/synth.sha
+	@mkdir -p $(ECO)/logs $(ECO)/reports/synth
+	$(synthesize)
+
+eco-synth: $(ECO)/synth.v
+
+# the ECO stage edits the final 1.0 database and ends with it filled again; the 1.0 final
+# stage then extracts it and writes its netlist
+$(ECO)/start.odb: $(BUILD)/final.odb
+	ln -sfn $(BUILD)/final.odb $@
+
+$(eval $(call layout_stage,functional_eco,$(ECO)/start.odb,$(ECO)/fill.odb $(ECO)/fill.def $(ECO)/functional_eco_placed.v,$(ROUTE_THREADS),$(ECO)))
+$(eval $(call layout_stage,final,$(ECO)/fill.odb,$(ECO)/final.v $(ECO)/final.spef,,$(ECO)))
+
+ECO_VIEW_FILES := $(addprefix $(ECO)/views/,quarto_ace.lef quarto_ace_ss.lib quarto_ace_ff.lib quarto_ace_func.sdc quarto_ace_shift.sdc)
+
+eco-layout: $(ECO)/final.gds $(ECO_VIEW_FILES)
+	@ls -l $^
+
+# equivalence of the ECO netlist against the patched RTL
+ECO_EQ_NETLIST ?= $(ECO)/final.v
+
+$(ECO)/stamps/equivalence.sha: $(ECO_EQ_NETLIST) $(ECO_RTL) $(ECO)/synth.v tools/tools.mk tools/drop_port.py FORCE
+	$(call hash_inputs,$(ECO_EQ_NETLIST))
+
+$(ECO)/equivalence.pass: BUILD := $(ECO)
+$(ECO)/equivalence.pass: RTL := $(ECO_RTL)
+$(ECO)/equivalence.pass: EQ_DIR := $(ECO)/equivalence
+$(ECO)/equivalence.pass: $(ECO)/stamps/equivalence.sha
+	$(call check_equivalence,$(ECO_EQ_NETLIST))
+	touch $@
+
+eco-equivalence: $(ECO)/equivalence.pass
+
 clean:
-	rm -rf $(BUILD) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-quick
+	rm -rf $(BUILD) $(ECO) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-quick
