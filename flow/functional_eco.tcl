@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
 }
 extract_parasitics -for_timing -ext_model_file $rules
 puts $out "1.0 layout: [slacks]"
+set setup_start [worst_slack -max -scene ss]
+set hold_start [worst_slack -min]
 
 # the same layer capacities as the global route of 1.0
 set_global_routing_layer_adjustment M2 0.4
@@ -71,8 +73,9 @@ proc stored {name} {
 # new cells and nets
 set new_cells {}
 
+# a net and a cell must not share a name in the netlist
 proc new_net {name} {
-    return [odb::dbNet_create $::block eco_$name]
+    return [odb::dbNet_create $::block eco_${name}_net]
 }
 
 proc add_cell {master name connections} {
@@ -180,7 +183,7 @@ or_at_d {u_reg_file.access_read_data[0]} $read $value(0)
 or_at_d {u_reg_file.access_read_data[1]} $read $value(1)
 and_at_d u_reg_file.access_error $no_access
 
-puts $out "cells added by the patch: [llength $new_cells]"
+puts $out "cells of the patch: [llength $new_cells]"
 set added_cells $new_cells
 global_connect
 
@@ -237,16 +240,20 @@ if {[llength $pending]} {
 
 # Each new cell takes the run of fill cells nearest its target that is wide enough, in its
 # own row or the rows above and below. Only those fill cells are taken out.
-set fill_by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_masters} {
-        lassign [$inst getLocation] x y
-        dict lappend fill_by_row $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+proc index_fill {} {
+    set ::fill_by_row [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $::fill_masters} {
+            lassign [$inst getLocation] x y
+            dict lappend ::fill_by_row $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+        }
+    }
+    dict for {y fills} $::fill_by_row {
+        dict set ::fill_by_row $y [lsort -integer -index 0 $fills]
     }
 }
-dict for {y fills} $fill_by_row {
-    dict set fill_by_row $y [lsort -integer -index 0 $fills]
-}
+
+index_fill
 set row_orient [dict create]
 foreach row [$block getRows] {
     dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
@@ -304,7 +311,6 @@ proc take_fill {inst} {
 foreach inst $new_cells {
     take_fill $inst
 }
-puts $out "fill cells taken out: [llength $fill_removed]"
 
 # only the new cells are legalized; every start cell is locked where it stands
 set locked {}
@@ -427,15 +433,83 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/functional_eco_drc.rpt -top_routing_layer M6 -verbose 1
 global_connect
 
+extract_parasitics -for_timing -ext_model_file $rules
+puts $out "after the patch: [slacks]"
+
+# A repair round runs only where the patch left the block worse than 1.0 by more than the
+# 1 ps that rerouted neighbours can move a path, and brings every endpoint back to the worst
+# slack of 1.0. The start cells and the patch stay as they are, so repair can only add
+# buffers, which take fill like the patch.
+set tolerance 1
+if {[worst_slack -max -scene ss] < $setup_start - $tolerance || [worst_slack -min] < $hold_start - $tolerance} {
+    set locked {}
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $fill_masters} {
+            continue
+        }
+        lappend kept [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set kept [get_cells $kept]
+    set_dont_touch $kept
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [pin_list $net]
+    }
+    global_route -start_incremental
+    set frozen_options {-skip_cell_moves -skip_placing_again -skip_size_down -skip_pin_swap -skip_gate_cloning -skip_remap}
+    repair_timing -setup -setup_margin [expr {max(0, $setup_start)}] {*}$frozen_options
+    repair_timing -hold -hold_margin [expr {max(0, $hold_start)}] {*}$frozen_options
+    index_fill
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $added_cells $inst] < 0} {
+            take_fill $inst
+            lappend added_cells $inst
+            puts $out "repair: [$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    unset_dont_touch $kept
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [pin_list $net])} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {$name ni $rerouted} {
+            lappend rerouted $name
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/functional_eco_drc.rpt -top_routing_layer M6 -verbose 1
+    global_connect
+    extract_parasitics -for_timing -ext_model_file $rules
+    puts $out "after the repair: [slacks]"
+    puts $out "nets routed again, with the repair: [llength $rerouted]"
+}
 save_checkpoint functional_eco
 
 # the gaps left beside the new cells are filled again
 filler_placement -prefix ECO_FILLER_ $fill_masters
 check_placement -verbose
 global_connect
+puts $out "cells added: [llength $added_cells]"
+puts $out "fill cells taken out: [llength $fill_removed]"
 puts $out "fill cells added: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ECO_FILLER_*]]"
 
 extract_parasitics -for_timing -ext_model_file $rules
-puts $out "after the patch: [slacks]"
+puts $out "filled: [slacks]"
 close $out
+set eco_cells [get_cells {eco_* u_reg_file.abandoned*}]
+report_checks -path_delay max -scene ss -through $eco_cells -fields {slew cap fanout} >> $report
+report_checks -path_delay min -scene ff -through $eco_cells >> $report
 save_checkpoint fill
