@@ -115,6 +115,7 @@ gds: $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(VIEWS)/quarto_ace.lef $(VIEWS)/quarto_ace_ss.lib $(VIEWS)/quarto_ace_ff.lib \
               $(VIEWS)/quarto_ace_func.sdc $(VIEWS)/quarto_ace_shift.sdc
+ECO_VIEW_FILES := $(addprefix $(ECO)/views/,$(notdir $(VIEW_FILES)))
 
 views: $(VIEW_FILES) $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef
 	@ls -l $^
@@ -158,14 +159,18 @@ check-floorplan-cases:
 	    then echo "$$case: passed the floorplan check"; exit 1; else echo "$$case: refused"; fi; \
 	done
 
+# the layout that the sign-off steps judge: 1.0 unless given
+LAYOUT ?= $(BUILD)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
 # signal shapes on the reserved M7 tracks of the routed design
 check-tracks:
 	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_tracks.tcl
 
 # pin and obstruction shapes of the abstract LEF on the reserved M7 tracks, read by the open
 # tools as the chip flow will read them
-.PHONY: check-lef-tracks view-timing view-timing-case
-CHECK_LEF ?= $(VIEWS)/quarto_ace.lef
+.PHONY: check-lef-tracks view-timing view-timing-case eco-rtl eco-sources eco-synth eco-layout eco-equivalence eco-bench
+CHECK_LEF ?= $(LAYOUT)/views/quarto_ace.lef
 check_lef_tracks = CHECK_LEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 1 scripts/check_lef_tracks.tcl
 
 check-lef-tracks:
@@ -173,8 +178,8 @@ check-lef-tracks:
 
 # setup and hold with a switching wire on every reserved M7 track, and the block as delivered
 # each mode in a session of its own, as delivered (no wires) and with the trunk
-TRUNK_DEF ?= $(BUILD)/final.def
-TRUNK_DIR ?= $(BUILD)/trunk
+TRUNK_DEF ?= $(LAYOUT)/final.def
+TRUNK_DIR ?= $(LAYOUT)/trunk
 
 trunk-timing: $(TRUNK_DEF) flow/trunk_timing.tcl scripts/trunk_spef.py constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(TRUNK_DIR)
@@ -188,17 +193,17 @@ trunk-timing: $(TRUNK_DEF) flow/trunk_timing.tcl scripts/trunk_spef.py constrain
 
 # interface timing of the Liberty views against the routed block; each corner, and the
 # block and its view, in a timer session of their own
-VIEW_TIMING_DIR ?= $(BUILD)/view_timing
+VIEW_TIMING_DIR ?= $(LAYOUT)/view_timing
 VIEW_TIMING_CORNERS := ss ff
 VIEW_TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(VIEW_TIMING_DIR)
 TIMER = sta -no_splash -threads $(THREADS) -exit
 
-$(VIEW_TIMING_DIR)/block_%.tsv: $(BUILD)/final.v $(BUILD)/final.spef scripts/view_timing.tcl constraints/func.sdc
+$(VIEW_TIMING_DIR)/block_%.tsv: $(LAYOUT)/final.v $(LAYOUT)/final.spef scripts/view_timing.tcl constraints/func.sdc
 	@mkdir -p $(@D)
-	@$(VIEW_TIMING_ENV) TIMING_SIDE=block CORNER=$* NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef \
+	@$(VIEW_TIMING_ENV) TIMING_SIDE=block CORNER=$* NETLIST=$(LAYOUT)/final.v SPEF=$(LAYOUT)/final.spef \
 	    $(TIMER) scripts/view_timing.tcl > $(@D)/block_$*.log 2>&1 || { tail -5 $(@D)/block_$*.log; exit 1; }
 
-$(VIEW_TIMING_DIR)/view_%.tsv: $(VIEWS)/quarto_ace_%.lib scripts/view_timing.tcl constraints/func.sdc
+$(VIEW_TIMING_DIR)/view_%.tsv: $(LAYOUT)/views/quarto_ace_%.lib scripts/view_timing.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	@$(VIEW_TIMING_ENV) TIMING_SIDE=view CORNER=$* VIEW_LIB=$< \
 	    $(TIMER) scripts/view_timing.tcl > $(@D)/view_$*.log 2>&1 || { tail -5 $(@D)/view_$*.log; exit 1; }
@@ -220,7 +225,7 @@ view-timing-case: $(VIEW_TIMING_DIR)/block_ss.tsv $(VIEWS)/quarto_ace_ss.lib
 	    && echo "tests/cases/view_timing_slow_coef_valid.py: refused"
 
 # own checks: four-state reset, scan shift, SLVT share
-CHECK_ENV = SIM4='$(SIM4)' PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_ENV = SIM4='$(SIM4)' PLATFORM_DIR=$(PLATFORM_DIR) $(if $(CHECK_WORK),CHECK_WORK=$(CHECK_WORK))
 FINAL_NETLIST ?= $(BUILD)/detail_place.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SLVT_NETLIST ?= $(FINAL_NETLIST)
@@ -235,8 +240,10 @@ xcheck-final: $(FINAL_NETLIST)
 scan-shift: $(SCAN_NETLIST)
 	$(CHECK_ENV) scripts/scan_shift.sh $(SCAN_NETLIST)
 
-slvt: $(BUILD)/synth.v $(SLVT_NETLIST)
-	python3 scripts/slvt_share.py $(BUILD)/synth.v
+SLVT_SYNTH ?= $(BUILD)/synth.v
+
+slvt: $(SLVT_SYNTH) $(SLVT_NETLIST)
+	python3 scripts/slvt_share.py $(SLVT_SYNTH)
 	python3 scripts/slvt_share.py $(SLVT_NETLIST)
 
 # every check must fail on its bad inputs
@@ -253,12 +260,12 @@ check-cases:
 CLOCK_CORNERS := ss tt ff
 CLOCK_MODES := func shift
 
-clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
+clock-report: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
 	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	    $(STAGE_ENV) CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef MODE=$$mode CORNER=$$corner \
-	        $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    $(STAGE_ENV) CHECK_ODB=$(LAYOUT)/final.odb CHECK_SPEF=$(LAYOUT)/final.spef MODE=$$mode CORNER=$$corner \
+	        $(PNR) scripts/clock_report.tcl > $(LAYOUT)/logs/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(clock report|utilization|core_clk|reg_clk|clock tree|limit|.*sets no limit|  over|CLOCK)' \
-	        $(BUILD)/logs/clock_$${mode}_$$corner.log || { tail -5 $(BUILD)/logs/clock_$${mode}_$$corner.log; failed=1; }; \
+	        $(LAYOUT)/logs/clock_$${mode}_$$corner.log || { tail -5 $(LAYOUT)/logs/clock_$${mode}_$$corner.log; failed=1; }; \
 	done; done; test $$failed -eq 0
 
 # the whole sign-off, then the checks it leaves to the project, each counted
@@ -267,29 +274,39 @@ SIGNOFF_STEPS := signoff-run check-tracks check-lef-tracks trunk-timing view-tim
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(BUILD)/final.gds $(BUILD)/final.def
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS)
+signoff-run: $(LAYOUT)/final.gds $(LAYOUT)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS)
 
-signoff: $(BUILD)/final.gds $(VIEW_FILES)
+# 1.0 is signed off as released; 1.1 is the ECO of it, signed off with the release bars
+signoff_steps_1.0 = $(SIGNOFF_STEPS) equivalence
+signoff_steps_1.1 = $(SIGNOFF_STEPS) eco-equivalence
+signoff_layout_1.0 = LAYOUT=$(BUILD) FINAL_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def EQ_NETLIST=$(BUILD)/final.v
+signoff_layout_1.1 = LAYOUT=$(ECO) FINAL_NETLIST=$(ECO)/final.v CHECK_DEF=$(ECO)/final.def SLVT_SYNTH=$(ECO)/synth.v \
+                     CHECK_WORK=$(ECO)/checks SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+
+signoff: $(BUILD)/final.gds $(VIEW_FILES) $(ECO)/final.gds $(ECO_VIEW_FILES) $(ECO)/synth.v $(ECO)/tb/quarto_ace_tb.sv
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) $$step CHECK_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v; then \
-	        passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
+	$(foreach release,1.0 1.1,for step in $(signoff_steps_$(release)); do \
+	    if $(MAKE) $$step $(signoff_layout_$(release)); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff $(release): $$step failed"; fi; \
+	done;) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # slack and electrical checks alone, between layouts
-signoff-quick: $(BUILD)/final.def
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff-quick
+signoff-quick: $(LAYOUT)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff-quick
 
 # testbench through sign-off
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
+# the 1.1 bench on the patched RTL
+eco-bench: $(ECO_RTL) $(ECO)/tb/quarto_ace_tb.sv
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-eco-bench
+
 # everything that continuous integration runs, each step counted
-CI_STEPS := bench xcheck check-cases place checks scan-shift slvt equivalence early
+CI_STEPS := bench eco-bench xcheck check-cases place checks scan-shift slvt equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -348,8 +365,6 @@ $(ECO)/start.odb: $(BUILD)/final.odb
 $(eval $(call layout_stage,functional_eco,$(ECO)/start.odb,$(ECO)/fill.odb $(ECO)/fill.def $(ECO)/functional_eco_placed.v,$(ROUTE_THREADS),$(ECO)))
 $(eval $(call layout_stage,final,$(ECO)/fill.odb,$(ECO)/final.v $(ECO)/final.spef,,$(ECO)))
 
-ECO_VIEW_FILES := $(addprefix $(ECO)/views/,quarto_ace.lef quarto_ace_ss.lib quarto_ace_ff.lib quarto_ace_func.sdc quarto_ace_shift.sdc)
-
 eco-layout: $(ECO)/final.gds $(ECO_VIEW_FILES)
 	@ls -l $^
 
@@ -369,4 +384,4 @@ $(ECO)/equivalence.pass: $(ECO)/stamps/equivalence.sha
 eco-equivalence: $(ECO)/equivalence.pass
 
 clean:
-	rm -rf $(BUILD) $(ECO) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-quick
+	rm -rf $(BUILD) $(ECO) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-eco-bench build/signoff-quick

@@ -8,10 +8,44 @@ synth = "build/quarto_ace_eco/synth.v"
 def = "build/quarto_ace_eco/final.def"
 gds = "build/quarto_ace_eco/final.gds"
 
-# The ECO edits the routed 1.0 database. Fill is taken out only where a new cell goes, and
-# the two new flags are sinks of the core clock tree.
+# The ECO edits the routed 1.0 database in place. The two ABANDONED flip-flops are new sinks
+# of the core clock tree, on the leaf net of the SATURATION flip-flops.
 [frozen]
 start = "build/quarto_ace/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_reg_file.abandoned*"]
-reason = "fill cells taken out where new cells are placed; the ABANDONED flip-flops are new sinks on the clock net of the SATURATION flip-flops"
+except = ["u_reg_file.abandoned*"]
+reason = "the ABANDONED flip-flops are new clock sinks; no buffer or wire of the tree above that leaf net changes"
+
+# the patch needs 39 cells and the scan link one buffer, so any repair buffer shows here
+[[goal]]
+figure = "cells_added"
+max = 40
+
+# every start cell is locked while the new cells are placed in fill
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the 40 new cells bring 42 new nets and tap or split about 40 start nets; 90 leaves no
+# room for a reroute of untouched nets
+[[goal]]
+figure = "nets_rerouted"
+max = 90
+
+# No path of the ECO comes near the worst paths of 1.0 (setup +22.4 ps, hold +5.8 ps). The
+# bounds allow 5 ps of setup and 2 ps of hold for the extraction of the rerouted nets.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0174
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0038
