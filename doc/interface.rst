@@ -243,10 +243,12 @@ port has 30% of the 10 ns period each way. ``test_mode`` and ``scan_en`` are
 held at 0 in functional use. The resets are asynchronous and enter two-stage
 synchronizers, so only their settling within one core period is bounded.
 
-``coef_ready`` drives the load enable of the coefficient output registers
-directly. Its path from the pin to those enables has about 470 ps, the 909 ps
-period less the 410 ps input delay and the setup uncertainty. Through the
-abandon logic it also reaches the ABANDONED register in the same cycle.
+``coef_ready`` reaches several endpoints in the cycle in which it arrives. It
+drives the load enables of the coefficient output registers and the solver's
+end-of-set logic, and through the abandon logic it reaches the ABANDONED
+flip-flops of the register file. Each of these paths has about 470 ps from
+the pin, the 909 ps period less the 410 ps input delay and the setup
+uncertainty.
 
 
 Capture bus
@@ -323,9 +325,11 @@ An offered coefficient (``coef_valid``, ``coef_job``, ``coef_index``,
 ``coef_last``, ``coef_i``, ``coef_q``) stays unchanged until it is taken or its
 set is abandoned, and it is transferred at most once. ``coef_ready`` is ignored
 while ``coef_valid`` is 0, and the consumer can hold it high. With
-``coef_ready`` held high the set takes 20 consecutive cycles. A set that has
-started is completed through ``coef_last`` unless it is abandoned or cut by a
-core reset.
+``coef_ready`` held high the set takes 20 consecutive cycles. Within a set
+``coef_valid`` stays 1 from the first offer until ``coef_last`` is
+transferred. A fall of ``coef_valid`` before that transfer means that the set
+was abandoned or cut by a core reset. The consumer must discard such a set,
+and can do so at once.
 
 ``coef_job``, ``coef_index``, ``coef_last``, ``coef_i`` and ``coef_q`` carry
 no meaning while ``coef_valid`` is 0, and the consumer must qualify them with
@@ -342,10 +346,12 @@ Stalls, aborts and errors
 -------------------------
 
 Cycles on this bus are ``core_clk`` cycles. The value of a register in cycle t
-is the value that it holds after the edge that starts cycle t. A cycle in which
-``coef_valid`` is 1 and ``coef_ready`` is 0 is a wait cycle, and consecutive
-wait cycles form a run, in which the same coefficient stays on the pins.
-STATUS.output stalled reports a long run, by the rule given under Registers.
+is the value that it holds after the edge that starts cycle t. A register write
+acts at one core edge, and when that is the edge that ends cycle t, the
+register holds the new value from cycle t + 1. A cycle in which ``coef_valid``
+is 1 and ``coef_ready`` is 0 is a wait cycle, and consecutive wait cycles form
+a run, in which the same coefficient stays on the pins. STATUS.output stalled
+reports a long run, by the rule given under Registers.
 
 .. list-table:: Coefficient bus outcomes
    :header-rows: 1
@@ -357,63 +363,81 @@ STATUS.output stalled reports a long run, by the rule given under Registers.
      - The offered coefficient holds, and STATUS.output stalled is set. The
        set holds the solver, so the next solve, of either type, waits and so
        does its output. Captures and accumulations go on while a bank half is
-       free. The set is delivered when the consumer takes it, or abandoned
-       when its type is disabled.
-   * - The job type is disabled before the output of its set starts
+       free. The set is delivered when the consumer takes it. It is abandoned
+       only under the abandon rule below, which needs its type to be
+       disabled.
+   * - The job type is disabled before the solver has issued the first
+       store write of the set (Enables and job stages gives the boundary
+       cycle)
      - The set is discarded. No coefficient is offered, and the coefficient
        store keeps the previous set.
-   * - The job type is disabled after the output of its set has started,
-       that is from the solver's first coefficient-store write on, which
-       comes before the first ``coef_valid``
+   * - The job type is disabled after the solver has issued the first store
+       write of the set
      - The set is stored and offered as usual. It is completed through
-       ``coef_last`` when the consumer takes it, and abandoned when one of
-       its coefficients stalls. In release 1.0 such a set was always
-       completed, and a consumer that held ``coef_ready`` low kept it waiting
-       until a core reset.
+       ``coef_last`` when the consumer takes it, or abandoned under the
+       abandon rule. In release 1.0 such a set was always completed, and a
+       consumer that held ``coef_ready`` low kept it waiting until a core
+       reset.
    * - Pivot error
      - No coefficient is offered. ERROR records the job type and the column,
        and the store keeps the previous set.
    * - Core reset during a set
      - ``coef_valid`` falls and the rest of the set is lost.
 
-The consumer must discard a set that ended without ``coef_last``, after a
-core reset or an abandon.
+A set is abandoned in cycle t when all four of these hold and its last
+coefficient is not transferred in cycle t:
 
-A set is abandoned in cycle t when all three of these hold:
-
-1. cycle t - 1 is a wait cycle,
-2. STATUS.output stalled is 1 in cycle t,
-3. the enable bit in CONTROL of the offered set's job type (``coef_job``) is
+1. ``coef_valid`` is 1 in cycle t,
+2. cycle t - 1 is a wait cycle,
+3. STATUS.output stalled is 1 in cycle t,
+4. the enable bit in CONTROL of the offered set's job type (``coef_job``) is
    0 in cycle t.
 
-The set is abandoned in the first cycle in which all three hold, and the
-enable of the other job type plays no part. While STALL_LIMIT keeps its value,
-the first two hold exactly when the coefficient offered in cycle t has waited
-in each of the STALL_LIMIT + 2 cycles t - STALL_LIMIT - 2 to t - 1. A consumer
-can therefore see part of a set only after its type was disabled and one
-coefficient waited more than STALL_LIMIT + 1 cycles.
+When ``coef_last`` and ``coef_ready`` are both 1 in a cycle in which the four
+conditions hold, the transfer completes the set instead. The set ends as a
+normal set and is not recorded in ABANDONED.
+
+The enable of the other job type plays no part. Because ``coef_valid`` is 0
+from the cycle after an abandon, a set is abandoned at most once, in the first
+cycle in which the four conditions hold, and nothing is abandoned while
+``coef_valid`` is 0. While STALL_LIMIT keeps its value, conditions 2 and 3 hold
+exactly when the coefficient offered in cycle t has waited in each of the
+STALL_LIMIT + 2 cycles t - STALL_LIMIT - 2 to t - 1. A consumer can therefore
+see part of a set only after a core reset, or after the type of the set was
+disabled and one coefficient waited more than STALL_LIMIT + 1 cycles.
 
 In cycle t the coefficient is still offered, and it is transferred when
-``coef_ready`` is 1 in that cycle. Unless that transfer completes the set (see
-the table below), the set is abandoned after the coefficients transferred up
-to cycle t, with these results:
+``coef_ready`` is 1 in that cycle. The set is abandoned after the coefficients
+transferred up to cycle t, with these results:
 
 * ``coef_valid`` is 0 from cycle t + 1, and the rest of the set is never
   offered.
 * Bit J of ABANDONED, for the set's job type J, reads 1 from cycle t + 1.
-* The solver is free from cycle t + 1. STATUS.solving and STATUS.output
-  active read 0, and a solve that waits starts as after a last transfer in
-  cycle t. The half of the abandoned job was already freed when its enable was
-  cleared.
+* The solver is free from cycle t + 1, and STATUS.output active and
+  STATUS.solving read 0 from that cycle. A solve that waits starts as after a
+  last transfer in cycle t. The arbiter starts it in cycle t + 1, and
+  STATUS.solving reads 1 from cycle t + 3. With no solve waiting,
+  STATUS.solving stays 0 until the next solve starts.
+* The half of the abandoned job was freed when its enable was cleared, as
+  given under Enables and job stages.
 * The coefficient store and SET_SEQ(J) keep the whole set with its sequence
   number, because the set was written before its first ``coef_valid``. The
   set stored bit of J is 1, SEQUENCE reads the set's number until the next set
   is numbered, and software can read the set through the window of J.
 
-When the first two conditions already hold in the first cycle in which
-CONTROL holds the cleared enable, the set is abandoned in that cycle. That
-cycle comes before ``reg_ack`` of the write rises, so a read of ABANDONED
-after that write returns 1.
+After an abandon the store of J therefore holds a set that its consumer
+discarded, whereas after a pivot error or a disable before the first store
+write it keeps the previous set. Software tells an abandoned set from a
+delivered one by its sequence number. While type J stays disabled no set of J
+is stored, so SET_SEQ(J), read after bit J of ABANDONED reads 1 and before J
+is enabled again, is the number of the abandoned set. This holds when
+software clears the bit before it enables J again, because the bit otherwise
+still reports an earlier abandon.
+
+When conditions 1 to 3 already hold in the first cycle in which CONTROL holds
+the cleared enable, the set is abandoned in that cycle. That cycle comes
+before ``reg_ack`` of the write rises, so a read of ABANDONED after that write
+returns 1.
 
 .. list-table:: Abandon cases
    :header-rows: 1
@@ -421,50 +445,63 @@ after that write returns 1.
 
    * - case
      - outcome
-   * - ``coef_ready`` rises in cycle t, the coefficient is not the last
+   * - ``coef_ready`` is 1 in the cycle t of an abandon, and the coefficient
+       is not the last
      - The coefficient is transferred in cycle t and the set is abandoned
        after it. ABANDONED records it.
-   * - ``coef_ready`` rises in cycle t, the coefficient is the last
-     - The transfer completes the set. It ends as a normal set, and ABANDONED
-       is not set.
+   * - ``coef_ready`` is 1 in cycle t, and the coefficient is the last
+     - The abandon rule excludes this transfer. The set is complete, and
+       ABANDONED is not set.
    * - The type is enabled again before STATUS.output stalled is set
      - The set keeps waiting as any set. It is delivered when the consumer
-       takes it, or abandoned if the type is disabled again while the run
-       lasts.
+       takes it. It is abandoned if the enable is 0 in any later cycle in
+       which conditions 1 to 3 hold, in this run of wait cycles or a later
+       one.
    * - The type is enabled again after STATUS.output stalled is set
-     - If the enable was 0 in a cycle in which the first two conditions held,
-       the set was abandoned in the first such cycle, and enabling the type
-       does not restore it. The enable starts a new job of the type, as after
-       any disable.
+     - If the enable was 0 in a cycle in which conditions 1 to 3 held, the
+       set was abandoned in the first such cycle, and enabling the type does
+       not restore it. The enable starts a new job of the type, as after any
+       disable.
    * - STALL_LIMIT = 0
-     - The set is abandoned in cycle t when its coefficient waited in cycles
-       t - 2 and t - 1 and the type is disabled in cycle t. The earliest
-       abandon is in the third cycle in which a coefficient is offered.
-   * - Core reset that acts at the edge ending cycle t (Resets gives that
-       edge)
-     - The reset wins. Every register returns to its reset value, ABANDONED
-       reads 0, ``coef_valid`` falls and the set is lost as after any core
-       reset during a set.
+     - Conditions 2 and 3 hold in cycle t when the coefficient waited in
+       cycles t - 2 and t - 1. The earliest abandon is in the third cycle in
+       which a coefficient is offered.
+   * - Core reset while a set waits or in the cycle of an abandon
+     - The reset wins. Once the core reset has acted, as given under Resets,
+       every core register holds its reset value. ABANDONED reads 0,
+       ``coef_valid`` is 0, and the set is lost as after any core reset
+       during a set.
    * - Register write to CONTROL close to cycle t
-     - The abandon reads CONTROL in cycle t. A write whose new value holds
-       from cycle t decides whether the set is abandoned, and one whose new
-       value holds from cycle t + 1 comes too late to keep or drop it. A write
+     - The rule reads CONTROL in each cycle. A write that acts at the edge
+       ending cycle t - 1 or earlier holds its new value in cycle t and
+       decides condition 4 there. A write that acts at the edge ending cycle t
+       is too late for cycle t, and the rule is applied again with the new
+       value in cycle t + 1. A set abandoned in cycle t therefore stays
+       abandoned when a write that enables its type acts at that edge. A write
        that clears the other type's enable also aborts that type's job, as
        given under Enables and job stages.
-   * - Write to ABANDONED in cycle t
-     - The new event is kept over a clear of the same bit, as for the other
-       flags (Register port and core).
+   * - Write of 1 to bit J of ABANDONED close to an abandon of type J in
+       cycle t
+     - A write that acts at the edge ending cycle t, the edge that sets the
+       bit, or at an earlier edge leaves the bit at 1 from cycle t + 1, as for
+       the other flags (Register port and core). A write that acts at a later
+       edge clears the bit.
    * - Write to STALL_LIMIT while a coefficient waits
      - The stall counter is compared with the value of STALL_LIMIT in each
        cycle, as given under Registers, and a set bit is not cleared by a
        larger value.
    * - A job of the other type behind the stalled set
      - Its capture and accumulation go on while a half is free, and its solve
-       waits for the solver. After the abandon the solve starts, and its set
-       is offered when the solve ends.
+       waits for the solver. After the abandon the waiting solve starts, and
+       its set is offered when the solve ends. When both halves hold a
+       waiting job, the order of the specification (section Job flow)
+       applies, so a newer job can be solved and offered before an older one.
    * - A set of the other type on the bus
      - Never abandoned by a disable of this type, because only the enable of
        ``coef_job`` counts.
+
+What a testbench at the ports can check of the two register-write rows is
+given under Register port and core.
 
 
 Register port
@@ -633,9 +670,10 @@ window 0x240 to 0x269. Offsets 0x2A to 0x3F of each window and every address
 not in the map end with an error. CAPABILITY reads 0x0ACE3A04 at four lanes
 and 0x0ACE2E05 at five.
 
-STATUS.solving is 1 while the solver works on a set, up to the solver's first
-write of the set into the coefficient store. STATUS.output active is 1 from
-that write until its last coefficient is taken or the set is abandoned.
+STATUS.solving is 1 while the solver works on a set, up to the cycle in which
+it issues the first write of the set into the coefficient store. STATUS.output
+active is 1 from the cycle after that write is issued, and 0 again from the
+cycle after the last transfer of the set or its abandon.
 STATUS.accumulating is 1 while a half is accumulated. STATUS.capture stalled
 is 1 while ``cap_req`` has been 1 for more than STALL_LIMIT cycles, and the
 fall of ``cap_req`` clears it.
@@ -715,10 +753,12 @@ places where two requests meet on one address or resource are these.
 Enables and job stages
 ----------------------
 
-Clearing CONTROL.enable[J] aborts the job of type J in whatever stage it is.
-The abort acts in the core cycle after the write has taken effect, before
-``reg_ack`` of the write rises, and wins over a stage that ends in the same
-cycle.
+Clearing CONTROL.enable[J] aborts the job of type J in whatever stage it is,
+up to the first store write of its set. In this section c is the first cycle
+in which CONTROL holds the cleared enable. The half of the job is free from
+cycle c + 1. The abort reaches the capture, the lanes and the solver in cycle
+c + 1, before ``reg_ack`` of the write rises, and it wins over a stage that
+ends in that cycle.
 
 .. list-table:: Disable by stage
    :header-rows: 1
@@ -727,10 +767,9 @@ cycle.
    * - stage of the job
      - outcome
    * - capture requested or in progress
-     - ``cap_req`` falls two core cycles after the write has taken effect,
-       so it is 0 before ``reg_ack`` rises. The stored pairs are discarded,
-       later pairs are dropped and counted, and the capture buffer and the
-       half are freed.
+     - ``cap_req`` is 0 from cycle c + 2, before ``reg_ack`` rises. The
+       stored pairs are discarded, later pairs are dropped and counted, and
+       the capture buffer and the half are freed.
    * - capture complete, waiting for the lanes
      - The capture buffer and the half are freed.
    * - accumulation
@@ -738,21 +777,33 @@ cycle.
        are freed. The job's saturation is not recorded.
    * - waiting for the solver
      - The half is freed.
-   * - solve, before STATUS.output active
-     - The solve stops and the set is discarded. No coefficient is offered,
-       and the store keeps the previous set.
-   * - solve, after STATUS.output active
-     - The set is stored and the set stored bit of the type is set. The set
-       is completed through ``coef_last`` unless it is abandoned under the
-       rule of the coefficient bus. The half is freed at once.
+   * - solve, with the first store write of the set not issued by cycle c
+     - The solve stops in cycle c + 1 and the set is discarded. No
+       coefficient is offered, and the store keeps the previous set.
+   * - solve, with the first store write issued in cycle c or earlier
+       (STATUS.output active is 1 in cycle c + 1)
+     - The set is stored, the set stored bit of the type is set, and the set
+       is offered. It is completed through ``coef_last`` unless it is
+       abandoned under the abandon rule (Stalls, aborts and errors). The half
+       is freed at once, while the set is still on the bus.
 
-The solver writes a set into the coefficient store with 22 bank writes just
-before the first ``coef_valid``, which follows six cycles after the last of
-them is granted. The first of these writes comes about 90 core cycles before
-the first ``coef_valid`` when no sweep runs, and STATUS.output active rises
-with it. From the first of these writes on a disable no longer discards the
-set. The set is delivered unless it is abandoned by the rule of the
-coefficient bus. In release 1.0 such a set was always delivered whole.
+The boundary follows from the abort path. The solver sees the abort in cycle
+c + 1 and issues no store write from then on, whereas a store write issued in
+cycle c has already marked the output as started. A first store write in cycle
+c therefore keeps the set, and one that would come in cycle c + 1 is never
+issued. In release 1.0 a set whose store writes had begun was always delivered
+whole.
+
+The solver writes a set into the coefficient store with 22 bank writes
+(sequence word 0, the 20 coefficients and the new sequence word), and the
+first ``coef_valid`` follows six cycles after the last of them is granted. The
+first write is granted two cycles after it is issued at the earliest, and the
+arbiter grants the solver at most one bank write every four cycles, because a
+granted write holds the write path to the banks for the three cycles after its
+grant. The first store write is therefore issued at least 2 + 21 x 4 + 6 = 92
+core cycles before the first ``coef_valid``. That is also the figure when no
+sweep runs and no register read waits for the banks. Bank accesses of a sweep
+or of the register port make it longer.
 
 Setting the enable again starts a new job with a new request number. A
 disable in the core cycle in which a capture of the same type is decided can
@@ -778,10 +829,24 @@ Register port and core
    * - Register read and solver access to the same bank at once
      - The arbiter serves one operation at a time and alternates between
        the two when both wait. Results do not depend on the order.
-   * - Clear of ERROR, SATURATION, ABANDONED, RESTARTS or DROPPED in the
-       core cycle of a new event
+   * - Clear of ERROR, SATURATION, ABANDONED, RESTARTS or DROPPED that acts
+       at the edge at which a new event is recorded
      - The event is kept. ERROR then holds the new error, SATURATION and
-       ABANDONED the new bit, and RESTARTS or DROPPED reads 1.
+       ABANDONED the new bit, and RESTARTS or DROPPED reads 1. A clear that
+       acts at a later edge clears the event.
+
+A register write acts at one core edge, as defined under Stalls, aborts and
+errors, but the register port does not let a testbench at the ports aim a
+write at one core cycle. The write crosses into the core through a
+synchronizer, and ``reg_ack`` rises 4 to 5 ``reg_clk`` edges after the
+request, one of them for a synchronizer that resolves late. For a write that
+meets a core event in cycle t (an abandon, a flag event, or the cycle in which
+the abandon rule reads CONTROL) the testbench therefore checks the ordered
+outcomes. A write whose ``reg_ack`` rises before cycle t has acted before it,
+and a write whose ``reg_req`` rises after cycle t acts after it. Either
+outcome is accepted for a write that is requested before cycle t and
+acknowledged after it, because its acting edge can fall anywhere in its
+latency window.
 
 
 Resets
@@ -926,10 +991,10 @@ still in reset:
      - ns
    * - core reset synchronizer asserts the reset
      - 3 core
-     - 2.7
+     - 2.73
    * - clock-gate latch opens, and the gated registers take the reset
      - 2 core
-     - 1.8
+     - 1.82
    * - the register side sees the core reset through its synchronizer
      - 3 reg
      - 15.0
@@ -938,7 +1003,7 @@ still in reset:
      - 5.0
    * - total
      - 5 core + 4 reg
-     - 24.5
+     - 24.55
 
 A register reset must bring the register side to idle and must outlast the
 handshake. While it is asserted the request to the core falls, the core
@@ -962,7 +1027,7 @@ take the old acknowledge.
    * - the core sees the fall through its synchronizer and drops its
        acknowledge
      - 4 core
-     - 3.6
+     - 3.64
    * - the acknowledge falls through the register side's synchronizer
      - 3 reg
      - 15.0
@@ -972,10 +1037,12 @@ take the old acknowledge.
      - -15.0
    * - total
      - 4 reg + 4 core
-     - 23.6
+     - 23.64
 
-The core chain needs 24.5 ns, 27 core periods, and the register chain
-23.6 ns, under 5 register periods. Both resets are held to the same rule of
-32 core and 6 register periods, which leaves at least 4.6 ns of margin at the
-nominal clocks and lets the testbench use one length for both. In the shift
-mode the synchronizers are bypassed and the reset acts directly.
+The core chain needs 24.55 ns, about 27 core periods, and the register chain
+23.64 ns, under 5 register periods. Both resets are held to the same rule of
+32 core and 6 register periods, which lets the testbench use one length for
+both. At the nominal clocks 32 core periods are 29.09 ns, which leaves
+4.54 ns of margin over the core chain, and the 30 ns of 6 register periods
+leave 5.45 ns over the core chain and 6.36 ns over the register chain. In the
+shift mode the synchronizers are bypassed and the reset acts directly.

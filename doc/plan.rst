@@ -42,7 +42,8 @@ jobs alternate. A job passes through these stages:
 
 1. **Capture.** The job arbiter starts a capture when the job type is enabled,
    the capture buffer is free, a bank half is free and the job type has no job
-   in capture or accumulation. It copies the type's diagonal load and output
+   in capture or accumulation. The capture takes half 0 when that half is
+   free, else half 1. The arbiter copies the type's diagonal load and output
    scale into the job context of the half, increments the 4-bit request number
    and raises ``cap_req`` with ``cap_job`` and ``cap_req_id``. The front end
    returns the request number on ``cap_id`` with the first pair of its burst
@@ -62,12 +63,17 @@ jobs alternate. A job passes through these stages:
    free, the solver converts the 230 entries to binary32, adds the diagonal
    load, factors the matrix in place and runs the forward and back
    substitutions. It works on one half while the lanes accumulate the next job
-   in the other half.
+   in the other half. When jobs wait in both halves, the one in half 0 is
+   solved first, whichever of the two was captured first.
 
 4. **Output.** The solver writes the 20 rounded coefficients and a sequence
    number into the coefficient store of the job type, then sends them on the
    ``coef_*`` bus as 20 transfers, index 0 to 19, the last marked by
-   ``coef_last``. The half is freed when the solve ends.
+   ``coef_last``. The half is freed when the solve ends. For a delivered set
+   the solve ends in the cycle after its last transfer, and the half is free
+   from the cycle after that. A stalled set of an enabled type therefore keeps
+   its half. The half of a disabled job type is freed at once, also while its
+   set is still on the bus.
 
 The arbiter alternates the captures. After a capture of type J the next capture
 is of the other type if that type is enabled, else J again.
@@ -78,16 +84,18 @@ coefficients are then sent, the coefficient store keeps the previous set, and
 the ERROR register records the job type and the column. A sticky flag per job
 type records that an accumulator saturated. Clearing a job type's enable aborts
 its job at any stage up to the solver's first write of its set into the
-coefficient store, which comes just before the first ``coef_valid``. A set
-whose store writes have begun is completed through ``coef_last`` unless it is
-abandoned. That happens when its type is disabled and one of its coefficients
-has waited for the consumer more than STALL_LIMIT + 1 cycles. The rest of the
-set is then not sent, the solver is free for the next job, the store keeps the
-whole set, and the ABANDONED register records the job type. A consumer can
-therefore see part of a set only after its type was disabled. In release 1.0
-such a set was always completed, and only a core reset released a set that
-its consumer did not take. The STATUS register shows a capture or an output
-that has waited longer than STALL_LIMIT cycles.
+coefficient store, which comes shortly before the first ``coef_valid``. The
+interface specification (section Enables and job stages) gives the boundary
+cycle. A set whose store writes have begun is completed through ``coef_last``
+unless it is abandoned by the abandon rule of the interface specification
+(section Stalls, aborts and errors). The rule applies only to a set whose type
+is disabled while one of its coefficients waits for the consumer. The rest of
+the set is then not sent, the solver is free for the next job, the store keeps
+the whole set, and the ABANDONED register records the job type. A consumer can
+therefore see part of a set only after a core reset or after its type was
+disabled. In release 1.0 such a set was always completed, and only a core
+reset released a set that its consumer did not take. The STATUS register shows
+a capture or an output that has waited longer than STALL_LIMIT cycles.
 
 
 Units
@@ -362,8 +370,11 @@ After a solve the half holds D and R in place of the Gram entries.
 The output of a set starts with its first write to the coefficient store. The
 solver writes the sequence word 0, the 20 coefficient words and the new
 sequence word, and the first ``coef_valid`` follows six cycles after the last
-of these writes is granted, when that write has landed. An abort is ignored from the first store
-write on, so an aborted set never leaves a partly written store. An abandon
+of these writes is granted, when that write has landed. An abort reaches the
+solver through a register in the arbiter, one cycle after the arbiter sees the
+cleared enable, and from that cycle on the solver issues no store write. A set
+whose first store write was issued before that cycle is kept and offered, so an
+aborted set never leaves a partly written store. An abandon
 stops the coefficient port, returns the sequencer to idle and clears the
 solver's busy state at one edge, without touching the store.
 
@@ -912,7 +923,10 @@ Every port but ``coef_ready`` is registered at the edge, and port budgets count
 from the mean clock arrival at the port registers. ``coef_ready`` is the
 exception because a registered ready makes the port repeat or lose
 coefficients. It drives the load enable of the coefficient output registers
-directly, so its path must fit the 470 ps inside the block.
+directly, so its path must fit the 470 ps inside the block. The path from the
+``coef_ready`` pin through the abandon logic to the ABANDONED flip-flops has
+the same 470 ps as the path to the coefficient register enables, and is timed
+by the sign-off like every other path.
 
 The SRAMs have only a typical model, so every timing figure through them is
 an estimate. The static drop counts each SRAM at a fixed 4 mW instead of its
@@ -990,13 +1004,30 @@ The figures were measured in the testbench on commit a0c59dc, at four and five
 lanes in a build with the parameter changed. They include the sweep of
 1,024 S + 24 cycles.
 
-Release 1.1 adds the abandon of a stalled set, and its testbench must check
-each case of the interface specification (section Stalls, aborts and errors)
-at the ports and registers. These are the cycle of the abandon at STALL_LIMIT
-0 and above, a coefficient and the last coefficient taken in that cycle, the
-enable set again before and after the stall, ABANDONED with a clear in the
-cycle of the event, the store and SET_SEQ after the abandon, and a job of the
-other type that proceeds after it.
+Release 1.1 adds the abandon of a stalled set. Its testbench must check at
+the ports and registers the abandon rule and every row of the table Abandon
+cases in the interface specification (section Stalls, aborts and errors):
+
+* a coefficient other than the last, taken in the cycle of the abandon,
+* the last coefficient taken in that cycle,
+* the type enabled again before STATUS.output stalled is set,
+* the type enabled again after STATUS.output stalled is set,
+* STALL_LIMIT = 0, with the abandon in the third cycle of the offer, and
+  larger values,
+* a core reset while a set waits and in the cycle of an abandon,
+* a write to CONTROL close to the cycle of the abandon,
+* a write to ABANDONED close to the cycle of the abandon,
+* a write to STALL_LIMIT while a coefficient waits,
+* a job of the other type behind the stalled set, also with jobs waiting in
+  both halves,
+* a set of the other type on the bus.
+
+It must also check the store, SET_SEQ(J), SEQUENCE and the set stored bits
+after an abandon. A register write cannot be aimed at one core cycle from the
+ports, so for the register writes the testbench checks the outcomes of a write
+acknowledged before the cycle of the abandon and of a write requested after
+it, and accepts either outcome for a write whose acting edge falls within its
+latency window.
 
 Surviving mutants
 -----------------
