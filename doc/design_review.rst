@@ -7,7 +7,10 @@ design work. The reviewers worked concrete cases through the plan and reported
 only faults that they could show. A first review found R1 to R13 and a second
 review of the corrected plan found S1 to S6. The specification and the
 interface specification carry every fix. A later change
-to the architecture gets the same review.
+to the architecture gets the same review. The change of release 1.1, the
+abandon of a stalled set of a disabled job type, was reviewed on the
+requirements and the changed documents alone, and that review found T1 to T15.
+S4 gives the rule of release 1.0, which T1 to T3 and T9 to T11 replace.
 
 The last column names the testbench run (``+test=NAME``), the project's own
 check or the sign-off run that covers the case.
@@ -215,3 +218,135 @@ check or the sign-off run that covers the case.
        equal non-zero values.
      - ``+test=race`` (back-to-back readbacks during updates, at least one
        rejected)
+   * - T1
+     - The actuator takes indices 0 to 7 of a set of a disabled type, then
+       holds ``coef_ready`` low, and the set is abandoned. Nothing said that
+       ``coef_valid`` stays 1 within a set, so the consumer could not tell a
+       gap from an abandon.
+     - high
+     - Within a set ``coef_valid`` stays 1 from its first offer until
+       ``coef_last`` is transferred. A fall before that means an abandon or
+       a core reset, and the consumer discards the set at once.
+     - coefficient monitor of every 1.1 run (a fall inside a set fails
+       unless the abandon rule allows it); ``+test=abandon``
+   * - T2
+     - The rows on a CONTROL or ABANDONED write in the cycle of an abandon
+       need a write that lands in a known core cycle, which the register
+       port's latency of 4 to 5 ``reg_clk`` edges does not give. The two rows
+       also counted the write differently.
+     - high
+     - Every write is stated by the core edge at which it acts, with one
+       convention for both rows. The port testbench checks a write
+       acknowledged before the abandon and one requested after it, and takes
+       either outcome inside the latency window.
+     - ``+test=abandon`` (clear of ABANDONED at the edge of the event,
+       STALL_LIMIT written while a set waits), ``+test=abandon_cases``
+       (enable at the edge that ends the abandon cycle)
+   * - T3
+     - After an abandon in cycle t with ``coef_ready`` low, the three stated
+       conditions hold again in cycle t + 1, so a model of the text records a
+       second abandon.
+     - medium
+     - The rule requires ``coef_valid`` 1 in cycle t. A set is abandoned at
+       most once, and nothing is abandoned while ``coef_valid`` is 0.
+     - cycle model of the abandon rule in the coefficient monitor of every
+       1.1 run
+   * - T4
+     - The last coefficient is taken in the abandon cycle, so ABANDONED
+       depends on ``coef_ready`` in that cycle. That endpoint, far from the
+       east pins, had no budget.
+     - medium
+     - The path from ``coef_ready`` through the abandon logic to the
+       ABANDONED flip-flops is named beside the other ``coef_ready``
+       endpoints, with the same 470 ps, and is timed by the sign-off.
+     - sign-off slack of the 1.1 layout; ``+test=abandon_cases`` (last
+       coefficient taken in the abandon cycle, ABANDONED stays 0)
+   * - T5
+     - A DPD set is abandoned while a PIM job waits for the solver. The text
+       said STATUS.solving reads 0 afterwards, but the PIM solve starts.
+     - medium
+     - STATUS.output active reads 0 from t + 1. A waiting solve is started
+       in t + 1, and STATUS.solving reads 1 from t + 3.
+     - ``+test=abandon`` (STATUS and the PIM solve after the abandon)
+   * - T6
+     - A DPD set stalls with both types enabled and a PIM job waits for the
+       solver. The text left open whether the stalled set's half is free, so
+       a second PIM request could come or not.
+     - medium
+     - A half is freed at the end of its solve, which for a delivered set is
+       the cycle after its last transfer, or at once when its type is
+       disabled. A stalled set of an enabled type keeps its half. When both
+       halves wait, half 0 is solved first.
+     - ``+test=abandon`` (the DPD set waits while two PIM jobs fill both
+       halves, and a new DPD job starts once a half is free)
+   * - T7
+     - A cleared enable takes effect in the cycle of the solver's first
+       store write. The abort rule and the solver's rule gave different
+       outcomes, and "about 90 cycles" gave no bound a test could use.
+     - medium
+     - Counted from the first cycle c in which CONTROL holds the cleared
+       enable, a first store write issued in c or earlier keeps the set, and
+       one due in c + 1 or later is never issued. From the first store write
+       to the first ``coef_valid`` there are at least 92 cycles.
+     - ``+test=abort`` (disable during a solve and while the first
+       coefficient waits); the boundary cycle itself is not reached by the
+       port testbench
+   * - T8
+     - After an abandon, software sees ABANDONED set and a stored set whose
+       number it cannot tell from a delivered one, while the actuator holds
+       an older set.
+     - medium
+     - No register is added. While the type stays disabled no new set of it
+       is stored, so SET_SEQ(J) read after the ABANDONED bit and before the
+       type is enabled again is the abandoned set's number. The text states
+       that the store then holds a set that its consumer discarded.
+     - ``+test=abandon`` (store window, SET_SEQ and SEQUENCE after the
+       abandon)
+   * - T9
+     - DPD is disabled and enabled again before the stall bit sets, a later
+       coefficient waits with DPD disabled again. The row said the set is
+       abandoned only within the first run of waits.
+     - medium
+     - The set is abandoned in any later cycle in which the rule holds, in
+       this run of waits or a later one.
+     - ``+test=abandon`` (enable set again before the stall bit)
+   * - T10
+     - A disable whose value holds from t + 1 was said to come too late to
+       keep or drop the set, although the rule holds in t + 1.
+     - low
+     - Such a write is too late for cycle t, and the rule is applied again in
+       t + 1.
+     - ``+test=abandon`` (a disable one cycle too late to stop the
+       coefficient taken in that cycle), ``+test=abandon_cases``
+   * - T11
+     - The rule and the summary rows did not carry the last-coefficient
+       exception, and "stalls" was undefined.
+     - low
+     - The exception is part of the rule, and the rows refer to the rule.
+     - cycle model in the coefficient monitor
+   * - T12
+     - The text said a consumer can see part of a set only after a disable,
+       but a core reset during a set also leaves one.
+     - low
+     - Both documents add the core reset.
+     - ``+test=abandon_cases`` (core reset at the edge that ends the abandon
+       cycle), ``+test=reset_core``
+   * - T13
+     - The plan's verification paragraph asked for every abandon case but
+       listed only some.
+     - low
+     - It lists every row of the abandon cases.
+     - ``+test=abandon``, ``+test=abandon_cases``
+   * - T14
+     - The core reset row said every register returns to its reset value at
+       one edge, while gated registers take two more core periods.
+     - low
+     - Every core register holds its reset value once the core reset has
+       acted, as the resets section gives.
+     - ``+test=abandon_cases`` (reset values after the reset, ABANDONED 0)
+   * - T15
+     - The stated margin of the minimum core reset length did not
+       recompute: the core chain is 24.55 ns against 29.09 ns.
+     - low
+     - The margins are corrected (4.54 ns at nominal clocks).
+     - ``+test=reset_core`` (resets at the stated length)
