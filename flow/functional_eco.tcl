@@ -98,12 +98,12 @@ proc gate {master name output args} {
 }
 
 # the next state of a register is ANDed with a new term, ahead of its D pin
-proc and_at_d {name term} {
+proc and_at_d {name term {master AND2x2_ASAP7_75t_L}} {
     set inst [register $name]
     set d [[$inst findITerm D] getNet]
     [$inst findITerm D] disconnect
     set label [regsub -all {[^A-Za-z0-9]+} $name _]
-    set next [gate AND2x2_ASAP7_75t_L ${label}_next Y A $d B $term]
+    set next [gate $master ${label}_next Y A $d B $term]
     [$inst findITerm D] connect $next
 }
 
@@ -132,12 +132,13 @@ set stalled [gate NOR3x1_ASAP7_75t_L output_stalled Y A [stored u_job_arbiter.ou
 set keep [gate NAND2x1_ASAP7_75t_L output_keep Y A $stalled B $disabled]
 set abandon [gate AND2x2_ASAP7_75t_L output_abandon Y A $stalled B $disabled]
 
-# the port stops offering and the solver ends the solve
+# The port stops offering and the solver ends the solve. The next state of these registers
+# depends on coef_ready, so their AND is SLVT to keep the pin's setup arc close to 1.0.
 foreach name {u_solver.coef_port.coef_valid u_solver.coef_port.sending
               {u_solver.sequencer.state[0]} {u_solver.sequencer.state[1]}
               {u_solver.sequencer.state[2]} {u_solver.sequencer.state[3]}
               u_solver.solve_busy u_solver.solve_output_started} {
-    and_at_d $name $keep
+    and_at_d $name $keep AND2x2_ASAP7_75t_SL
 }
 
 # an abandon is recorded unless the last coefficient is taken in the same cycle
@@ -236,6 +237,16 @@ for {set pass 0} {$pass < 4 && [llength $pending]} {incr pass} {
 }
 if {[llength $pending]} {
     error "functional ECO: no place found for [lmap inst $pending {$inst getName}]"
+}
+
+# The event of a flag starts at the coef_ready pin, whose budget leaves about 470 ps inside
+# the block, so each flag and its set logic go beside its event gate at the coefficient
+# port. The long wires are then those to the register file, which start at registers.
+foreach bit {0 1} {
+    set event_place [[$block findInst eco_abandon_event_$bit] getLocation]
+    foreach inst [list $flag($bit) [$block findInst eco_abandoned_${bit}_next] [$block findInst eco_abandoned_${bit}_held]] {
+        $inst setLocation {*}$event_place
+    }
 }
 
 # Each new cell takes the run of fill cells nearest its target that is wide enough, in its
@@ -512,4 +523,5 @@ close $out
 set eco_cells [get_cells {eco_* u_reg_file.abandoned*}]
 report_checks -path_delay max -scene ss -through $eco_cells -fields {slew cap fanout} >> $report
 report_checks -path_delay min -scene ff -through $eco_cells >> $report
+report_checks -path_delay max -scene ss -from [get_ports coef_ready] -group_path_count 3 -fields {slew cap fanout} >> $report
 save_checkpoint fill
