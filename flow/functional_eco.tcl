@@ -350,6 +350,48 @@ if {$moved} {
     error "functional ECO: $moved start cells moved"
 }
 
+proc distance {inst1 inst2} {
+    lassign [$inst1 getLocation] x1 y1
+    lassign [$inst2 getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# The flags take reset_n from the net of the core reset tree nearest to their set gates,
+# among the nets an even number of inverters below the reset select. A load on the root
+# would slow every reset path of the block, which cost the shift mode 30 ps.
+set reset_nets [list [list $reset_n 0]]
+set even_nets {}
+while {[llength $reset_nets]} {
+    lassign [lindex $reset_nets end] net inverted
+    set reset_nets [lrange $reset_nets 0 end-1]
+    if {!$inverted} {
+        lappend even_nets $net
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+            lappend reset_nets [list [pin_net [$iterm getInst] Y] [expr {$inverted ^ [string match INV* $master]}]]
+        }
+    }
+}
+foreach bit {0 1} {
+    set next_gate [$block findInst eco_abandoned_${bit}_next]
+    set best ""
+    foreach net $even_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set cost [distance [$iterm getInst] $next_gate]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $net]
+                }
+            }
+        }
+    }
+    [$next_gate findITerm B] disconnect
+    [$next_gate findITerm B] connect [lindex $best 1]
+    puts $out "flag $bit: reset_n from [[lindex $best 1] getName], [expr {double([lindex $best 0]) / $dbu}] um from its driver"
+}
+
 # scan: the two flags join the end of the nearest chain of the core clock, ahead of its
 # scan_out gate. The last flip-flop's output is also a functional net, so a buffer beside
 # that flip-flop takes the chain to the flags and keeps the long wire off the functional net.
@@ -377,12 +419,6 @@ proc clock_port {net} {
         set net [$input getNet]
     }
     return ""
-}
-
-proc distance {inst1 inst2} {
-    lassign [$inst1 getLocation] x1 y1
-    lassign [$inst2 getLocation] x2 y2
-    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
 set domain [clock_port [pin_net $flag(0) CLK]]
