@@ -570,33 +570,40 @@
      reg_expect(CONTROL, 32'hFFFF_FFFF, 32'd0, "CONTROL before the job");
  
      // R2: the second DPD request stays unanswered, so the first job solves with no sweep
-@@ -1608,19 +1980,24 @@
+@@ -1608,19 +1980,30 @@
      reg_expect(DROPPED, 32'hFFFF_FFFF, 32'd0, "DROPPED after its clear");
      reg_expect(RESTARTS, 32'hFFFF_FFFF, 32'd0, "RESTARTS after its clear");
  
 -    // disable while the set waits for coef_ready: the set must still complete
 +    // The set still completes after a disable during its output. Each coefficient now waits
 +    // 100 cycles, under the stall limit, because a longer wait after the disable abandons the set.
++    // The last one waits STALL_LIMIT + 2 cycles, so it is taken in the cycle of its abandon and
++    // completes the set instead.
      wait (coef_valid === 1'b1);
      wait_core_cycles(300);
      reg_read(STATUS, value);
      if (value[OUTPUT_STALLED] !== 1'b1)
        fail($sformatf("R6: STATUS %h with the first coefficient held 300 cycles", value));
 +    ready_script(100);
++    ready_waits[19] = 202;
      set_control(2'b00);
      wait_cap_req_low(64, "R6: disable during the output");
      wait_core_cycles(200);
      if (coef_valid !== 1'b1)
        fail("R6: coef_valid gone after disable although the output had started");
-+    ready_mode = READY_RANDOM;
-     ready_hold = 1'b0;
+-    ready_hold = 1'b0;
      wait_jobs(1);
++    ready_mode = READY_RANDOM;
++    ready_hold = 1'b0;
 +    if (abandons != 0)
 +      fail("R6: the set was abandoned although no coefficient waited past the stall limit");
++    if (set_end_cycle != set_end_start + 202)
++      fail($sformatf("R6: last coefficient offered from cycle %0d and taken in cycle %0d, expected %0d", set_end_start, set_end_cycle,
++                     set_end_start + 202));
      settle();
      check_store(DPD, "R6: set completed after disable");
      reg_read(STATUS, value);
-@@ -1910,6 +2287,415 @@
+@@ -1910,6 +2293,423 @@
      check_quiet("reset_cross end");
    endtask
  
@@ -813,6 +820,13 @@
 +    reg_expect(STATUS, 32'h0000_002C, 32'h0000_0004, "STATUS after the DPD abandon, with a PIM solve started");
 +    check_store(DPD, "abandoned DPD set");
 +
++    // clear of the DPD bit only
++    reg_write_word(ABANDONED, 32'h0000_0002);
++    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0001, "ABANDONED after a write to the PIM bit");
++    reg_write_word(ABANDONED, 32'h0000_0001);
++    expected_abandoned[DPD] = 1'b0;
++    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'd0, "ABANDONED after clearing the DPD bit");
++
 +    // enabling DPD again does not bring the set back and starts a new job once a half is free
 +    seen = requests_seen[DPD];
 +    set_control(2'b11);
@@ -839,7 +853,8 @@
 +    wait (requests_seen[DPD] > seen);
 +    set_control(2'b10);
 +
-+    // PIM set abandoned at its exact cycle, with its ABANDONED bit cleared at the edge that sets it
++    // PIM set abandoned on its last coefficient at its exact cycle, with its ABANDONED bit cleared at
++    // the edge that sets it
 +    limit = 400;
 +    reg_write_word(STALL_LIMIT, limit);
 +    ready_script(-1);
@@ -847,11 +862,12 @@
 +    next_timed_edge(core_cycles + limit + 250, EARLY_LOW, EARLY_HIGH, launch, cycle);
 +    target = cycle + write_latency - 1;
 +    start = target - limit - 2;
-+    stretch = int'((start - core_cycles + 11) / 12);
++    stretch = int'((start - core_cycles - 2) / 18) - 1;
 +    if (stretch > limit - 10)
 +      fail($sformatf("bench timing: no register edge of the timed phase before cycle %0d", cycle));
-+    for (int k = 1; k < 20; k++)
++    for (int k = 1; k < 18; k++)
 +      ready_waits[k] = stretch;
++    ready_waits[18] = -1;
 +    ready_take_at = start - 1;
 +    ready_hold_from = start;
 +    ready_waits[0] = 0;
@@ -861,11 +877,11 @@
 +      fail("bench timing: the PIM disable was acknowledged after the held coefficient was offered");
 +    timed_write(ABANDONED, 32'h0000_0002, launch, cycle);
 +    until_cycle(target + 4);
-+    expect_abandon(earlier, PIM, target, -1, 1'b0, "PIM set held with its type disabled");
++    expect_abandon(earlier, PIM, target, 19, 1'b0, "PIM set held with its type disabled");
 +    if (abandon_start != start)
 +      fail($sformatf("the abandoned PIM coefficient was offered from cycle %0d, expected %0d", abandon_start, start));
 +    offers = offer_cycles;
-+    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0003, "ABANDONED after a clear of the PIM bit at the edge that set it");
++    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0002, "ABANDONED after a clear of the PIM bit at the edge that set it");
 +    reg_expect(STATUS, 32'h0000_003F, 32'd0, "STATUS after the PIM abandon with nothing waiting");
 +    reg_expect(SEQUENCE, 32'hFFFF_FFFF, set_number, "SEQUENCE after the PIM abandon");
 +    check_store(PIM, "abandoned PIM set");
@@ -873,12 +889,11 @@
 +
 +    // clear actions
 +    reg_write_word(ABANDONED, 32'd0);
-+    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0003, "ABANDONED after a write of 0");
++    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0002, "ABANDONED after a write of 0");
 +    reg_write_word(ABANDONED, 32'hFFFF_FFFC);
-+    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0003, "ABANDONED after a write to its unused bits");
++    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0002, "ABANDONED after a write to its unused bits");
 +    reg_write_word(ABANDONED, 32'd1);
-+    expected_abandoned[DPD] = 1'b0;
-+    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0002, "ABANDONED after clearing the DPD bit");
++    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0002, "ABANDONED after a write to the DPD bit");
 +    reg_write_word(ABANDONED, 32'd2);
 +    expected_abandoned[PIM] = 1'b0;
 +    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'd0, "ABANDONED after clearing the PIM bit");
@@ -1012,7 +1027,7 @@
    bit test_go = 1'b0;
  
    task automatic finish_run();
-@@ -1996,6 +2782,22 @@
+@@ -1996,6 +2796,22 @@
      end
    end
  
@@ -1035,7 +1050,7 @@
    initial begin : main
      if ($value$plusargs("test=%s", test_name))
        ;
-@@ -2020,6 +2822,8 @@
+@@ -2020,6 +2836,8 @@
        "reset_core": watchdog_us = 300.0;
        "reset_reg": watchdog_us = 150.0;
        "reset_cross": watchdog_us = 250.0;
