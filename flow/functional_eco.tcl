@@ -123,12 +123,24 @@ if {[llength $ready_loads] != 1 || ![string match BUF* [[[[lindex $ready_loads 0
 }
 set coef_ready [pin_net [[lindex $ready_loads 0] getInst] Y]
 
+# The output registers of the coefficient port drive its pins too. The patch reads each
+# through one cell placed beside the register, so that the register's net keeps nearly
+# its 1.0 load and the pins' clock-to-output arcs stay those of 1.0.
+set taps {}
+proc port_tap {name master} {
+    set label [regsub -all {[^A-Za-z0-9]+} [lindex [split $name .] end] _]
+    set net [gate $master ${label}_tap Y A [stored $name]]
+    lappend ::taps [list [lindex $::new_cells end] [register $name]]
+    return $net
+}
+
 # abandon: the offered set has waited past the stall limit and its job type is disabled
-set coef_job [gate INVx1_ASAP7_75t_L coef_job Y A [stored u_solver.coef_port.coef_job]]
+set coef_job_n [port_tap u_solver.coef_port.coef_job BUFx2_ASAP7_75t_L]
+set coef_job [gate INVx1_ASAP7_75t_L coef_job Y A $coef_job_n]
 set disabled [gate AO22x1_ASAP7_75t_L job_disabled Y A1 $coef_job A2 [stored {u_reg_file.enable[1]}] \
-    B1 [stored u_solver.coef_port.coef_job] B2 [stored {u_reg_file.enable[0]}]]
+    B1 $coef_job_n B2 [stored {u_reg_file.enable[0]}]]
 set stalled [gate NOR3x1_ASAP7_75t_L output_stalled Y A [stored u_job_arbiter.output_stalled] \
-    B [stored u_job_arbiter.output_waiting] C [stored u_solver.coef_port.coef_valid]]
+    B [stored u_job_arbiter.output_waiting] C [port_tap u_solver.coef_port.coef_valid BUFx2_ASAP7_75t_L]]
 set keep [gate NAND2x1_ASAP7_75t_L output_keep Y A $stalled B $disabled]
 set abandon [gate AND2x2_ASAP7_75t_L output_abandon Y A $stalled B $disabled]
 
@@ -142,9 +154,9 @@ foreach name {u_solver.coef_port.coef_valid u_solver.coef_port.sending
 }
 
 # an abandon is recorded unless the last coefficient is taken in the same cycle
-set coef_last [gate INVx1_ASAP7_75t_L coef_last Y A [stored u_solver.coef_port.coef_last]]
+set coef_last [port_tap u_solver.coef_port.coef_last INVx1_ASAP7_75t_L]
 set not_complete [gate NAND2x1_ASAP7_75t_L set_not_complete Y A $coef_ready B $coef_last]
-set event(0) [gate AND3x1_ASAP7_75t_L abandon_event_0 Y A $abandon B $not_complete C [stored u_solver.coef_port.coef_job]]
+set event(0) [gate AND3x1_ASAP7_75t_L abandon_event_0 Y A $abandon B $not_complete C $coef_job_n]
 set event(1) [gate AND3x1_ASAP7_75t_L abandon_event_1 Y A $abandon B $not_complete C $coef_job]
 
 # register port access to ABANDONED at 0x00D
@@ -247,6 +259,12 @@ foreach bit {0 1} {
     foreach inst [list $flag($bit) [$block findInst eco_abandoned_${bit}_next] [$block findInst eco_abandoned_${bit}_held]] {
         $inst setLocation {*}$event_place
     }
+}
+
+# the taps of the port registers go beside their register
+foreach tap $taps {
+    lassign $tap inst source
+    $inst setLocation {*}[$source getLocation]
 }
 
 # Each new cell takes the run of fill cells nearest its target that is wide enough, in its

@@ -16,10 +16,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_reg_file.abandoned*"]
 reason = "the ABANDONED flip-flops are new clock sinks; no buffer or wire of the tree above that leaf net changes"
 
-# the patch needs 39 cells and the scan link one buffer, so any repair buffer shows here
+# the patch needs 41 cells (39 of logic and flags, two buffers that read the coefficient
+# port's registers beside them) and the scan link one buffer, so any repair buffer shows here
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 42
 
 # every start cell is locked while the new cells are placed in fill
 [[goal]]
@@ -34,7 +35,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 40 new cells bring 42 new nets and tap or split about 40 start nets; 90 leaves no
+# the 42 new cells bring 44 new nets and tap or split about 40 start nets; 90 leaves no
 # room for a reroute of untouched nets
 [[goal]]
 figure = "nets_rerouted"
