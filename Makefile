@@ -7,6 +7,9 @@ STAMPS := $(BUILD)/stamps
 EQ_DIR := $(BUILD)/equivalence
 
 RTL := $(sort $(wildcard rtl/*.v))
+# the RTL of release 1.1, patched into the ECO's build folder; named here, ahead of every
+# rule that lists it, since make reads a rule's inputs where the rule stands
+ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 
 include tools/tools.mk
@@ -331,7 +334,6 @@ excerpt:
 # release 1.1: a functional ECO on the routed 1.0 database
 # The RTL and the testbench of 1.1 are the 1.0 files with the patches in eco/, applied to
 # copies in the ECO's build folder, so that the 1.0 database is still rebuilt from rtl/.
-ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
 
 $(ECO_RTL) &: $(RTL) eco/rtl.patch
 	@rm -rf $(ECO)/rtl && cp -r rtl $(ECO)/rtl
