@@ -865,16 +865,22 @@ The DPD actuator and the PIM canceller share the coefficient bus and must
 select their sets by ``coef_job``. ``coef_ready`` goes from the pin to the
 load enable of the coefficient output registers without a flip-flop, so the
 consumer must drive it from a flip-flop within the 410 ps budget. A consumer
-that holds ``coef_ready`` low for a long time stalls both job types. A set
-that ends without ``coef_last``, which happens only at a core reset, must be
-discarded.
+that holds ``coef_ready`` low for a long time stalls both job types while its
+type is enabled. From release 1.1 a stalled set of a disabled type is
+abandoned, as the interface specification gives (Coefficient bus, Stalls,
+aborts and errors). ``coef_valid`` stays 1 within a set, so a fall of
+``coef_valid`` before ``coef_last`` means that the set was abandoned or cut by
+a core reset, and the consumer must discard it.
 
 Register master
 ---------------
 
 The register master must follow the four-phase protocol and wait for
 ``reg_ack`` after every request. An access that meets a core reset ends with
-``reg_error`` = 1.
+``reg_error`` = 1. From release 1.1, software that disables a job type whose
+consumer may have stopped reads ABANDONED (0x00D) to learn whether a set was
+abandoned, and SET_SEQ of that type, before it enables the type again, to
+learn the set's number.
 
 
 Resets and test mode
@@ -1058,6 +1064,107 @@ match the LEF pins. The block is simulated with its own models in ``sim/``,
 which have the same module names and pins. In them a write replaces the word
 and read data holds until the next read. A chip simulation of the netlist
 needs these models, or models of the real macros that behave the same way.
+
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed database of release 1.0: a
+stalled set of a disabled job type is abandoned and recorded in the register
+ABANDONED (interface specification, Coefficient bus, Stalls, aborts and
+errors). Its figures in this section come from the release run, run 18 in the
+run table (commit 07d5b9d). ``make eco-layout`` writes the 1.1 views under
+``build/quarto_ace_eco/`` with the same file names as those of 1.0 under
+``build/quarto_ace/``, and ``make views`` still writes the views of 1.0.
+
+.. list-table:: Views of release 1.1 against release 1.0, run 18
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - change
+   * - GDS
+     - 42 cells more, placed in the fill of 1.0, the wires of the nets routed
+       again (82 by sign-off's count, 79 by the ECO stage's), and the fill
+       cells that the stage took out (153) and put back (12). Every cell of
+       1.0 stands where it stood.
+   * - abstract LEF
+     - none: the file is equal to that of 1.0 byte for byte.
+   * - Liberty, SS and FF
+     - written again from the ECO layout in the same way; the arcs of
+       ``coef_job``, ``coef_valid``, ``coef_last`` and ``coef_ready`` changed,
+       as the table below gives, the setup arc of ``core_rst_n`` became 3.9 to
+       5.6 ps shorter at SS, and every other arc moved by 0.5 ps or less.
+   * - netlist
+     - 42 cells more, the two ABANDONED flip-flops among them, on scan chain
+       7.
+   * - SPEF
+     - extracted again from the ECO layout.
+   * - SDC, functional and shift
+     - none: both files are equal to those of 1.0 byte for byte.
+
+A byte-for-byte comparison of the two LEF files of run 18 shows
+that the pins of 1.1 are those of 1.0, with the same names, directions, layers,
+shapes and order. No port was added, removed or changed.
+
+Four arcs of the interface changed. The abandon logic reads the output
+registers of ``coef_job``, ``coef_valid`` and ``coef_last``, each through one
+cell placed beside the register, so their clock-to-output arcs carry that
+cell's pin and a short wire. It also puts an SLVT AND ahead of the registers
+that ``coef_ready`` loads, so the setup arc of ``coef_ready`` grew by one gate.
+At SS ``coef_job``, ``coef_valid`` and ``coef_last`` leave 319.6, 298.9 and
+317.6 ps of their output budget, against 329.5, 308.2 and 326.8 ps in 1.0, and
+``coef_ready`` leaves 59.9 ps of its input budget, against 77.6 ps in 1.0.
+
+.. list-table:: Changed arcs at the block's pins, worst edge, block timing of run 18 (ps)
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - pin
+     - arc
+     - SS 1.0
+     - SS 1.1
+     - FF 1.0
+     - FF 1.1
+   * - ``coef_job``
+     - late
+     - 367.7
+     - 375.0
+     - 206.8
+     - 210.7
+   * - ``coef_valid``
+     - late
+     - 389.1
+     - 395.7
+     - 217.9
+     - 221.7
+   * - ``coef_last``
+     - late
+     - 370.4
+     - 377.0
+     - 208.7
+     - 212.5
+   * - ``coef_ready``
+     - setup
+     - 163.6
+     - 183.9
+     - 73.3
+     - 85.3
+
+The late arcs are clock-to-output times from the clock edge at the macro's
+clock pin, and the ``coef_ready`` arc is the setup time from that edge. In the
+views of 1.1 the worst difference to the block is 1.9 ps, as in 1.0 within the
+5 ps tolerance of ``make view-timing``.
+
+The two ABANDONED flip-flops are new sinks of the core clock tree, on the leaf
+net of the SATURATION flip-flops; no buffer or wire of the tree above it
+changed. They take their reset from a net of the core reset tree beside them,
+an even number of inverters below the reset select, so the root of the reset
+tree keeps its 1.0 load. They are scan flip-flops at the end of chain 7, which now
+has 827 flip-flops and stays inverted end to end; the other eleven chains are
+as in 1.0. The longest chain has 827 flip-flops, so a full load takes 827
+shift cycles, 8.27 us at 100 MHz. The scan shift check of run 18 shifted its
+random bits through every chain of the 1.1 netlist without a wrong bit.
 
 
 Not checked

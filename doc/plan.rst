@@ -691,6 +691,14 @@ lanes. Every later change to the RTL needs a reason from a report, a review or
 a failing test, and its commit message gives that reason. A change to the
 architecture is reviewed again, as described in the plan review.
 
+Release 1.1 leaves ``rtl/`` as released in 1.0. Its RTL is the patch
+``eco/rtl.patch`` on that RTL, and its layout is the functional ECO of
+``flow/functional_eco.tcl`` on the routed 1.0 database. The ECO keeps the
+outline, the pins and their order, the place of every 1.0 cell and the clock
+tree of 1.0, and its sign-off configuration checks them against the 1.0 layout.
+The block has no spare cells, so the ECO places its cells in fill and routes
+the nets that they touch again.
+
 Outline
 -------
 
