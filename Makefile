@@ -330,6 +330,7 @@ picture: $(BUILD)/final.def
 
 excerpt:
 	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
+	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN)-eco "$(EXCERPT_RUN)" runs/signoff-excerpt-1.1.rst
 
 # release 1.1: a functional ECO on the routed 1.0 database
 # The RTL and the testbench of 1.1 are the 1.0 files with the patches in eco/, applied to
