@@ -195,7 +195,9 @@ first 19 minutes of the run.
 The shift setup of 1.1 is 4.1 ps lower because its worst path, from
 ``core_rst_n`` to ``u_crossbar.sample[8]``, counts its input delay from
 another reference register, whose clock arrives 4.1 ps later; the path from
-the pin to the register is 467.2 ps in 1.0 and 467.1 ps in 1.1. The ``[frozen]`` check
+the pin to the register is 467.2 ps in 1.0 and 467.1 ps in 1.1. A ``--record`` run of the 1.1 configuration on the same build then renewed
+its rows in ``runs/signoff.csv`` (cell area 8,125.99 um2, wire length 393,469
+um; SIGNOFF PASS, 29 checks). The ``[frozen]`` check
 passed 7 of 7 items, with the two changes of the clock tree that its
 ``except`` list allows, the two ABANDONED flip-flops. The ECO stage's own
 timing, with the flow's extraction, read setup +50.9 ps, hold +26.3 ps at SS
