@@ -12,40 +12,47 @@ hardened flat in ASAP7 as the macro `quarto_ace` for 1.1 GHz at the slow corner,
 
 ![routed block, M4 to M7](runs/routed.png)
 
-The picture is the routed block of the run recorded in `runs/signoff.csv`, drawn by
+The picture is the routed 1.0 block (run 13, rebuilt exactly in run 18), drawn by
 `make picture` with the cells, the macros and the wires on M4 to M7: capture RAMs at the west
 edge, the six lane banks across the middle, the solver to the east. M7 holds only supply via
-landings between the reserved tracks, which are too narrow to show at this scale.
+landings between the reserved tracks, which are too narrow to show at this scale. The 1.1
+layout adds 42 cells in its fill and looks the same at this scale.
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run ends SIGNOFF PASS and every own step of
-`make signoff` passes. Figures are from the release run, run 14 in `runs/index.rst`: `make
-signoff` and `signoff run signoff/quarto_ace.toml --release` on a clean checkout of commit
-7244bf6 with an empty build folder. It rebuilt the layout of run 13 (commit 2b001bd, recorded
-in `runs/signoff.csv`) exactly, with the same final DEF and Liberty views, and every figure
-below is the same in both runs unless the row names another source. Worst paths and IR drop
-lines are in `runs/signoff-excerpt.rst`.
+The current release is 1.1 (`doc/release-1.1.rst`): a functional ECO on the routed 1.0
+database that abandons a stalled set of a disabled job type and records it in the register
+ABANDONED. Release 1.0 (`doc/release-1.0.rst`) is still rebuilt exactly by the same
+checkout. Both are signed off: each configuration ends SIGNOFF PASS and every own step of
+`make signoff` passes on both layouts. Figures are from the release run, run 18 in
+`runs/index.rst`: `make signoff` on a clean checkout of commit 07d5b9d with an empty build
+folder, which signed off 1.0 with `signoff/quarto_ace.toml` and 1.1 with
+`signoff/quarto_ace_eco.toml --release`. Worst paths and IR drop lines are in
+`runs/signoff-excerpt.rst` (1.0) and `runs/signoff-excerpt-1.1.rst`, and the ECO runs in
+`runs/eco-1.1.rst`.
 
-| target | limit | measured | status |
-|---|---|---|---|
-| bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 13 of 13 bench items, gate-level runs 18 of 18 | met |
-| lanes | 4 to 6 | 6 | met |
-| interval between coefficient sets | 1,024 x 39 + 9,000 = 48,936 cycles | 42,731 cycles, 2,795 over the accumulation time (bench workload run) | met |
-| core clock setup at SS with 5% OCV, both modes | 909 ps, 27.3 ps uncertainty | worst slack +22.4 ps (func, basis generator order-7 product) | met |
-| hold at SS and FF | 8 ps uncertainty | worst slack +5.8 ps (FF, capture RAM write data, estimate) | met |
-| port budgets (west 320 ps, east 410 ps, north 2.0 ns), port register skew | from the mean clock arrival, within 5% | 9.3 ps worst port register skew at SS | met |
-| setup and hold with the SoC's trunk on every reserved M7 track | 0 ps, func and shift | func +20.4 ps setup at SS, +4.4 ps hold at FF; shift +173.9 / +10.4 ps | met (own check, `make trunk-timing`) |
-| modes and scan | func and shift, 12 chains | 12 chains, shift simulation through all of them passes | met |
-| outline | 1.5:1 at 46% starting utilization | 189.54 x 126.36 um (sign-off goal), 53.0% placed | met |
-| routing layers, reserved M7 tracks | signals M1 to M7, every third M7 track free | signals M2 to M6, 0 signal and 0 supply shapes on the reserved tracks, none in the LEF | met |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty arcs within 1.9 ps of the block at every port | met (own check, `make view-timing`) |
-| SLVT share | at most 32% of cells | 0.78% of the final netlist | met |
-| static IR drop, SRAMs at 4 mW | at most 3% per rail | VDD 2.27%, VSS 2.73% (estimate: typical-only SRAM views) | met |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS passes | met |
-| placed cells | about 53,000 (estimate) | 52,587 | met |
-| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30 and 18 of 20; 98.8% lines, 98.5% branches | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with and without `--release`, 29 checks pass, 9 of 9 own steps pass | signed off |
+| target | limit | 1.0 | 1.1 | status |
+|---|---|---|---|---|
+| bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 13 of 13 bench items, gate-level 18 of 18 | 15 of 15 bench items, gate-level 22 of 22 | met |
+| lanes | 4 to 6 | 6 | 6 | met |
+| interval between coefficient sets | 1,024 x 39 + 9,000 = 48,936 cycles | 42,731 cycles | 42,731 cycles | met |
+| core clock setup at SS with 5% OCV, both modes | 909 ps, 27.3 ps uncertainty | +22.4 ps (func), shift +185.3 ps | +22.4 ps (func), shift +181.2 ps | met |
+| hold at SS and FF | 8 ps uncertainty | +5.8 ps (FF, capture RAM write data, estimate) | +5.8 ps, the same path | met |
+| port budgets, port register skew | from the mean clock arrival, within 5% | 9.3 ps skew at SS | 9.4 ps skew at SS | met |
+| setup and hold with the SoC's trunk on every reserved M7 track | 0 ps, func and shift | func +20.4 / +4.4 ps, shift +173.9 / +10.4 ps | the same | met (own check, `make trunk-timing`) |
+| modes and scan | func and shift, full scan | 12 chains, longest 826 | 12 chains, chain 7 827, all flip-flops on chains | met (own check, scan shift) |
+| outline | 1.5:1 at 46% starting utilization | 189.54 x 126.36 um, 53.0% placed | the same outline, 53.0% | met |
+| routing layers, reserved M7 tracks | signals M1 to M7, every third M7 track free | M2 to M6, 0 shapes on the reserved tracks | the same | met |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty within 1.9 ps of the block | within 1.9 ps; LEF and SDC equal to 1.0 | met (own check, `make view-timing`) |
+| SLVT share | at most 32% of cells | 0.78% | 0.79% | met |
+| static IR drop, SRAMs at 4 mW | at most 3% per rail | VDD 2.27%, VSS 2.73% (estimate) | the same | met |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS passes | the same | met |
+| placed cells | about 53,000 (estimate) | 52,587 | 52,629 | met |
+| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 98.8%, 98.5% | the same | met |
+| ECO: frozen ports, pins, order, outline, placement, clock tree | no change, two new clock sinks | -- | 7 of 7 frozen items | met |
+| ECO: cells added, moved, removed, resized | 42, 0, 0, 0 at most | -- | 42, 0, 0, 0 | met |
+| ECO: nets routed again, slack change | 90 at most; setup and hold within 5 and 2 ps of 1.0 | -- | 82; 0 ps setup and hold | met |
+| sign-off | SIGNOFF PASS | PASS, 29 checks, 10 of 10 own steps | PASS with `--release`, 30 checks, 10 of 10 own steps | signed off |
 
 ## Closed and open
 
@@ -53,7 +60,9 @@ Closed: the specification and review table (`doc/`), the reference model and its
 full RTL at six lanes (frozen at de5281c), the testbench with coverage and mutants,
 constraints for both modes, the flow from synthesis to GDS with its ECO stage, the hand-off
 views with their checks, the integration notes (`doc/integration.rst`) and the release notes
-(`doc/release-1.0.rst`). The pending list is empty.
+of 1.0. Release 1.1: the changed specification with its review rows, the RTL and testbench
+patches in `eco/`, the functional ECO stage, its sign-off configuration and the release
+notes. The pending list is empty.
 
 Known weaknesses:
 
@@ -64,13 +73,17 @@ Known weaknesses:
   no argument excludes it (the specification's verification section). The other survivors are
   argued equivalent or unreachable there. A probe draw with seed 2 catches 25 of 30, under the
   bar of 26, because its five survivors cannot be shown at the ports.
-- The root wire of the core clock tree reached 95 ps of slew at its far end at SS in the
-  layout of run 11 (not measured since), where no limit applies because it is not a clock pin.
+- The clock report of `make signoff` reads every pin of the core clock tree. In run 18 its
+  worst slew was 84.1 ps at SS and 62.1 ps at FF, at `clkbuf_leaf_5_u_solver__03245_/A`, in
+  both the 1.0 and the 1.1 layout, so the root wire's far end is below that.
+- Release 1.1: the setup arc of `coef_ready` leaves 59.9 ps of its budget at SS (77.6 ps in
+  1.0), and the bench took 48.4 s of simulation in the release run, over the 40 s guidance,
+  with continuous integration running beside it. `doc/release-1.1.rst` lists the rest.
 
 Not checked, with the reason:
 
 - Crosstalk glitch noise. The timer has no noise analysis. The largest share of a net's
-  capacitance that couples to the trunk is 23.7% (1.56 of 6.61 fF, run 13), which bounds a
+  capacitance that couples to the trunk is 23.7% (1.56 of 6.61 fF, run 18), which bounds a
   glitch on a quiet net at 0.15 V of a 0.63 V trunk swing.
 - Flat timing across a hierarchy does not apply. The block is flat, holds no hardened
   partition, and is the only level of this project. The chip times its eight copies from the
@@ -87,15 +100,16 @@ The test command is
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command,
-the project's own checks (four-state reset check, scan shift, SLVT share, floorplan and track
+It runs the bench, coverage and mutants through the sign-off command, for 1.0 and for the
+patched RTL and testbench of 1.1, the project's own checks (four-state reset check, scan shift, SLVT share, floorplan and track
 checks, each also shown to fail on its bad inputs in `tests/cases/`), the flow from synthesis
 through detailed placement, equivalence of the placed netlist against the RTL, and the early
 sign-off run on the placed DEF. It ends with a line counting passed and failed steps. `make`
-rebuilds every result from the committed files into `build/`; `make signoff` rebuilds to GDS
-and the hand-off views and runs the whole sign-off with the project's own checks on the routed
-layout (reserved tracks in the layout and in the LEF, trunk timing in both modes, interface
-timing of the Liberty views, four-state reset, scan shift, SLVT share, clock report). `make
+rebuilds every result from the committed files into `build/`; `make signoff` rebuilds both layouts to GDS
+and the hand-off views, the 1.1 layout by the ECO stage on the final 1.0 database, and runs
+the whole sign-off of each with the project's own checks on each routed layout (reserved tracks in the layout and in the LEF, trunk timing in both modes, interface
+timing of the Liberty views, four-state reset, scan shift, SLVT share, clock report,
+equivalence). `make views` builds the views of 1.0 and `make eco-layout` those of 1.1. `make
 picture` and `make excerpt` renew the picture and the report excerpts in `runs/` from the last
 whole sign-off.
 
