@@ -603,7 +603,7 @@
      settle();
      check_store(DPD, "R6: set completed after disable");
      reg_read(STATUS, value);
-@@ -1910,6 +2293,423 @@
+@@ -1910,6 +2293,459 @@
      check_quiet("reset_cross end");
    endtask
  
@@ -745,7 +745,7 @@
 +  endfunction
 +
 +  // A DPD set that waits while PIM jobs fill both halves behind it, the enable and STALL_LIMIT
-+  // written close to its stalls, and a PIM set abandoned at its exact cycle
++  // written close to its stalls, and a PIM and a DPD set abandoned at their exact cycles
 +  task automatic test_abandon();
 +    realtime launch;
 +    longint cycle;
@@ -899,6 +899,42 @@
 +    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'd0, "ABANDONED after clearing the PIM bit");
 +    if (offer_cycles != offers)
 +      fail("coefficients offered after the PIM abandon with both types disabled");
++
++    // DPD set abandoned on a coefficient that is not taken, with its ABANDONED bit cleared at the
++    // edge after the one that sets it. The type stays disabled in the cycle after the abandon, in
++    // which conditions 2 and 3 of the abandon rule still hold.
++    plan_job(DPD, DPD_RANDOM_1, ANSWER_NORMAL, 0, 1'b0);
++    program_setup(DPD, DPD_RANDOM_1);
++    index = random_range(8, 18);
++    ready_script(-1);
++    set_control(2'b01);
++    wait_offer(DPD, 0);
++    next_timed_edge(core_cycles + limit + 250, EARLY_LOW, EARLY_HIGH, launch, cycle);
++    target = cycle + write_latency - 2;
++    start = target - limit - 2;
++    stretch = int'((start - core_cycles - 2) / (index - 1)) - 1;
++    if (stretch > limit - 10)
++      fail($sformatf("bench timing: no register edge of the timed phase before cycle %0d", cycle));
++    for (int k = 1; k < index - 1; k++)
++      ready_waits[k] = stretch;
++    ready_waits[index - 1] = -1;
++    ready_take_at = start - 1;
++    ready_hold_from = start;
++    ready_waits[0] = 0;
++    earlier = abandons;
++    set_control(2'b00);
++    if (last_ack_cycle >= start)
++      fail("bench timing: the DPD disable was acknowledged after the held coefficient was offered");
++    timed_write(ABANDONED, 32'h0000_0001, launch, cycle);
++    until_cycle(target + 4);
++    expect_abandon(earlier, DPD, target, index, 1'b0, "DPD set held with its type disabled");
++    if (abandon_start != start)
++      fail($sformatf("the abandoned DPD coefficient was offered from cycle %0d, expected %0d", abandon_start, start));
++    expected_abandoned[DPD] = 1'b0;
++    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'd0, "ABANDONED after a clear of the DPD bit at the edge after the one that set it");
++    reg_expect(STATUS, 32'h0000_003F, 32'd0, "STATUS after the DPD abandon with nothing waiting");
++    reg_expect(SEQUENCE, 32'hFFFF_FFFF, set_number, "SEQUENCE after the second DPD abandon");
++    check_store(DPD, "second abandoned DPD set");
 +    settle();
 +    check_counters("abandon end");
 +    check_quiet("abandon end");
@@ -1027,7 +1063,7 @@
    bit test_go = 1'b0;
  
    task automatic finish_run();
-@@ -1996,6 +2796,22 @@
+@@ -1996,6 +2832,22 @@
      end
    end
  
@@ -1050,11 +1086,11 @@
    initial begin : main
      if ($value$plusargs("test=%s", test_name))
        ;
-@@ -2020,6 +2836,8 @@
+@@ -2020,6 +2872,8 @@
        "reset_core": watchdog_us = 300.0;
        "reset_reg": watchdog_us = 150.0;
        "reset_cross": watchdog_us = 250.0;
-+      "abandon": watchdog_us = 200.0;
++      "abandon": watchdog_us = 250.0;
 +      "abandon_cases": watchdog_us = 300.0;
        default: begin
          fail($sformatf("no test named %s", test_name));
