@@ -1072,12 +1072,12 @@ Release 1.1
 Release 1.1 is a functional ECO on the routed database of release 1.0: a
 stalled set of a disabled job type is abandoned and recorded in the register
 ABANDONED (interface specification, Coefficient bus, Stalls, aborts and
-errors). Its figures in this section come from the release run, run 18 in the
-run table (commit 07d5b9d). ``make eco-layout`` writes the 1.1 views under
+errors). Its figures in this section come from the release run, run 19 in the
+run table (commit fc7bda0). ``make eco-layout`` writes the 1.1 views under
 ``build/quarto_ace_eco/`` with the same file names as those of 1.0 under
 ``build/quarto_ace/``, and ``make views`` still writes the views of 1.0.
 
-.. list-table:: Views of release 1.1 against release 1.0, run 18
+.. list-table:: Views of release 1.1 against release 1.0, run 19
    :header-rows: 1
    :widths: 22 78
 
@@ -1103,7 +1103,7 @@ run table (commit 07d5b9d). ``make eco-layout`` writes the 1.1 views under
    * - SDC, functional and shift
      - none: both files are equal to those of 1.0 byte for byte.
 
-A byte-for-byte comparison of the two LEF files of run 18 shows
+A byte-for-byte comparison of the two LEF files of run 19 shows
 that the pins of 1.1 are those of 1.0, with the same names, directions, layers,
 shapes and order. No port was added, removed or changed.
 
@@ -1116,7 +1116,7 @@ At SS ``coef_job``, ``coef_valid`` and ``coef_last`` leave 319.6, 298.9 and
 317.6 ps of their output budget, against 329.5, 308.2 and 326.8 ps in 1.0, and
 ``coef_ready`` leaves 59.9 ps of its input budget, against 77.6 ps in 1.0.
 
-.. list-table:: Changed arcs at the block's pins, worst edge, block timing of run 18 (ps)
+.. list-table:: Changed arcs at the block's pins, worst edge, block timing of run 19 (ps)
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
@@ -1163,7 +1163,7 @@ an even number of inverters below the reset select, so the root of the reset
 tree keeps its 1.0 load. They are scan flip-flops at the end of chain 7, which now
 has 827 flip-flops and stays inverted end to end; the other eleven chains are
 as in 1.0. The longest chain has 827 flip-flops, so a full load takes 827
-shift cycles, 8.27 us at 100 MHz. The scan shift check of run 18 shifted its
+shift cycles, 8.27 us at 100 MHz. The scan shift check of run 19 shifted its
 random bits through every chain of the 1.1 netlist without a wrong bit.
 
 

@@ -95,13 +95,13 @@ those of release 1.0.
 Figures of the release run
 ==========================
 
-The release run is run 18: ``make signoff`` on a clean checkout of commit
-07d5b9d with an empty build folder. Both configurations ended SIGNOFF PASS,
+The release run is run 19: ``make signoff`` on a clean checkout of commit
+fc7bda0 with an empty build folder. Both configurations ended SIGNOFF PASS,
 1.0 with 29 checks and 1.1 with ``--release`` and 30 checks (frozen and goals
 included), and all 20 own steps passed. The 1.0 figures are those of release
 1.0.
 
-.. list-table:: Release 1.1 figures, run 18
+.. list-table:: Release 1.1 figures, run 19
    :header-rows: 1
    :widths: 34 33 33
 
@@ -159,7 +159,7 @@ included), and all 20 own steps passed. The 1.0 figures are those of release
 
 The shift setup of 1.1 is 4.1 ps lower only because its input delay counts
 from another reference register. The path from ``core_rst_n`` is the same in
-both layouts. The run record (ECO runs 15 to 18) gives the figures of the ECO
+both layouts. The run record (ECO runs 15 to 19) gives the figures of the ECO
 stage and what failed on the way.
 
 
@@ -176,10 +176,10 @@ Known weaknesses and unchecked items
 * No mutant of the default draw falls in the lines of the patch. Probe draws
   with seeds 1 to 10 put two mutants there, and both were caught. The
   survivors of the default draw are those of release 1.0.
-* The bench of 1.1 took 48.4 s of simulation over all runs in the release run,
-  over the 40 s that sign-off asks the runs to stay under. Sign-off notes it
-  and judges no time. Continuous integration ran on the machine at the same
-  time.
+* The bench of 1.1 took 51.5 s of simulation over all runs in the release run,
+  over the 40 s that sign-off asks the runs to stay under, against 28.3 s for
+  1.0. Sign-off notes it and judges no time. The two abandon runs are the
+  runs that 1.1 adds.
 * The DRC deck reported 25,233 markers in the 15 unjudged rules that stock
   blocks break too, 59 more than on the 1.0 layout. They lie in the same rules
   and were not judged.

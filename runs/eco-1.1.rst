@@ -119,8 +119,8 @@ A whole sign-off of the 1.1 configuration alone on commit 19f35be, with the
 last changes of the bench, was started after run 17 and did not finish: the
 machine it ran on was shut down. Its bench changes are in run 18.
 
-Run 18: release run
-===================
+Run 18: release run of the ECO with the read buffers
+====================================================
 
 ``make signoff`` on a clean checkout of commit 07d5b9d with an empty build
 folder rebuilt the 1.0 layout, ran the ECO, and signed off both: 1.0 with
@@ -211,3 +211,35 @@ falls in the lines of the patch. Probe draws with seeds 1 to 10 put two
 mutants there, the abandon condition of ``solve_output_started`` stuck at 0
 (seed 2) and a term of the readable decode at the ABANDONED entry stuck at 0
 (seed 8), and both were caught.
+
+Run 19: release run
+===================
+
+A mutant written into the abandon condition of the 1.1 RTL, with
+``coef_valid`` taken as 1, survived the bench of run 18. It repeats the abandon
+in the cycle after it, where the registered wait and stall flags still hold.
+The solver is already free and the waiting solve starts in the same cycle as
+without the mutant, so the next set comes out in the same cycle. Its only
+effect at the ports is that a write of 1 to ABANDONED that acts at the edge
+ending cycle t + 1 leaves the bit at 1, where the interface specification has
+it cleared, and no run aimed a clear at that edge. Commit fc7bda0 adds that
+case to the abandon run: a DPD set is abandoned on a coefficient that is not
+taken, with the type still disabled in the next cycle, and a clear of bit 0 is
+timed to act at that edge. On the mutant the run fails:
+
+::
+
+   FAIL [abandon] ABANDONED after a clear of the DPD bit at the edge after the one that set it:
+        register 00d reads 00000001, expected 00000000 (mask ffffffff)
+
+``make signoff`` on a clean checkout of commit fc7bda0 with an empty build
+folder then signed off both layouts again: 1.0 with SIGNOFF PASS (29 checks),
+1.1 with ``--release`` and SIGNOFF PASS (30 checks, frozen, goals and record
+included), and all ten own steps on each layout (20 passed, 0 failed, 5,078 s).
+Both final DEF files were equal to those of run 18, and every layout, timing,
+view and ECO figure of run 18 above holds for run 19. The bench of 1.1 passed
+15 of 15 runs on the RTL and 22 of 22 on the ECO netlist, and took 51.5 s of
+simulation over all runs (1.0: 28.3 s), with no other run sharing the
+machine during the bench. The default mutant draw on the 1.1 RTL caught 27 of 30 and
+18 of 20, with the survivors of 1.0, and coverage was 98.8% of lines and
+98.5% of branches.

@@ -30,15 +30,16 @@ included, macros excluded. Area is the core outline.
    16   e15edad   6      1.1 ECO, sign-off       +22.4     0         +5.8       0 gr        0      52,627 cells, 53.0%
    17   2782dae   6      1.0 and 1.1, release    +22.4     0         +5.8       0 gr        0      52,627 cells, 53.0%
    18   07d5b9d   6      1.0 and 1.1, release    +22.4     0         +5.8       0 gr        0      52,629 cells, 53.0%
+   19   fc7bda0   6      1.0 and 1.1, release    +22.4     0         +5.8       0 gr        0      52,629 cells, 53.0%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
 clocks, so their hold is not given. From run 7 on, WNS and hold are sign-off's worst over both
 modes and all corners with extracted parasitics, and DRC counts the markers sign-off judges.
 Run 7 missed in shift mode through a constraint (see routing.rst); run 6 was a five-lane trial
-with the flow's own extraction. Runs 3 and 4 used the commit named with LANES set to six. Runs 16 to 18
-give the figures of the 1.1 layout; runs 17 and 18 signed off the 1.0 layout too, with the
-figures of run 14. Run 18 is the release run of 1.1.
+with the flow's own extraction. Runs 3 and 4 used the commit named with LANES set to six. Runs 16 to 19
+give the figures of the 1.1 layout; runs 17 to 19 signed off the 1.0 layout too, with the
+figures of run 14. Run 19 is the release run of 1.1.
 
 Records:
 
@@ -50,8 +51,8 @@ Records:
 - closure.rst: run 12, the first whole sign-off from a clean checkout under the corrected
   limits, run 13, the views made to agree with the block and the first SIGNOFF PASS, and
   run 14, the release run.
-- eco-1.1.rst: runs 15 to 18, the functional ECO of release 1.1 on the 1.0 database, its
+- eco-1.1.rst: runs 15 to 19, the functional ECO of release 1.1 on the 1.0 database, its
   trials, its first sign-off, the port arcs that run 17 showed, and the release run of both
   layouts.
 - signoff-excerpt.rst and signoff-excerpt-1.1.rst: the worst paths and IR drop lines of the
-  1.0 and the 1.1 layout in run 18.
+  1.0 and the 1.1 layout in run 19.

@@ -2,7 +2,7 @@
 Sign-off report excerpts
 =========================
 
-Lines from the reports of run 18 (commit 07d5b9d), release 1.1 layout, sign-off command 1.6d, verdict PASS. This file is written by scripts/signoff_excerpt.py (make excerpt) and is not edited by hand. Slacks are in ns.
+Lines from the reports of run 19 (commit fc7bda0), release 1.1 layout, sign-off command 1.6d, verdict PASS. This file is written by scripts/signoff_excerpt.py (make excerpt) and is not edited by hand. Slacks are in ns.
 
 Setup, func mode at SS
 ======================

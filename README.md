@@ -12,7 +12,7 @@ hardened flat in ASAP7 as the macro `quarto_ace` for 1.1 GHz at the slow corner,
 
 ![routed block, M4 to M7](runs/routed.png)
 
-The picture is the routed 1.0 block (run 13, rebuilt exactly in run 18), drawn by
+The picture is the routed 1.0 block (run 13, rebuilt exactly in run 19), drawn by
 `make picture` with the cells, the macros and the wires on M4 to M7: capture RAMs at the west
 edge, the six lane banks across the middle, the solver to the east. M7 holds only supply via
 landings between the reserved tracks, which are too narrow to show at this scale. The 1.1
@@ -24,8 +24,8 @@ The current release is 1.1 (`doc/release-1.1.rst`): a functional ECO on the rout
 database that abandons a stalled set of a disabled job type and records it in the register
 ABANDONED. Release 1.0 (`doc/release-1.0.rst`) is still rebuilt exactly by the same
 checkout. Both are signed off: each configuration ends SIGNOFF PASS and every own step of
-`make signoff` passes on both layouts. Figures are from the release run, run 18 in
-`runs/index.rst`: `make signoff` on a clean checkout of commit 07d5b9d with an empty build
+`make signoff` passes on both layouts. Figures are from the release run, run 19 in
+`runs/index.rst`: `make signoff` on a clean checkout of commit fc7bda0 with an empty build
 folder, which signed off 1.0 with `signoff/quarto_ace.toml` and 1.1 with
 `signoff/quarto_ace_eco.toml --release`. Worst paths and IR drop lines are in
 `runs/signoff-excerpt.rst` (1.0) and `runs/signoff-excerpt-1.1.rst`, and the ECO runs in
@@ -73,17 +73,16 @@ Known weaknesses:
   no argument excludes it (the specification's verification section). The other survivors are
   argued equivalent or unreachable there. A probe draw with seed 2 catches 25 of 30, under the
   bar of 26, because its five survivors cannot be shown at the ports.
-- The clock report of `make signoff` reads every pin of the core clock tree. In run 18 its
+- The clock report of `make signoff` reads every pin of the core clock tree. In run 19 its
   worst slew was 84.1 ps at SS and 62.1 ps at FF, at `clkbuf_leaf_5_u_solver__03245_/A`, in
   both the 1.0 and the 1.1 layout, so the root wire's far end is below that.
 - Release 1.1: the setup arc of `coef_ready` leaves 59.9 ps of its budget at SS (77.6 ps in
-  1.0), and the bench took 48.4 s of simulation in the release run, over the 40 s guidance,
-  with continuous integration running beside it. `doc/release-1.1.rst` lists the rest.
+  1.0), and the bench took 51.5 s of simulation in the release run, over the 40 s guidance. `doc/release-1.1.rst` lists the rest.
 
 Not checked, with the reason:
 
 - Crosstalk glitch noise. The timer has no noise analysis. The largest share of a net's
-  capacitance that couples to the trunk is 23.7% (1.56 of 6.61 fF, run 18), which bounds a
+  capacitance that couples to the trunk is 23.7% (1.56 of 6.61 fF, run 19), which bounds a
   glitch on a quiet net at 0.15 V of a 0.63 V trunk swing.
 - Flat timing across a hierarchy does not apply. The block is flat, holds no hardened
   partition, and is the only level of this project. The chip times its eight copies from the
