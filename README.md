@@ -77,7 +77,8 @@ Known weaknesses:
   worst slew was 84.1 ps at SS and 62.1 ps at FF, at `clkbuf_leaf_5_u_solver__03245_/A`, in
   both the 1.0 and the 1.1 layout, so the root wire's far end is below that.
 - Release 1.1: the setup arc of `coef_ready` leaves 59.9 ps of its budget at SS (77.6 ps in
-  1.0), and the bench took 51.5 s of simulation in the release run, over the 40 s guidance. `doc/release-1.1.rst` lists the rest.
+  1.0), and the bench took 51.5 s of simulation in the release run, over the 40 s guidance.
+  `doc/release-1.1.rst` lists the rest.
 
 Not checked, with the reason:
 
