@@ -66,6 +66,10 @@ module job_arbiter #(
 
     input  wire                coef_valid,
     input  wire                coef_ready,
+    input  wire                coef_job,
+    input  wire                coef_last,
+    output wire                output_abandon,
+    output wire [1:0]          abandon_event,
 
     output wire                accumulating,
     output reg                 capture_stalled,
@@ -466,6 +470,14 @@ module job_arbiter #(
             output_count <= output_count + 32'd1;
         end
     end
+
+    // a stalled set of a disabled job type is abandoned; a last coefficient taken in
+    // that cycle completes the set instead, so it is not recorded
+    wire set_completes = coef_ready & coef_last;
+
+    assign output_abandon = output_stalled & output_waiting & coef_valid & ~enable[coef_job];
+    assign abandon_event[0] = output_abandon & ~set_completes & ~coef_job;
+    assign abandon_event[1] = output_abandon & ~set_completes & coef_job;
 
     always @(posedge clk) begin
         if (!reset && op_pending && op_wait == 3'd1 && sweeping) begin

@@ -73,6 +73,8 @@ module quarto_ace #(
     wire        error_job;
     wire [4:0]  error_column;
     wire [1:0]  saturation_event;
+    wire        output_abandon;
+    wire [1:0]  abandon_event;
     wire        reg_bank_req;
     wire [6:0]  reg_bank_read_addr;
     wire [2:0]  reg_bank_lane;
@@ -326,6 +328,7 @@ module quarto_ace #(
         .error_job(error_job),
         .error_column(error_column),
         .saturation_event(saturation_event),
+        .abandon_event(abandon_event),
         .restart_pulse(restart_pulse),
         .dropped_pulse(dropped_pulse),
         .set_sequence(set_sequence),
@@ -397,6 +400,10 @@ module quarto_ace #(
         .solve_stored(solve_stored),
         .coef_valid(coef_valid),
         .coef_ready(coef_ready),
+        .coef_job(coef_job),
+        .coef_last(coef_last),
+        .output_abandon(output_abandon),
+        .abandon_event(abandon_event),
         .accumulating(accumulating),
         .capture_stalled(capture_stalled),
         .output_stalled(output_stalled),
@@ -441,7 +448,8 @@ module quarto_ace #(
         .coef_index(coef_index),
         .coef_i(coef_i),
         .coef_q(coef_q),
-        .coef_ready(coef_ready)
+        .coef_ready(coef_ready),
+        .output_abandon(output_abandon)
     );
 
 endmodule

@@ -31,6 +31,7 @@ module reg_file #(
     input  wire        error_job,
     input  wire [4:0]  error_column,
     input  wire [1:0]  saturation_event,
+    input  wire [1:0]  abandon_event,
     input  wire        restart_pulse,
     input  wire        dropped_pulse,
     input  wire [31:0] set_sequence,
@@ -58,9 +59,11 @@ module reg_file #(
     localparam RESTARTS    = 10'h00A;
     localparam DROPPED     = 10'h00B;
     localparam SEQUENCE    = 10'h00C;
+    localparam ABANDONED   = 10'h00D;
 
     reg  [6:0]  error_flags;
     reg  [1:0]  saturation;
+    reg  [1:0]  abandoned;
     reg  [15:0] restarts;
     reg  [31:0] dropped;
     reg         bank_wait;
@@ -166,6 +169,10 @@ module reg_file #(
                 read_value = dropped;
             end
             SEQUENCE: read_value = set_sequence;
+            ABANDONED: begin
+                writable = 1'b1;
+                read_value = {30'd0, abandoned};
+            end
             default: readable = window & (window_word | window_reserved);
         endcase
     end
@@ -228,6 +235,7 @@ module reg_file #(
         if (reset) begin
             error_flags <= 7'd0;
             saturation <= 2'b00;
+            abandoned <= 2'b00;
             restarts <= 16'd0;
             dropped <= 32'd0;
         end else begin
@@ -238,6 +246,7 @@ module reg_file #(
             end
 
             saturation <= saturation_event | (saturation & ~({2{writing & (access_address == SATURATION)}} & access_write_data[1:0]));
+            abandoned <= abandon_event | (abandoned & ~({2{writing & (access_address == ABANDONED)}} & access_write_data[1:0]));
 
             if (restart_pulse & (restarts_base != 16'hFFFF)) begin
                 restarts <= restarts_base + 16'd1;

@@ -36,7 +36,8 @@ module solver #(
     output wire [4:0]            coef_index,
     output wire [15:0]           coef_i,
     output wire [15:0]           coef_q,
-    input  wire                  coef_ready
+    input  wire                  coef_ready,
+    input  wire                  output_abandon
 );
 
     // op kinds, operand selects and write modes, as in solver_sequencer
@@ -139,6 +140,7 @@ module solver #(
         .buffer_segment_last(head_segment_last),
         .store_settled(store_settled),
         .output_finished(output_finished),
+        .abandon(output_abandon),
         .drained(drained),
         .slot(head_slot),
         .op_valid(op_valid),
@@ -546,6 +548,7 @@ module solver #(
         .value_i(rounded_b),
         .value_q(rounded_c),
         .coef_ready(coef_ready),
+        .abandon(output_abandon),
         .read_index(coefficient_index),
         .finished(output_finished),
         .coef_valid(coef_valid),
@@ -591,6 +594,10 @@ module solver #(
             end
             if (solve_busy & write_granted & request_final) begin
                 set_sequence <= next_sequence;
+            end
+            if (output_abandon) begin
+                solve_busy <= 1'b0;
+                solve_output_started <= 1'b0;
             end
         end
     end

@@ -6,6 +6,7 @@ module solver_coef_port (
     input  wire [15:0] value_i,
     input  wire [15:0] value_q,
     input  wire        coef_ready,
+    input  wire        abandon,
     output reg  [4:0]  read_index,
     output wire        finished,
     output reg         coef_valid,
@@ -49,6 +50,11 @@ module solver_coef_port (
                     coef_valid <= 1'b0;
                 end
             end
+        end
+
+        if (abandon) begin
+            sending <= 1'b0;
+            coef_valid <= 1'b0;
         end
     end
 

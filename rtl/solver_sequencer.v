@@ -14,6 +14,7 @@ module solver_sequencer #(
     input  wire       buffer_segment_last,
     input  wire       store_settled,
     input  wire       output_finished,
+    input  wire       abandon,
     input  wire       drained,
     output reg        slot,
     output reg        op_valid,
@@ -479,6 +480,10 @@ module solver_sequencer #(
                     end
                 endcase
             end
+        end
+
+        if (abandon) begin
+            state <= IDLE;
         end
     end
 

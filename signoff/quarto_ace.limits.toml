@@ -89,3 +89,10 @@ max = 9000
 figure = "die_area_um2"
 min = 23950
 max = 23951
+
+# block power on the workload, over the whole run, with every SRAM clock gated to the
+# cycles that access it: the capture RAMs are enabled in about 1% of the cycles and the
+# banks in about 86%
+[[goal]]
+figure = "power_mw"
+max = 95
