@@ -2,14 +2,10 @@ DESIGN := quarto_ace
 LANES ?= 6
 
 BUILD := $(shell mkdir -p build/$(DESIGN) && cd build/$(DESIGN) && pwd -P)
-ECO := $(shell mkdir -p build/$(DESIGN)_eco && cd build/$(DESIGN)_eco && pwd -P)
 STAMPS := $(BUILD)/stamps
 EQ_DIR := $(BUILD)/equivalence
 
 RTL := $(sort $(wildcard rtl/*.v))
-# the RTL of release 1.1, patched into the ECO's build folder; named here, ahead of every
-# rule that lists it, since make reads a rule's inputs where the rule stands
-ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 
 include tools/tools.mk
@@ -111,14 +107,12 @@ $(1)/views/quarto_ace_%.sdc: $(1)/final.odb $(1)/final.spef flow/views.tcl const
 endef
 
 $(eval $(call handoff,$(BUILD)))
-$(eval $(call handoff,$(ECO)))
 
 gds: $(BUILD)/final.gds
 
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(VIEWS)/quarto_ace.lef $(VIEWS)/quarto_ace_ss.lib $(VIEWS)/quarto_ace_ff.lib \
               $(VIEWS)/quarto_ace_func.sdc $(VIEWS)/quarto_ace_shift.sdc
-ECO_VIEW_FILES := $(addprefix $(ECO)/views/,$(notdir $(VIEW_FILES)))
 
 views: $(VIEW_FILES) $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef
 	@ls -l $^
@@ -162,7 +156,7 @@ check-floorplan-cases:
 	    then echo "$$case: passed the floorplan check"; exit 1; else echo "$$case: refused"; fi; \
 	done
 
-# the layout that the sign-off steps judge: 1.0 unless given
+# the layout that the sign-off steps judge
 LAYOUT ?= $(BUILD)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
@@ -172,7 +166,7 @@ check-tracks:
 
 # pin and obstruction shapes of the abstract LEF on the reserved M7 tracks, read by the open
 # tools as the chip flow will read them
-.PHONY: check-lef-tracks view-timing view-timing-case eco-rtl eco-sources eco-synth eco-layout eco-equivalence eco-bench
+.PHONY: check-lef-tracks view-timing view-timing-case
 CHECK_LEF ?= $(LAYOUT)/views/quarto_ace.lef
 check_lef_tracks = CHECK_LEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 1 scripts/check_lef_tracks.tcl
 
@@ -274,25 +268,18 @@ clock-report: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
 # the whole sign-off, then the checks it leaves to the project, each counted
 SIGNOFF_STEPS := signoff-run check-tracks check-lef-tracks trunk-timing view-timing xcheck-final scan-shift slvt clock-report
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
-SIGNOFF_FLAGS ?=
+# the release bars; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?= --release
 
 signoff-run: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS)
 
-# 1.0 is signed off as released; 1.1 is the ECO of it, signed off with the release bars
-signoff_steps_1.0 = $(SIGNOFF_STEPS) equivalence
-signoff_steps_1.1 = $(SIGNOFF_STEPS) eco-equivalence
-signoff_layout_1.0 = LAYOUT=$(BUILD) FINAL_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def EQ_NETLIST=$(BUILD)/final.v
-signoff_layout_1.1 = LAYOUT=$(ECO) FINAL_NETLIST=$(ECO)/final.v CHECK_DEF=$(ECO)/final.def SLVT_SYNTH=$(ECO)/synth.v \
-                     CHECK_WORK=$(ECO)/checks SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
-
-signoff: $(BUILD)/final.gds $(VIEW_FILES) $(ECO)/final.gds $(ECO_VIEW_FILES) $(ECO)/synth.v $(ECO)/tb/quarto_ace_tb.sv
+signoff: $(BUILD)/final.gds $(VIEW_FILES)
 	@passed=0; failed=0; \
-	$(foreach release,1.0 1.1,for step in $(signoff_steps_$(release)); do \
-	    if $(MAKE) $$step $(signoff_layout_$(release)); then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "signoff $(release): $$step failed"; fi; \
-	done;) \
+	for step in $(SIGNOFF_STEPS) equivalence; do \
+	    if $(MAKE) $$step LAYOUT=$(BUILD) FINAL_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def EQ_NETLIST=$(BUILD)/final.v; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -304,12 +291,8 @@ signoff-quick: $(LAYOUT)/final.def
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# the 1.1 bench on the patched RTL
-eco-bench: $(ECO_RTL) $(ECO)/tb/quarto_ace_tb.sv
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-eco-bench
-
 # everything that continuous integration runs, each step counted
-CI_STEPS := bench eco-bench xcheck check-cases place checks scan-shift slvt equivalence early
+CI_STEPS := bench xcheck check-cases place checks scan-shift slvt equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -330,61 +313,6 @@ picture: $(BUILD)/final.def
 
 excerpt:
 	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
-	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN)-eco "$(EXCERPT_RUN)" runs/signoff-excerpt-1.1.rst
-
-# release 1.1: a functional ECO on the routed 1.0 database
-# The RTL and the testbench of 1.1 are the 1.0 files with the patches in eco/, applied to
-# copies in the ECO's build folder, so that the 1.0 database is still rebuilt from rtl/.
-
-$(ECO_RTL) &: $(RTL) eco/rtl.patch
-	@rm -rf $(ECO)/rtl && cp -r rtl $(ECO)/rtl
-	patch -d $(ECO) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
-
-$(ECO)/tb/quarto_ace_tb.sv: tb/quarto_ace_tb.sv eco/tb.patch
-	@rm -rf $(ECO)/tb && mkdir -p $(ECO)/tb && cp tb/quarto_ace_tb.sv $(ECO)/tb/
-	patch -d $(ECO) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
-
-eco-rtl: $(ECO_RTL)
-
-eco-sources: $(ECO_RTL) $(ECO)/tb/quarto_ace_tb.sv
-
-# synthesis of the patched RTL, the reference of the ECO netlist
-$(ECO)/stamps/synth.sha: $(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call hash_inputs,$(SYNTH_SETTINGS))
-
-$(ECO)/synth.v: BUILD := $(ECO)
-$(ECO)/synth.v: RTL := $(ECO_RTL)
-$(ECO)/synth.v: $(ECO)/stamps/synth.sha
-	@mkdir -p $(ECO)/logs $(ECO)/reports/synth
-	$(synthesize)
-
-eco-synth: $(ECO)/synth.v
-
-# the ECO stage edits the final 1.0 database and ends with it filled again; the 1.0 final
-# stage then extracts it and writes its netlist
-$(ECO)/start.odb: $(BUILD)/final.odb
-	ln -sfn $(BUILD)/final.odb $@
-
-$(eval $(call layout_stage,functional_eco,$(ECO)/start.odb,$(ECO)/fill.odb $(ECO)/fill.def $(ECO)/functional_eco_placed.v,$(ROUTE_THREADS),$(ECO)))
-$(eval $(call layout_stage,final,$(ECO)/fill.odb,$(ECO)/final.v $(ECO)/final.spef,,$(ECO)))
-
-eco-layout: $(ECO)/final.gds $(ECO_VIEW_FILES)
-	@ls -l $^
-
-# equivalence of the ECO netlist against the patched RTL
-ECO_EQ_NETLIST ?= $(ECO)/final.v
-
-$(ECO)/stamps/equivalence.sha: $(ECO_EQ_NETLIST) $(ECO_RTL) $(ECO)/synth.v tools/tools.mk tools/drop_port.py FORCE
-	$(call hash_inputs,$(ECO_EQ_NETLIST))
-
-$(ECO)/equivalence.pass: BUILD := $(ECO)
-$(ECO)/equivalence.pass: RTL := $(ECO_RTL)
-$(ECO)/equivalence.pass: EQ_DIR := $(ECO)/equivalence
-$(ECO)/equivalence.pass: $(ECO)/stamps/equivalence.sha
-	$(call check_equivalence,$(ECO_EQ_NETLIST))
-	touch $@
-
-eco-equivalence: $(ECO)/equivalence.pass
 
 clean:
-	rm -rf $(BUILD) $(ECO) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-eco-bench build/signoff-quick
+	rm -rf $(BUILD) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-quick
