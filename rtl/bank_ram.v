@@ -12,6 +12,8 @@ module bank_ram (
 
     wire        macro_read_enable;
     wire        macro_write_enable;
+    wire        read_clk;
+    wire        write_clk;
     wire [63:0] macro_read_data;
     reg         read_pending;
 
@@ -19,12 +21,30 @@ module bank_ram (
     assign macro_read_enable = read_enable & ~test_mode;
     assign macro_write_enable = write_enable & ~test_mode;
 
+    // each port is clocked only in the cycles that use it, so the macro sees no edge in
+    // test mode or while its enables are low after reset
+    clock_gate u_read_gate (
+        .clk(clk),
+        .enable(macro_read_enable),
+        .reset(1'b0),
+        .test_enable(1'b0),
+        .gated_clk(read_clk)
+    );
+
+    clock_gate u_write_gate (
+        .clk(clk),
+        .enable(macro_write_enable),
+        .reset(1'b0),
+        .test_enable(1'b0),
+        .gated_clk(write_clk)
+    );
+
     fakeregfile_128x64 u_macro (
-        .rclk(clk),
+        .rclk(read_clk),
         .ren_in(macro_read_enable),
         .raddr_in(read_address),
         .rdata_out(macro_read_data),
-        .wclk(clk),
+        .wclk(write_clk),
         .wen_in(macro_write_enable),
         .waddr_in(write_address),
         .wdata_in(write_data),

@@ -9,14 +9,25 @@ module capture_ram (
 );
 
     wire        macro_enable;
+    wire        macro_clk;
     wire [63:0] macro_read_data;
     reg         read_pending;
 
     // shift must never write a RAM
     assign macro_enable = enable & ~test_mode;
 
-    fakeram_256x64 u_macro (
+    // the macro is clocked only in the cycles that access it, so it sees no edge in
+    // test mode or while the enable is low after reset
+    clock_gate u_macro_gate (
         .clk(clk),
+        .enable(macro_enable),
+        .reset(1'b0),
+        .test_enable(1'b0),
+        .gated_clk(macro_clk)
+    );
+
+    fakeram_256x64 u_macro (
+        .clk(macro_clk),
         .ce_in(macro_enable),
         .we_in(write),
         .addr_in(address),
