@@ -24,19 +24,37 @@ proc driver_of {net} {
 # The platform's clock wire is 51 ohm/um, while the tree's long wires run on M5 at 19.
 set_wire_rc -clock -layer M5
 
-# macro clock pins
-# The SRAM clock pins are taken off the clock net before the tree, so that the builder does
-# not give them a macro tree of their own, and are hung on the register tree afterwards.
-set macro_clocks {}
+# SRAM clock gates
+# Every SRAM clock pin is driven by a clock gate of its own. Each gate is placed beside its
+# pin and taken off the clock net before the tree, so that the builder does not give the
+# macros a tree of their own; it is hung on the register tree afterwards.
+set macro_gate_master [$db findMaster ICGx3_ASAP7_75t_L]
+set macro_gates {}
 foreach cell [get_cells -filter "is_memory==1"] {
-    set inst [$block findInst [get_full_name $cell]]
+    set macro [$block findInst [get_full_name $cell]]
     foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set iterm [$macro findITerm [get_property $pin lib_pin_name]]
+        set gate [[driver_of [$iterm getNet]] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "[get_full_name $pin] is not driven by a clock gate"
+        }
+        $gate swapMaster $macro_gate_master
+        set box [$iterm getBBox]
+        set macro_box [$macro getBBox]
+        set halo [[$macro getHalo] xMin]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+            set gate_x [expr {[$macro_box xMin] - $halo - [$macro_gate_master getWidth]}]
+        } else {
+            set gate_x [expr {[$macro_box xMax] + $halo}]
+        }
+        $gate setLocation $gate_x $pin_y
+        set clock_iterm [$gate findITerm CLK]
+        lappend macro_gates [list $gate [[$clock_iterm getNet] getName]]
+        $clock_iterm disconnect
     }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "SRAM clock gates beside their pins, off the tree: [llength $macro_gates]"
 
 # clock gates next to their registers
 # A gate that global placement left away from its registers is moved to their centre, so
@@ -45,7 +63,7 @@ set gate_distance 15
 set gate_report [open $build_dir/reports/clock_gates.txt w]
 set moved 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -index 0 $macro_gates $inst] >= 0} {
         continue
     }
     set xs 0
@@ -115,24 +133,15 @@ proc ungated_leaves {clock_net_name} {
     return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that drives the
-# nearest register leaf, so that it sits at the depth of the registers. The pins load
-# 25 fF each, which on a register leaf would slow its edges past the slew limit.
+# Each SRAM clock gate is fed from the net that drives the register leaf nearest to it, so
+# the macro is clocked at the depth of the registers.
 set leaves_of [dict create]
-set macro_leaves [dict create]
-foreach entry $macro_clocks {
-    lassign $entry iterm net_name
-    dict lappend macro_leaves [$iterm getInst] $iterm
+foreach entry $macro_gates {
+    lassign $entry gate net_name
     if {![dict exists $leaves_of $net_name]} {
         dict set leaves_of $net_name [ungated_leaves $net_name]
     }
-}
-set index 0
-dict for {macro iterms} $macro_leaves {
-    set net_name [lindex [lsearch -inline -index 0 $macro_clocks [lindex $iterms 0]] 1]
-    set box [[lindex $iterms 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [centre $gate] x y
     set best ""
     set best_distance 0
     foreach leaf [dict get $leaves_of $net_name] {
@@ -145,18 +154,8 @@ dict for {macro iterms} $macro_leaves {
     }
     set leaf_driver [[driver_of $best] getInst]
     set parent [[lindex [lmap iterm [$leaf_driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-    set master [$db findMaster [expr {[llength $iterms] > 1 ? "BUFx12f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
-    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
-    set leaf [odb::dbNet_create $block macro_clock_leaf_$index]
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $leaf
-    foreach iterm $iterms {
-        $iterm connect $leaf
-    }
-    $buffer setLocation [expr {$x - [$master getWidth]}] $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: %d clock pins on %s, fed from %s" [$macro getName] [llength $iterms] [$buffer getName] [$parent getName]]
-    incr index
+    [$gate findITerm CLK] connect $parent
+    puts [format "%s: fed from %s, %.1f um from its leaf" [$gate getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
 
