@@ -338,6 +338,42 @@ Every other port, and every port in the shift mode, has 30% of the period.
 The clock latency inside the macro is given in the Liberty views.
 
 
+Clock structure
+===============
+
+``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
+middle of the north edge. Each drives one tree of LVT buffers over its
+registers. The registers of each unit sit behind clock gates that close while
+the unit is idle, and every gate opens through its test enable while
+``scan_en`` is 1.
+
+Each SRAM clock pin is driven by a clock gate of its own, placed beside the
+pin. A capture RAM is clocked only in the cycles that write it or read it
+for replay, and a bank's read and write clocks only in the cycles with a read
+or a write. These gates have no test enable, so the SRAMs see no clock edge
+in test mode, in shift and capture alike. Each SRAM gate is fed from the
+tree net that drives the nearest register leaf, so the macro is clocked at
+the depth of the registers that write and read it. ``reg_clk`` clocks no
+SRAM.
+
+.. list-table:: SRAM clock gates
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - gate
+     - macro pin
+     - enable
+   * - ``u_capture.ram[n].u_ram.u_macro_gate.u_icg``, n = 0 to 3
+     - ``clk``
+     - RAM enable
+   * - ``lanes[k].u_mac_lane.u_bank.u_read_gate.u_icg``, k = 0 to 5
+     - ``rclk``
+     - bank read enable
+   * - ``lanes[k].u_mac_lane.u_bank.u_write_gate.u_icg``, k = 0 to 5
+     - ``wclk``
+     - bank write enable
+
+
 Clock insertion delay
 =====================
 
@@ -899,7 +935,9 @@ In functional use the chip must hold ``test_mode`` and ``scan_en`` at 0. While
 of each chain passes to its pin through a gate enabled by ``scan_en``. While
 ``test_mode`` is 1, the reset synchronizers are bypassed, so each reset pin
 acts directly, and the SRAM enables are held low, so scan never writes an
-SRAM. ``scan_en`` also opens every clock gate through its test enable.
+SRAM. The SRAM clock gates close with those enables, so the SRAMs see no
+clock edge in test mode. ``scan_en`` opens every other clock gate through its
+test enable.
 
 
 Scan

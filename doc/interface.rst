@@ -1005,6 +1005,10 @@ still in reset:
      - 5 core + 4 reg
      - 24.55
 
+The SRAM clock gates add no step, because their enables come from registers
+that the core reset clears at its first edge, so the gates close at once and
+stay closed until the first access after the reset.
+
 A register reset must bring the register side to idle and must outlast the
 handshake. While it is asserted the request to the core falls, the core
 drops its acknowledge, and that acknowledge must have fallen on the register

@@ -659,6 +659,32 @@ closed gate still see the reset. The gate's test enable is driven from
 The ``cap_valid`` and ``cap_first`` port registers, the solver's status
 outputs and the small control registers are not gated.
 
+Each SRAM clock pin has a gate of its own inside the SRAM wrapper. The capture
+RAM's clock is gated on its enable, and each bank's read and write clocks on
+the read and write enables of the bank port. These gates take the access
+enables that the macro pins also see, with ``test_mode`` already masked in,
+so a macro gets a clock edge in exactly the cycles that read or write it.
+Their reset input and test enable are tied low, because no flip-flop sits
+behind them. The RAMs therefore see no edge while the synchronous reset holds
+their enables low, and none in test mode. The first access after a reset is
+clocked like any other, since the enable that opens the gate is the one that
+the macro samples.
+
+.. table:: SRAM clock gates
+
+   ===========  =========================  ======================================
+   wrapper      macro pin                  enable
+   ===========  =========================  ======================================
+   capture_ram  ``clk`` of each RAM        RAM enable (write or replay read)
+   bank_ram     ``rclk`` of each bank      bank read enable
+   bank_ram     ``wclk`` of each bank      bank write enable
+   ===========  =========================  ======================================
+
+An ICG latch holds its enable while the clock is high, so a change of
+``test_mode`` in mid-cycle cannot cut a pulse short. The enable must settle
+before the rising edge by the gate's own setup time, which is timed like
+any other path into a clock gate.
+
 Modes
 -----
 
@@ -673,6 +699,7 @@ Modes
    reset synchronizers  in use                                bypassed, reset is the inverted port
    clock gates          by enable and reset                   open through the test enable
    RAM enables          by the design                         held low
+   SRAM clocks          one edge in each access cycle         no edge
    port budgets         by edge (interface specification)     30% of the period each way
    ===================  ====================================  =========================================
 
@@ -691,13 +718,12 @@ lanes. Every later change to the RTL needs a reason from a report, a review or
 a failing test, and its commit message gives that reason. A change to the
 architecture is reviewed again, as described in the plan review.
 
-Release 1.1 leaves ``rtl/`` as released in 1.0. Its RTL is the patch
-``eco/rtl.patch`` on that RTL, and its layout is the functional ECO of
-``flow/functional_eco.tcl`` on the routed 1.0 database. The ECO keeps the
-outline, the pins and their order, the place of every 1.0 cell and the clock
-tree of 1.0, and its sign-off configuration checks them against the 1.0 layout.
-The block has no spare cells, so the ECO places its cells in fill and routes
-the nets that they touch again.
+Release 1.1 changed the RTL by a patch and its layout by a functional ECO on
+the routed 1.0 database. Release 1.2 takes the 1.1 RTL into ``rtl/`` and
+gates the SRAM clocks, because the workload's power report showed the ungated
+SRAM clock pins as the largest share of the block's power. It is a new
+implementation from synthesis on the same outline and pins. Commit 382ad91
+rebuilds releases 1.0 and 1.1.
 
 Outline
 -------
@@ -885,11 +911,11 @@ either side of ``core_clk``.
 ``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
 middle of the north edge, both on M5. The core tree is built from LVT buffers
 over the register sinks, and every unit clock gate is moved next to its
-registers before the tree is built. The SRAM clock pins are kept off the tree.
-After it is built, each SRAM gets a buffer of its own beside its clock pins,
-fed from the net that drives the nearest register leaf, so the macro is
-clocked at the depth of the registers without loading a leaf with its 25 fF
-pins.
+registers before the tree is built. Each SRAM clock gate is placed beside
+the clock pin that it drives and is kept off the tree. After the tree is
+built, each of these gates is fed from the net that drives the register leaf
+nearest to it, so the macro is clocked at the depth of the registers without
+loading a leaf with its 25 fF pin.
 
 
 Budgets
