@@ -176,6 +176,7 @@ module capture (
 
             capture_ram u_ram (
                 .clk(clk),
+                .test_enable(test_enable),
                 .test_mode(test_mode),
                 .enable(ram_write | replay_strobe[n]),
                 .write(ram_write),

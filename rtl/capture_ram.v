@@ -1,5 +1,6 @@
 module capture_ram (
     input  wire        clk,
+    input  wire        test_enable,
     input  wire        test_mode,
     input  wire        enable,
     input  wire        write,
@@ -10,6 +11,7 @@ module capture_ram (
 
     wire        macro_enable;
     wire        macro_clk;
+    wire        output_clk;
     wire [63:0] macro_read_data;
     reg         read_pending;
 
@@ -35,15 +37,21 @@ module capture_ram (
         .rd_out(macro_read_data)
     );
 
-    // output register
+    // output register, clocked only in the cycle after a read
     always @(posedge clk) begin
         read_pending <= macro_enable & ~write;
     end
 
-    always @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= macro_read_data;
-        end
+    clock_gate u_output_gate (
+        .clk(clk),
+        .enable(read_pending),
+        .reset(1'b0),
+        .test_enable(test_enable),
+        .gated_clk(output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        read_data <= macro_read_data;
     end
 
 endmodule
