@@ -10,7 +10,9 @@ interface specification carry every fix. A later change
 to the architecture gets the same review. The change of release 1.1, the
 abandon of a stalled set of a disabled job type, was reviewed on the
 requirements and the changed documents alone, and that review found T1 to T15.
-S4 gives the rule of release 1.0, which T1 to T3 and T9 to T11 replace.
+S4 gives the rule of release 1.0, which T1 to T3 and T9 to T11 replace. The
+change of release 1.2, the SRAM clocks gated to their accesses, was reviewed
+in the same way, and that review found U1 to U12.
 
 The last column names the testbench run (``+test=NAME``), the project's own
 check or the sign-off run that covers the case.
@@ -350,3 +352,95 @@ check or the sign-off run that covers the case.
      - low
      - The margins are corrected (4.54 ns at nominal clocks).
      - ``+test=reset_core`` (resets at the stated length)
+   * - U1
+     - Each SRAM gate was fed from the net that drives the nearest register
+       leaf. Where that leaf lies behind a unit gate (for example the lane
+       pipeline's, closed while no sweep runs), a solver read of a bank
+       finds no read clock and returns a stale word.
+     - high
+     - The feed is a net of the ungated tree, with no clock gate between
+       ``core_clk`` and an SRAM gate. The clock tree script searches only
+       buffers and inverters of the ungated tree for it.
+     - macro clock check on the final netlist (every enabled cycle gives an
+       edge), every bench run on the final netlist (sign-off)
+   * - U2
+     - A bank's pins face a channel without rows, so a gate cannot stand
+       beside its pin as the plan said.
+     - medium
+     - The plan gives where the gates stand: the bank's two gates in the
+       first row north of the bank row, the capture gates in the capture
+       channel.
+     - the clock report (slew at every SRAM gate output and pin, both
+       corners and modes) in ``make signoff``
+   * - U3
+     - No size or slew budget was given for the gate outputs, which drive
+       25 fF pins off the tree.
+     - medium
+     - The SRAM gates are ``ICGx3``, and the clock report measures their
+       output and the macro pin at every corner and mode.
+     - the clock report in ``make signoff``
+   * - U4
+     - ``test_mode`` reaches the gate enables untimed, so a change in the
+       latch's setup window can give a short macro clock pulse, and leaving
+       test mode without a reset can write scan data into a RAM.
+     - medium
+     - The interface specification and the integration notes require
+       ``test_mode`` and ``scan_en`` to change only during a core reset or
+       with ``core_clk`` stopped, and a core reset after leaving test mode.
+       The plan's sentence on mid-cycle changes is corrected.
+     - not simulated. Sign-off times the two modes apart, and no bench run
+       changes ``test_mode``.
+   * - U5
+     - The clock insertion table counted 10 SRAM clock pins, while a bank
+       has separate read and write clocks, so the 1.2 design has 16. The
+       skew between a bank's two gates was not bounded.
+     - medium
+     - Both documents count 16 pins. A bank's two gates stand together and
+       are fed from one net.
+     - the clock report in ``make signoff``, the bank's same-address
+       assertion in every bench run (a read never meets a write of its word)
+   * - U6
+     - The integration notes gave figures of 1.0 and 1.1 and had no section
+       for release 1.2.
+     - medium
+     - The notes give the 1.2 release run's figures and a release 1.2
+       section.
+     - the release run of 1.2
+   * - U7
+     - Nothing stated how release 1.2 is verified to keep the function of
+       1.1.
+     - medium
+     - The plan's verification section gives the bench runs on RTL and
+       netlist, the macro clock check and the equivalence check.
+     - ``make signoff``
+   * - U8
+     - The minimum reset note said the gate enables clear at the first edge
+       of the reset, while the bank port registers sit behind a unit gate.
+     - low
+     - The note counts them within the step of the gated registers.
+     - ``+test=reset_core`` (resets at the stated length)
+   * - U9
+     - The bank access text and the clock gate table gave different enables
+       for the bank-port registers.
+     - low
+     - The text matches the table.
+     - ``+test=race``, the bank's same-address assertion in every run
+   * - U10
+     - The integration notes said every gate opens with ``scan_en`` and
+       then that the SRAM gates have no test enable.
+     - low
+     - Both documents say that the SRAM gates alone have their test enable
+       tied low.
+     - not applicable (wording)
+   * - U11
+     - "One edge in each access cycle" did not say which edge.
+     - low
+     - The plan states the rule once: the pin rises at the edge that ends a
+       cycle whose enable is 1, and at no other.
+     - macro clock check
+   * - U12
+     - Scan sees no SRAM clock edge, so a stuck SRAM gate escapes scan test.
+     - low
+     - Listed under Not checked in the integration notes.
+     - not covered by scan. The functional bench and the macro clock check
+       cover the function.

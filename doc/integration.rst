@@ -344,17 +344,26 @@ Clock structure
 ``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
 middle of the north edge. Each drives one tree of LVT buffers over its
 registers. The registers of each unit sit behind clock gates that close while
-the unit is idle, and every gate opens through its test enable while
-``scan_en`` is 1.
+the unit is idle, and each of these unit gates opens through its test enable
+while ``scan_en`` is 1.
 
-Each SRAM clock pin is driven by a clock gate of its own, placed beside the
-pin. A capture RAM is clocked only in the cycles that write it or read it
-for replay, and a bank's read and write clocks only in the cycles with a read
-or a write. These gates have no test enable, so the SRAMs see no clock edge
-in test mode, in shift and capture alike. Each SRAM gate is fed from the
-tree net that drives the nearest register leaf, so the macro is clocked at
-the depth of the registers that write and read it. ``reg_clk`` clocks no
-SRAM.
+Each of the 16 SRAM clock pins is driven by a clock gate of its own
+(``ICGx3``). A capture RAM is clocked only in the cycles that write it or
+read it for replay, and a bank's read and write clocks only in the cycles
+with a read or a write. The SRAM gates have their test enable tied low, so
+the SRAMs see no clock edge in test mode, in shift and capture alike. Each
+SRAM gate is fed from the net of the ungated tree that drives the register
+leaf nearest to it, so the macro is clocked at the depth of the registers.
+A capture RAM's gate stands in the capture channel beside its pin. A bank's
+pins face a channel without rows, so its read and write gates stand together
+in the first row north of the bank row, fed from one net. ``reg_clk`` clocks
+no SRAM.
+
+``test_mode`` and ``scan_en`` reach the SRAM enables and the clock gates
+without timing. The chip must change them only while ``core_rst_n`` is held
+low for the minimum reset length, or while ``core_clk`` is stopped, and must
+reset the core after leaving test mode, because the enable registers may
+hold scan data.
 
 .. list-table:: SRAM clock gates
    :header-rows: 1
@@ -1247,6 +1256,11 @@ The following was not checked for the block, with the reason for each.
    * - scan capture (``test_mode`` 1, ``scan_en`` 0) and test patterns
      - Sign-off times the functional and the shift mode only, and no test
        patterns were generated.
+   * - the SRAM clock gates under scan test
+     - The SRAMs get no clock edge in shift or capture, so a gate stuck open
+       or stuck closed is not seen by scan. The functional bench sees a gate
+       stuck closed, and the macro clock check of ``make signoff`` a gate held
+       open. No memory test covers them.
    * - equivalence in test mode
      - Equivalence was proved with ``scan_en`` at 0 and without the scan
        outputs. The chains are covered by the scan shift check instead.

@@ -65,7 +65,8 @@ Ports
      - core
      - south
      - 30% of the period
-     - 1 in scan shift and scan test, 0 in functional use
+     - 1 in scan shift and scan test, 0 in functional use; changes only
+       while ``core_rst_n`` is low or ``core_clk`` is stopped
    * - ``scan_en``
      - in
      - 1
@@ -1006,8 +1007,8 @@ still in reset:
      - 24.55
 
 The SRAM clock gates add no step, because their enables come from registers
-that the core reset clears at its first edge, so the gates close at once and
-stay closed until the first access after the reset.
+that have taken the reset by the end of the step in which the gated registers
+take it. The gates then stay closed until the first access after the reset.
 
 A register reset must bring the register side to idle and must outlast the
 handshake. While it is asserted the request to the core falls, the core

@@ -327,7 +327,8 @@ the two meet. While no sweep runs the arbiter grants the ports directly with
 the same timing. A lane registers an external operation once, so an operation
 presented in cycle t reaches the bank in t + 1, and read data is returned to
 the solver or the register port in t + 3. The lane's bank-port registers are
-clocked whenever the lane is busy or its bank is granted.
+clocked whenever the lane is busy, its bank is granted, or one of their
+enables is still set, so the enables fall again once the lane is idle.
 
 The solver and the register port are served one operation at a time, in
 turn when both wait, and during a sweep every operation costs one sweep cycle.
@@ -662,13 +663,15 @@ outputs and the small control registers are not gated.
 Each SRAM clock pin has a gate of its own inside the SRAM wrapper. The capture
 RAM's clock is gated on its enable, and each bank's read and write clocks on
 the read and write enables of the bank port. These gates take the access
-enables that the macro pins also see, with ``test_mode`` already masked in,
-so a macro gets a clock edge in exactly the cycles that read or write it.
-Their reset input and test enable are tied low, because no flip-flop sits
-behind them. The RAMs therefore see no edge while the synchronous reset holds
-their enables low, and none in test mode. The first access after a reset is
-clocked like any other, since the enable that opens the gate is the one that
-the macro samples.
+enables that the macro pins also see, with ``test_mode`` already masked in.
+A macro clock pin therefore rises at the ``core_clk`` edge that ends a cycle
+in which its enable is 1, and at no other edge. The SRAM gates are
+``ICGx3`` cells, because each drives a 25 fF pin. Their reset input and test
+enable are tied low, since no flip-flop sits behind them, so they are the
+only gates that ``scan_en`` does not open. The RAMs see no edge while the
+synchronous reset holds their enables low, and none in test mode. The first
+access after a reset is clocked like any other, since the enable that opens
+the gate is the one that the macro samples.
 
 .. table:: SRAM clock gates
 
@@ -680,10 +683,12 @@ the macro samples.
    bank_ram     ``wclk`` of each bank      bank write enable
    ===========  =========================  ======================================
 
-An ICG latch holds its enable while the clock is high, so a change of
-``test_mode`` in mid-cycle cannot cut a pulse short. The enable must settle
-before the rising edge by the gate's own setup time, which is timed like
-any other path into a clock gate.
+An ICG latch holds its enable while the clock is high, so an enable that
+changes after a rising edge cannot cut that pulse short. The enable must
+settle before the next rising edge by the gate's own setup time, which is
+timed like any other path into a clock gate. ``test_mode`` reaches the
+enables without timing, so it may change only while ``core_rst_n`` is held
+low or ``core_clk`` is stopped (interface specification, section Ports).
 
 Modes
 -----
@@ -911,11 +916,16 @@ either side of ``core_clk``.
 ``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
 middle of the north edge, both on M5. The core tree is built from LVT buffers
 over the register sinks, and every unit clock gate is moved next to its
-registers before the tree is built. Each SRAM clock gate is placed beside
-the clock pin that it drives and is kept off the tree. After the tree is
-built, each of these gates is fed from the net that drives the register leaf
-nearest to it, so the macro is clocked at the depth of the registers without
-loading a leaf with its 25 fF pin.
+registers before the tree is built. Each SRAM clock gate is placed at the
+legal site nearest to the clock pin that it drives, outside the macro's halo,
+and is kept off the tree. For a capture RAM that site lies in the capture
+channel beside the pin. A bank's pins face a channel without rows, so its
+two gates stand together in the first row north of the bank row. After the
+tree is built, each of these gates is fed from the net of the ungated tree
+that drives the register leaf nearest to it, so the macro is clocked at the
+depth of the registers without loading a leaf with its 25 fF pin. No clock
+gate lies between ``core_clk`` and an SRAM gate, and the two gates of a bank
+are fed from one net.
 
 
 Budgets
@@ -1062,6 +1072,17 @@ ports, so for the register writes the testbench checks the outcomes of a write
 acknowledged before the cycle of the abandon and of a write requested after
 it, and accepts either outcome for a write whose acting edge falls within its
 latency window.
+
+Release 1.2 must keep the function of release 1.1 at every port and
+register, so every run of the 1.1 testbench must pass unchanged on the RTL
+and on the final netlist, the job latency included. Nothing at the ports
+shows a macro clock that runs in a cycle without an access, so an own check
+counts, over the workload run, the rising edges at each of the 16 SRAM clock
+pins and the core cycles in which that pin's enable is 1, and requires the
+two to be equal. It runs on the RTL in CI, on the final netlist in
+``make signoff``, and must refuse an RTL with one gate held open. The
+equivalence check compares the final netlist with the 1.2 RTL, macros at
+their pins.
 
 Surviving mutants
 -----------------
