@@ -166,12 +166,19 @@ check-tracks:
 
 # pin and obstruction shapes of the abstract LEF on the reserved M7 tracks, read by the open
 # tools as the chip flow will read them
-.PHONY: check-lef-tracks view-timing view-timing-case
+.PHONY: check-lef-tracks lef-compare view-timing view-timing-case
 CHECK_LEF ?= $(LAYOUT)/views/quarto_ace.lef
 check_lef_tracks = CHECK_LEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 1 scripts/check_lef_tracks.tcl
 
 check-lef-tracks:
 	$(call check_lef_tracks,$(CHECK_LEF))
+
+# outline and pins of the abstract LEF against the LEF of an earlier release (LEF_REFERENCE)
+LEF_REFERENCE ?=
+
+lef-compare: $(CHECK_LEF)
+	@test -n "$(LEF_REFERENCE)" || { echo "LEF PINS FAIL: no reference LEF given (LEF_REFERENCE)"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(LEF_REFERENCE) $(CHECK_LEF)
 
 # setup and hold with a switching wire on every reserved M7 track, and the block as delivered
 # each mode in a session of its own, as delivered (no wires) and with the trunk
@@ -252,6 +259,11 @@ check-cases:
 	out=$$($(call check_lef_tracks,$$case) 2>&1); status=$$?; \
 	echo "$$out" | grep -E '^(  OBS|  PIN|FAIL|PASS)'; \
 	test $$status -ne 0 && echo "$$out" | grep -q '^FAIL lef tracks: 1 shapes on reserved tracks' && echo "$$case: refused"
+	@case=tests/cases/compare_lef_pins_moved.sed; lef=tests/cases/check_lef_tracks_obstruction_on_track.lef; \
+	mkdir -p $(BUILD)/checks && sed -f $$case $$lef > $(BUILD)/checks/lef_pins_moved.lef; \
+	out=$$(python3 scripts/compare_lef_pins.py $$lef $(BUILD)/checks/lef_pins_moved.lef 2>&1); status=$$?; \
+	echo "$$out" | grep -E '^(  pin|LEF PINS)'; \
+	test $$status -ne 0 && echo "$$out" | grep -q '^  pin core_clk: shapes changed' && echo "$$case: refused"
 
 # clock tree of the routed design at every corner and mode
 CLOCK_CORNERS := ss tt ff
