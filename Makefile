@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-floorplan \
-        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases bench ci picture excerpt clean
+        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases bench ci picture power-split excerpt clean
 
 all: place equivalence
 
@@ -322,6 +322,12 @@ picture: $(BUILD)/final.def
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/routed.png PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_WIDTH=640 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
 	    > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+# power of the workload by part, unit and cell, from a sign-off run's instance report
+POWER_REPORT ?= build/signoff/$(DESIGN)/power/instances.tsv
+
+power-split:
+	python3 scripts/power_split.py $(POWER_REPORT)
 
 excerpt:
 	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
