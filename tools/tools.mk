@@ -10,6 +10,10 @@ HOOK_DIR := tools/hooks
 # four-state simulation, as a template for the check scripts
 SIM4 := poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top} --seed {seed}
 
+# two-state simulation of the testbench, built in {build} and run with {plusargs}, as a template for the check scripts
+SIM2 := poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+        -f {files} --top-module {top} --Mdir {build} -o {top} && {build}/{top} {plusargs}
+
 # constraints and supplies of a placed checkpoint, one sign-off mode at a time
 define check_flow
 	@echo "check-flow: $(2) on $(1)"
