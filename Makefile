@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-floorplan \
-        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift slvt check-cases bench ci picture power-split excerpt clean
+        check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
 
 all: place equivalence
 
@@ -229,7 +229,7 @@ view-timing-case: $(VIEW_TIMING_DIR)/block_ss.tsv $(VIEWS)/quarto_ace_ss.lib
 	    && echo "tests/cases/view_timing_slow_coef_valid.py: refused"
 
 # own checks: four-state reset, scan shift, SLVT share
-CHECK_ENV = SIM4='$(SIM4)' PLATFORM_DIR=$(PLATFORM_DIR) $(if $(CHECK_WORK),CHECK_WORK=$(CHECK_WORK))
+CHECK_ENV = SIM4='$(SIM4)' SIM2='$(SIM2)' PLATFORM_DIR=$(PLATFORM_DIR) $(if $(CHECK_WORK),CHECK_WORK=$(CHECK_WORK))
 FINAL_NETLIST ?= $(BUILD)/detail_place.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SLVT_NETLIST ?= $(FINAL_NETLIST)
@@ -250,9 +250,15 @@ slvt: $(SLVT_SYNTH) $(SLVT_NETLIST)
 	python3 scripts/slvt_share.py $(SLVT_SYNTH)
 	python3 scripts/slvt_share.py $(SLVT_NETLIST)
 
+# edges at every SRAM clock pin against the cycles that enable it, over the workload
+macro-clock: $(FINAL_NETLIST)
+	$(CHECK_ENV) scripts/macro_clock.sh rtl
+	$(CHECK_ENV) scripts/macro_clock.sh $(FINAL_NETLIST)
+
 # every check must fail on its bad inputs
 check-cases:
 	$(CHECK_ENV) scripts/xcheck.sh bad
+	$(CHECK_ENV) scripts/macro_clock.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
 	@case=tests/cases/check_lef_tracks_obstruction_on_track.lef; \
@@ -278,7 +284,8 @@ clock-report: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
 	done; done; test $$failed -eq 0
 
 # the whole sign-off, then the checks it leaves to the project, each counted
-SIGNOFF_STEPS := signoff-run check-tracks check-lef-tracks trunk-timing view-timing xcheck-final scan-shift slvt clock-report
+SIGNOFF_STEPS := signoff-run check-tracks check-lef-tracks trunk-timing view-timing xcheck-final scan-shift macro-clock slvt \
+                 clock-report
 
 # the release bars; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?= --release
@@ -304,7 +311,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # everything that continuous integration runs, each step counted
-CI_STEPS := bench xcheck check-cases place checks scan-shift slvt equivalence early
+CI_STEPS := bench xcheck check-cases place checks scan-shift macro-clock slvt equivalence early
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+    echo "MACRO CLOCK FAIL: $*"
+    exit 1
+}
+
+design=${1:-}
+[ -n "$design" ] || fail "no design given (rtl, bad or a netlist)"
+rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
+base=${CHECK_WORK:-build/quarto_ace/checks/macro-clock}
+
+# bad input: the RTL with the write clock gate of every bank held open must fail at the six wclk pins
+if [ "$design" = bad ]; then
+    work=$base/bad
+    rm -rf "$work"
+    mkdir -p "$work/sources"
+    sources=""
+    for file in $rtl_files; do
+        [ -f "$file" ] || fail "source $file not found"
+        sed -f tests/cases/check_macro_clock_open.sed "$file" > "$work/sources/$(basename "$file")"
+        sources="$sources $work/sources/$(basename "$file")"
+    done
+    if cmp -s rtl/bank_ram.v "$work/sources/bank_ram.v"; then
+        fail "tests/cases/check_macro_clock_open.sed no longer changes rtl/bank_ram.v"
+    fi
+    status=0
+    RTL_FILES=$sources CHECK_WORK=$work "$0" rtl > "$work/check.log" 2>&1 || status=$?
+    cat "$work/check.log"
+    named=$(grep -c '^MACRO CLOCK MISMATCH lanes\[[0-5]\]\.u_mac_lane\.u_bank\.u_macro wclk:' "$work/check.log" || true)
+    others=$(grep '^MACRO CLOCK MISMATCH' "$work/check.log" | grep -vc ' wclk:' || true)
+    if [ "$status" -ne 0 ] && [ "$named" -eq 6 ] && [ "$others" -eq 0 ] \
+        && grep -q '^MACRO CLOCK FAIL: edges differ from enabled cycles at 6 of 16 pins: .*lanes\[0\]\.u_mac_lane\.u_bank\.u_macro wclk' "$work/check.log"; then
+        echo "MACRO CLOCK BAD INPUT CAUGHT: check_macro_clock_open"
+        exit 0
+    fi
+    fail "the RTL with the bank write clocks held open was not caught"
+fi
+
+[ -n "${SIM2:-}" ] || fail "no simulator command in SIM2"
+
+if [ "$design" = rtl ]; then
+    name=rtl
+    sources=$rtl_files
+else
+    [ -f "$design" ] || fail "netlist $design not found"
+    name=$(basename "$design" .v)
+    sources=$design
+fi
+work=$base/$name
+rm -rf "$work"
+mkdir -p "$work"
+
+# cell models
+# the kit ships its Verilog models for RVT only, so the LVT and SLVT names are made from them here
+models=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
+rvt_files=$(ls "$models"/asap7sc7p5t_*_RVT_*.v 2>/dev/null) || fail "no cell models in $models"
+for vt in L SL; do
+    for file in $rvt_files "$models/empty.v"; do
+        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file"
+    done > "$work/cells_$vt.v"
+done
+
+# file list
+{
+    for file in tb/quarto_ace_tb.sv tb/macro_clock_count.sv $sources sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+        $rvt_files "$models/empty.v" "$work/cells_L.v" "$work/cells_SL.v"; do
+        [ -f "$file" ] || fail "source $file not found"
+        readlink -f "$file"
+    done
+} > "$work/files.f"
+
+# workload run at the first clock's period, as the testbench is run for sign-off
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+    || fail "no clock period in design.json"
+command=${SIM2//\{files\}/$work/files.f}
+command=${command//\{top\}/quarto_ace_tb}
+command=${command//\{build\}/$work/obj}
+command=${command//\{plusargs\}/+test=workload +period_ns=$period}
+echo "$command" > "$work/command"
+start=$SECONDS
+status=0
+timeout "${MACRO_CLOCK_TIMEOUT:-1200}" bash -c "$command" > "$work/sim.log" 2>&1 || status=$?
+seconds=$((SECONDS - start))
+
+grep -E '^MACRO CLOCK ERROR|^BENCH' "$work/sim.log" | head -40 || true
+[ "$status" -ne 124 ] || fail "simulation timed out after $seconds s, log in $work/sim.log"
+[ "$status" -eq 0 ] || { tail -20 "$work/sim.log"; fail "simulator exit $status on $name, log in $work/sim.log"; }
+python3 scripts/macro_clock.py "$work/sim.log" --design "$name"
+echo "MACRO CLOCK build and run: $seconds s"
