@@ -913,6 +913,12 @@ edge. The scan pins of chain k (k = 0 to 10) sit under the k-th eleventh of the
 block's width, where that chain is stitched, and those of chain 11 sit 3 um
 either side of ``core_clk``.
 
+The pins were placed by these rules for release 1.0 and kept in 1.1. From
+release 1.2 on, the block must drop into the chip in place of 1.1, so the
+floorplan places every signal pin at the layer, centre and size that the 1.1
+LEF gives it, from a pin map written from that LEF
+(``scripts/pin_map.py``), and stops on a port that the map lacks.
+
 ``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
 middle of the north edge, both on M5. The core tree is built from LVT buffers
 over the register sinks, and every unit clock gate is moved next to its

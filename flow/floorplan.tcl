@@ -117,7 +117,6 @@ foreach inst $capture_rams column {0 0 1 1} level {0 1 0 1} {
         put_macro $inst $east_column $y R0
     }
 }
-set stack_top [expr {$stack_bottom + 2 * $ram_height + $stack_gap}]
 set capture_east [expr {$east_column + $ram_width}]
 puts [format "capture channel %.3f um" [expr {$east_column - $ram_width}]]
 
@@ -231,51 +230,18 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo
 
 # pins
-set ports {}
+# The block drops into the chip in place of release 1.1, so every signal pin keeps the
+# layer, centre and size that 1.1 gave it. The pin map was written from the 1.1 LEF.
+proc put_pin {name layer x y width height} {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+source flow/pin_map.tcl
+
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        lappend ports [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "port [$bterm getName] is not in the pin map"
     }
 }
-
-proc ports_matching {pattern} {
-    return [lsearch -all -inline -glob $::ports $pattern]
-}
-
-proc put_pin {name layer x y} {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-}
-
-put_pin core_clk M5 [expr {$width / 2}] 0
-put_pin reg_clk M5 [expr {$width / 2}] $height
-
-# Scan pins sit under the strip of their chain, since chain k is stitched from the k-th
-# eleventh of the core flops counted from the west.
-set core_chains 11
-for {set k 0} {$k < $core_chains} {incr k} {
-    set x [expr {($k + 0.5) * $width / $core_chains}]
-    put_pin scan_in\[$k\] M5 [expr {$x - 1.0}] 0
-    put_pin scan_out\[$k\] M5 [expr {$x + 1.0}] 0
-}
-put_pin scan_in\[11\] M5 [expr {$width / 2 - 3.0}] 0
-put_pin scan_out\[11\] M5 [expr {$width / 2 + 3.0}] 0
-
-set placed [concat core_clk reg_clk [ports_matching scan_in*] [ports_matching scan_out*]]
-set west [ports_matching cap_*]
-set east [ports_matching coef_*]
-set north [lsearch -all -inline -not -exact [ports_matching reg_*] reg_clk]
-set south {}
-foreach name $ports {
-    if {$name ni [concat $placed $west $east $north]} {
-        lappend south $name
-    }
-}
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $north -region top:[expr {$width / 4}]-[expr {3 * $width / 4}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$width / 2 - 20}]-[expr {$width / 2 + 20}]
-place_pins -hor_layers M4 -ver_layers M5 \
-    -exclude left:[expr {$stack_bottom - $halo}]-[expr {$stack_top + $halo}]
 
 # The top level owns every third M7 track for its sample trunk: x = 0.016 + 0.192 k um.
 set m7 [[ord::get_db_tech] findLayer M7]
