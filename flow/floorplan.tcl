@@ -231,9 +231,17 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # pins
 # The block drops into the chip in place of release 1.1, so every signal pin keeps the
-# layer, centre and size that 1.1 gave it. The pin map was written from the 1.1 LEF.
+# layer, centre and size that 1.1 gave it. The pin map was written from the 1.1 LEF. The
+# clock and scan pins are fixed, as in 1.1, and the rest only placed, because the grid
+# leaves out the supply vias beside fixed pins alone, and 1.1's grid was built so.
 proc put_pin {name layer x y width height} {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    set location [list $x $y]
+    set size [list $width $height]
+    if {[string match {core_clk} $name] || [string match {reg_clk} $name] || [string match {scan_*} $name]} {
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    } else {
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+    }
 }
 source flow/pin_map.tcl
 

@@ -2,10 +2,7 @@ source flow/setup.tcl
 open_design pdn
 source_hook place
 
-# pins follow a first placement of the cells, then the cells follow the pins
 set density 0.55
-global_placement -skip_io -density $density
-place_pins -hor_layers M4 -ver_layers M5
 global_placement -timing_driven -routability_driven -density $density
 
 estimate_parasitics -placement

@@ -44,9 +44,14 @@ def main():
     if [pin["name"] for pin in reference_pins] != [pin["name"] for pin in new_pins]:
         faults.append("pin names or order differ")
     for reference, new in zip(reference_pins, new_pins):
-        for key in ("name", "direction", "use", "shapes"):
+        for key in ("name", "direction", "use"):
             if reference[key] != new[key]:
                 faults.append(f"pin {reference['name']}: {key} changed ({new[key]} against {reference[key]})")
+        if reference["shapes"] != new["shapes"]:
+            lost = [shape for shape in reference["shapes"] if shape not in new["shapes"]]
+            added = [shape for shape in new["shapes"] if shape not in reference["shapes"]]
+            faults.append(f"pin {reference['name']}: shapes changed, {len(lost)} of {len(reference['shapes'])} gone"
+                          f" (first {lost[:2]}), {len(added)} new (first {added[:2]})")
     layers = sorted({layer for pin in new_pins for layer, _ in pin["shapes"]})
     shapes = sum(len(pin["shapes"]) for pin in new_pins)
     print(f"reference {sys.argv[1]}: {len(reference_pins)} pins, outline {reference_size[0]} x {reference_size[1]} um")
