@@ -1111,7 +1111,15 @@ is a probe, run outside CI with
    default  commit a0c59dc                     27 of 30     18 of 20
    seed 2   commit f270b22                     24 of 30     20 of 20
    seed 2   commit a0c59dc                     25 of 30     20 of 20
+   default  commit d0453fe (release 1.2)       27 of 30     18 of 20
    =======  =================================  ===========  =============
+
+The line numbers below are those of release 1.2, whose default draw has the
+same five survivors as release 1.1. No mutant of that draw leaves an SRAM
+clock running: the two that fall on the SRAM gates (a bank's write clock stuck
+at 0 and a read gate's enable inverted) are caught by the numeric run. A
+mutant that only leaves an SRAM clock running would change nothing at the
+ports, and the macro clock check stands for that case.
 
 The bars are 26 of 30 and 14 of 20. The new tests are the vector
 ``dpd_sticky_tie`` in the numeric run and the job latency check. The probe
@@ -1127,13 +1135,13 @@ are equivalent at the ports and two cannot be reached.
             the addend read as 12                             run
    default  ``solver_fma.v:91``, Inf - Inf taken as an        not reached, open
             infinity and Inf + Inf as NaN
-   default  ``capture_ram.v:29``, RAM 2 wrapper loads after   equivalent
+   default  ``capture_ram.v:42``, RAM 2 wrapper loads after   equivalent
             an idle cycle instead of after a read
    both     ``solver_words.v:28``, write enable of word 30    equivalent
             (default) or word 37 (seed 2) stuck at 1
-   default  ``solver.v:581``, error column loaded in every    equivalent
+   default  ``solver.v:584``, error column loaded in every    equivalent
             cycle
-   default  ``reg_file.v:258``, register-port bank request    equivalent
+   default  ``reg_file.v:267``, register-port bank request    equivalent
             without its core reset
    seed 2   ``capture_ram.v:29``, RAM 2 wrapper also loads    equivalent
             after a write
