@@ -27,11 +27,14 @@ set_wire_rc -clock -layer M5
 # SRAM clock gates
 # Every SRAM clock pin is driven by a clock gate of its own. Each gate is placed beside its
 # pin and taken off the clock net before the tree, so that the builder does not give the
-# macros a tree of their own; it is hung on the register tree afterwards.
-set macro_gate_master [$db findMaster ICGx3_ASAP7_75t_L]
+# macros a tree of their own; it is hung on the register tree afterwards. A bank's pins face
+# a channel without rows, so its gates stand about 20 um away and are larger: with ICGx3
+# there the write clock's slew reached 114 ps at SS.
+set macro_gate_masters [dict create fakeram_256x64 ICGx3_ASAP7_75t_L fakeregfile_128x64 ICGx5_ASAP7_75t_L]
 set macro_gates {}
 foreach cell [get_cells -filter "is_memory==1"] {
     set macro [$block findInst [get_full_name $cell]]
+    set macro_gate_master [$db findMaster [dict get $macro_gate_masters [[$macro getMaster] getName]]]
     foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
         set iterm [$macro findITerm [get_property $pin lib_pin_name]]
         set gate [[driver_of [$iterm getNet]] getInst]
