@@ -1,7 +1,6 @@
 module bank_ram (
     input  wire        clk,
     input  wire        reset,
-    input  wire        test_enable,
     input  wire        test_mode,
     input  wire        read_enable,
     input  wire [6:0]  read_address,
@@ -15,7 +14,6 @@ module bank_ram (
     wire        macro_write_enable;
     wire        read_clk;
     wire        write_clk;
-    wire        output_clk;
     wire [63:0] macro_read_data;
     reg         read_pending;
 
@@ -53,21 +51,15 @@ module bank_ram (
         .wmask_in({64{1'b1}})
     );
 
-    // output register, clocked only in the cycle after a read
+    // output register
     always @(posedge clk) begin
         read_pending <= macro_read_enable;
     end
 
-    clock_gate u_output_gate (
-        .clk(clk),
-        .enable(read_pending),
-        .reset(1'b0),
-        .test_enable(test_enable),
-        .gated_clk(output_clk)
-    );
-
-    always @(posedge output_clk) begin
-        read_data <= macro_read_data;
+    always @(posedge clk) begin
+        if (read_pending) begin
+            read_data <= macro_read_data;
+        end
     end
 
     // same-address read and write returns no data

@@ -22,7 +22,6 @@ module mac_lane (
 
     wire        pipeline_clk;
     wire        port_clk;
-    wire        write_port_clk;
 
     reg         valid3;
     reg         first3;
@@ -147,18 +146,6 @@ module mac_lane (
             bank_write_enable <= valid5 | ext_write_en;
         end
         bank_read_address <= sweep_read ? address : ext_read_addr;
-    end
-
-    // write address and data load only for a write, since the bank reads them only then
-    clock_gate u_write_port_gate (
-        .clk(clk),
-        .enable(valid5 | ext_write_en),
-        .reset(reset),
-        .test_enable(test_enable),
-        .gated_clk(write_port_clk)
-    );
-
-    always @(posedge write_port_clk) begin
         bank_write_address <= valid5 ? address5 : ext_write_addr;
         bank_write_data <= valid5 ? accumulated : ext_write_data;
     end
@@ -166,7 +153,6 @@ module mac_lane (
     bank_ram u_bank (
         .clk(clk),
         .reset(reset),
-        .test_enable(test_enable),
         .test_mode(test_mode),
         .read_enable(bank_read_enable),
         .read_address(bank_read_address),
