@@ -1112,10 +1112,11 @@ is a probe, run outside CI with
    seed 2   commit f270b22                     24 of 30     20 of 20
    seed 2   commit a0c59dc                     25 of 30     20 of 20
    default  commit d0453fe (release 1.2)       27 of 30     18 of 20
+   seed 2   commit d0453fe (release 1.2)       25 of 30     20 of 20
    =======  =================================  ===========  =============
 
-The line numbers below are those of release 1.2, whose default draw has the
-same five survivors as release 1.1. No mutant of that draw leaves an SRAM
+The line numbers below are those of release 1.2, whose default and seed 2
+draws have the same survivors as those of release 1.1. No mutant of that draw leaves an SRAM
 clock running: the two that fall on the SRAM gates (a bank's write clock stuck
 at 0 and a read gate's enable inverted) are caught by the numeric run. A
 mutant that only leaves an SRAM clock running would change nothing at the
@@ -1143,7 +1144,7 @@ are equivalent at the ports and two cannot be reached.
             cycle
    default  ``reg_file.v:267``, register-port bank request    equivalent
             without its core reset
-   seed 2   ``capture_ram.v:29``, RAM 2 wrapper also loads    equivalent
+   seed 2   ``capture_ram.v:42``, RAM 2 wrapper also loads    equivalent
             after a write
    seed 2   ``mac_lane.v:129``, saturation flag of lane 1     not reachable
             stuck at 0
