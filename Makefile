@@ -166,7 +166,7 @@ check-tracks:
 
 # pin and obstruction shapes of the abstract LEF on the reserved M7 tracks, read by the open
 # tools as the chip flow will read them
-.PHONY: check-lef-tracks lef-compare view-timing view-timing-case
+.PHONY: check-lef-tracks lef-compare view-timing view-arcs-change view-timing-case
 CHECK_LEF ?= $(LAYOUT)/views/quarto_ace.lef
 check_lef_tracks = CHECK_LEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 1 scripts/check_lef_tracks.tcl
 
@@ -214,6 +214,13 @@ $(VIEW_TIMING_DIR)/view_%.tsv: $(LAYOUT)/views/quarto_ace_%.lib scripts/view_tim
 
 view-timing: $(foreach corner,$(VIEW_TIMING_CORNERS),$(VIEW_TIMING_DIR)/block_$(corner).tsv $(VIEW_TIMING_DIR)/view_$(corner).tsv)
 	python3 scripts/view_timing.py $(VIEW_TIMING_DIR)
+
+# arcs of the views against the view timing of an earlier release (VIEW_REFERENCE, a folder)
+VIEW_REFERENCE ?=
+
+view-arcs-change: view-timing
+	@test -n "$(VIEW_REFERENCE)" || { echo "no earlier view timing given (VIEW_REFERENCE)"; exit 1; }
+	python3 scripts/view_arcs_change.py $(VIEW_REFERENCE) $(VIEW_TIMING_DIR)
 
 # the SS view with the late clock-to-output of coef_valid 30 ps slower must be refused
 VIEW_CASE_DIR = $(VIEW_TIMING_DIR)/case
