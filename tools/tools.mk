@@ -23,6 +23,15 @@ define check_flow
 	    || { grep -E 'ERROR|^Check|run ends' $(BUILD)/logs/check_flow_$(notdir $(basename $(2))).log; exit 1; }
 endef
 
+# the same check on a bad constraint file, which it must refuse on an unconstrained endpoint
+define check_flow_case
+	@$(STAGE_ENV) CHECK_DB=$(1) SDC=$(2) laypnr -exit -no_splash -threads $(THREADS) --no-guess \
+	    tools/check_flow.tcl > $(BUILD)/logs/check_flow_case.log 2>&1; status=$$?; \
+	grep -E 'unconstrained endpoints outside' $(BUILD)/logs/check_flow_case.log; \
+	test $$status -ne 0 && grep -q 'unconstrained endpoints outside the SRAMs without a clock' $(BUILD)/logs/check_flow_case.log \
+	    && echo "$(2): refused"
+endef
+
 # synthesis
 SYNTH_EFFORT ?= high
 SLVT_PRICE ?= 0.3
