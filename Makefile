@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
-        views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-floorplan \
+        views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-flow-case check-floorplan \
         check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
 
 all: place equivalence
@@ -140,11 +140,15 @@ early: $(EARLY_DEF)
 CHECK_DEF ?= $(BUILD)/detail_place.def
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.def))
 
-checks: check-flow check-floorplan check-floorplan-cases
+checks: check-flow check-flow-case check-floorplan check-floorplan-cases
 
 check-flow: $(CHECK_DEF)
 	$(call check_flow,$(CHECK_DEF:.def=.odb),constraints/func.sdc)
 	$(call check_flow,$(CHECK_DEF:.def=.odb),constraints/shift.sdc)
+
+# a constraint file that leaves registers untimed must be refused
+check-flow-case: $(CHECK_DEF)
+	$(call check_flow_case,$(CHECK_DEF:.def=.odb),tests/cases/check_flow_reg_clock_removed.sdc)
 
 check-floorplan: $(CHECK_DEF)
 	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl
