@@ -9,10 +9,12 @@ coefficient sets to the DPD actuator and the PIM canceller on its east edge,
 and is set up through a register port on its north edge. The ports, registers
 and protocols are given in the interface specification.
 
-Figures in these notes come from the layout of run 13 (commit 2b001bd), its
-views and its whole sign-off run, unless a figure names another run. Figures
-that involve the SRAM macros are estimates, because the kit has only typical
-views of them.
+These notes describe release 1.2. Their figures come from the layout of
+run 25 (commit d54a47c), its views and its whole sign-off run, unless a
+figure names another run. The release run, run 26 (commit fcd69be), rebuilt
+that layout from a clean checkout, and its final DEF is equal to run 25's byte
+for byte. Figures that involve the SRAM macros are estimates,
+because the kit has only typical views of them.
 
 
 Hand-off views
@@ -185,7 +187,7 @@ other way, and removed for early paths, as for one that switches with the
 victim. The functional mode is timed at SS and FF, and the shift mode for
 setup at SS and hold at FF.
 
-.. list-table:: Timing with the trunk, run 13 (commit 2b001bd)
+.. list-table:: Timing with the trunk, run 25 (commit d54a47c)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -193,26 +195,26 @@ setup at SS and hold at FF.
      - block as delivered
      - with the trunk
    * - setup at SS
-     - +25.1 ps
-     - +20.4 ps
+     - +52.6 ps
+     - +48.0 ps
    * - setup at FF
-     - +266.7 ps
-     - +261.0 ps
+     - +262.3 ps
+     - +253.7 ps
    * - hold at SS
-     - +25.9 ps
-     - +20.2 ps
+     - +25.6 ps
+     - +22.9 ps
    * - hold at FF
-     - +6.2 ps
-     - +4.4 ps
+     - +9.6 ps
+     - +8.0 ps
    * - shift setup at SS
-     - +193.2 ps
-     - +173.9 ps
+     - +178.7 ps
+     - +156.5 ps
    * - shift hold at FF
-     - +12.0 ps
-     - +10.4 ps
+     - +12.3 ps
+     - +11.8 ps
 
-In that run 6,724 nets of the block couple to the trunk, with 1,198.3 fF in
-all, about 1.21 fF on each trunk wire. The abstract LEF does not carry this
+In that run 6,791 nets of the block couple to the trunk, with 1,247.8 fF in
+all, about 1.26 fF on each trunk wire. The abstract LEF does not carry this
 load, so the chip's own timing of the trunk must allow for it. The result
 holds for trunk wires of minimum width on the reserved tracks only. A wider
 trunk wire, or a chip wire on any other layer over the block, was not timed.
@@ -268,9 +270,9 @@ IR drop
 
 The block's limit is a static drop of 3% of the supply on each rail, measured
 from its M9 pins at TT with each SRAM counted at 4 mW. The whole sign-off of
-run 13 measured the following.
+run 25 measured the following.
 
-.. list-table:: Static IR drop, run 13 (commit 2b001bd)
+.. list-table:: Static IR drop, run 25 (commit d54a47c)
    :header-rows: 1
    :widths: 10 14 14 42 20
 
@@ -280,13 +282,13 @@ run 13 measured the following.
      - worst point
      - limit
    * - VDD
-     - 15.9 mV
-     - 2.27%
-     - bank of lane 5, at (161.044, 62.304) um
+     - 14.4 mV
+     - 2.06%
+     - bank of lane 1, at (101.044, 62.304) um
      - 3%
    * - VSS
-     - 19.1 mV
-     - 2.73%
+     - 17.5 mV
+     - 2.50%
      - bank of lane 0, at (86.044, 61.920) um
      - 3%
 
@@ -294,12 +296,13 @@ The run holds every M9 pin at the ideal supply, so these figures are the
 block's share alone. The drop of the chip grid down to the M9 pins of each copy
 adds to it. The chip budget should therefore reserve the full 3% per rail for
 the block and hold its own drop to the pins within the rest, because the
-measured figures rest on the SRAMs' estimated power. VSS keeps 0.27 points
-below the limit and VDD 0.73 points.
+measured figures rest on the SRAMs' estimated power. VSS keeps 0.50 points
+below the limit and VDD 0.94 points.
 
 The same sign-off run gives the block's power in the testbench's sustained
-workload at TT as 109.6 mW, of which 88.9 mW is the SRAMs' share from their
-typical Liberty views. The activity comes from a simulation without cell
+workload at TT as 91.6 mW. The SRAMs' share is 71.5 mW, which is the 4 mW
+of each SRAM that the limits add (40 mW) and 31.5 mW from their typical
+Liberty views. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 
@@ -347,17 +350,17 @@ registers. The registers of each unit sit behind clock gates that close while
 the unit is idle, and each of these unit gates opens through its test enable
 while ``scan_en`` is 1.
 
-Each of the 16 SRAM clock pins is driven by a clock gate of its own
-(``ICGx3``). A capture RAM is clocked only in the cycles that write it or
-read it for replay, and a bank's read and write clocks only in the cycles
-with a read or a write. The SRAM gates have their test enable tied low, so
-the SRAMs see no clock edge in test mode, in shift and capture alike. Each
-SRAM gate is fed from the net of the ungated tree that drives the register
-leaf nearest to it, so the macro is clocked at the depth of the registers.
-A capture RAM's gate stands in the capture channel beside its pin. A bank's
-pins face a channel without rows, so its read and write gates stand together
-in the first row north of the bank row, fed from one net. ``reg_clk`` clocks
-no SRAM.
+Each of the 16 SRAM clock pins is driven by a clock gate of its own, an
+``ICGx3`` at a capture RAM and an ``ICGx5`` at a bank. A capture RAM is
+clocked only in the cycles that write it or read it for replay, and a bank's
+read and write clocks only in the cycles with a read or a write. The SRAM
+gates have their test enable tied low, so the SRAMs see no clock edge in test
+mode, in shift and capture alike. Each SRAM gate is fed from the net of the
+ungated tree that drives the register leaf nearest to it, so the macro is
+clocked at the depth of the registers. A capture RAM's gate stands in the
+capture channel beside its pin. A bank's pins face a channel without rows, so
+its read and write gates stand together in the first row north of the bank
+row, fed from one net. ``reg_clk`` clocks no SRAM.
 
 ``test_mode`` and ``scan_en`` reach the SRAM enables and the clock gates
 without timing. The chip must change them only while ``core_rst_n`` is held
@@ -387,15 +390,16 @@ Clock insertion delay
 =====================
 
 The insertion delays below were measured by the clock report that
-``make clock-report`` runs, on the routed layout of run 13 (commit 2b001bd)
+``make clock-report`` runs, on the routed layout of run 25 (commit d54a47c)
 with its extracted parasitics and the 5% derates of the constraints. They
 count from the clock edge at the macro's clock pin, which the constraints
 drive from a ``BUFx2_ASAP7_75t_L`` cell, so that cell's delay is included.
 The minimum is the earliest early arrival and the maximum the latest late
-arrival. The skew is the spread of the late arrivals. The shift mode gives the
-same figures as the functional mode.
+arrival. The skew is the spread of the late arrivals. In the shift mode the
+register figures are those of the functional mode, and no SRAM clock pin is
+reached, because ``test_mode`` holds every SRAM clock gate closed.
 
-.. list-table:: Clock insertion delay, run 13 (commit 2b001bd)
+.. list-table:: Clock insertion delay, run 25 (commit d54a47c)
    :header-rows: 1
    :widths: 14 10 26 10 14 14 12
 
@@ -409,45 +413,58 @@ same figures as the functional mode.
    * - ``core_clk``
      - SS
      - registers
-     - 9,083
-     - 196.9
-     - 261.8
-     - 30.0
+     - 9,085
+     - 192.5
+     - 277.0
+     - 43.4
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 10
-     - 210.8
-     - 282.8
-     - 34.0
+     - 221.8
+     - 300.8
+     - 39.7
    * - ``reg_clk``
      - SS
      - registers
      - 87
-     - 61.7
-     - 75.4
-     - 1.2
+     - 63.1
+     - 77.1
+     - 1.5
    * - ``core_clk``
      - FF
      - registers
-     - 9,083
-     - 113.6
-     - 158.2
-     - 25.3
+     - 9,085
+     - 119.2
+     - 162.7
+     - 21.9
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 10
-     - 124.8
-     - 165.2
-     - 19.0
+     - 136.1
+     - 176.4
+     - 17.6
    * - ``reg_clk``
      - FF
      - registers
      - 87
-     - 36.1
-     - 43.7
-     - 1.2
+     - 36.7
+     - 44.6
+     - 1.3
+
+The report counts 10 of the 16 SRAM clock pins, one on each macro, because it
+takes as sinks only the clock pins that the timer lists as register clocks.
+The clock of every capture RAM is among them, but only one of the two clocks
+of each bank, so the insertion delay of the other six bank clock pins was not
+measured.
+
+The same report reads the slew at every pin of both trees, 11,300 pins from
+the clock ports through buffers and gates to the register and SRAM clock
+pins, all 16 of the latter included. The worst slew is 108.3 ps at SS,
+71.0 ps at TT and 51.1 ps at FF, in both modes at the output of the clock gate
+of capture RAM 2 (``u_capture.ram[2].u_ram.u_macro_gate.u_icg/GCLK``). No
+limit was checked, because the constraints set none on clock slew.
 
 No SRAM is clocked by ``reg_clk``. The SRAM rows are estimates, because the
 load of the SRAM clock pins comes from their typical views.
@@ -456,7 +473,7 @@ The port budgets count from the clock pin of one register near the mean
 arrival, which the constraints pick at each corner. The top must place its
 own port delays against the arrivals of that register.
 
-.. list-table:: Registers that the port budgets count from, run 13 (commit 2b001bd)
+.. list-table:: Registers that the port budgets count from, run 25 (commit d54a47c)
    :header-rows: 1
    :widths: 10 14 48 14 14
 
@@ -467,24 +484,24 @@ own port delays against the arrivals of that register.
      - late (ps)
    * - SS
      - ``core_clk``
-     - ``u_solver.words.word[2].value[9]$_DFF_P_/CLK``
-     - 204.9
-     - 246.4
+     - ``lanes[5].u_mac_lane.product_qq_high[5]$_DFF_P_/CLK``
+     - 210.8
+     - 247.6
    * - SS
      - ``reg_clk``
-     - ``u_reg_bridge.u_core_reset_sync.stage[0]$_DFF_P_/CLK``
-     - 62.2
-     - 74.8
+     - ``u_reg_port.reg_rdata[25]$_SDFFE_PP0P_/CLK``
+     - 63.8
+     - 76.4
    * - FF
      - ``core_clk``
-     - ``u_crossbar.lane_path[2].operand_a3[23]$_DFF_P_/CLK``
-     - 123.5
-     - 143.6
+     - ``u_basis_gen.order5_product_i[10]$_DFF_P_/CLK``
+     - 129.5
+     - 151.9
    * - FF
      - ``reg_clk``
-     - ``u_reg_port.reg_rdata[16]$_SDFFE_PP0P_/CLK``
-     - 36.6
-     - 43.3
+     - ``u_reg_port.reg_rdata[12]$_SDFFE_PP0P_/CLK``
+     - 37.3
+     - 44.0
 
 
 Interface timing of the Liberty views
@@ -577,14 +594,22 @@ term was off too.
      - +4.0
      - +6.6
 
-An arc may differ from the block by more than 5 ps before the check fails.
+From release 1.2 the views are also written with the inputs of a cell that
+carry one signal timed one by one. The router times such inputs as switching
+together, which read an ``AO32x1`` on the path of ``coef_ready`` 3.4 ps
+slower than the sign-off timer, and in the views of run 23 it put the rising
+setup arc of ``coef_ready`` 5.8 ps above the block's.
+
+The check fails where an arc differs from the block by more than 5 ps.
 Where the view is right, the residue comes from the port driver loading the
 pin capacitance of the view in place of the extracted port net, and from table
-interpolation. Every setup, hold and clock-to-output arc shows that residue,
-at most 1.9 ps at SS and 1.6 ps at FF. The limit of 5 ps is more than twice
-this, and it stays below the 8 ps hold uncertainty, so an error that passes
-cannot use up the hold margin at the top. A check also fails where an arc has
-no counterpart on the other side, or where the view's arc together with the
+interpolation. Every setup, hold and clock-to-output arc shows that residue.
+In run 25 it is at most 1.8 ps at SS and 0.9 ps at FF, except the rising setup
+arc of ``coef_ready``, which the SS view gives 2.6 ps longer than the block,
+on the pessimistic side. The limit of 5 ps lies above all of these, and it
+stays below the 8 ps hold uncertainty, so an error that passes cannot use up
+the hold margin at the top. A check also fails where an arc has no
+counterpart on the other side, or where the view's arc together with the
 outside budget does not fit the period.
 
 Every input whose first load lies more than 50 um from its pin has a buffer
@@ -593,12 +618,12 @@ capacitance, which the driver at the top charges in full, while in the block
 the resistance of the wire shields part of it from the driver. On the layout
 of run 11 the first buffer of ``core_rst_n`` stood about 110 um from its pin,
 with 16.8 fF on the net between them, and the views failed the check on the
-setup arcs of that pin, which were up to 8.4 ps pessimistic at SS. In run 13
+setup arcs of that pin, which were up to 8.4 ps pessimistic at SS. In run 25
 ``core_rst_n`` drives a ``BUFx4_ASAP7_75t_L`` next to its pin on the south
 edge, through less than 0.1 fF of wire, and the long wire lies behind that
-buffer inside the block. Its setup arcs now differ from the block's by 0.9 ps
-at SS and 1.1 ps at FF, those of ``reg_rst_n`` by at most 0.3 ps, and the
-views pass the check.
+buffer inside the block. Its setup arcs differ from the block's by at most
+0.1 ps at SS and 0.2 ps at FF, those of ``reg_rst_n`` by at most 0.4 ps, and
+the views pass the check.
 
 The tables give the largest setup or hold constraint of each port group, the
 largest late and the smallest early clock-to-output. The difference is the
@@ -608,7 +633,7 @@ in early clock-to-output, is optimistic. The slacks are the margin that is
 left when the outside budget is added, counted from the registers in the table
 above, once with the view's arc and once in the block.
 
-.. list-table:: Interface timing at SS, run 13 (commit 2b001bd)
+.. list-table:: Interface timing at SS, run 25 (commit d54a47c)
    :header-rows: 1
    :widths: 22 10 7 11 11 13 13 13
 
@@ -623,254 +648,254 @@ above, once with the view's arc and once in the block.
    * - west capture inputs
      - setup
      - 140
-     - -53.3
-     - -52.3
-     - -1.0
-     - 382.8
-     - 382.0
-   * - west capture inputs
-     - hold
-     - 140
-     - 144.8
-     - 144.4
-     - +1.4
-     - 43.9
-     - 44.4
-   * - west outputs
-     - late
-     - 12
-     - 372.5
-     - 371.1
-     - +1.7
-     - 414.7
-     - 416.1
-   * - west outputs
-     - early
-     - 12
-     - 303.0
-     - 302.7
-     - +0.3
-     - 107.4
-     - 107.1
-   * - east outputs
-     - late
-     - 80
-     - 390.6
-     - 389.1
-     - +1.6
-     - 306.6
-     - 308.2
-   * - east outputs
-     - early
-     - 80
-     - 286.7
-     - 286.3
-     - +0.8
-     - 91.2
-     - 90.8
-   * - ``coef_ready``
-     - setup
-     - 2
-     - 163.0
-     - 163.6
-     - -0.6
-     - 78.2
-     - 77.6
-   * - ``coef_ready``
-     - hold
-     - 2
-     - 143.9
-     - 142.5
-     - +1.9
-     - 33.3
-     - 34.7
-   * - north inputs
-     - setup
-     - 88
-     - 54.0
-     - 53.9
-     - +0.3
-     - 2,724.2
-     - 2,724.3
-   * - north inputs
-     - hold
-     - 88
-     - 8.7
-     - 8.6
-     - +0.3
-     - 36.4
-     - 36.6
-   * - north outputs
-     - late
-     - 68
-     - 215.2
-     - 214.8
-     - +0.5
-     - 2,694.4
-     - 2,694.8
-   * - north outputs
-     - early
-     - 68
-     - 151.9
-     - 152.4
-     - -0.9
-     - 93.9
-     - 94.5
-   * - scan and test
-     - setup
-     - 24
-     - 43.0
-     - 43.1
-     - -1.0
-     - 440.8
-     - 439.8
-   * - scan and test
-     - hold
-     - 24
-     - 150.8
-     - 149.6
-     - +1.3
-     - 26.3
-     - 27.5
-   * - resets
-     - setup
-     - 4
-     - 11.2
-     - 11.4
-     - -0.9
-     - --
-     - --
-
-.. list-table:: Interface timing at FF, run 13 (commit 2b001bd)
-   :header-rows: 1
-   :widths: 22 10 7 11 11 13 13 13
-
-   * - port group
-     - check
-     - arcs
-     - view (ps)
-     - block (ps)
-     - difference (ps)
-     - slack, view (ps)
-     - slack, block (ps)
-   * - west capture inputs
-     - setup
-     - 140
-     - -44.8
-     - -43.7
-     - -1.2
-     - 468.9
-     - 467.8
-   * - west capture inputs
-     - hold
-     - 140
-     - 95.9
-     - 95.2
-     - +1.5
-     - 15.6
-     - 16.8
-   * - west outputs
-     - late
-     - 12
-     - 210.9
-     - 209.5
-     - +1.6
-     - 483.9
-     - 485.4
-   * - west outputs
-     - early
-     - 12
-     - 174.4
-     - 173.9
-     - +0.6
-     - 51.7
-     - 51.1
-   * - east outputs
-     - late
-     - 80
-     - 219.4
-     - 217.9
-     - +1.6
-     - 385.4
-     - 386.9
-   * - east outputs
-     - early
-     - 80
-     - 169.2
-     - 168.5
-     - +1.0
-     - 46.5
-     - 45.8
-   * - ``coef_ready``
-     - setup
-     - 2
-     - 72.3
-     - 73.3
-     - -1.0
-     - 263.7
-     - 262.6
-   * - ``coef_ready``
-     - hold
-     - 2
-     - 91.1
-     - 89.6
-     - +1.5
-     - 14.6
-     - 16.1
-   * - north inputs
-     - setup
-     - 88
-     - 25.3
-     - 25.4
-     - +0.2
-     - 2,782.6
-     - 2,782.6
-   * - north inputs
-     - hold
-     - 88
-     - 12.2
-     - 12.0
+     - -30.6
+     - -30.5
      - +0.4
-     - 12.1
-     - 12.3
+     - 347.4
+     - 347.3
+   * - west capture inputs
+     - hold
+     - 140
+     - 148.5
+     - 148.8
+     - -0.3
+     - 53.4
+     - 53.0
+   * - west outputs
+     - late
+     - 12
+     - 407.1
+     - 407.0
+     - +0.4
+     - 392.8
+     - 392.9
+   * - west outputs
+     - early
+     - 12
+     - 319.9
+     - 320.4
+     - -1.2
+     - 107.9
+     - 108.5
+   * - east outputs
+     - late
+     - 80
+     - 409.5
+     - 409.3
+     - +0.3
+     - 300.4
+     - 300.6
+   * - east outputs
+     - early
+     - 80
+     - 301.9
+     - 302.2
+     - -1.8
+     - 90.0
+     - 90.3
+   * - ``coef_ready``
+     - setup
+     - 2
+     - 154.3
+     - 152.5
+     - +2.6
+     - 75.1
+     - 77.0
+   * - ``coef_ready``
+     - hold
+     - 2
+     - 151.4
+     - 151.2
+     - +0.2
+     - 43.2
+     - 43.4
+   * - north inputs
+     - setup
+     - 88
+     - 37.3
+     - 36.4
+     - +0.9
+     - 2,735.7
+     - 2,736.2
+   * - north inputs
+     - hold
+     - 88
+     - 13.9
+     - 13.7
+     - -0.6
+     - 31.7
+     - 31.9
    * - north outputs
      - late
      - 68
-     - 112.6
-     - 112.1
+     - 213.1
+     - 212.6
      - +0.6
-     - 2,772.8
-     - 2,773.3
+     - 2,697.3
+     - 2,697.8
    * - north outputs
      - early
      - 68
-     - 85.1
-     - 85.2
-     - -0.3
-     - 46.8
-     - 47.0
+     - 149.5
+     - 149.9
+     - -0.9
+     - 90.7
+     - 91.1
    * - scan and test
      - setup
      - 24
-     - 27.0
-     - 27.3
-     - -1.2
-     - 519.8
-     - 518.7
+     - 43.1
+     - 43.3
+     - -0.2
+     - 405.1
+     - 405.0
    * - scan and test
      - hold
      - 24
-     - 96.3
-     - 94.8
-     - +1.5
-     - 9.4
-     - 10.9
+     - 143.5
+     - 143.4
+     - +0.4
+     - 34.6
+     - 35.0
    * - resets
      - setup
      - 4
-     - 3.1
-     - 3.4
-     - -1.1
+     - 15.6
+     - 15.9
+     - -0.3
+     - --
+     - --
+
+.. list-table:: Interface timing at FF, run 25 (commit d54a47c)
+   :header-rows: 1
+   :widths: 22 10 7 11 11 13 13 13
+
+   * - port group
+     - check
+     - arcs
+     - view (ps)
+     - block (ps)
+     - difference (ps)
+     - slack, view (ps)
+     - slack, block (ps)
+   * - west capture inputs
+     - setup
+     - 140
+     - -36.2
+     - -36.0
+     - +0.3
+     - 447.4
+     - 447.3
+   * - west capture inputs
+     - hold
+     - 140
+     - 97.2
+     - 97.4
+     - +0.3
+     - 23.8
+     - 23.6
+   * - west outputs
+     - late
+     - 12
+     - 227.9
+     - 227.7
+     - +0.4
+     - 480.6
+     - 480.8
+   * - west outputs
+     - early
+     - 12
+     - 182.7
+     - 183.0
+     - -0.6
+     - 49.1
+     - 49.4
+   * - east outputs
+     - late
+     - 80
+     - 230.6
+     - 230.4
+     - +0.3
+     - 388.0
+     - 388.2
+   * - east outputs
+     - early
+     - 80
+     - 177.6
+     - 177.7
+     - -0.9
+     - 44.0
+     - 44.1
+   * - ``coef_ready``
+     - setup
+     - 2
+     - 64.7
+     - 64.1
+     - +0.6
+     - 258.0
+     - 258.6
+   * - ``coef_ready``
+     - hold
+     - 2
+     - 100.0
+     - 99.7
+     - +0.2
+     - 17.1
+     - 17.3
+   * - north inputs
+     - setup
+     - 88
+     - 18.1
+     - 17.6
+     - +0.8
+     - 2,787.0
+     - 2,787.6
+   * - north inputs
+     - hold
+     - 88
+     - 14.3
+     - 14.3
+     - -0.5
+     - 11.4
+     - 11.7
+   * - north outputs
+     - late
+     - 68
+     - 112.2
+     - 111.6
+     - +0.7
+     - 2,773.5
+     - 2,774.1
+   * - north outputs
+     - early
+     - 68
+     - 83.0
+     - 83.1
+     - -0.4
+     - 44.4
+     - 44.5
+   * - scan and test
+     - setup
+     - 24
+     - 28.5
+     - 28.8
+     - -0.3
+     - 496.6
+     - 496.4
+   * - scan and test
+     - hold
+     - 24
+     - 95.9
+     - 95.6
+     - +0.5
+     - 20.4
+     - 20.9
+   * - resets
+     - setup
+     - 4
+     - 5.1
+     - 5.4
+     - -0.4
      - --
      - --
 
@@ -884,9 +909,10 @@ sides, as ordinary checks against the clock, and they have no budget.
 
 ``make view-timing-case`` shows that the check fails on a bad view. It copies
 the SS view with the late clock-to-output of ``coef_valid`` made 30 ps slower
-(``tests/cases/view_timing_slow_coef_valid.py``), and the check reports that
-arc 33.0 ps off, which is the 30 ps with the 5% derate on top of the arc's own
-difference of 1.5 ps.
+(``tests/cases/view_timing_slow_coef_valid.py``). On the views of run 13 the
+check reported that arc 33.0 ps off, which is the 30 ps with the 5% derate on
+top of the arc's own difference of 1.5 ps. The case was not run on the views
+of run 25.
 
 
 Neighbours
@@ -952,14 +978,14 @@ test enable.
 Scan
 ====
 
-The block has full scan in 12 chains, and all 9,170 flip-flops are on them.
+The block has full scan in 12 chains, and all 9,172 flip-flops are on them.
 Chains 0 to 10 take the ``core_clk`` flip-flops in eleven strips of equal
 count from west to east, and chain 11 takes the ``reg_clk`` flip-flops of the
 register port. No chain crosses between the clocks, and no chain ends on the
 first stage of a synchronizer. The chains are stitched in the layout, so the
 RTL has no chains and the routed netlist is the reference for test.
 
-.. list-table:: Scan chains, run 13 (commit 2b001bd)
+.. list-table:: Scan chains, run 25 (commit d54a47c)
    :header-rows: 1
    :widths: 10 16 16 19 19 20
 
@@ -989,10 +1015,10 @@ RTL has no chains and the routed netlist is the reference for test.
      - true
    * - 3
      - ``core_clk``
-     - 825
+     - 826
      - 59.292
      - 61.308
-     - inverted
+     - true
    * - 4
      - ``core_clk``
      - 826
@@ -1013,10 +1039,10 @@ RTL has no chains and the routed netlist is the reference for test.
      - true
    * - 7
      - ``core_clk``
-     - 825
+     - 826
      - 128.220
      - 130.236
-     - inverted
+     - true
    * - 8
      - ``core_clk``
      - 826
@@ -1046,8 +1072,8 @@ To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at
 100 MHz (10 ns). Every scan port then has 30% of the period, 3 ns, each way.
 The reset pins must be held steady around the shift edges, because hold is
 not checked from them. The longest chain has 826 flip-flops, so a full load
-takes 826 shift cycles, 8.26 us. In run 13 the shift mode met setup by 185 ps
-at SS and hold by 5.8 ps at FF.
+takes 826 shift cycles, 8.26 us. In run 25 the shift mode met setup by
+173.0 ps at SS and hold by 10.1 ps at FF.
 
 The ASAP7 scan flip-flop has only a QN output, so every stage inverts. Whether
 a chain inverts from ``scan_in`` to ``scan_out`` depends on its length and on
@@ -1055,7 +1081,7 @@ the inverters that the layout placed between stages, so a new layout can
 change the last column. The scan shift check of ``make signoff``
 traces every chain in the routed netlist, reports its length and polarity,
 and shifts 96 random bits through it, one clock domain at a time with the
-other clock stopped. On the netlist of run 13 no bit was wrong in any chain.
+other clock stopped. On the netlist of run 25 no bit was wrong in any chain.
 
 
 SRAM macros
@@ -1113,105 +1139,265 @@ and read data holds until the next read. A chip simulation of the netlist
 needs these models, or models of the real macros that behave the same way.
 
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 is a functional ECO on the routed database of release 1.0: a
-stalled set of a disabled job type is abandoned and recorded in the register
-ABANDONED (interface specification, Coefficient bus, Stalls, aborts and
-errors). Its figures in this section come from the release run, run 19 in the
-run table (commit fc7bda0). ``make eco-layout`` writes the 1.1 views under
-``build/quarto_ace_eco/`` with the same file names as those of 1.0 under
-``build/quarto_ace/``, and ``make views`` still writes the views of 1.0.
+Release 1.2 is a new implementation of release 1.1 from synthesis, on the
+same outline and with the same pins, and with the function of 1.1 at every
+port and register. Each SRAM clock pin is driven by a clock gate of its own
+(section Clock structure), and the output registers of the capture RAMs are
+clocked only in the cycle after a read. ``make views`` writes the views of
+1.2 under ``build/quarto_ace/``. In this section the figures of 1.1 come from
+the views and view timing of its release build (commit 382ad91), and those of
+1.2 from run 25.
 
-.. list-table:: Views of release 1.1 against release 1.0, run 19
+Nothing changed at the pins. The abstract LEF of 1.2 is equal to that of 1.1
+byte for byte, and ``make lef-compare`` with the 1.1 LEF as ``LEF_REFERENCE``
+reports the outline, pin order, direction, use, layers and shapes as
+identical. The SDC views differ from those of 1.1 only in the register that
+the port delays refer to. The Liberty views were written again from the new
+layout, so their arcs and pin capacitances moved.
+
+.. list-table:: Views of release 1.2 against release 1.1
    :header-rows: 1
    :widths: 22 78
 
    * - view
      - change
    * - GDS
-     - 42 cells more, placed in the fill of 1.0, the wires of the nets routed
-       again (82 by sign-off's count, 79 by the ECO stage's), and the fill
-       cells that the stage took out (153) and put back (12). Every cell of
-       1.0 stands where it stood.
+     - a new layout on the same outline, with the SRAM macros where they
+       stood in 1.1
    * - abstract LEF
-     - none: the file is equal to that of 1.0 byte for byte.
+     - none: the file is equal to that of 1.1 byte for byte.
    * - Liberty, SS and FF
-     - written again from the ECO layout in the same way; the arcs of
-       ``coef_job``, ``coef_valid``, ``coef_last`` and ``coef_ready`` changed,
-       as the table below gives, the setup arc of ``core_rst_n`` became 3.9 to
-       5.6 ps shorter at SS, and every other arc moved by 0.5 ps or less.
+     - written again from the new layout. The arcs that moved by more than
+       5 ps are given below. The ``core_clk`` pin takes 3.06 fF at SS and
+       3.52 fF at FF, against 7.24 and 7.69 fF in 1.1, because the root
+       buffer of the core tree now stands on the south edge 8.5 um from the
+       pin, where in 1.1 it stood about 43 um inside the block.
    * - netlist
-     - 42 cells more, the two ABANDONED flip-flops among them, on scan chain
-       7.
+     - a new netlist with the 16 SRAM clock gates. The 9,172 flip-flops are
+       on 12 chains as in 1.1, and the longest chain has 826 of them, against
+       827 in 1.1.
    * - SPEF
-     - extracted again from the ECO layout.
+     - extracted from the new layout
    * - SDC, functional and shift
-     - none: both files are equal to those of 1.0 byte for byte.
+     - equal to those of 1.1 except the ``-reference_pin`` register of each
+       clock, as the table below gives
 
-A byte-for-byte comparison of the two LEF files of run 19 shows
-that the pins of 1.1 are those of 1.0, with the same names, directions, layers,
-shapes and order. No port was added, removed or changed.
-
-Four arcs of the interface changed. The abandon logic reads the output
-registers of ``coef_job``, ``coef_valid`` and ``coef_last``, each through one
-cell placed beside the register, so their clock-to-output arcs carry that
-cell's pin and a short wire. It also puts an SLVT AND ahead of the registers
-that ``coef_ready`` loads, so the setup arc of ``coef_ready`` grew by one gate.
-At SS ``coef_job``, ``coef_valid`` and ``coef_last`` leave 319.6, 298.9 and
-317.6 ps of their output budget, against 329.5, 308.2 and 326.8 ps in 1.0, and
-``coef_ready`` leaves 59.9 ps of its input budget, against 77.6 ps in 1.0.
-
-.. list-table:: Changed arcs at the block's pins, worst edge, block timing of run 19 (ps)
+.. list-table:: Port delay reference of the SDC views, both modes
    :header-rows: 1
-   :widths: 22 14 16 16 16 16
+   :widths: 14 43 43
 
-   * - pin
-     - arc
-     - SS 1.0
+   * - clock
+     - 1.1
+     - 1.2
+   * - ``core_clk``
+     - ``u_crossbar.lane_path[0].candidates_a2[16]$_DFF_P_/CLK``
+     - ``u_solver.request_write_address[1]$_DFFE_PP_/CLK``
+   * - ``reg_clk``
+     - ``u_reg_port.reg_rdata[10]$_SDFFE_PP0P_/CLK``
+     - ``u_reg_port.request_write_data[11]$_DFF_P_/CLK``
+
+The session that writes the SDC views picks its own register near the mean
+arrival, so it need not be the register that the view timing picks at SS or
+FF (section Clock insertion delay).
+
+Interface arcs
+--------------
+
+``make view-arcs-change``, with ``VIEW_REFERENCE`` set to the view timing of
+1.1, compares every arc of the 1.2 views with the same arc of the 1.1 views at
+SS and FF. An arc is one bit, one check and one edge, so each corner has 832
+of them. At SS 559 arcs moved by more than 5 ps, and at FF 393. Every one of
+them lies in a row of the table below, which gives for each port and check
+the number of arcs, how many of them moved by more than 5 ps, and the range of
+the change over all the arcs of the row. A positive change is a longer arc.
+A bus stands for all its bits. The arcs of ``reg_req`` (setup and hold) and
+``reg_rst_n`` (setup) moved by at most 4.4 ps and are left out.
+
+.. table:: Arcs of the 1.2 views that moved by more than 5 ps from 1.1
+
+   ================  =====  ====  =====  ==============  =====  ==============
+   \                              SS                     FF
+   ----------------  -----  ----  ---------------------  ---------------------
+   port              check  arcs  moved  change (ps)     moved  change (ps)
+   ================  =====  ====  =====  ==============  =====  ==============
+   ``cap_basis_i``   hold   32    30     -24.6 to +1.6   15     -8.5 to +1.8
+   ``cap_basis_i``   setup  32    31     -0.9 to +28.5   21     -0.5 to +11.1
+   ``cap_basis_q``   hold   32    23     -22.6 to +2.8   12     -7.4 to +4.2
+   ``cap_basis_q``   setup  32    25     -0.5 to +26.4   18     -2.5 to +10.0
+   ``cap_first``     hold   2     1      +2.7 to +7.2    0      -1.0 to -0.2
+   ``cap_first``     setup  2     1      +4.0 to +8.0    2      +5.2 to +5.3
+   ``cap_id``        hold   8     2      -5.8 to +2.6    0      0.0 to +2.4
+   ``cap_id``        setup  8     5      -1.3 to +9.4    0      -1.0 to +2.3
+   ``cap_job``       early  2     2      +9.9 to +10.7   0      +4.6 to +4.7
+   ``cap_job``       late   2     2      +18.3 to +19.6  2      +8.4 to +8.6
+   ``cap_req``       early  2     2      +23.9 to +24.3  2      +12.4 to +12.5
+   ``cap_req``       late   2     2      +34.4 to +34.6  2      +17.0 to +17.1
+   ``cap_req_id``    early  8     8      +8.0 to +30.4   6      +3.9 to +14.0
+   ``cap_req_id``    late   8     8      +16.6 to +41.6  8      +8.2 to +19.3
+   ``cap_target_i``  hold   32    21     -21.6 to +2.7   15     -7.8 to +2.5
+   ``cap_target_i``  setup  32    22     -1.5 to +25.7   18     -1.1 to +10.4
+   ``cap_target_q``  hold   32    19     -21.7 to +9.0   14     -8.1 to +6.9
+   ``cap_target_q``  setup  32    26     -6.5 to +26.0   13     -5.2 to +10.7
+   ``cap_valid``     hold   2     1      +3.7 to +8.6    0      +0.8 to +1.3
+   ``cap_valid``     setup  2     1      +4.1 to +9.4    0      +4.4 to +4.5
+   ``coef_i``        early  32    32     +12.5 to +35.7  32     +8.0 to +20.8
+   ``coef_i``        late   32    32     +13.3 to +37.1  32     +8.6 to +21.9
+   ``coef_index``    early  10    9      +4.2 to +16.5   4      +3.2 to +9.2
+   ``coef_index``    late   10    9      +4.4 to +18.0   8      +3.5 to +10.1
+   ``coef_job``      early  2     2      +7.5 to +7.7    0      +4.3 to +4.4
+   ``coef_job``      late   2     2      +9.4 to +10.5   2      +5.9 to +5.9
+   ``coef_last``     early  2     2      +5.9 to +8.4    0      +3.5 to +3.8
+   ``coef_last``     late   2     1      +4.0 to +7.3    0      +2.4 to +3.0
+   ``coef_q``        early  32    32     +19.7 to +45.7  32     +15.8 to +25.7
+   ``coef_q``        late   32    32     +20.9 to +49.4  32     +17.0 to +28.1
+   ``coef_ready``    hold   2     2      +9.0 to +14.4   2      +10.0 to +14.2
+   ``coef_ready``    setup  2     1      -28.9 to +2.6   1      -19.5 to -0.1
+   ``coef_valid``    early  2     2      -11.3 to -11.2  0      -4.6 to -4.0
+   ``coef_valid``    late   2     2      -13.6 to -12.5  0      -5.0 to -4.7
+   ``core_rst_n``    setup  2     2      -23.8 to -21.9  2      -20.3 to -19.8
+   ``reg_ack``       early  2     2      +5.4 to +6.8    0      +2.5 to +2.8
+   ``reg_ack``       late   2     2      +5.6 to +7.1    0      +2.6 to +3.0
+   ``reg_addr``      hold   20    2      -5.7 to +0.6    0      -3.8 to 0.0
+   ``reg_addr``      setup  20    2      -0.6 to +6.7    0      -0.1 to +4.4
+   ``reg_error``     early  2     2      +15.9 to +16.1  2      +6.8 to +7.7
+   ``reg_error``     late   2     2      +18.6 to +18.7  2      +8.5 to +9.1
+   ``reg_rdata``     early  64    45     -20.2 to +10.4  36     -10.5 to +1.3
+   ``reg_rdata``     late   64    44     -21.0 to +12.9  34     -11.0 to +2.1
+   ``reg_wdata``     hold   64    9      -2.8 to +19.3   4      -1.8 to +9.9
+   ``reg_wdata``     setup  64    12     -20.8 to +3.5   6      -10.6 to +1.9
+   ``reg_write``     hold   2     1      +3.5 to +5.3    0      +2.2 to +2.6
+   ``reg_write``     setup  2     1      -5.7 to -3.5    0      -2.7 to -2.3
+   ``scan_in``       hold   24    19     -31.5 to -1.3   5      -10.6 to +1.8
+   ``scan_in``       setup  24    22     +0.1 to +41.5   9      +1.5 to +16.9
+   ================  =====  ====  =====  ==============  =====  ==============
+
+The budget slack of every port group stays positive at both corners. The
+table gives the smallest slack of each group with the view's arc, each release
+counted from the registers that its own view timing picks. The smallest in
+1.2 is the hold slack of the north inputs at FF, 11.4 ps against 12.1 ps in
+1.1.
+
+.. list-table:: Budget slack of each port group with the view's arc (ps)
+   :header-rows: 1
+   :widths: 24 10 14 14 14 14
+
+   * - port group
+     - check
      - SS 1.1
-     - FF 1.0
+     - SS 1.2
      - FF 1.1
-   * - ``coef_job``
+     - FF 1.2
+   * - west capture inputs
+     - setup
+     - 385.5
+     - 347.4
+     - 469.1
+     - 447.4
+   * - west capture inputs
+     - hold
+     - 46.6
+     - 53.4
+     - 15.8
+     - 23.8
+   * - west outputs
      - late
-     - 367.7
-     - 375.0
-     - 206.8
-     - 210.7
-   * - ``coef_valid``
+     - 412.1
+     - 392.8
+     - 483.7
+     - 480.6
+   * - west outputs
+     - early
+     - 104.8
+     - 107.9
+     - 51.4
+     - 49.1
+   * - east outputs
      - late
-     - 389.1
-     - 395.7
-     - 217.9
-     - 221.7
-   * - ``coef_last``
-     - late
-     - 370.4
-     - 377.0
-     - 208.7
-     - 212.5
+     - 297.5
+     - 300.4
+     - 381.5
+     - 388.0
+   * - east outputs
+     - early
+     - 88.7
+     - 90.0
+     - 46.3
+     - 44.0
    * - ``coef_ready``
      - setup
-     - 163.6
-     - 183.9
-     - 73.3
-     - 85.3
+     - 60.6
+     - 75.1
+     - 252.0
+     - 258.0
+   * - ``coef_ready``
+     - hold
+     - 37.5
+     - 43.2
+     - 16.0
+     - 17.1
+   * - north inputs
+     - setup
+     - 2,724.2
+     - 2,735.7
+     - 2,782.6
+     - 2,787.0
+   * - north inputs
+     - hold
+     - 36.4
+     - 31.7
+     - 12.1
+     - 11.4
+   * - north outputs
+     - late
+     - 2,694.4
+     - 2,697.3
+     - 2,772.8
+     - 2,773.5
+   * - north outputs
+     - early
+     - 93.9
+     - 90.7
+     - 46.8
+     - 44.4
+   * - scan and test
+     - setup
+     - 443.4
+     - 405.1
+     - 520.0
+     - 496.6
+   * - scan and test
+     - hold
+     - 28.9
+     - 34.6
+     - 9.7
+     - 20.4
 
-The late arcs are clock-to-output times from the clock edge at the macro's
-clock pin, and the ``coef_ready`` arc is the setup time from that edge. In the
-views of 1.1 the worst difference to the block is 1.9 ps, as in 1.0 within the
-5 ps tolerance of ``make view-timing``.
+Among the east outputs, the clock-to-output of the coefficient words grew
+most. Each output register of ``coef_i`` and ``coef_q``
+(``u_solver.coef_port``) drives its pin through one ``INVx1``, whose output
+net also returns to the register's load-enable logic. At SS the late arcs of
+``coef_q`` grew by 20.9 to 49.4 ps and those of ``coef_i`` by 13.3 to 37.1 ps.
+The largest growth is at ``coef_q[1]``, whose rising arc went from 353.1 to
+402.5 ps at SS and from 199.9 to 228.0 ps at FF. Its register and inverter
+stand within 3 um of where they stood in 1.1, and the extracted pin net
+carries 5.35 fF against 3.51 fF. The growth was not split between that wire,
+the inverter and the clock arrival at the register. The worst late arc of the
+east outputs is now that of ``coef_i[8]``, 409.5 ps at SS, which leaves a
+budget slack of 300.4 ps at SS and 388.0 ps at FF. In 1.1 ``coef_valid`` set
+these figures at 297.5 and 381.5 ps, and its late arc at SS is 12.5 to 13.6 ps
+shorter in 1.2.
 
-The two ABANDONED flip-flops are new sinks of the core clock tree, on the leaf
-net of the SATURATION flip-flops; no buffer or wire of the tree above it
-changed. They take their reset from a net of the core reset tree beside them,
-an even number of inverters below the reset select, so the root of the reset
-tree keeps its 1.0 load. They are scan flip-flops at the end of chain 7, which now
-has 827 flip-flops and stays inverted end to end; the other eleven chains are
-as in 1.0. The longest chain has 827 flip-flops, so a full load takes 827
-shift cycles, 8.27 us at 100 MHz. The scan shift check of run 19 shifted its
-random bits through every chain of the 1.1 netlist without a wrong bit.
+Release 1.1
+-----------
+
+Release 1.1 was a functional ECO on the routed database of release 1.0. A
+stalled set of a disabled job type is abandoned and recorded in the register
+ABANDONED (interface specification, Coefficient bus, Stalls, aborts and
+errors). Releases 1.0 and 1.1 are both built by ``make signoff`` on a
+checkout of commit 382ad91. Release 1.2 keeps that function.
 
 
 Not checked
@@ -1230,9 +1416,9 @@ The following was not checked for the block, with the reason for each.
        delay that coupling to the trunk adds or removes. As a bound, it
        reports each net's coupling to the trunk as a share of the net's wire
        capacitance, which limits the peak of a glitch on a quiet net to that
-       share of the trunk's swing. The worst is 23.7% (``net1495``, 1.56 of
-       6.61 fF), and of the 6,724 coupled nets 185 are over 10% and 4 over
-       20%.
+       share of the trunk's swing. In run 25 the worst is 23.9%
+       (``u_basis_gen._05914_``, 1.61 of 6.75 fF), and of the 6,791 coupled
+       nets 209 are over 10% and 11 over 20%.
    * - delay and slew of the trunk itself
      - The block does not drive the trunk. The trunk's coupling to the block
        is given above for the chip's own timing.
@@ -1249,8 +1435,8 @@ The following was not checked for the block, with the reason for each.
      - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS
        to the cells' pins and extracted no device.
    * - DRC of the whole die
-     - The deck ran on 50 of the die's 247 windows. 25,174 markers in 15
-       rules that stock blocks break too were not judged.
+     - The deck ran on 50 of the die's 247 windows. In run 25, 24,662
+       markers in 15 rules that stock blocks break too were not judged.
    * - antennas
      - The kit has no antenna rules.
    * - scan capture (``test_mode`` 1, ``scan_en`` 0) and test patterns
@@ -1265,8 +1451,8 @@ The following was not checked for the block, with the reason for each.
      - Equivalence was proved with ``scan_en`` at 0 and without the scan
        outputs. The chains are covered by the scan shift check instead.
    * - part of the equivalence with the RTL
-     - 1,342 of 28,766 compare points rest on 20,000 random cycles, not on a
-       proof.
+     - In run 25, 1,305 of 28,788 compare points rest on 20,000 random
+       cycles, not on a proof.
    * - clock-domain crossings beyond structure
      - The crossing check reads structure only, and the shift mode was not
        searched. Gray coding, pulse widths and data stability are left to the
