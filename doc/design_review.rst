@@ -376,8 +376,9 @@ check or the sign-off run that covers the case.
      - No size or slew budget was given for the gate outputs, which drive
        25 fF pins off the tree.
      - medium
-     - The SRAM gates are ``ICGx3``, and the clock report measures their
-       output and the macro pin at every corner and mode.
+     - The SRAM gates are ``ICGx3`` at the capture RAMs and ``ICGx5`` at the
+       banks, and the clock report measures their output and the macro pin
+       at every corner and mode.
      - the clock report in ``make signoff``
    * - U4
      - ``test_mode`` reaches the gate enables untimed, so a change in the

@@ -666,7 +666,9 @@ the read and write enables of the bank port. These gates take the access
 enables that the macro pins also see, with ``test_mode`` already masked in.
 A macro clock pin therefore rises at the ``core_clk`` edge that ends a cycle
 in which its enable is 1, and at no other edge. The SRAM gates are
-``ICGx3`` cells, because each drives a 25 fF pin. Their reset input and test
+larger than the unit gates, because each drives a 25 fF pin: ``ICGx3`` at a
+capture RAM, and ``ICGx5`` at a bank, whose gates stand about 20 um from their
+pins. Their reset input and test
 enable are tied low, since no flip-flop sits behind them, so they are the
 only gates that ``scan_en`` does not open. The RAMs see no edge while the
 synchronous reset holds their enables low, and none in test mode. The first
