@@ -31,6 +31,13 @@ included, macros excluded. Area is the core outline.
    17   2782dae   6      1.0 and 1.1, release    +22.4     0         +5.8       0 gr        0      52,627 cells, 53.0%
    18   07d5b9d   6      1.0 and 1.1, release    +22.4     0         +5.8       0 gr        0      52,629 cells, 53.0%
    19   fc7bda0   6      1.0 and 1.1, release    +22.4     0         +5.8       0 gr        0      52,629 cells, 53.0%
+   20   b0576f3   6      1.2, power checks       +39.6     0         +5.0       0 gr        --     see power-1.2.rst
+   21   dc1df7f   6      1.2, power checks       +47.4     0         +9.6       0 gr        --     see power-1.2.rst
+   22   30d7745   6      1.2, LEF check          --        --        --         --          --     see power-1.2.rst
+   23   d0453fe   6      1.2, whole sign-off     +28.5     0         +8.9       0 gr        0      see power-1.2.rst
+   24   7dca091   6      1.2, reverted sign-off  +44.7     0         +8.4       0 gr        0      see power-1.2.rst
+   25   d54a47c   6      1.2, whole sign-off     +49.3     0         +8.3       0 gr        0      52,949 cells, 53.3%
+   26   fcd69be   6      1.2 release sign-off    +49.3     0         +8.3       0 gr        0      52,949 cells, 53.3%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -39,7 +46,9 @@ modes and all corners with extracted parasitics, and DRC counts the markers sign
 Run 7 missed in shift mode through a constraint (see routing.rst); run 6 was a five-lane trial
 with the flow's own extraction. Runs 3 and 4 used the commit named with LANES set to six. Runs 16 to 19
 give the figures of the 1.1 layout; runs 17 to 19 signed off the 1.0 layout too, with the
-figures of run 14. Run 19 is the release run of 1.1.
+figures of run 14. Run 19 is the release run of 1.1. Runs 20 to 26 are release 1.2: runs 20 and 21 ran the
+sign-off's slack, electrical, clock, power and IR checks alone, run 22 the LEF comparison, run
+24 stopped after sign-off when its power came out higher, and run 26 is the release run.
 
 Records:
 
@@ -54,5 +63,7 @@ Records:
 - eco-1.1.rst: runs 15 to 19, the functional ECO of release 1.1 on the 1.0 database, its
   trials, its first sign-off, the port arcs that run 17 showed, and the release run of both
   layouts.
-- signoff-excerpt.rst and signoff-excerpt-1.1.rst: the worst paths and IR drop lines of the
-  1.0 and the 1.1 layout in run 19.
+- power-1.2.rst: runs 20 to 26, the SRAM clock gates and the other power changes of release
+  1.2, the pins kept from 1.1, the view timing finding and the reverted attempt.
+- signoff-excerpt.rst: the worst paths and IR drop lines of the 1.2 layout in run 26.
+- signoff-excerpt-1.1.rst: those of the 1.1 layout in run 19.

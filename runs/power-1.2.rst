@@ -140,19 +140,74 @@ the cycles, and the gates cost more than that. The layout also took 1,100
 more hold buffers (BUFx2, 5,209 to 6,331). The change was reverted (commit
 d54a47c), and the ICGx5 bank gates were kept.
 
-Run 25: the layout of release 1.2 (commit d54a47c)
-==================================================
+Runs 25 and 26: the layout of release 1.2 (commits d54a47c and fcd69be)
+=======================================================================
 
-RUN25_TEXT
+The RTL of run 23 with the ICGx5 bank gates of run 24, and the views with
+inputs timed one by one. ``make signoff SIGNOFF_FLAGS=--record`` ended SIGNOFF
+PASS with 28 checks and all 11 own steps passed; run 26, the release run on a
+clean checkout of commit fcd69be, repeated it with ``--release`` and rebuilt
+the same final DEF byte for byte.
+
+::
+
+   power_mw=91.633 period_ns=0.909 setup_slack_ns=0.049343 hold_slack_ns=0.00834
+   MACRO CLOCK PASS final: 16 pins, 187887 core cycles
+   LEF PINS PASS: outline, pin order, direction, use, layers and shapes are identical
+   clock tree pins: 11300, worst slew 108.3 ps at u_capture.ram[2].u_ram.u_macro_gate.u_icg/GCLK
+
+.. table:: Power by part, release 1.1 and release 1.2 (mW)
+
+   ==========================  ======  ======
+   part                        1.1     run 26
+   ==========================  ======  ======
+   SRAMs at 4 mW each          40.00   40.00
+   lane banks, Liberty         36.52   30.89
+   capture RAMs, Liberty       12.34   0.65
+   flip-flops                  8.97    8.75
+   other cells                 7.69    7.74
+   clock buffers               3.88    3.28
+   clock gates                 0.15    0.33
+   total                       109.56  91.63
+   ==========================  ======  ======
+
+.. table:: Power by unit, Liberty power with the SRAMs, without the 4 mW each (mW)
+
+   ==========================  ======  ======
+   unit                        1.1     run 26
+   ==========================  ======  ======
+   lane banks                  37.43   31.99
+   capture                     12.77   0.76
+   lanes, without the banks    7.42    7.57
+   tree and repair buffers     6.06    5.36
+   crossbar                    3.24    3.30
+   basis generator             1.06    1.08
+   solver                      1.06    1.07
+   the rest                    0.50    0.50
+   ==========================  ======  ======
+
+.. table:: Timing, release 1.1 and release 1.2
+
+   ==========================  =========  =========
+   figure                      1.1        run 26
+   ==========================  =========  =========
+   setup, func at SS           +22.4 ps   +49.3 ps
+   hold at FF                  +5.8 ps    +8.3 ps
+   setup, shift at SS          +181.2 ps  +173.0 ps
+   ==========================  =========  =========
+
+The bank clock gates, now ICGx5, no longer give the worst clock slew. It is
+108.3 ps at SS at the ICGx3 of capture RAM 2, against 84.1 ps in 1.1; no
+limit binds it, and a larger gate there was not tried.
 
 Candidates not taken
 ====================
 
-* Hold buffers on the scan links (about 5,000 of the 7,960 hold buffers, near
-  0.8 mW), which switch with the functional data. A trial that repaired the
-  functional paths first, with ``scan_en`` held at 0, inserted as many, because
-  the hold checks at the scan inputs stay in force under that case analysis.
-  The links need them in both modes.
+* Hold buffers on the scan links (about 5,000 of the 7,960 hold buffers of run
+  20, near 0.8 mW), which switch with the functional data. A trial at the
+  clock tree stage that repaired hold with ``scan_en`` held at 0 first
+  inserted as many (6,542 against 6,541), so the hold checks at the scan
+  inputs are still timed under that case analysis, and the trial was dropped.
 * The crossbar's candidate registers (864 flip-flops, 1.40 mW) and the lane
   pipelines load in every cycle of a sweep, and a sweep uses each load.
 * The SRAM banks themselves (30.9 mW) are accessed in 83 to 86% of the
