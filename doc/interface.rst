@@ -7,8 +7,8 @@ takes sample pairs from the digital front end. The coefficient bus on the east
 edge delivers coefficient sets to the DPD actuator and the PIM canceller. The
 register port on the north edge, on its own clock, carries setup, status and
 readback. The function and the number formats are given in the specification.
-This text describes release 1.1, and names the behaviour of release 1.0 where
-it differs.
+This text describes releases 1.1 and 1.2, which behave the same at every port
+and register, and names the behaviour of release 1.0 where it differs.
 
 Every port is sampled or launched on the rising edge of its clock. Every port
 except ``coef_ready`` is registered at the edge: an input goes straight to a
