@@ -7,6 +7,8 @@ fail() {
     exit 1
 }
 
+source scripts/check_common.sh
+
 design=${1:-}
 [ -n "$design" ] || fail "no design given (rtl, bad or a netlist)"
 rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
@@ -16,16 +18,7 @@ base=${CHECK_WORK:-build/quarto_ace/checks/macro-clock}
 if [ "$design" = bad ]; then
     work=$base/bad
     rm -rf "$work"
-    mkdir -p "$work/sources"
-    sources=""
-    for file in $rtl_files; do
-        [ -f "$file" ] || fail "source $file not found"
-        sed -f tests/cases/check_macro_clock_open.sed "$file" > "$work/sources/$(basename "$file")"
-        sources="$sources $work/sources/$(basename "$file")"
-    done
-    if cmp -s rtl/bank_ram.v "$work/sources/bank_ram.v"; then
-        fail "tests/cases/check_macro_clock_open.sed no longer changes rtl/bank_ram.v"
-    fi
+    patched_rtl tests/cases/check_macro_clock_open.sed "$work/sources" bank_ram.v
     status=0
     RTL_FILES=$sources CHECK_WORK=$work "$0" rtl > "$work/check.log" 2>&1 || status=$?
     cat "$work/check.log"
@@ -53,15 +46,7 @@ work=$base/$name
 rm -rf "$work"
 mkdir -p "$work"
 
-# cell models
-# the kit ships its Verilog models for RVT only, so the LVT and SLVT names are made from them here
-models=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
-rvt_files=$(ls "$models"/asap7sc7p5t_*_RVT_*.v 2>/dev/null) || fail "no cell models in $models"
-for vt in L SL; do
-    for file in $rvt_files "$models/empty.v"; do
-        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file"
-    done > "$work/cells_$vt.v"
-done
+cell_models "$work"
 
 # file list
 {

@@ -7,6 +7,8 @@ fail() {
     exit 1
 }
 
+source scripts/check_common.sh
+
 netlist=${1:-}
 [ -n "$netlist" ] || fail "no netlist given (a netlist or bad)"
 
@@ -39,15 +41,7 @@ work=${CHECK_WORK:-build/quarto_ace/checks}/scan-$(basename "$netlist" .v)
 rm -rf "$work"
 mkdir -p "$work"
 
-# cell models
-# the kit ships its Verilog models for RVT only, so the LVT and SLVT names are made from them here
-models=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
-rvt_files=$(ls "$models"/asap7sc7p5t_*_RVT_*.v 2>/dev/null) || fail "no cell models in $models"
-for vt in L SL; do
-    for file in $rvt_files "$models/empty.v"; do
-        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file"
-    done > "$work/cells_$vt.v"
-done
+cell_models "$work"
 model_files="sim/fakeram_256x64.v sim/fakeregfile_128x64.v $rvt_files $models/empty.v $work/cells_L.v $work/cells_SL.v"
 
 # chains from the netlist

@@ -7,6 +7,8 @@ fail() {
     exit 1
 }
 
+source scripts/check_common.sh
+
 design=${1:-}
 [ -n "$design" ] || fail "no design given (rtl, bad or a netlist)"
 rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
@@ -15,16 +17,7 @@ rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
 if [ "$design" = bad ]; then
     work=${CHECK_WORK:-build/quarto_ace/checks}/xcheck-bad
     rm -rf "$work"
-    mkdir -p "$work/rtl"
-    sources=""
-    for file in $rtl_files; do
-        [ -f "$file" ] || fail "source $file not found"
-        sed -f tests/cases/check_xcheck_reset.sed "$file" > "$work/rtl/$(basename "$file")"
-        sources="$sources $work/rtl/$(basename "$file")"
-    done
-    if cmp -s rtl/capture.v "$work/rtl/capture.v"; then
-        fail "tests/cases/check_xcheck_reset.sed no longer changes rtl/capture.v"
-    fi
+    patched_rtl tests/cases/check_xcheck_reset.sed "$work/rtl" capture.v
     status=0
     RTL_FILES=$sources CHECK_WORK=$work "$0" rtl > "$work/check.log" 2>&1 || status=$?
     cat "$work/check.log"
@@ -48,15 +41,7 @@ work=${CHECK_WORK:-build/quarto_ace/checks}/xcheck-$name
 rm -rf "$work"
 mkdir -p "$work"
 
-# cell models
-# the kit ships its Verilog models for RVT only, so the LVT and SLVT names are made from them here
-models=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
-rvt_files=$(ls "$models"/asap7sc7p5t_*_RVT_*.v 2>/dev/null) || fail "no cell models in $models"
-for vt in L SL; do
-    for file in $rvt_files "$models/empty.v"; do
-        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file"
-    done > "$work/cells_$vt.v"
-done
+cell_models "$work"
 
 # file list
 if [ "$design" = rtl ]; then
