@@ -200,6 +200,15 @@ The bank clock gates, now ICGx5, no longer give the worst clock slew. It is
 108.3 ps at SS at the ICGx3 of capture RAM 2, against 84.1 ps in 1.1; no
 limit binds it, and a larger gate there was not tried.
 
+The first CI run on commit fcd69be failed in the flow check of the placed
+design in the shift mode: 1,016 unconstrained endpoints, the inputs of the
+SRAMs and the capture RAM output registers, which have no clock there because
+``test_mode`` closes the SRAM gates. Sign-off's own constraint check had
+passed both modes. The flow check now lets those endpoints stand, and only
+those, and is shown to refuse a constraint file without ``reg_clk`` (commits
+17f4053 and 4c0d36f). These commits and the later ones change checks and
+documents only, so the release run stands for them.
+
 Candidates not taken
 ====================
 
