@@ -25,7 +25,9 @@ it. It is signed off: `make signoff` on a clean checkout of commit fcd69be with 
 build folder (run 26 in `runs/index.rst`) ended SIGNOFF PASS with the release bars and passed
 every own step. Worst paths and IR drop lines are in `runs/signoff-excerpt.rst`, and the power
 runs in `runs/power-1.2.rst`. Releases 1.0 and 1.1 are rebuilt and signed off by `make signoff`
-on a clean checkout of commit 382ad91 (`doc/release-1.1.rst`).
+on a clean checkout of commit 382ad91 (`doc/release-1.1.rst`). The commits after fcd69be change
+checks and documents only: the flow check of the placed design, which CI runs, and the shared
+steps of the simulation checks, which passed again on the identical layout of run 25.
 
 | target | limit | 1.1 (run 19) | 1.2 (run 26) | status |
 |---|---|---|---|---|
