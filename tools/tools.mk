@@ -1,8 +1,8 @@
 THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# place and route; routing stages take eight threads
-ROUTE_THREADS := 8
+# place and route; routing stages take seven threads, so that both speed grades route side by side on 15 cores
+ROUTE_THREADS := 7
 pnr = laypnr -exit -no_splash -threads $(1)
 PNR := $(call pnr,$(THREADS))
 HOOK_DIR := tools/hooks
