@@ -1,7 +1,22 @@
 DESIGN := quarto_ace
 LANES ?= 6
 
-BUILD := $(shell mkdir -p build/$(DESIGN) && cd build/$(DESIGN) && pwd -P)
+# speed grades, from one RTL, testbench and flow: the grade sets the core period, the sign-off
+# configuration and the build folder. 1100 (1.1 GHz) keeps the block's name.
+GRADE ?= 1100
+GRADES := 1100 1250
+ifeq ($(GRADE),1100)
+NAME := quarto_ace
+CORE_PERIOD_PS := 909
+else ifeq ($(GRADE),1250)
+NAME := quarto_ace_1250
+CORE_PERIOD_PS := 800
+else
+$(error GRADE is one of $(GRADES))
+endif
+export CORE_PERIOD_PS
+
+BUILD := $(shell mkdir -p build/$(NAME) && cd build/$(NAME) && pwd -P)
 STAMPS := $(BUILD)/stamps
 EQ_DIR := $(BUILD)/equivalence
 
@@ -11,6 +26,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
+.PHONY: signoff-grade ci-grade
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-flow-case check-floorplan \
         check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
@@ -29,7 +45,7 @@ endef
 
 # synthesis
 $(STAMPS)/synth.sha: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call hash_inputs,$(SYNTH_SETTINGS))
+	$(call hash_inputs,$(SYNTH_SETTINGS) period=$(CORE_PERIOD_PS))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports/synth
@@ -45,7 +61,7 @@ STAGE_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=constraints/flow.sdc
 # stage, inputs, further outputs, threads (THREADS unless given), folder (BUILD unless given)
 define layout_stage
 $(or $(5),$(BUILD))/stamps/$(1).sha: $(2) flow/$(1).tcl flow/setup.tcl $(SDC_FILES) $(wildcard $(HOOK_DIR)/$(1).tcl) FORCE
-	$$(call hash_inputs,threads=$(or $(4),$(THREADS)))
+	$$(call hash_inputs,threads=$(or $(4),$(THREADS)) period=$(CORE_PERIOD_PS))
 
 $(or $(5),$(BUILD))/$(1).odb $(or $(5),$(BUILD))/$(1).def $(3) &: $(or $(5),$(BUILD))/stamps/$(1).sha
 	@mkdir -p $(or $(5),$(BUILD))/logs
@@ -131,10 +147,10 @@ equivalence: $(BUILD)/equivalence.pass
 
 # constraints and taps of the placed design
 EARLY_DEF ?= $(BUILD)/detail_place.def
-EARLY_OUT ?= build/signoff-early
+EARLY_OUT ?= build/signoff-early-$(NAME)
 
 early: $(EARLY_DEF)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
+	signoff run signoff/$(NAME).toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 # placed design against the floorplan and scan targets
 CHECK_DEF ?= $(BUILD)/detail_place.def
@@ -162,7 +178,7 @@ check-floorplan-cases:
 
 # the layout that the sign-off steps judge
 LAYOUT ?= $(BUILD)
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(NAME).toml
 
 # signal shapes on the reserved M7 tracks of the routed design
 check-tracks:
@@ -240,7 +256,8 @@ view-timing-case: $(VIEW_TIMING_DIR)/block_ss.tsv $(VIEWS)/quarto_ace_ss.lib
 	    && echo "tests/cases/view_timing_slow_coef_valid.py: refused"
 
 # own checks: four-state reset, scan shift, SLVT share
-CHECK_ENV = SIM4='$(SIM4)' SIM2='$(SIM2)' PLATFORM_DIR=$(PLATFORM_DIR) $(if $(CHECK_WORK),CHECK_WORK=$(CHECK_WORK))
+CHECK_WORK ?= $(BUILD)/checks
+CHECK_ENV = SIM4='$(SIM4)' SIM2='$(SIM2)' PLATFORM_DIR=$(PLATFORM_DIR) CHECK_WORK=$(CHECK_WORK)
 FINAL_NETLIST ?= $(BUILD)/detail_place.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SLVT_NETLIST ?= $(FINAL_NETLIST)
@@ -263,13 +280,13 @@ slvt: $(SLVT_SYNTH) $(SLVT_NETLIST)
 
 # edges at every SRAM clock pin against the cycles that enable it, over the workload
 macro-clock: $(FINAL_NETLIST)
-	$(CHECK_ENV) scripts/macro_clock.sh rtl
-	$(CHECK_ENV) scripts/macro_clock.sh $(FINAL_NETLIST)
+	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh rtl
+	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh $(FINAL_NETLIST)
 
 # every check must fail on its bad inputs
 check-cases:
 	$(CHECK_ENV) scripts/xcheck.sh bad
-	$(CHECK_ENV) scripts/macro_clock.sh bad
+	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
 	@case=tests/cases/check_lef_tracks_obstruction_on_track.lef; \
@@ -304,7 +321,8 @@ SIGNOFF_FLAGS ?= --release
 signoff-run: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS)
 
-signoff: $(BUILD)/final.gds $(VIEW_FILES)
+# one grade: its layout and hand-off, then each step
+signoff-grade: $(BUILD)/final.gds $(VIEW_FILES)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS) equivalence; do \
 	    if $(MAKE) $$step LAYOUT=$(BUILD) FINAL_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def EQ_NETLIST=$(BUILD)/final.v; \
@@ -313,22 +331,57 @@ signoff: $(BUILD)/final.gds $(VIEW_FILES)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# both grades side by side, each in its own folder and log, then the pins of the two LEFs
+signoff-%:
+	@echo "grade $*: make signoff-grade GRADE=$*, log in build/signoff-$*.log"
+	@$(MAKE) --no-print-directory -j1 GRADE=$* signoff-grade > build/signoff-$*.log 2>&1; status=$$?; \
+	    grep -E '^(SIGNOFF|signoff: .* failed|[0-9]+ passed)' build/signoff-$*.log | sed 's/^/grade $*: /'; exit $$status
+
+signoff:
+	@status=0; $(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(GRADES)) || status=1; \
+	$(MAKE) --no-print-directory GRADE=1250 lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef || status=1; \
+	exit $$status
+
 # slack and electrical checks alone, between layouts
 signoff-quick: $(LAYOUT)/final.def
-	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff-quick
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff-quick-$(NAME)
 
 # testbench through sign-off
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# everything that continuous integration runs, each step counted
-CI_STEPS := bench xcheck check-cases place checks scan-shift macro-clock slvt equivalence early
+# everything that continuous integration runs, each step counted: the bench and the checks'
+# bad inputs once, then the flow through detailed placement and its checks for each grade, side
+# by side
+CI_STEPS := bench check-cases
+CI_GRADE_STEPS := xcheck place checks scan-shift macro-clock slvt equivalence early
+
+ci-grade:
+	@passed=0; failed=0; \
+	for step in $(CI_GRADE_STEPS); do \
+	    if $(MAKE) $$step EARLY_OUT=build/signoff-early-ci-$(NAME); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-%:
+	@echo "grade $*: make ci-grade GRADE=$*, log in build/ci-$*.log"
+	@rm -f build/ci-$*.status; $(MAKE) --no-print-directory -j1 GRADE=$* ci-grade > build/ci-$*.log 2>&1; status=$$?; \
+	    echo $$status > build/ci-$*.status; \
+	    grep -E '^(ci: .* failed|[0-9]+ passed)' build/ci-$*.log | sed 's/^/grade $*: /'; exit $$status
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) $$step EARLY_OUT=build/signoff-early-ci; then passed=$$((passed + 1)); \
+	    if $(MAKE) $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix ci-,$(GRADES)); \
+	for grade in $(GRADES); do \
+	    echo "== grade $$grade"; cat build/ci-$$grade.log; \
+	    if test "$$(cat build/ci-$$grade.status 2>/dev/null)" = 0; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: grade $$grade failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -342,13 +395,13 @@ picture: $(BUILD)/final.def
 	    > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
 # power of the workload by part, unit and cell, from a sign-off run's instance report
-POWER_REPORT ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_REPORT ?= build/signoff/$(NAME)/power/instances.tsv
 
 power-split:
 	python3 scripts/power_split.py $(POWER_REPORT)
 
 excerpt:
-	python3 scripts/signoff_excerpt.py build/signoff/$(DESIGN) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
+	python3 scripts/signoff_excerpt.py build/signoff/$(NAME) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
 
 clean:
-	rm -rf $(BUILD) build/signoff-early build/signoff-early-ci build/signoff-bench build/signoff-quick
+	rm -rf $(BUILD) build/signoff-early-$(NAME) build/signoff-early-ci-$(NAME) build/signoff-bench build/signoff-quick-$(NAME)

@@ -1,10 +1,20 @@
 source /opt/signoff/sdc.tcl
 
+# the speed grade sets the core period in ps, which bounds the crossings here as in functional mode:
+# 909 for quarto_ace (1.1 GHz) and 800 for quarto_ace_1250 (1.25 GHz)
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set to the core period in ps of the speed grade"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# clock paths: at most 85 ps of transition at every pin of the trees, as in functional mode
+set_max_transition -clock_path 85 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -53,16 +63,16 @@ set_output_delay {*}$reg -min 0 $register_outputs
 # below time them as in functional mode.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$reg 0 [get_ports reg_rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # the tester holds each reset steady around the shift edges, so hold is not checked from the reset pins
 set_false_path -hold -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # crossings between core_clk and reg_clk
 # no scan chain crosses between the clocks. The functional crossings keep the bound of one core period that the register handshake relies on.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the clocks stay asynchronous in shift, and no hold relation exists between them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
