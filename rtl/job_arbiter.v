@@ -65,11 +65,9 @@ module job_arbiter #(
     input  wire                solve_stored,
 
     input  wire                coef_valid,
-    input  wire                coef_ready,
     input  wire                coef_job,
-    input  wire                coef_last,
+    input  wire                output_waiting,
     output wire                output_abandon,
-    output wire [1:0]          abandon_event,
 
     output wire                accumulating,
     output reg                 capture_stalled,
@@ -107,7 +105,6 @@ module job_arbiter #(
 
     reg  [31:0] capture_count;
     reg  [31:0] output_count;
-    reg         output_waiting;
 
     wire [1:0]  is_free;
     wire [1:0]  in_capture;
@@ -448,15 +445,7 @@ module job_arbiter #(
         end
     end
 
-    // coef_ready gets a register of its own here to keep its pin path short
-    always @(posedge clk) begin
-        if (reset) begin
-            output_waiting <= 1'b0;
-        end else begin
-            output_waiting <= coef_valid & ~coef_ready;
-        end
-    end
-
+    // output_waiting: the previous cycle was a wait cycle, registered by the coefficient port
     always @(posedge clk) begin
         if (reset) begin
             output_count <= 32'd0;
@@ -471,13 +460,10 @@ module job_arbiter #(
         end
     end
 
-    // a stalled set of a disabled job type is abandoned; a last coefficient taken in
-    // that cycle completes the set instead, so it is not recorded
-    wire set_completes = coef_ready & coef_last;
-
+    // a stalled set of a disabled job type is abandoned; a last coefficient taken in that
+    // cycle completes the set instead, which the coefficient port tells apart when it records
+    // the abandon
     assign output_abandon = output_stalled & output_waiting & coef_valid & ~enable[coef_job];
-    assign abandon_event[0] = output_abandon & ~set_completes & ~coef_job;
-    assign abandon_event[1] = output_abandon & ~set_completes & coef_job;
 
     always @(posedge clk) begin
         if (!reset && op_pending && op_wait == 3'd1 && sweeping) begin

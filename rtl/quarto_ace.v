@@ -74,7 +74,8 @@ module quarto_ace #(
     wire [4:0]  error_column;
     wire [1:0]  saturation_event;
     wire        output_abandon;
-    wire [1:0]  abandon_event;
+    wire [1:0]  abandon_recorded;
+    wire        output_waiting;
     wire        reg_bank_req;
     wire [6:0]  reg_bank_read_addr;
     wire [2:0]  reg_bank_lane;
@@ -328,7 +329,7 @@ module quarto_ace #(
         .error_job(error_job),
         .error_column(error_column),
         .saturation_event(saturation_event),
-        .abandon_event(abandon_event),
+        .abandon_recorded(abandon_recorded),
         .restart_pulse(restart_pulse),
         .dropped_pulse(dropped_pulse),
         .set_sequence(set_sequence),
@@ -399,11 +400,9 @@ module quarto_ace #(
         .solve_error_column(solve_error_column),
         .solve_stored(solve_stored),
         .coef_valid(coef_valid),
-        .coef_ready(coef_ready),
         .coef_job(coef_job),
-        .coef_last(coef_last),
+        .output_waiting(output_waiting),
         .output_abandon(output_abandon),
-        .abandon_event(abandon_event),
         .accumulating(accumulating),
         .capture_stalled(capture_stalled),
         .output_stalled(output_stalled),
@@ -449,7 +448,9 @@ module quarto_ace #(
         .coef_i(coef_i),
         .coef_q(coef_q),
         .coef_ready(coef_ready),
-        .output_abandon(output_abandon)
+        .output_abandon(output_abandon),
+        .output_waiting(output_waiting),
+        .abandon_recorded(abandon_recorded)
     );
 
 endmodule

@@ -31,7 +31,7 @@ module reg_file #(
     input  wire        error_job,
     input  wire [4:0]  error_column,
     input  wire [1:0]  saturation_event,
-    input  wire [1:0]  abandon_event,
+    input  wire [1:0]  abandon_recorded,
     input  wire        restart_pulse,
     input  wire        dropped_pulse,
     input  wire [31:0] set_sequence,
@@ -63,8 +63,14 @@ module reg_file #(
 
     reg  [6:0]  error_flags;
     reg  [1:0]  saturation;
-    reg  [1:0]  abandoned;
+    reg  [1:0]  abandoned_held;
     reg  [15:0] restarts;
+
+    // ABANDONED: the coefficient port registers an abandon beside the pins, so it arrives here a
+    // cycle after it happened. It joins the held bits on the read path and in their next value, so
+    // the register reads 1 from the cycle after the abandon, and a write that acts at the edge
+    // ending that cycle clears it, as if the bit had been set at the abandon.
+    wire [1:0]  abandoned = abandoned_held | abandon_recorded;
     reg  [31:0] dropped;
     reg         bank_wait;
     reg         upper_half;
@@ -235,7 +241,7 @@ module reg_file #(
         if (reset) begin
             error_flags <= 7'd0;
             saturation <= 2'b00;
-            abandoned <= 2'b00;
+            abandoned_held <= 2'b00;
             restarts <= 16'd0;
             dropped <= 32'd0;
         end else begin
@@ -246,7 +252,7 @@ module reg_file #(
             end
 
             saturation <= saturation_event | (saturation & ~({2{writing & (access_address == SATURATION)}} & access_write_data[1:0]));
-            abandoned <= abandon_event | (abandoned & ~({2{writing & (access_address == ABANDONED)}} & access_write_data[1:0]));
+            abandoned_held <= abandoned & ~({2{writing & (access_address == ABANDONED)}} & access_write_data[1:0]);
 
             if (restart_pulse & (restarts_base != 16'hFFFF)) begin
                 restarts <= restarts_base + 16'd1;

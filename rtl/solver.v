@@ -12,11 +12,11 @@ module solver #(
     input  wire [31:0]           solve_load,
     input  wire [5:0]            solve_scale,
     input  wire                  solve_abort,
-    output reg                   solve_busy,
-    output reg                   solve_done,
+    output wire                  solve_busy,
+    output wire                  solve_done,
     output reg                   solve_error,
     output reg  [4:0]            solve_error_column,
-    output reg                   solve_output_started,
+    output wire                  solve_output_started,
     output reg                   solve_stored,
     output reg  [31:0]           set_sequence,
 
@@ -37,7 +37,9 @@ module solver #(
     output wire [15:0]           coef_i,
     output wire [15:0]           coef_q,
     input  wire                  coef_ready,
-    input  wire                  output_abandon
+    input  wire                  output_abandon,
+    output wire                  output_waiting,
+    output wire [1:0]            abandon_recorded
 );
 
     // op kinds, operand selects and write modes, as in solver_sequencer
@@ -542,6 +544,7 @@ module solver #(
     // coefficient port
     solver_coef_port coef_port (
         .clk(unit_clock),
+        .status_clk(clk),
         .reset(reset),
         .start(output_start),
         .job(solve_job),
@@ -551,6 +554,8 @@ module solver #(
         .abandon(output_abandon),
         .read_index(coefficient_index),
         .finished(output_finished),
+        .waiting(output_waiting),
+        .abandon_recorded(abandon_recorded),
         .coef_valid(coef_valid),
         .coef_job(coef_job),
         .coef_last(coef_last),
@@ -560,26 +565,40 @@ module solver #(
     );
 
     // job status towards the arbiter
+    // The last transfer of a set reaches the status a cycle late, through output_finished. The
+    // set ends in the cycle after the transfer, as when the status registers took it at the
+    // transfer: busy and output started fall there and done rises there for one cycle, and the
+    // held registers take the values so corrected.
     reg failed;
+    reg solve_busy_held;
+    reg solve_output_started_held;
+    reg output_busy;
+
+    wire set_ended = output_busy & output_finished;
+    assign solve_busy = solve_busy_held & ~set_ended;
+    assign solve_output_started = solve_output_started_held & ~set_ended;
+    assign solve_done = set_ended;
 
     always @(posedge clk) begin
         if (reset) begin
-            solve_busy <= 1'b0;
-            solve_done <= 1'b0;
+            solve_busy_held <= 1'b0;
+            output_busy <= 1'b0;
             solve_error <= 1'b0;
             solve_error_column <= 5'd0;
-            solve_output_started <= 1'b0;
+            solve_output_started_held <= 1'b0;
             solve_stored <= 1'b0;
             set_sequence <= 32'd0;
             failed <= 1'b0;
         end else begin
-            solve_done <= solve_busy & finish & success;
+            output_busy <= solve_busy & success;
             solve_error <= solve_busy & finish & failed;
             solve_stored <= solve_busy & write_granted & request_final;
             if (begin_solve) begin
-                solve_busy <= 1'b1;
+                solve_busy_held <= 1'b1;
             end else if (finish) begin
-                solve_busy <= 1'b0;
+                solve_busy_held <= 1'b0;
+            end else begin
+                solve_busy_held <= solve_busy;
             end
             if (solve_busy & pivot_error) begin
                 solve_error_column <= op_b_word[5:1];
@@ -588,16 +607,18 @@ module solver #(
                 failed <= 1'b0;
             end
             if (solve_busy & write_load & op_store) begin
-                solve_output_started <= 1'b1;
+                solve_output_started_held <= 1'b1;
             end else if (finish) begin
-                solve_output_started <= 1'b0;
+                solve_output_started_held <= 1'b0;
+            end else begin
+                solve_output_started_held <= solve_output_started;
             end
             if (solve_busy & write_granted & request_final) begin
                 set_sequence <= next_sequence;
             end
             if (output_abandon) begin
-                solve_busy <= 1'b0;
-                solve_output_started <= 1'b0;
+                solve_busy_held <= 1'b0;
+                solve_output_started_held <= 1'b0;
             end
         end
     end

@@ -1,5 +1,6 @@
 module solver_coef_port (
     input  wire        clk,
+    input  wire        status_clk,
     input  wire        reset,
     input  wire        start,
     input  wire        job,
@@ -8,7 +9,9 @@ module solver_coef_port (
     input  wire        coef_ready,
     input  wire        abandon,
     output reg  [4:0]  read_index,
-    output wire        finished,
+    output reg         finished,
+    output reg         waiting,
+    output reg  [1:0]  abandon_recorded,
     output reg         coef_valid,
     output reg         coef_job,
     output reg         coef_last,
@@ -19,10 +22,33 @@ module solver_coef_port (
 
     reg sending;
 
-    // coef_ready comes straight from the pin and only steers the register enables
+    // coef_ready comes straight from the pin. It steers the enables of the registers of this
+    // port, which stand beside the east pins, and nothing beyond them: what the rest of the core
+    // learns of a transfer it learns from the registers below, one cycle later.
     wire take = ~coef_valid | coef_ready;
 
-    assign finished = coef_valid & coef_ready & coef_last;
+    // The last transfer of a set, registered in its cycle on the solver's clock, which runs until
+    // the sequencer has taken it (solver_sequencer.v): it stays set while that clock is stopped.
+    always @(posedge clk) begin
+        if (reset) begin
+            finished <= 1'b0;
+        end else begin
+            finished <= coef_valid & coef_ready & coef_last;
+        end
+    end
+
+    // A wait cycle, and an abandon that no last transfer completes, registered in their cycle on
+    // the free-running core clock, since the solver's clock may stop in the cycle after an abandon.
+    always @(posedge status_clk) begin
+        if (reset) begin
+            waiting <= 1'b0;
+            abandon_recorded <= 2'b00;
+        end else begin
+            waiting <= coef_valid & ~coef_ready;
+            abandon_recorded[0] <= abandon & ~(coef_ready & coef_last) & ~coef_job;
+            abandon_recorded[1] <= abandon & ~(coef_ready & coef_last) & coef_job;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin

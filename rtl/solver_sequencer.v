@@ -101,7 +101,7 @@ module solver_sequencer #(
     localparam [3:0] OUTPUT = 4'd13;
     localparam [3:0] DRAIN = 4'd14;
 
-    reg [3:0] state;
+    reg [3:0] state_held;
     reg [4:0] row;
     reg [4:0] update_row;
     reg [7:0] row_base;
@@ -122,20 +122,27 @@ module solver_sequencer #(
     wire       lane_last = (lane == buffer_last_lane);
     wire       diagonal = (lane_column == row);
 
-    assign finish = ((state == DRAIN) & drained) | ((state == OUTPUT) & output_finished);
+    // output_finished is the last transfer of a set, registered beside the east pins, so it
+    // comes a cycle after that transfer. The output state ends on it here as if it had been left
+    // at the transfer: state is the value that the held register would have had then. The solver
+    // takes the end of the set from the same register (solver.v).
+    wire [3:0] state = ((state_held == OUTPUT) & output_finished) ? IDLE : state_held;
+
+    assign finish = (state == DRAIN) & drained;
     assign success = (state == OUTPUT);
 
     always @(posedge clk) begin
         if (reset) begin
-            state <= IDLE;
+            state_held <= IDLE;
             op_valid <= 1'b0;
             output_start <= 1'b0;
             slot <= 1'b0;
         end else if (stop & (state != DRAIN)) begin
-            state <= DRAIN;
+            state_held <= DRAIN;
             op_valid <= 1'b0;
             output_start <= 1'b0;
         end else begin
+            state_held <= state;
             output_start <= 1'b0;
             if (advance) begin
                 op_valid <= 1'b0;
@@ -152,7 +159,7 @@ module solver_sequencer #(
                 case (state)
                     IDLE: begin
                         if (start) begin
-                            state <= CONVERT;
+                            state_held <= CONVERT;
                             row <= 5'd0;
                             row_base <= 8'd0;
                             offset <= 3'd0;
@@ -183,7 +190,7 @@ module solver_sequencer #(
                                         op_release <= 1'b1;
                                         slot <= ~slot;
                                         if (buffer_first_column == 5'd20) begin
-                                            state <= LOAD;
+                                            state_held <= LOAD;
                                         end
                                     end
                                 end else begin
@@ -204,7 +211,7 @@ module solver_sequencer #(
                         update_row <= 5'd0;
                         factor_loaded <= 1'b0;
                         forward <= 1'b0;
-                        state <= (row == 5'd0) ? SEED : UPDATE;
+                        state_held <= (row == 5'd0) ? SEED : UPDATE;
                     end
 
                     // t(k, j) -= conj(R(m, k)) R(m, j) for the columns of one buffer, then y(m)
@@ -235,7 +242,7 @@ module solver_sequencer #(
                                         factor_loaded <= 1'b0;
                                         update_row <= update_row + 5'd1;
                                         if (update_row + 5'd1 == row) begin
-                                            state <= SEED;
+                                            state_held <= SEED;
                                         end
                                     end
                                 end
@@ -280,7 +287,7 @@ module solver_sequencer #(
                         op_kind <= KIND_SEED;
                         op_b_word <= {row, 1'b0};
                         step <= 4'd0;
-                        state <= NEWTON;
+                        state_held <= NEWTON;
                     end
 
                     // h = s / 2, then three times p = y y, q = 1.5 - h p, y = y q
@@ -314,7 +321,7 @@ module solver_sequencer #(
                             end
                         endcase
                         if (step == 4'd9) begin
-                            state <= SCALE;
+                            state_held <= SCALE;
                             column <= row + 5'd1;
                             part <= 1'b0;
                         end
@@ -331,7 +338,7 @@ module solver_sequencer #(
                         part <= ~part;
                         if (part) begin
                             if (column == 5'd20) begin
-                                state <= WRITE;
+                                state_held <= WRITE;
                                 column <= row;
                                 entry <= row_base;
                             end else begin
@@ -356,9 +363,9 @@ module solver_sequencer #(
                             pass <= 1'b0;
                             part <= 1'b0;
                             if (row == 5'd19) begin
-                                state <= BACK;
+                                state_held <= BACK;
                             end else begin
-                                state <= CONVERT;
+                                state_held <= CONVERT;
                                 row <= row + 5'd1;
                                 row_base <= row_base + 8'd20 - {3'd0, row};
                             end
@@ -391,7 +398,7 @@ module solver_sequencer #(
                                     op_release <= 1'b1;
                                     slot <= ~slot;
                                     if (buffer_segment_last) begin
-                                        state <= FINAL;
+                                        state_held <= FINAL;
                                     end
                                 end else begin
                                     offset <= offset + 3'd1;
@@ -411,11 +418,11 @@ module solver_sequencer #(
                         part <= ~part;
                         if (part) begin
                             if (row == 5'd0) begin
-                                state <= QUANTIZE;
+                                state_held <= QUANTIZE;
                                 word <= 6'd0;
                             end else begin
                                 row <= row - 5'd1;
-                                state <= BACK;
+                                state_held <= BACK;
                             end
                         end
                     end
@@ -430,7 +437,7 @@ module solver_sequencer #(
                         op_destination <= word;
                         word <= word + 6'd1;
                         if (word == 6'd39) begin
-                            state <= STORE;
+                            state_held <= STORE;
                             store_index <= 5'd0;
                         end
                     end
@@ -452,38 +459,36 @@ module solver_sequencer #(
                             op_entry <= STORE_BASE + {3'd0, store_index} - 8'd1;
                         end
                         if (store_index == 5'd21) begin
-                            state <= STORE_WAIT;
+                            state_held <= STORE_WAIT;
                         end
                     end
 
                     STORE_WAIT: begin
                         if (store_settled) begin
-                            state <= OUTPUT;
+                            state_held <= OUTPUT;
                             output_start <= 1'b1;
                         end
                     end
 
                     OUTPUT: begin
-                        if (output_finished) begin
-                            state <= IDLE;
-                        end
+                        // left at the registered last transfer, above
                     end
 
                     DRAIN: begin
                         if (drained) begin
-                            state <= IDLE;
+                            state_held <= IDLE;
                         end
                     end
 
                     default: begin
-                        state <= IDLE;
+                        state_held <= IDLE;
                     end
                 endcase
             end
         end
 
         if (abandon) begin
-            state <= IDLE;
+            state_held <= IDLE;
         end
     end
 
