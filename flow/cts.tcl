@@ -27,10 +27,11 @@ set_wire_rc -clock -layer M5
 # SRAM clock gates
 # Every SRAM clock pin is driven by a clock gate of its own. Each gate is placed beside its
 # pin and taken off the clock net before the tree, so that the builder does not give the
-# macros a tree of their own; it is hung on the register tree afterwards. A bank's pins face
-# a channel without rows, so its gates stand about 20 um away and are larger: with ICGx3
-# there the write clock's slew reached 114 ps at SS.
-set macro_gate_masters [dict create fakeram_256x64 ICGx3_ASAP7_75t_L fakeregfile_128x64 ICGx5_ASAP7_75t_L]
+# macros a tree of their own; it is hung on the register tree afterwards. Every gate is an
+# ICGx5: a bank's pins face a channel without rows, so its gates stand about 20 um away, and
+# with ICGx3 there the write clock's slew reached 114 ps at SS; at a capture RAM an ICGx3 gave
+# 108.3 ps at SS (release 1.2), over the 85 ps that the constraints allow on clock paths.
+set macro_gate_masters [dict create fakeram_256x64 ICGx5_ASAP7_75t_L fakeregfile_128x64 ICGx5_ASAP7_75t_L]
 set macro_gates {}
 foreach cell [get_cells -filter "is_memory==1"] {
     set macro [$block findInst [get_full_name $cell]]
@@ -99,11 +100,12 @@ puts "clock gates moved to their registers: $moved"
 detailed_placement
 
 # the trees
-# LVT cells throughout, sized from the slow corner. The slew aim keeps register clock pins
-# under 60 ps at the typical corner, which runs about 0.7 times the slow one.
+# LVT cells throughout, sized from the slow corner. The slew aim of 70 ps keeps every pin of
+# the tree under the constraints' 85 ps at SS once the SRAM gates hang on it and the wires are
+# routed; with 75 the 1250 grade's tree reached 87 ps at global route.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-    -max_slew 75 -max_skew 35 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    -max_slew 70 -max_skew 35 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Leaves are nets that drive scan flip-flops straight from a buffer of the ungated tree.
 proc ungated_leaves {clock_net_name} {
@@ -137,7 +139,12 @@ proc ungated_leaves {clock_net_name} {
 }
 
 # Each SRAM clock gate is fed from the net that drives the register leaf nearest to it, so
-# the macro is clocked at the depth of the registers.
+# the macro is clocked at the depth of the registers, through a buffer of its own beside the
+# leaf's buffer: that buffer stands in for a leaf buffer and drives the wire to the gate. Hung
+# on that net directly, the gates slowed its edges to 97 ps at SS (the 1250 grade's first tree).
+set macro_clock_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+set fed_nets {}
 set leaves_of [dict create]
 foreach entry $macro_gates {
     lassign $entry gate net_name
@@ -157,8 +164,31 @@ foreach entry $macro_gates {
     }
     set leaf_driver [[driver_of $best] getInst]
     set parent [[lindex [lmap iterm [$leaf_driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-    [$gate findITerm CLK] connect $parent
-    puts [format "%s: fed from %s, %.1f um from its leaf" [$gate getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
+    set buffer [odb::dbInst_create $block $macro_clock_buffer macro_clock_buffer_$index]
+    set feed [odb::dbNet_create $block macro_clock_feed_$index]
+    $feed setSigType CLOCK
+    lassign [centre $leaf_driver] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $feed
+    [$gate findITerm CLK] connect $feed
+    incr index
+    lappend fed_nets $parent
+    puts [format "%s: fed from %s through %s, %.1f um from its leaf" [$gate getName] [$parent getName] [$buffer getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# The tree sized those nets for their own leaves: with two gate buffers more and their wire, the
+# 1250 grade's first such trees reached 88 to 94 ps at SS on them. Their drivers take the root's
+# cell, which keeps every pin of the net under the limit of the constraints.
+set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+foreach net [lsort -unique $fed_nets] {
+    set driver [[driver_of $net] getInst]
+    if {[[$driver getMaster] getName] ne [$root_master getName]} {
+        puts "[$net getName]: driver [$driver getName] [[$driver getMaster] getName] -> [$root_master getName]"
+        $driver swapMaster $root_master
+    }
 }
 detailed_placement
 
