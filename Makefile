@@ -79,7 +79,7 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb,$(BUILD)/detail
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb,$(BUILD)/cts.v))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb,$(BUILD)/global_route.guide))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb $(BUILD)/global_route.guide,,$(ROUTE_THREADS)))
-$(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb,,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb flow/hold_paths.tcl,,$(ROUTE_THREADS)))
 $(eval $(call layout_stage,fill,$(BUILD)/eco.odb))
 $(eval $(call layout_stage,final,$(BUILD)/fill.odb,$(BUILD)/final.v $(BUILD)/final.spef))
 

@@ -17,30 +17,43 @@ extract_parasitics -for_timing -ext_model_file $rules
 set out [open $report w]
 puts $out "routed: [slacks]"
 
-# A round is run only where the routed layout misses a margin, so an ECO with nothing to
-# mend leaves the database as the router wrote it.
+source flow/hold_paths.tcl
+
+# A round is run only where the routed layout misses a margin or a hold buffer stands on a
+# path within 80 ps of failing setup, so an ECO with nothing to mend leaves the database as
+# the router wrote it. The flow's extraction reads setup about 16 ps better than sign-off's.
 set setup_margin 20
 set hold_margin 6
+set setup_critical 80
 set setup_extracted [worst_slack -max -scene ss]
 set hold_extracted [worst_slack -min]
-if {$setup_extracted < $setup_margin || $hold_extracted < $hold_margin} {
+set critical_before [critical_hold_buffers $setup_critical]
+puts $out "hold buffers on paths within $setup_critical ps of failing setup: $critical_before"
+if {$setup_extracted < $setup_margin || $hold_extracted < $hold_margin || $critical_before > 0} {
     set pins_before [dict create]
     foreach net [$block getNets] {
         dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
             list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
         }]]
     }
+    global_route -start_incremental
+
+    # the loads that do not need a chain's delay are fed from ahead of it, judged on the
+    # extraction with 15 ps of hold kept in hand
+    lassign [split_hold_chains $setup_critical 15] moved copies
+    puts $out "loads moved ahead of their hold buffers: $moved, gates copied for them: $copies"
 
     # Repair works on the global routes, which read hold at FF up to 10 ps better than the
     # extraction. Its margins are raised by what the estimate reads above the extraction,
     # at most 15 ps, and the extraction after the round judges it.
-    estimate_parasitics -global_routing
-    set setup_repair [expr {$setup_margin + min(15, max(0, [worst_slack -max -scene ss] - $setup_extracted))}]
-    set hold_repair [expr {$hold_margin + min(15, max(0, [worst_slack -min] - $hold_extracted))}]
-    puts $out [format "repair margins: setup %.1f ps, hold %.1f ps" $setup_repair $hold_repair]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_repair
-    repair_timing -hold -hold_margin $hold_repair
+    if {$setup_extracted < $setup_margin || $hold_extracted < $hold_margin} {
+        estimate_parasitics -global_routing
+        set setup_repair [expr {$setup_margin + min(15, max(0, [worst_slack -max -scene ss] - $setup_extracted))}]
+        set hold_repair [expr {$hold_margin + min(15, max(0, [worst_slack -min] - $hold_extracted))}]
+        puts $out [format "repair margins: setup %.1f ps, hold %.1f ps" $setup_repair $hold_repair]
+        repair_timing -setup -setup_margin $setup_repair
+        repair_timing -hold -hold_margin $hold_repair
+    }
     detailed_placement
 
     # nets whose pins changed or moved lose their wires and are routed again
@@ -64,6 +77,7 @@ if {$setup_extracted < $setup_margin || $hold_extracted < $hold_margin} {
 
     extract_parasitics -for_timing -ext_model_file $rules
     puts $out "after the round: [slacks]"
+    puts $out "hold buffers on paths within $setup_critical ps of failing setup: [critical_hold_buffers $setup_critical]"
 }
 close $out
 

@@ -3,6 +3,7 @@
 # buffers on failing paths, and the worst paths. It builds nothing; it forecasts what a speed
 # grade asks of a layout before any layout is run.
 #   NETLIST, SPEF: the routed block; CORE_PERIOD_PS: the period to time; CORNER: ss (default)
+#   CRITICAL_PS: endpoints under this setup slack are counted (default 0, the failing ones)
 #   OUT_DIR: where the report goes
 set platform $::env(FLOW_HOME)/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
@@ -21,7 +22,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 set period $::env(CORE_PERIOD_PS)
-set report [open $out_dir/forecast_${period}_$corner.txt w]
+set report [open $out_dir/forecast_${period}_$corner[expr {[info exists ::env(CRITICAL_PS)] ? "_under_$::env(CRITICAL_PS)" : ""}].txt w]
 proc out {line} {
     puts $line
     puts $::report $line
@@ -42,8 +43,9 @@ proc unit_of {name} {
 
 out "forecast: core_clk at $period ps, corner $corner, functional constraints"
 
-# every failing endpoint, its worst path
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0]
+# every endpoint under the critical slack, its worst path
+set critical [expr {[info exists ::env(CRITICAL_PS)] ? $::env(CRITICAL_PS) : 0}]
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $critical]
 array set count {}
 array set wns {}
 array set tns {}
@@ -60,7 +62,7 @@ foreach path $paths {
     set slack [get_property $path slack]
     if {![info exists count($unit)]} {
         set count($unit) 0
-        set wns($unit) 0.0
+        set wns($unit) $slack
         set tns($unit) 0.0
         set holds($unit) {}
     }
@@ -86,8 +88,8 @@ foreach path $paths {
     }
 }
 set failing [llength $paths]
-out [format "failing endpoints: %d, hold buffers on their worst paths: %d" $failing [llength $hold_buffers]]
-out [format "%-24s %9s %10s %11s %12s" unit endpoints "WNS ps" "TNS ps" "hold buffers"]
+out [format "endpoints under %s ps of setup slack: %d, hold buffers on their worst paths: %d" $critical $failing [llength $hold_buffers]]
+out [format "%-24s %9s %10s %11s %12s" unit endpoints "worst ps" "total ps" "hold buffers"]
 foreach unit [lsort [array names count]] {
     out [format "%-24s %9d %10.1f %11.1f %12d" $unit $count($unit) $wns($unit) $tns($unit) [llength $holds($unit)]]
 }
