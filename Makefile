@@ -26,7 +26,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-grade ci-grade
+.PHONY: signoff-grade ci-grade lockstep
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-flow-case check-floorplan \
         check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
@@ -283,9 +283,15 @@ macro-clock: $(FINAL_NETLIST)
 	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh rtl
 	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh $(FINAL_NETLIST)
 
+# the RTL against release 1.2 (commit fcd69be) in lockstep over every bench run, at the grade's
+# period: every output and the registers that the 1.3 coefficient port corrects, in every cycle
+lockstep:
+	$(CHECK_ENV) scripts/lockstep.sh rtl
+
 # every check must fail on its bad inputs
 check-cases:
 	$(CHECK_ENV) scripts/xcheck.sh bad
+	$(CHECK_ENV) scripts/lockstep.sh bad
 	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
@@ -313,7 +319,7 @@ clock-report: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
 
 # the whole sign-off, then the checks it leaves to the project, each counted
 SIGNOFF_STEPS := signoff-run check-tracks check-lef-tracks trunk-timing view-timing xcheck-final scan-shift macro-clock slvt \
-                 clock-report
+                 clock-report lockstep
 
 # the release bars; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?= --release
@@ -354,7 +360,7 @@ bench:
 # bad inputs once, then the flow through detailed placement and its checks for each grade, side
 # by side
 CI_STEPS := bench check-cases
-CI_GRADE_STEPS := xcheck place checks scan-shift macro-clock slvt equivalence early
+CI_GRADE_STEPS := xcheck lockstep place checks scan-shift macro-clock slvt equivalence early
 
 ci-grade:
 	@passed=0; failed=0; \

@@ -1,0 +1,1 @@
+s/^\( *\)abandoned_held <= abandoned & ~(\(.*\));$/\1abandoned_held <= abandon_recorded | (abandoned_held \& ~(\2));/
