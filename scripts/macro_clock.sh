@@ -57,9 +57,9 @@ cell_models "$work"
     done
 } > "$work/files.f"
 
-# workload run at the first clock's period, as the testbench is run for sign-off
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-    || fail "no clock period in design.json"
+# workload run at the speed grade's core period
+[ -n "${CORE_PERIOD_PS:-}" ] || fail "no core period given (CORE_PERIOD_PS)"
+period=$(python3 -c "print(float('$CORE_PERIOD_PS') / 1000)") || fail "core period $CORE_PERIOD_PS is not a number"
 command=${SIM2//\{files\}/$work/files.f}
 command=${command//\{top\}/quarto_ace_tb}
 command=${command//\{build\}/$work/obj}
