@@ -12,7 +12,11 @@ abandon of a stalled set of a disabled job type, was reviewed on the
 requirements and the changed documents alone, and that review found T1 to T15.
 S4 gives the rule of release 1.0, which T1 to T3 and T9 to T11 replace. The
 change of release 1.2, the SRAM clocks gated to their accesses, was reviewed
-in the same way, and that review found U1 to U12.
+in the same way, and that review found U1 to U12. The plan of release 1.3, the
+1.25 GHz grade and its change to the coefficient port, was reviewed on the
+requirements, the two specifications and the plan of the grade's run record
+alone, with every budget recomputed at 800 ps, and that review found V1 to
+V16.
 
 The last column names the testbench run (``+test=NAME``), the project's own
 check or the sign-off run that covers the case.
@@ -445,3 +449,119 @@ check or the sign-off run that covers the case.
      - Listed under Not checked in the integration notes.
      - not covered by scan. The functional bench and the macro clock check
        cover the function.
+   * - V1
+     - The three new registers of the coefficient port might sit behind the
+       solver's clock gate, which can close in the cycle after an abandon, so
+       ABANDONED and STATUS.output stalled would stay set.
+     - medium
+     - ``waiting`` and ``abandon_recorded`` run on the free core clock, and
+       ``finished`` on the solver's clock, which runs until the sequencer has
+       taken it. The specification (Coefficient port) states it.
+     - ``make lockstep`` (every bench run against release 1.2, cycle by
+       cycle), which refuses the two registers on the gated clock;
+       ``+test=abandon``
+   * - V2
+     - ABANDONED's held bits must let a write at the edge after the abandon
+       clear them, the opposite priority of every other flag, at an edge
+       that the port bench cannot aim a write at.
+     - medium
+     - The held bits take the visible value with the clear applied, so the
+       visible value equals that of 1.2 at every edge.
+     - ``make lockstep``, which compares the ABANDONED value in every cycle
+       and refuses the held bits set ahead of the clear
+   * - V3
+     - How an abandon reaches the sequencer and what feeds the stall count
+       were not stated, and either could move a cycle.
+     - medium
+     - The abandon reaches the sequencer and the solver status directly
+       from the arbiter, as in 1.2, and the stall count takes ``waiting``,
+       which is the arbiter's former wait register moved into the port.
+     - ``make lockstep``; ``+test=abandon_cases`` (STALL_LIMIT = 0)
+   * - V4
+     - The change adds paths that the forecast never timed, from the east
+       edge into the solver, the arbiter and the register file.
+     - medium
+     - Sign-off times them. In run 29 at 800 ps: from ``finished`` +44.8 ps
+       (to the solver's request data), from ``waiting`` +395.6 ps, from
+       ``abandon_recorded`` +389.7 ps, from ``coef_ready`` +76.2 ps.
+     - whole sign-off of the 1250 grade (run 29)
+   * - V5
+     - The 1100 grade is a new implementation in 1.3, which the plan did not
+       schedule.
+     - medium
+     - Both grades are built and signed off from the 1.3 RTL side by side.
+       The SRAM gate cells are sized by the flow, not by the RTL.
+     - ``make signoff`` (both grades), run 29
+   * - V6
+     - Nothing showed that an 85 ps clock-path limit can be met with the 16
+       SRAM gates.
+     - medium
+     - The gates are ICGx5, each fed through a buffer of its own, the tree
+       aims at 70 ps. Worst pin in run 29: 73.8 ps at SS in the 1250 grade.
+     - clock report at every pin, corner and mode in ``make signoff``
+   * - V7
+     - The IR estimate was called an upper bound, but scaled by the block
+       power instead of the cell power, and at the 103 mW goal VSS would
+       reach 3.05%.
+     - medium
+     - The plan bounds it by the cell power (2.84% on VSS) and reads the
+       drop of the first layout: 2.68% in run 28.
+     - sign-off ir check of the 1250 grade
+   * - V8
+     - The trunk timing at 800 ps was not forecast.
+     - medium
+     - It is an own step of both grades: 1250 func +26.1 / +8.2 ps, shift
+       +176.8 / +10.8 ps in run 28.
+     - ``make trunk-timing`` in ``make signoff``
+   * - V9
+     - The SRAM figures at 800 ps rest on typical views and were not marked
+       as estimates.
+     - medium
+     - The run record marks every figure through an SRAM as an estimate.
+       Sign-off checks the macros' minimum period and pulse width.
+     - sign-off slack (pulse width) of both grades
+   * - V10
+     - The clock gate enables at 800 ps were not forecast.
+     - low
+     - In run 29 the worst gate enable has +132.8 ps and the worst SRAM gate
+       enable +143.0 ps at SS.
+     - sign-off slack (gating checks)
+   * - V11
+     - ``scan_en`` would have 536 ps to reach every scan enable in the
+       functional mode unless the mode holds it.
+     - low
+     - The functional constraints hold ``scan_en`` and ``test_mode`` at 0.
+     - sign-off sdc check
+   * - V12
+     - No slack was given for the crossing bound of 0.8 ns.
+     - low
+     - Run 29: +610.8 ps core to register, +619.8 ps register to core.
+     - sign-off slack of both grades
+   * - V13
+     - The power goal's comment gives 98.7 mW, where the arithmetic gives
+       98.6 mW.
+     - low
+     - The limit (103 mW) stands. The run record gives 98.6 mW and the
+       comment's figure.
+     - not applicable (wording of a locked file)
+   * - V14
+     - The SLVT allocation read both as a share of each unit and of the
+       block.
+     - low
+     - The plan caps each unit at 20% of its own cells within 32% of the
+       block's cells.
+     - SLVT share by unit in the run record
+   * - V15
+     - Figures of 909 ps remained in both specifications, and the bench ran
+       only at 909 ps.
+     - low
+     - Both specifications give the figures of both grades. The lockstep
+       runs every bench run at each grade's period, and the power workload
+       runs at 800 ps on the 1250 netlist.
+     - ``make lockstep`` at 909 and 800 ps, sign-off power
+   * - V16
+     - The forecast was correlated with sign-off on two different layouts.
+     - low
+     - On the layout of run 28, the forecast with sign-off's parasitics
+       gives sign-off's worst setup to 0.1 ps (+26.7 ps).
+     - ``scripts/period_forecast.tcl`` on run 28

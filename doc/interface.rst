@@ -7,8 +7,12 @@ takes sample pairs from the digital front end. The coefficient bus on the east
 edge delivers coefficient sets to the DPD actuator and the PIM canceller. The
 register port on the north edge, on its own clock, carries setup, status and
 readback. The function and the number formats are given in the specification.
-This text describes releases 1.1 and 1.2, which behave the same at every port
-and register, and names the behaviour of release 1.0 where it differs.
+This text describes releases 1.1, 1.2 and 1.3, which behave the same at every
+port and register, and names the behaviour of release 1.0 where it differs.
+Release 1.3 comes in two speed grades with the same ports, pins and
+behaviour: ``quarto_ace`` at a core clock of 1.1 GHz (909 ps) and
+``quarto_ace_1250`` at 1.25 GHz (800 ps). The port budgets below are the same
+absolute delays in both grades.
 
 Every port is sampled or launched on the rising edge of its clock. Every port
 except ``coef_ready`` is registered at the edge: an input goes straight to a
@@ -37,13 +41,13 @@ Ports
      -
      - south
      -
-     - core clock, 909 ps (10 ns in shift)
+     - core clock, 909 ps or 800 ps by grade (10 ns in shift)
    * - ``core_rst_n``
      - in
      - 1
      - none
      - south
-     - settles within 909 ps
+     - settles within one core period
      - core reset, active low, asynchronous
    * - ``reg_clk``
      - in
@@ -57,7 +61,7 @@ Ports
      - 1
      - none
      - north
-     - settles within 909 ps
+     - settles within one core period
      - register port reset, active low, asynchronous
    * - ``test_mode``
      - in
@@ -239,17 +243,21 @@ Ports
      - read data, valid while ``reg_ack`` is 1
 
 The budgets hold in the functional mode. 30% of the period is 272.7 ps on
-``core_clk`` and 1.5 ns on ``reg_clk`` (scan chain 11). In the shift mode every
+``core_clk`` at 1.1 GHz, 240.0 ps at 1.25 GHz, and 1.5 ns on ``reg_clk`` (scan
+chain 11). In the shift mode every
 port has 30% of the 10 ns period each way. ``test_mode`` and ``scan_en`` are
 held at 0 in functional use. The resets are asynchronous and enter two-stage
 synchronizers, so only their settling within one core period is bounded.
 
-``coef_ready`` reaches several endpoints in the cycle in which it arrives. It
-drives the load enables of the coefficient output registers and the solver's
-end-of-set logic, and through the abandon logic it reaches the ABANDONED
-flip-flops of the register file. Each of these paths has about 470 ps from
-the pin, the 909 ps period less the 410 ps input delay and the setup
-uncertainty.
+``coef_ready`` reaches only the registers of the coefficient port, which stand
+beside the east pins, in the cycle in which it arrives: the coefficient output
+registers and their load enables, and the registers that record the last
+transfer of a set, a wait cycle and an abandon for the rest of the core. Each
+of these paths has about 470 ps from the pin at 1.1 GHz and 365 ps at 1.25 GHz,
+the period less the 410 ps input delay and the setup uncertainty. Up to
+release 1.2 it also reached the solver's end-of-set logic and, through the
+abandon logic, the ABANDONED flip-flops of the register file. The cycles at the
+pins and in the registers are the same.
 
 
 Capture bus
@@ -1049,5 +1057,9 @@ The core chain needs 24.55 ns, about 27 core periods, and the register chain
 32 core and 6 register periods, which lets the testbench use one length for
 both. At the nominal clocks 32 core periods are 29.09 ns, which leaves
 4.54 ns of margin over the core chain, and the 30 ns of 6 register periods
-leave 5.45 ns over the core chain and 6.36 ns over the register chain. In the
-shift mode the synchronizers are bypassed and the reset acts directly.
+leave 5.45 ns over the core chain and 6.36 ns over the register chain. The
+figures above are those of the 1.1 GHz grade. At 1.25 GHz the core chain takes
+24.0 ns and the register chain 23.2 ns, and 32 core periods are 25.6 ns, which
+leaves 1.6 ns over the core chain. The 30 ns of 6 register periods, which bind
+in both grades, leave 6.0 and 6.8 ns. In the shift mode the synchronizers are
+bypassed and the reset acts directly.

@@ -12,8 +12,10 @@ valid/ready bus to the DPD actuator or the PIM canceller. Software sets up the
 block and reads the coefficients back through a register port on its own
 clock.
 
-The block is hardened flat in ASAP7 as one macro, ``quarto_ace``, for a core
-clock of 1.1 GHz at the slow corner. The SoC places eight of them, one for each
+The block is hardened flat in ASAP7 as one macro in two speed grades, for a
+core clock of 1.1 GHz (``quarto_ace``) or 1.25 GHz (``quarto_ace_1250``) at
+the slow corner. Both grades are built from the same RTL, constraints and flow
+on the same outline and pins, and differ only in the core period. The SoC places eight of them, one for each
 antenna path. Every result is bit-exact against the reference model, which
 implements the number formats and rounding given below.
 
@@ -379,6 +381,38 @@ aborted set never leaves a partly written store. An abandon
 stops the coefficient port, returns the sequencer to idle and clears the
 solver's busy state at one edge, without touching the store.
 
+Coefficient port
+----------------
+
+The coefficient port holds the output registers of the bus and the read index
+into the coefficient store. It is the only logic that ``coef_ready`` reaches,
+so that its paths stay short at the east edge. Besides the load enables of its
+own registers, ``coef_ready`` reaches three registers of the port, each of
+which reads 1 in cycle t + 1 after its event in cycle t:
+
+.. table:: Registered coefficient bus events
+
+   ====================  ==============================================  ==========================
+   register              event in cycle t                                read by
+   ====================  ==============================================  ==========================
+   ``finished``          the last coefficient of a set is transferred    sequencer, solver status
+   ``waiting``           cycle t is a wait cycle                         arbiter's stall count
+   ``abandon_recorded``  the set of type J is abandoned and its last     ABANDONED
+                         coefficient is not transferred
+   ====================  ==============================================  ==========================
+
+Each reader corrects its own state with the registered event in cycle t + 1,
+so every pin and register keeps the cycle that it had when ``coef_ready``
+reached it directly. The sequencer holds its output state one cycle longer in
+``state_held`` and presents ``IDLE`` while ``finished`` is set. The solver's
+busy and output-started status falls and its done pulse rises in cycle t + 1
+from ``finished``. ABANDONED reads the held bits ORed with
+``abandon_recorded``, so it reads 1 from cycle t + 1, and a clearing write that
+acts at the edge ending cycle t + 1 clears it. ``finished`` runs on the
+solver's gated clock, which runs until the sequencer has taken it. The other
+two run on the free core clock, because the solver's clock may stop in the
+cycle after an abandon.
+
 
 Number formats and rounding
 ===========================
@@ -604,13 +638,21 @@ Clocks, resets and modes
    ============  ============  =====================================  ==========
    clock         port          functional mode                        shift mode
    ============  ============  =====================================  ==========
-   core          ``core_clk``  909 ps (1.1 GHz)                       10 ns
+   core          ``core_clk``  909 ps (1.1 GHz) or 800 ps (1.25 GHz)  10 ns
    register      ``reg_clk``   5 ns (200 MHz), asynchronous to core   10 ns
    ============  ============  =====================================  ==========
 
-Setup uncertainty is 3% of each period (27.3 ps, 150 ps and 300 ps) and hold
-uncertainty is 8 ps. Timing carries 5% OCV. Setup is met at SS (0.63 V,
-100 C), and hold at SS and FF.
+Setup uncertainty is 3% of each period (27.3 ps or 24.0 ps on ``core_clk``,
+150 ps and 300 ps) and hold uncertainty is 8 ps. Timing carries 5% OCV. Setup
+is met at SS (0.63 V, 100 C), and hold at SS and FF. The constraints take the
+core period of the grade in ps (``CORE_PERIOD_PS``) and derive the core setup
+uncertainty, the test port budgets and the crossing bounds from it, so the two
+grades share one set of constraint files.
+
+Clock paths may have at most 85 ps of transition at any pin of the trees, in
+both modes and at every corner (``set_max_transition -clock_path``). The tree
+of release 1.1 met this bound at SS (84.1 ps worst), and the tree is built to
+meet it at SS.
 
 Resets
 ------
@@ -666,9 +708,9 @@ the read and write enables of the bank port. These gates take the access
 enables that the macro pins also see, with ``test_mode`` already masked in.
 A macro clock pin therefore rises at the ``core_clk`` edge that ends a cycle
 in which its enable is 1, and at no other edge. The SRAM gates are
-larger than the unit gates, because each drives a 25 fF pin: ``ICGx3`` at a
-capture RAM, and ``ICGx5`` at a bank, whose gates stand about 20 um from their
-pins. Their reset input and test
+larger than the unit gates, because each drives a 25 fF pin: every one is an
+``ICGx5`` (release 1.2 had ``ICGx3`` at the capture RAMs, whose output edge
+reached 108.3 ps at SS). Their reset input and test
 enable are tied low, since no flip-flop sits behind them, so they are the
 only gates that ``scan_en`` does not open. The RAMs see no edge while the
 synchronous reset holds their enables low, and none in test mode. The first
@@ -702,7 +744,7 @@ Modes
    ===================  ====================================  =========================================
    ``test_mode``        0                                     1
    ``scan_en``          0                                     1
-   clocks               909 ps and 5 ns                       10 ns on both
+   clocks               909 or 800 ps, and 5 ns               10 ns on both
    reset synchronizers  in use                                bypassed, reset is the inverted port
    clock gates          by enable and reset                   open through the test enable
    RAM enables          by the design                         held low
@@ -731,6 +773,14 @@ gates the SRAM clocks, because the workload's power report showed the ungated
 SRAM clock pins as the largest share of the block's power. It is a new
 implementation from synthesis on the same outline and pins. Commit 382ad91
 rebuilds releases 1.0 and 1.1.
+
+Release 1.3 adds the 1.25 GHz grade and changes the coefficient port,
+because at 800 ps the path from ``coef_ready`` through the sequencer's
+next-state logic missed by 28.8 ps in the 1.2 layout (runs/grade-1250.rst).
+``coef_ready`` now drives only registers of the port, which stands beside the
+east pins, and the rest of the core takes a transfer from registered copies
+with every pin and register cycle unchanged (section Coefficient port). Both
+grades are implemented from this RTL. Commit fcd69be rebuilds release 1.2.
 
 Outline
 -------
@@ -931,9 +981,11 @@ channel beside the pin. A bank's pins face a channel without rows, so its
 two gates stand together in the first row north of the bank row. After the
 tree is built, each of these gates is fed from the net of the ungated tree
 that drives the register leaf nearest to it, so the macro is clocked at the
-depth of the registers without loading a leaf with its 25 fF pin. No clock
-gate lies between ``core_clk`` and an SRAM gate, and the two gates of a bank
-are fed from one net.
+depth of the registers without loading a leaf with its 25 fF pin. Each gate
+is fed through a ``BUFx4`` of its own placed beside that leaf's buffer, and
+the driver of the feeding net takes the root's ``BUFx16f``, so the extra loads
+keep the net under the clock-path limit. No clock gate lies between
+``core_clk`` and an SRAM gate.
 
 
 Budgets
@@ -944,16 +996,18 @@ Budgets
    ==============================  ==============================================================
    item                            figure
    ==============================  ==============================================================
-   core period                     909 ps, less 27.3 ps setup uncertainty and a 5% derate on
-                                   each path
+   core period                     909 ps, less 27.3 ps setup uncertainty, or 800 ps, less
+                                   24.0 ps, and a 5% derate on each path
    west edge ports                 320 ps outside the block each way, which leaves about 560 ps
-                                   inside for a registered port
-   ``coef_ready``                  410 ps outside, which leaves about 470 ps from the pin to
-                                   the enable of the coefficient output registers
+                                   (450 ps at 800 ps) inside for a registered port
+   ``coef_ready``                  410 ps outside, which leaves about 470 ps (365 ps at
+                                   800 ps) from the pin to the registers of the coefficient port
    other east edge ports           410 ps outside
    register port                   2.0 ns outside each way, in a 5 ns period
    scan and test ports             30% of the period each way
    crossings                       every ``set_max_delay`` at most one core period, 0.909 ns
+                                   or 0.800 ns
+   clock paths                     at most 85 ps of transition at every pin of the trees
    expected worst paths            crossbar cycles 2 and 3 across the bank row, the lane
                                    multipliers behind the operand registers, the order-7 term
                                    product, the FMA's partial products and add, and the bank
@@ -974,11 +1028,10 @@ Budgets
 Every port but ``coef_ready`` is registered at the edge, and port budgets count
 from the mean clock arrival at the port registers. ``coef_ready`` is the
 exception because a registered ready makes the port repeat or lose
-coefficients. It drives the load enable of the coefficient output registers
-directly, so its path must fit the 470 ps inside the block. The path from the
-``coef_ready`` pin through the abandon logic to the ABANDONED flip-flops has
-the same 470 ps as the path to the coefficient register enables, and is timed
-by the sign-off like every other path.
+coefficients. It drives only the registers of the coefficient port, which
+stand beside the east pins, so its paths are short and fit the 365 ps of the
+1.25 GHz grade. Up to release 1.2 it also reached the sequencer's state and,
+through the abandon logic, the ABANDONED flip-flops across the block.
 
 The SRAMs have only a typical model, so every timing figure through them is
 an estimate. The static drop counts each SRAM at a fixed 4 mW instead of its
@@ -1115,10 +1168,15 @@ is a probe, run outside CI with
    seed 2   commit a0c59dc                     25 of 30     20 of 20
    default  commit d0453fe (release 1.2)       27 of 30     18 of 20
    seed 2   commit d0453fe (release 1.2)       25 of 30     20 of 20
+   default  commit e581bd8 (release 1.3)       27 of 30     18 of 20
    =======  =================================  ===========  =============
 
-The line numbers below are those of release 1.2, whose default and seed 2
-draws have the same survivors as those of release 1.1. No mutant of that draw leaves an SRAM
+The line numbers below are those of release 1.3. Its default draw has the
+same five survivors as those of releases 1.1 and 1.2, with the error column at
+``solver.v:603`` (``solver.v:584`` in 1.2) and the register-port bank request
+at ``reg_file.v:273`` (``reg_file.v:267``). The coefficient port's new
+registers and their corrections drew no survivor. The seed 2 draw was last run
+on release 1.2. No mutant of that draw leaves an SRAM
 clock running: the two that fall on the SRAM gates (a bank's write clock stuck
 at 0 and a read gate's enable inverted) are caught by the numeric run. A
 mutant that only leaves an SRAM clock running would change nothing at the
@@ -1142,9 +1200,9 @@ are equivalent at the ports and two cannot be reached.
             an idle cycle instead of after a read
    both     ``solver_words.v:28``, write enable of word 30    equivalent
             (default) or word 37 (seed 2) stuck at 1
-   default  ``solver.v:584``, error column loaded in every    equivalent
+   default  ``solver.v:603``, error column loaded in every    equivalent
             cycle
-   default  ``reg_file.v:267``, register-port bank request    equivalent
+   default  ``reg_file.v:273``, register-port bank request    equivalent
             without its core reset
    seed 2   ``capture_ram.v:42``, RAM 2 wrapper also loads    equivalent
             after a write

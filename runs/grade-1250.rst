@@ -77,11 +77,12 @@ This is the one RTL change of 1.3; it adds no cycle in the windows that the arch
 goes through the coefficient port. The bench of the locked testbench passes on it with the same
 figures (``bench_set_cycles`` 42,731).
 
-SLVT: the limit is 32% of the cells. The plan gives synthesis and repair the whole budget with
-no unit over 20%: the lanes (bank read to write data, through the SRAM read paths), the basis
-generator and the solver's FMA (normalize and round) are where it goes, and the forecast of the
-requirements, that the FMA and the SRAM read paths compete for it, is watched in the share by
-unit of each run.
+SLVT: the limit is 32% of the block's placed cells, tap cells, tree and hold buffers included.
+The plan lets synthesis and repair choose SLVT cells, and caps each unit at 20% of its own
+cells: the lanes (bank read to write data, through the SRAM read paths), the basis generator
+and the solver's FMA (normalize and round) are where they go. The forecast of the requirements,
+that the FMA and the SRAM read paths compete for the budget, is watched in the share by unit of
+each run.
 
 Clock slew: 1.2's worst clock-path transition was 108.3 ps at SS at the ICGx3 of capture RAM
 2. Both grades' constraints now limit clock paths to 85 ps (``set_max_transition
@@ -90,6 +91,50 @@ ICGx5, and the clock report fails on any pin of the tree over the limit, at each
 mode.
 
 IR drop: at 1.25 GHz the Liberty power of 1.2 (51.6 mW) scales to 58.6 mW and the SRAMs stay
-at 40 mW in the drop analysis, 98.6 mW against 91.6 mW. Scaling the drop of run 26 by that
-ratio gives at most 2.22% on VDD and 2.69% on VSS against 3%, an upper bound since the drop at
-the banks is mostly the SRAMs' fixed share. The grid is therefore kept as it is.
+at 40 mW in the drop analysis, 98.6 mW against 91.6 mW (the locked limits' comment gives
+98.7 mW). A static drop is linear in the currents, so scaling the drop of run 26 by the cell
+power's ratio (1.136) bounds it: 2.34% on VDD and 2.84% on VSS against 3%. At the power goal
+of 103 mW, with 63.0 mW of cell power, the same bound reaches 3.05% on VSS, so the grid is kept
+as it is and the drop of the first layout is read before its power is spent further.
+
+Run 28: the first layouts of both grades
+========================================
+
+Both grades were built from commit 84ca7aa side by side at four threads (seven in routing).
+Synthesis with the 800 ps constraints gave 43,505 cells, 4.2% of them SLVT (the solver 5.9%,
+the lanes 4.0 to 4.9%, the basis generator 4.8%), and its estimate missed 800 ps by 9 ps. At
+detailed placement, with ideal clocks, the 1250 grade had +10.3 ps; after the tree and its
+repair +40.9 ps, and at global route +29.4 ps with a single track over capacity on one M2
+gcell edge, which detailed routing cleared.
+
+Three trees came before this one. Hung on their feed nets directly, the SRAM gates slowed
+those nets to 97 ps at SS, over the new 85 ps limit. A buffer of its own for each gate, beside
+its leaf's buffer, left 88 to 94 ps on the feed nets, which a root-sized driver brought to
+87 ps. The tree's slew aim, lowered from 75 to 70 ps, then left no clock pin over 85 ps at
+global route in either grade.
+
+.. table:: Run 28, 1250 grade, whole sign-off and own steps (commit 84ca7aa)
+
+   ==============================  =====================  =====================
+   figure                          1.2 (run 26, 909 ps)   1250 grade (800 ps)
+   ==============================  =====================  =====================
+   verdict                         SIGNOFF PASS           SIGNOFF PASS, 28 checks
+   setup, func SS                  +49.3 ps               +26.7 ps
+   setup, shift SS                 +173.0 ps              +183.7 ps
+   hold, FF                        +8.3 ps                +8.5 ps
+   trunk timing, func              +48.0 / +8.0 ps        +26.1 / +8.2 ps
+   trunk timing, shift             +156.5 / +11.8 ps      +176.8 / +10.8 ps
+   power on the workload           91.6 mW                99.1 mW (limit 103)
+   static IR drop, worst rail      2.50%                  2.68%
+   worst clock slew, SS / FF       108.3 / 51.1 ps        73.8 / 46.6 ps
+   SLVT share, final netlist       1.07%                  8.47%
+   placed cells                    52,949                 54,808
+   ==============================  =====================  =====================
+
+Sign-off's worst setup path ran from a bank read register of lane 0 (``read_data[0]``) to
+``bank_write_data[13]``, and two hold buffers (``hold12083``, ``hold12846``, 56 ps at SS)
+stood on it, ahead of the inverter that feeds both the lane's adder and the solver's read
+buffers. Only the read buffers needed them: at FF their hold slack was +35.2 ps with the
+buffers, while the lane's own endpoints had +92 ps and more. On sign-off's parasitics 101
+endpoints lay within 60 ps of failing setup, and 7 hold buffers stood on their worst paths,
+all in the lanes.
