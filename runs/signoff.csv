@@ -1,18 +1,35 @@
 name,figure,value
 quarto_ace,bench_lanes,6
 quarto_ace,bench_set_cycles,42731
-quarto_ace,cell_area_um2,8196.41
+quarto_ace,cell_area_um2,8137.83
 quarto_ace,core_area_um2,23950.3
 quarto_ace,die_area_um2,23950.3
-quarto_ace,excepted_endpoints,1996
+quarto_ace,excepted_endpoints,2002
 quarto_ace,exceptions,20
-quarto_ace,hold_slack_ns,0.00834
+quarto_ace,hold_slack_ns,0.009319
 quarto_ace,lanes,6
 quarto_ace,max_delays_ns,0.909
 quarto_ace,period_ns,0.909
-quarto_ace,power_mw,91.633
+quarto_ace,power_mw,91.6801
 quarto_ace,set_overhead_cycles,2795
-quarto_ace,setup_slack_ns,0.049343
-quarto_ace,synth_cells,42670
-quarto_ace,timed_endpoints,37536
-quarto_ace,wire_length_um,386782
+quarto_ace,setup_slack_ns,0.032111
+quarto_ace,synth_cells,42103
+quarto_ace,timed_endpoints,37548
+quarto_ace,wire_length_um,399464
+quarto_ace_1250,bench_lanes,6
+quarto_ace_1250,bench_set_cycles,42731
+quarto_ace_1250,cell_area_um2,8303.67
+quarto_ace_1250,core_area_um2,23950.3
+quarto_ace_1250,die_area_um2,23950.3
+quarto_ace_1250,excepted_endpoints,2002
+quarto_ace_1250,exceptions,20
+quarto_ace_1250,hold_slack_ns,0.008534
+quarto_ace_1250,lanes,6
+quarto_ace_1250,max_delays_ns,0.8
+quarto_ace_1250,period_ns,0.8
+quarto_ace_1250,power_mw,99.1333
+quarto_ace_1250,set_overhead_cycles,2795
+quarto_ace_1250,setup_slack_ns,0.033586
+quarto_ace_1250,synth_cells,43505
+quarto_ace_1250,timed_endpoints,37548
+quarto_ace_1250,wire_length_um,392995
