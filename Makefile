@@ -396,7 +396,7 @@ ci:
 EXCERPT_RUN ?= the last whole sign-off run
 
 picture: $(BUILD)/final.def
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/routed.png PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_WIDTH=640 \
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/routed_$(NAME).png PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_WIDTH=640 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
 	    > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
@@ -407,7 +407,7 @@ power-split:
 	python3 scripts/power_split.py $(POWER_REPORT)
 
 excerpt:
-	python3 scripts/signoff_excerpt.py build/signoff/$(NAME) "$(EXCERPT_RUN)" runs/signoff-excerpt.rst
+	python3 scripts/signoff_excerpt.py build/signoff/$(NAME) "$(EXCERPT_RUN)" runs/signoff-excerpt_$(NAME).rst
 
 clean:
 	rm -rf $(BUILD) build/signoff-early-$(NAME) build/signoff-early-ci-$(NAME) build/signoff-bench build/signoff-quick-$(NAME)

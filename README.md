@@ -7,91 +7,91 @@ accumulates the Gram matrix and the cross-correlation in six complex multiply-ac
 and solves the regularized normal equations with one binary32 fused multiply-add (Cholesky and
 both substitutions). The 20 coefficients leave on a valid/ready bus to the DPD actuator or the
 PIM canceller. Every result is bit-exact against the reference model in `model/`. The block is
-hardened flat in ASAP7 as the macro `quarto_ace` for 1.1 GHz at the slow corner, with four
-256x64 capture RAMs and six 128x64 register-file banks.
+hardened flat in ASAP7, with four 256x64 capture RAMs and six 128x64 register-file banks, in two
+speed grades from one RTL, one testbench and one flow, on the same outline and pins: the macro
+`quarto_ace` for 1.1 GHz and `quarto_ace_1250` for 1.25 GHz at the slow corner.
 
-![routed block, M4 to M7](runs/routed.png)
+![routed 1250 grade, M4 to M7](runs/routed_quarto_ace_1250.png)
 
-The picture is the routed 1.2 block (run 26), drawn by `make picture` with the cells, the
-macros and the wires on M4 to M7: capture RAMs at the west edge, the six lane banks across the
-middle, the solver to the east. M7 holds only supply via landings between the reserved tracks,
-which are too narrow to show at this scale.
+The picture is the routed 1250 grade (run 29), drawn by `make picture GRADE=1250` with the
+cells, the macros and the wires on M4 to M7: capture RAMs at the west edge, the six lane banks
+across the middle, the solver to the east. M7 holds only supply via landings between the
+reserved tracks, which are too narrow to show at this scale.
 
 ## Targets and results
 
-The current release is 1.2 (`doc/release-1.2.rst`): a new implementation of release 1.1 from
-synthesis, on the same outline and pins, with every SRAM clock gated to the cycles that access
-it. It is signed off: `make signoff` on a clean checkout of commit fcd69be with an empty
-build folder (run 26 in `runs/index.rst`) ended SIGNOFF PASS with the release bars and passed
-every own step. Worst paths and IR drop lines are in `runs/signoff-excerpt.rst`, and the power
-runs in `runs/power-1.2.rst`. Releases 1.0 and 1.1 are rebuilt and signed off by `make signoff`
-on a clean checkout of commit 382ad91 (`doc/release-1.1.rst`). The commits after fcd69be change
-checks and documents only: the flow check of the placed design, which CI runs, and the shared
-steps of the simulation checks, which passed again on the identical layout of run 25.
+The current release is 1.3 (`doc/release-1.3.rst`): the 1.25 GHz grade beside the 1.1 GHz
+one, and a change of the coefficient port that keeps `coef_ready` beside the east pins with
+every pin and register cycle of 1.2. Both grades were built from commit 8cca7f0 and signed off
+side by side with the record flag (run 29 in `runs/index.rst`): SIGNOFF PASS for each, and
+every own step passed on both layouts. The closure is recorded in `runs/grade-1250.rst`, the
+worst paths and IR drop lines in `runs/signoff-excerpt_quarto_ace_1250.rst` and
+`runs/signoff-excerpt_quarto_ace.rst`. Release 1.2 is rebuilt by `make signoff` on a clean
+checkout of commit fcd69be, and releases 1.0 and 1.1 on one of commit 382ad91.
 
-| target | limit | 1.1 (run 19) | 1.2 (run 26) | status |
-|---|---|---|---|---|
-| bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 15 of 15 bench items, gate-level 22 of 22 | 15 of 15 bench items, gate-level 22 of 22 | met |
-| lanes | 4 to 6 | 6 | 6 | met |
-| interval between coefficient sets | 1,024 x 39 + 9,000 = 48,936 cycles | 42,731 cycles | 42,731 cycles | met |
-| power on the workload, SRAMs at 4 mW each | at most 95 mW | 109.6 mW | 91.6 mW (estimate) | met |
-| core clock setup at SS with 5% OCV, both modes | 909 ps, 27.3 ps uncertainty | +22.4 ps (func), shift +181.2 ps | +49.3 ps (func), shift +173.0 ps | met |
-| hold at SS and FF | 8 ps uncertainty | +5.8 ps (FF, capture RAM write data, estimate) | +8.3 ps (FF, capture RAM 1 input, estimate) | met |
-| port budgets, port register skew | from the mean clock arrival, within 5% of the period or 30 ps | 9.4 ps skew at SS | 22.4 ps skew | met |
-| setup and hold with the SoC's trunk on every reserved M7 track | 0 ps, func and shift | func +20.4 / +4.4 ps, shift +173.9 / +10.4 ps | func +48.0 / +8.0 ps, shift +156.5 / +11.8 ps | met (own check, `make trunk-timing`) |
-| modes and scan | func and shift, full scan | 12 chains, chain 7 827 | 12 chains, longest 826, all 9,172 flip-flops on chains | met (own check, scan shift) |
-| SRAM clocks | an edge only in a cycle that accesses the macro | every pin in every cycle | 16 of 16 pins, edges equal to enabled cycles | met (own check, `make macro-clock`) |
-| outline and pins | 1.5:1 at 46% starting utilization; pins as in 1.1 | 189.54 x 126.36 um, 53.0% placed | the same outline, 53.3% placed; LEF equal to 1.1's | met |
-| routing layers, reserved M7 tracks | signals M1 to M7, every third M7 track free | M2 to M6, 0 shapes on the reserved tracks | the same | met |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty within 1.9 ps of the block | Liberty within 2.6 ps of the block; LEF equal to 1.1, SDC but for the reference register | met (own check, `make view-timing`) |
-| SLVT share | at most 32% of cells | 0.79% | 1.07% | met |
-| static IR drop, SRAMs at 4 mW | at most 3% per rail | VDD 2.27%, VSS 2.73% (estimate) | VDD 2.06%, VSS 2.50% (estimate) | met |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS passes | the same | met |
-| placed cells | about 53,000 (estimate) | 52,629 | 52,949 | met |
-| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 98.8%, 98.5% | 27 of 30, 18 of 20; 98.8%, 98.5% | met |
-| sign-off | SIGNOFF PASS | PASS with `--release`, 30 checks | PASS with `--release`, 28 checks, 11 of 11 own steps | signed off |
+| target | limit (1100 / 1250) | 1.2 (run 26) | 1100 grade (run 29) | 1250 grade (run 29) | status |
+|---|---|---|---|---|---|
+| bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | met |
+| pins and registers as in 1.2 | every cycle | | lockstep with 1.2 in 11 of 11 runs at 909 ps | lockstep with 1.2 in 11 of 11 runs at 800 ps | met (own check, `make lockstep`) |
+| interval between coefficient sets | 48,936 cycles | 42,731 cycles | 42,731 cycles | 42,731 cycles | met |
+| power on the workload, SRAMs at 4 mW each | 95 / 103 mW | 91.6 mW | 91.7 mW (estimate) | 99.1 mW (estimate) | met |
+| core clock setup at SS with 5% OCV | 909 / 800 ps, 3% uncertainty | +49.3 ps, shift +173.0 ps | +32.1 ps, shift +226.6 ps | +33.6 ps, shift +184.4 ps | met |
+| hold at SS and FF | 8 ps uncertainty | +8.3 ps (FF) | +9.3 ps (FF) | +8.5 ps (FF) | met |
+| port budgets, port register skew | absolute budgets; skew within 5% or 30 ps | 22.4 ps skew | 10.4 ps skew | 7.0 ps skew | met |
+| setup and hold with the SoC's trunk on every reserved M7 track | 0 ps, func and shift | func +48.0 / +8.0 ps, shift +156.5 / +11.8 ps | func +31.3 / +7.1 ps, shift +222.3 / +10.2 ps | func +35.0 / +8.2 ps, shift +177.4 / +10.8 ps | met (own check, `make trunk-timing`) |
+| clock-path transition | 85 ps at every pin of the trees | 108.3 ps (no limit set) | 74.1 ps at SS, 45.0 ps at FF | 73.8 ps at SS, 46.6 ps at FF | met (own check, `make clock-report`) |
+| modes and scan | func and shift, full scan | 12 chains | 12 chains | 12 chains | met (own check, scan shift) |
+| SRAM clocks | an edge only in a cycle that accesses the macro | 16 of 16 pins | 16 of 16 pins | 16 of 16 pins | met (own check, `make macro-clock`) |
+| outline and pins | as in 1.2 | 189.54 x 126.36 um | LEF equal to 1.2's | LEF equal to 1.2's | met (`make lef-compare`) |
+| routing layers, reserved M7 tracks | signals M1 to M7, every third M7 track free | 0 shapes on the reserved tracks | the same | the same | met |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty within 2.6 ps of the block | Liberty within 3.0 ps of the block | Liberty within 2.2 ps of the block | met (own check, `make view-timing`) |
+| SLVT share | at most 32% of cells | 1.07% | 4.43% | 8.47% | met |
+| static IR drop, SRAMs at 4 mW | at most 3% per rail | VDD 2.06%, VSS 2.50% | VDD 2.06%, VSS 2.50% (estimate) | VDD 2.22%, VSS 2.68% (estimate) | met |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers | the same | the same | met |
+| placed cells | about 53,000 (estimate) | 52,949 | 52,912 | 54,808 | met |
+| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 98.8%, 98.5% | 27 of 30, 18 of 20; 98.8%, 98.5% | the same RTL and draw | met |
+| sign-off | SIGNOFF PASS | PASS with `--release` | PASS (run 29, record) | PASS (run 29, record) | signed off at the release run |
+
+Power by part (mW, run 29): SRAMs at 4 mW 40.00 and 40.00; lane banks (Liberty) 30.88 and
+34.91; flip-flops 8.69 and 9.93; other cells 7.76 and 9.27; clock buffers 3.37 and 3.98;
+capture RAMs (Liberty) 0.65 and 0.66; clock gates 0.34 and 0.38; total 91.68 and 99.13, for
+the 1100 and the 1250 grade.
 
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the reference model and its vectors, the
-full RTL at six lanes with the release 1.1 change and the SRAM clock gates of 1.2, the
-testbench with coverage and mutants, constraints for both modes, the flow from synthesis to
-GDS with its timing ECO stage, the hand-off views with their checks, the integration notes
-(`doc/integration.rst`) and the release notes of 1.0, 1.1 and 1.2. The pending list is empty.
+full RTL at six lanes with the coefficient port of 1.3, the testbench with coverage and
+mutants, constraints for both modes and both grades, the flow from synthesis to GDS with its
+routed ECO stage, the hand-off views with their checks, the integration notes
+(`doc/integration.rst`) and the release notes of 1.0 to 1.3. The pending list is empty, and
+no locked limit was found misstated (the comment of the 1250 power goal gives 98.7 mW where
+its arithmetic gives 98.6 mW; the bound of 103 mW stands).
 
 Known weaknesses:
 
-- Hold is thin: +8.3 ps at FF in the block, on a capture RAM input whose view is typical
-  only, and +8.0 ps with a switching wire on every reserved M7 track.
+- Hold is thin: +8.5 ps at FF in the 1250 grade (a scan link in the FMA) and +9.3 ps in the
+  1100 grade (write data of capture RAM 3, an estimate on its typical-only view), and +7.1 ps
+  in the 1100 grade with a switching wire on every reserved M7 track.
+- Two hold buffers of the 1250 grade still stand on paths within 60 ps of failing setup,
+  where the loads behind them need the delay (`runs/grade-1250.rst`).
 - One mutant survives the bench: the FMA's Inf - Inf case, which needs an overflow in a
-  substitution of a solve that passes every pivot check. No vector or search reached it, and
-  no argument excludes it (the specification's verification section). The other survivors are
-  argued equivalent or unreachable there. A probe draw with seed 2 catches 25 of 30, under the
-  bar of 26, because its five survivors cannot be shown at the ports.
+  substitution of a solve that passes every pivot check (the specification's verification
+  section). A probe draw with seed 2 catches 25 of 30, under the bar of 26, because its five
+  survivors cannot be shown at the ports.
 - A mutant that only leaves an SRAM clock running changes nothing at the ports, so the bench
-  cannot catch it. The SRAM clock edge count of `make signoff` does; no mutant of either draw
-  falls there.
-- The setup arc of `coef_ready` in the SS view came out 5.1 ps over the block in the layout of
-  run 24, beyond the 5 ps that the view check allows, and within it in run 26. The view reads
-  that arc about 1.7% of its data path slow; the cause was not found. It is pessimistic for
-  the chip.
-- The clock-to-output arcs of the east outputs grew by up to 49 ps at SS against 1.1, because
-  each coefficient output register drives its pin through one inverter; every output keeps
-  over 300 ps of its budget. The integration notes list every arc that moved by more than
-  5 ps.
-- The worst clock tree slew is 108.3 ps at SS and 51.1 ps at FF (84.1 and 62.1 ps in 1.1), at
-  the output of the ICGx3 of capture RAM 2, which drives its 25 fF pin. The constraints set no
-  clock slew limit, and sign-off's clock check passes. The clock report gives the insertion
-  delay of only one of the two clock pins of each bank.
-- The bench took 52.7 s of simulation over all runs, over the 40 s guidance. Sign-off notes it
-  and judges no time.
+  cannot catch it. The SRAM clock edge count of `make signoff` does.
+- The lockstep check compares the 1.3 RTL with that of 1.2 only in the cases the bench drives
+  (21 sets and 7 abandon cycles over the 11 runs), and on the RTL, not on the netlists.
+- The sign-off bench runs at 909 ps in both grades; the 1250 grade's workload for power runs
+  at 800 ps, and the lockstep runs every bench run at 800 ps on the RTL.
+- The clock report gives the insertion delay of only one of the two clock pins of each bank.
+- The bench took about 50 s of simulation over all runs, over the 40 s guidance.
 
 Not checked, with the reason:
 
 - Crosstalk glitch noise. The timer has no noise analysis.
-- Flat timing across a hierarchy does not apply. The block is flat, holds no hardened
-  partition, and is the only level of this project. The chip times its eight copies from the
-  Liberty views or from the netlist and SPEF.
+- Flat timing across a hierarchy does not apply. The block is flat and the only level of this
+  project; the chip times its copies from the Liberty views or from the netlist and SPEF.
 - Figures that involve the SRAMs, power included, rest on their typical-only views and are
   estimates. The GDS holds the SRAMs as empty cells, and DRC and LVS took them as black boxes.
 - The DRC deck ran on 50 of the die's 247 windows; LVS extracted no device, because the kit
@@ -104,25 +104,33 @@ The test command is
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the project's own
-checks (four-state reset check, scan shift, SRAM clock edge count, SLVT share, floorplan,
-track and LEF pin checks, each also shown to fail on its bad inputs in `tests/cases/`), the
-flow from synthesis through detailed placement, equivalence of the placed netlist against the
-RTL, and the early sign-off run on the placed DEF. It ends with a line counting passed and
-failed steps. `make` rebuilds every result from the committed files into `build/`; `make
-signoff` rebuilds the layout to GDS and the hand-off views, and runs the whole sign-off with
+It runs the bench, coverage and mutants through the sign-off command and the own checks' bad
+inputs in `tests/cases/` once, then for each speed grade side by side: the four-state reset
+check, the lockstep against the 1.2 RTL, the flow from synthesis through detailed placement
+with its floorplan, track and flow checks, scan shift, the SRAM clock edge count, the SLVT
+share, equivalence of the placed netlist against the RTL and the early sign-off run on the
+placed DEF. It ends with a line counting passed and failed steps.
+
+`make` rebuilds every result from the committed files into `build/`. `GRADE=1100` (the
+default, `quarto_ace`, 909 ps) or `GRADE=1250` (`quarto_ace_1250`, 800 ps) selects the grade,
+which builds into `build/quarto_ace` or `build/quarto_ace_1250`. `make signoff` builds both
+grades side by side to GDS and the hand-off views, and runs for each the whole sign-off with
 the release bars and the project's own checks on the routed layout (reserved tracks in the
 layout and in the LEF, trunk timing in both modes, interface timing of the Liberty views,
-four-state reset, scan shift, SRAM clock edge count, SLVT share, clock report, equivalence).
+four-state reset, scan shift, SRAM clock edge count, SLVT share, clock report with the
+clock-path limit, lockstep, equivalence), with a log for each grade in `build/`, and then
+compares the pins of the two LEFs. `make signoff-1250` does one grade.
 `make lef-compare LEF_REFERENCE=...` and `make view-arcs-change VIEW_REFERENCE=...` compare
 the LEF and the view arcs with an earlier release, `make power-split` splits the workload's
-power by part, unit and cell, and `make picture` and `make excerpt` renew the picture and the
-report excerpts in `runs/` from the last whole sign-off.
+power by part, unit and cell, `scripts/period_forecast.tcl` times a routed layout at another
+period, and `make picture` and `make excerpt` renew the picture and the report excerpts in
+`runs/` from the last whole sign-off.
 
 The project needs the installed sign-off command `signoff` (it judges every result; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools
 named in `tools/README.rst`, OpenROAD for pictures and Verilator. Everything that names those
-four tools lives in `tools/`.
+four tools lives in `tools/`. The two whole sign-off runs side by side took about 38 GB of
+memory at their peak (run 29).
 
 ## Layout of the repository
 
@@ -136,6 +144,6 @@ four tools lives in `tools/`.
 | `constraints/` | one SDC per mode, and the flow's |
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks and the picture script |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of both grades and their locked limits |
 | `tools/` | the tool layer: make include, synthesis script, hooks, log excerpts |
 | `runs/` | the run table and the records of the runs that decided something |
