@@ -1169,14 +1169,14 @@ is a probe, run outside CI with
    default  commit d0453fe (release 1.2)       27 of 30     18 of 20
    seed 2   commit d0453fe (release 1.2)       25 of 30     20 of 20
    default  commit e581bd8 (release 1.3)       27 of 30     18 of 20
+   seed 2   commit e581bd8 (release 1.3)       25 of 30     20 of 20
    =======  =================================  ===========  =============
 
-The line numbers below are those of release 1.3. Its default draw has the
-same five survivors as those of releases 1.1 and 1.2, with the error column at
+The line numbers below are those of release 1.3. Both its draws have the
+same survivors as those of releases 1.1 and 1.2, with the error column at
 ``solver.v:603`` (``solver.v:584`` in 1.2) and the register-port bank request
 at ``reg_file.v:273`` (``reg_file.v:267``). The coefficient port's new
-registers and their corrections drew no survivor. The seed 2 draw was last run
-on release 1.2. No mutant of that draw leaves an SRAM
+registers and their corrections drew no survivor. No mutant of that draw leaves an SRAM
 clock running: the two that fall on the SRAM gates (a bank's write clock stuck
 at 0 and a read gate's enable inverted) are caught by the numeric run. A
 mutant that only leaves an SRAM clock running would change nothing at the

@@ -138,3 +138,79 @@ buffers. Only the read buffers needed them: at FF their hold slack was +35.2 ps 
 buffers, while the lane's own endpoints had +92 ps and more. On sign-off's parasitics 101
 endpoints lay within 60 ps of failing setup, and 7 hold buffers stood on their worst paths,
 all in the lanes.
+
+Run 29: hold buffers off the critical paths, both grades signed off
+===================================================================
+
+The ECO stage now feeds from ahead of a chain of hold buffers every load that does not need
+its delay, where the chain stands on a path within 80 ps of failing setup in the flow's
+extraction (about 16 ps more than sign-off's). In the 1250 layout it found 10 such buffers,
+moved 3 loads and copied 2 gates, among them the inverter behind ``read_data[0]`` of lane 0,
+and routed 20 nets again; the 1100 layout had none and is left as routed. Both grades were then
+signed off side by side with the record flag, from the layouts of commit 8cca7f0 (the runs
+took about 38 GB of memory together), and every own step passed on both layouts.
+
+.. table:: Run 29 against release 1.2 (run 26)
+
+   ========================================  =================  =================  =================
+   figure                                    1.2 (909 ps)       1100 grade         1250 grade
+   ========================================  =================  =================  =================
+   verdict                                   SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS
+   setup WNS, func SS                        +49.3 ps           +32.1 ps           +33.6 ps
+   setup WNS, shift SS                       +173.0 ps          +226.6 ps          +184.4 ps
+   hold WNS, FF                              +8.3 ps            +9.3 ps            +8.5 ps
+   trunk timing, func setup / hold           +48.0 / +8.0 ps    +31.3 / +7.1 ps    +35.0 / +8.2 ps
+   trunk timing, shift setup / hold          +156.5 / +11.8 ps  +222.3 / +10.2 ps  +177.4 / +10.8 ps
+   ``coef_ready`` setup, block               +75.1 ps (run 25)  +153.0 ps          +72.8 ps
+   power on the workload (estimate)          91.6 mW            91.7 mW            99.1 mW
+   IR drop VDD / VSS (estimate)              2.06% / 2.50%      2.06% / 2.50%      2.22% / 2.68%
+   SLVT share, synthesis / final             -- / 1.07%         1.98% / 4.43%      4.21% / 8.47%
+   worst clock-path slew, SS / FF            108.3 / 51.1 ps    74.1 / 45.0 ps     73.8 / 46.6 ps
+   Liberty views against the block           2.6 ps             3.0 ps             2.2 ps
+   hold buffers in the netlist               7,569              7,970              8,556
+   hold buffers on paths under 60 ps         --                 0                  2
+   placed cells, utilization                 52,949, 53.3%      52,912, 53.1%      54,808, 53.8%
+   ========================================  =================  =================  =================
+
+Hold buffers on setup-critical paths are counted by ``scripts/period_forecast.tcl`` with
+sign-off's parasitics at SS (``CRITICAL_PS=60``): 87 endpoints of the 1250 grade lie within
+60 ps of failing setup and 2 hold buffers stand on their worst paths, against 7 in run 28; the
+1100 grade has 91 such endpoints and none. The two that remain feed loads that need their
+delay.
+
+The 1250 grade's worst setup path is now the basis generator's order-5 product
+(``power4[2]`` to ``order5_low_i[16]``, +33.6 ps), followed by the FMA's product
+(``b_0[14]`` to ``product_high_1[28]``, +36.1 ps). The new paths of the coefficient port
+keep +44.8 ps from ``finished`` (through the sequencer's corrected state to the solver's request
+data), and ``coef_ready`` +76.2 ps at SS. The 1100 grade's worst paths are the basis
+generator's order-7 and order-5 products (+32.1 ps); it is 17 ps below 1.2's because synthesis
+and the tree were built anew (the tree's slew aim is 70 ps), and meets its limit.
+
+.. table:: SLVT cells by unit, final netlists of run 29
+
+   ======================  ====================  ====================
+   unit                    1100 grade            1250 grade
+   ======================  ====================  ====================
+   lanes (6)               563 of 14,639, 3.8%   1,300 of 15,165, 8.6%
+   solver                  650 of 11,364, 5.7%   1,223 of 11,735, 10.4%
+   basis generator         224 of 7,229, 3.1%    480 of 7,528, 6.4%
+   crossbar                133 of 5,342, 2.5%    399 of 5,333, 7.5%
+   capture                 8 of 854, 0.9%        57 of 849, 6.7%
+   job arbiter             22 of 1,220, 1.8%     66 of 1,232, 5.4%
+   register port           40 of 211             78 of 210
+   repair buffers          646 of 2,098          948 of 2,136
+   ======================  ====================  ====================
+
+No unit comes near its 20% cap. The solver, whose FMA holds the normalize and round, takes the
+largest share in both grades, and the lanes, whose worst paths start at the bank read
+registers behind the SRAMs, the second. Every figure through an SRAM (the lanes' read paths,
+power, IR drop) rests on the macros' typical-only views and is an estimate.
+
+Power by part, mW: SRAMs at 4 mW 40.00 and 40.00; lane banks (Liberty) 30.88 and 34.91;
+flip-flops 8.69 and 9.93; other cells 7.76 and 9.27; clock buffers 3.37 and 3.98; capture RAMs
+(Liberty) 0.65 and 0.66; clock gates 0.34 and 0.38; for the 1100 and the 1250 grade. The 1250
+grade's Liberty power (59.1 mW) is 1.15 times the 1100 grade's (51.7 mW).
+
+The default mutant draw of the 1.3 RTL catches 27 of 30 and 18 of 20, and the seed 2 probe 25
+of 30, with the survivors of 1.2 in both. What was not run: a bench on the netlists at 800 ps
+(the lockstep runs at 800 ps on the RTL).

@@ -3,7 +3,8 @@ Runs
 ====
 
 Every run that decided something, in order. Slack is setup at the slow corner (SS, 0.63 V,
-100 C) with 5% derates and 27.3 ps uncertainty, against 909 ps. Before the clock tree the
+100 C) with 5% derates and 3% uncertainty, against 909 ps, or against 800 ps for the 1250
+grade of release 1.3. Before the clock tree the
 clocks are ideal and hold is not meaningful. Cells are the placed instances, tap cells
 included, macros excluded. Area is the core outline.
 
@@ -38,6 +39,10 @@ included, macros excluded. Area is the core outline.
    24   7dca091   6      1.2, reverted sign-off  +44.7     0         +8.4       0 gr        0      see power-1.2.rst
    25   d54a47c   6      1.2, whole sign-off     +49.3     0         +8.3       0 gr        0      52,949 cells, 53.3%
    26   fcd69be   6      1.2 release sign-off    +49.3     0         +8.3       0 gr        0      52,949 cells, 53.3%
+   27   84ca7aa   6      1.2 layout at 800 ps    -60.7     -13,667   --         --          --     see grade-1250.rst
+   28   84ca7aa   6      1250, whole sign-off    +26.7     0         +8.5       0 gr        0      54,808 cells, 53.8%
+   29   8cca7f0   6      1100, whole sign-off    +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
+   29   8cca7f0   6      1250, whole sign-off    +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -48,7 +53,10 @@ with the flow's own extraction. Runs 3 and 4 used the commit named with LANES se
 give the figures of the 1.1 layout; runs 17 to 19 signed off the 1.0 layout too, with the
 figures of run 14. Run 19 is the release run of 1.1. Runs 20 to 26 are release 1.2: runs 20 and 21 ran the
 sign-off's slack, electrical, clock, power and IR checks alone, run 22 the LEF comparison, run
-24 stopped after sign-off when its power came out higher, and run 26 is the release run.
+24 stopped after sign-off when its power came out higher, and run 26 is the release run. Runs 27 to 29 are release 1.3, with the 1.3 RTL from run 28 on: run 27 timed the
+1.2 layout at 800 ps in the timer alone (738 failing endpoints), run 28 built both grades and
+signed off the 1250 grade, and run 29, after the hold buffers were taken off the critical
+paths, signed off both grades side by side and recorded their figures.
 
 Records:
 
@@ -65,5 +73,10 @@ Records:
   layouts.
 - power-1.2.rst: runs 20 to 26, the SRAM clock gates and the other power changes of release
   1.2, the pins kept from 1.1, the view timing finding and the reverted attempt.
-- signoff-excerpt.rst: the worst paths and IR drop lines of the 1.2 layout in run 26.
+- grade-1250.rst: runs 27 to 29, the plan of the 1250 grade from the 1.2 layout timed at
+  800 ps, the change of the coefficient port, the clock trees within the clock-path limit,
+  the hold buffers taken off the critical paths, and the sign-off of both grades.
+- signoff-excerpt_quarto_ace.rst and signoff-excerpt_quarto_ace_1250.rst: the worst paths
+  and IR drop lines of the two grades in run 29.
+- signoff-excerpt-1.2.rst: those of the 1.2 layout in run 26.
 - signoff-excerpt-1.1.rst: those of the 1.1 layout in run 19.
