@@ -3,25 +3,30 @@ Quarto-ACE integration notes
 ============================
 
 Quarto-ACE is the DPD and PIM coefficient engine of one antenna path, hardened
-flat in ASAP7 as the macro ``quarto_ace``. The SoC places eight of them. Each
-takes sample pairs from the digital front end on its west edge, sends
-coefficient sets to the DPD actuator and the PIM canceller on its east edge,
-and is set up through a register port on its north edge. The ports, registers
-and protocols are given in the interface specification.
+flat in ASAP7. Release 1.3 comes in two speed grades, ``quarto_ace`` for a core
+clock of 1.1 GHz (909 ps) and ``quarto_ace_1250`` for 1.25 GHz (800 ps). Both
+are built from the same RTL, constraints and flow, on the same outline and with
+the same pins, and they behave the same at every port and register. The SoC
+places eight of them. Each takes sample pairs from the digital front end on its
+west edge, sends coefficient sets to the DPD actuator and the PIM canceller on
+its east edge, and is set up through a register port on its north edge. The
+ports, registers and protocols are given in the interface specification.
 
-These notes describe release 1.2. Their figures come from the layout of
-run 25 (commit d54a47c), its views and its whole sign-off run, unless a
-figure names another run. The release run, run 26 (commit fcd69be), rebuilt
-that layout from a clean checkout, and its final DEF is equal to run 25's byte
-for byte. Figures that involve the SRAM macros are estimates,
-because the kit has only typical views of them.
+These notes describe release 1.3 and call the grades by their clock, 1100 and
+1250. Their figures come from the layouts of run 29 (commit 8cca7f0), their
+views and the whole sign-off run of each grade, unless a figure names another
+run. Where the grades differ, the figures of both are given. Figures that
+involve the SRAM macros are estimates, because the kit has only typical views
+of them.
 
 
 Hand-off views
 ==============
 
-``make views`` builds every view from the final database of the layout flow.
-The files are written under ``build/quarto_ace/`` of the checkout.
+``make views`` builds every view of one grade from the final database of its
+layout flow. ``GRADE`` selects the grade, 1100 by default. The files of the
+1100 grade are written under ``build/quarto_ace/`` of the checkout and those
+of the 1250 grade under ``build/quarto_ace_1250/``, with the same file names.
 
 .. list-table:: Views
    :header-rows: 1
@@ -56,8 +61,20 @@ The files are written under ``build/quarto_ace/`` of the checkout.
      - the parasitics extracted from the routed layout
    * - SDC
      - ``views/quarto_ace_func.sdc``, ``views/quarto_ace_shift.sdc``
-     - the constraints of each mode as applied to the final netlist, with
-       propagated clocks
+     - the constraints of each mode at the grade's core period, as applied to
+       the final netlist, with propagated clocks
+
+The abstract LEFs of the two grades are equal byte for byte (``cmp``), and
+both are equal to the LEF of release 1.2 (run 26). ``make lef-compare`` with the 1.2 LEF as
+``LEF_REFERENCE`` reports "LEF PINS PASS: outline, pin order, direction, use,
+layers and shapes are identical" for all 227 pins, and ``make signoff``
+compares the LEF of the 1250 grade with that of the 1100 grade in the same
+way. At the pins either grade can therefore take the place of the other, or
+of 1.2.
+
+Both grades name the macro ``quarto_ace`` in every view, in the LEF, the
+Liberty cell, the netlist module, the SPEF and the GDS top cell. A chip netlist
+can therefore hold copies of one grade only.
 
 How the views are made
 ----------------------
@@ -185,40 +202,55 @@ north edge, and extracts the copy with coupling. Every coupling to a trunk
 wire is then doubled for late paths, as for a neighbour that switches the
 other way, and removed for early paths, as for one that switches with the
 victim. The functional mode is timed at SS and FF, and the shift mode for
-setup at SS and hold at FF.
+setup at SS and hold at FF. Each grade is timed at its own period.
 
-.. list-table:: Timing with the trunk, run 25 (commit d54a47c)
+.. list-table:: Timing with the trunk, run 29 (commit 8cca7f0)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 19 19 19 19
 
    * - check
-     - block as delivered
-     - with the trunk
+     - 1100, as delivered
+     - 1100, with the trunk
+     - 1250, as delivered
+     - 1250, with the trunk
    * - setup at SS
-     - +52.6 ps
-     - +48.0 ps
+     - +32.8 ps
+     - +31.3 ps
+     - +36.8 ps
+     - +35.0 ps
    * - setup at FF
-     - +262.3 ps
-     - +253.7 ps
+     - +298.4 ps
+     - +292.1 ps
+     - +200.8 ps
+     - +195.1 ps
    * - hold at SS
-     - +25.6 ps
-     - +22.9 ps
+     - +23.9 ps
+     - +22.5 ps
+     - +20.2 ps
+     - +17.6 ps
    * - hold at FF
-     - +9.6 ps
-     - +8.0 ps
+     - +9.3 ps
+     - +7.1 ps
+     - +9.5 ps
+     - +8.2 ps
    * - shift setup at SS
-     - +178.7 ps
-     - +156.5 ps
+     - +240.0 ps
+     - +222.3 ps
+     - +192.5 ps
+     - +177.4 ps
    * - shift hold at FF
-     - +12.3 ps
      - +11.8 ps
+     - +10.2 ps
+     - +11.0 ps
+     - +10.8 ps
 
-In that run 6,791 nets of the block couple to the trunk, with 1,247.8 fF in
-all, about 1.26 fF on each trunk wire. The abstract LEF does not carry this
-load, so the chip's own timing of the trunk must allow for it. The result
-holds for trunk wires of minimum width on the reserved tracks only. A wider
-trunk wire, or a chip wire on any other layer over the block, was not timed.
-What else the run leaves out is listed under Not checked.
+In the 1100 grade 6,921 nets of the block couple to the trunk, with 1,320.9 fF
+in all, about 1.34 fF on each trunk wire. In the 1250 grade 6,696 nets couple
+to it, with 1,279.2 fF, about 1.29 fF on each wire. The abstract LEF does not
+carry this load, so the chip's own timing of the trunk must allow for it. The
+result holds for trunk wires of minimum width on the reserved tracks only. A
+wider trunk wire, or a chip wire on any other layer over the block, was not
+timed. What else the run leaves out is listed under Not checked.
 
 
 Power
@@ -269,41 +301,59 @@ IR drop
 -------
 
 The block's limit is a static drop of 3% of the supply on each rail, measured
-from its M9 pins at TT with each SRAM counted at 4 mW. The whole sign-off of
-run 25 measured the following.
+from its M9 pins at TT with each SRAM counted at 4 mW. The whole sign-off run
+of each grade measured the following.
 
-.. list-table:: Static IR drop, run 25 (commit d54a47c)
+.. list-table:: Static IR drop, run 29 (commit 8cca7f0)
    :header-rows: 1
-   :widths: 10 14 14 42 20
+   :widths: 8 8 11 11 42 10
 
-   * - rail
+   * - grade
+     - rail
      - drop
      - of 0.70 V
      - worst point
      - limit
-   * - VDD
+   * - 1100
+     - VDD
      - 14.4 mV
      - 2.06%
      - bank of lane 1, at (101.044, 62.304) um
      - 3%
-   * - VSS
+   * - 1100
+     - VSS
      - 17.5 mV
      - 2.50%
      - bank of lane 0, at (86.044, 61.920) um
      - 3%
+   * - 1250
+     - VDD
+     - 15.5 mV
+     - 2.22%
+     - bank of lane 1, at (101.044, 62.304) um
+     - 3%
+   * - 1250
+     - VSS
+     - 18.8 mV
+     - 2.68%
+     - bank of lane 0, at (86.044, 61.920) um
+     - 3%
 
-The run holds every M9 pin at the ideal supply, so these figures are the
+The runs hold every M9 pin at the ideal supply, so these figures are the
 block's share alone. The drop of the chip grid down to the M9 pins of each copy
 adds to it. The chip budget should therefore reserve the full 3% per rail for
 the block and hold its own drop to the pins within the rest, because the
 measured figures rest on the SRAMs' estimated power. VSS keeps 0.50 points
-below the limit and VDD 0.94 points.
+below the limit in the 1100 grade and 0.32 points in the 1250 grade, and VDD
+0.94 and 0.78 points.
 
-The same sign-off run gives the block's power in the testbench's sustained
-workload at TT as 91.6 mW. The SRAMs' share is 71.5 mW, which is the 4 mW
-of each SRAM that the limits add (40 mW) and 31.5 mW from their typical
-Liberty views. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+The same sign-off runs give the block's power in the testbench's sustained
+workload at TT as 91.68 mW in the 1100 grade, with the core clock at 909 ps,
+and 99.13 mW in the 1250 grade, with the core clock at 800 ps. The SRAMs'
+share is 71.5 and 75.6 mW. Of that, 40 mW is the 4 mW of each SRAM that the
+limits add, and 31.5 and 35.6 mW come from their typical Liberty views. The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 
 Clocks and budgets
@@ -311,16 +361,16 @@ Clocks and budgets
 
 .. list-table:: Clocks
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 26 14 46
 
    * - clock
      - functional period
      - shift period
      - setup uncertainty
    * - ``core_clk``
-     - 909 ps
+     - 909 ps (1100), 800 ps (1250)
      - 10 ns
-     - 27.3 ps, 300 ps in shift
+     - 27.3 ps (1100), 24.0 ps (1250), 300 ps in shift
    * - ``reg_clk``
      - 5 ns, asynchronous
      - 10 ns
@@ -329,16 +379,22 @@ Clocks and budgets
 Setup is timed at SS (0.63 V, 100 C), and hold at SS and FF (0.77 V, 0 C)
 with 8 ps of uncertainty. Cells and wires carry 5% OCV, and the SRAM macros
 10%, because their views are typical only. The two clocks are asynchronous in
-both modes. Every path between them is bounded to one core period (909 ps)
-without clock latency and has no hold check, because the register handshake
-holds its data until the synchronized request or acknowledge is seen.
+both modes. Every path between them is bounded to one core period (909 or
+800 ps) without clock latency and has no hold check, because the register
+handshake holds its data until the synchronized request or acknowledge is
+seen. Clock paths may have at most 85 ps of transition at any pin of either
+tree, in both modes and at every corner (``set_max_transition -clock_path``),
+and the SDC views carry this limit.
 
 The port budgets are the delays allowed outside the block, counted from the
-clock edge at the port registers. The west edge has 320 ps each way, because
-the front end abuts the macro. The east edge has 410 ps each way, because the
-actuators sit farther along the path. The register port has 2.0 ns each way.
-Every other port, and every port in the shift mode, has 30% of the period.
-The clock latency inside the macro is given in the Liberty views.
+clock edge at the port registers. They are absolute delays, the same in both
+grades. The west edge has 320 ps each way, because the front end abuts the
+macro. The east edge has 410 ps each way, because the actuators sit farther
+along the path. The register port has 2.0 ns each way. The scan and test
+ports have 30% of the period each way, which on ``core_clk`` is 272.7 ps in
+the 1100 grade and 240.0 ps in the 1250 grade, and on ``reg_clk`` 1.5 ns. In
+the shift mode every port has 30% of the 10 ns period. The clock latency
+inside the macro is given in the Liberty views.
 
 
 Clock structure
@@ -346,21 +402,26 @@ Clock structure
 
 ``core_clk`` enters at the middle of the south edge and ``reg_clk`` at the
 middle of the north edge. Each drives one tree of LVT buffers over its
-registers. The registers of each unit sit behind clock gates that close while
-the unit is idle, and each of these unit gates opens through its test enable
-while ``scan_en`` is 1.
+registers. The trees are built with a slew aim of 70 ps, so that every pin
+stays under the 85 ps limit at SS once the SRAM gates hang on the core tree
+and the wires are routed. The registers of each unit sit behind clock gates
+that close while the unit is idle, and each of these unit gates opens through
+its test enable while ``scan_en`` is 1.
 
-Each of the 16 SRAM clock pins is driven by a clock gate of its own, an
-``ICGx3`` at a capture RAM and an ``ICGx5`` at a bank. A capture RAM is
-clocked only in the cycles that write it or read it for replay, and a bank's
-read and write clocks only in the cycles with a read or a write. The SRAM
-gates have their test enable tied low, so the SRAMs see no clock edge in test
-mode, in shift and capture alike. Each SRAM gate is fed from the net of the
-ungated tree that drives the register leaf nearest to it, so the macro is
-clocked at the depth of the registers. A capture RAM's gate stands in the
-capture channel beside its pin. A bank's pins face a channel without rows, so
-its read and write gates stand together in the first row north of the bank
-row, fed from one net. ``reg_clk`` clocks no SRAM.
+Each of the 16 SRAM clock pins is driven by a clock gate of its own, and every
+one of these gates is an ``ICGx5``. A capture RAM is clocked only in the
+cycles that write it or read it for replay, and a bank's read and write clocks
+only in the cycles with a read or a write. The SRAM gates have their test
+enable tied low, so the SRAMs see no clock edge in test mode, in shift and
+capture alike. Each SRAM gate is fed from the net of the ungated tree that
+drives the register leaf nearest to it, so the macro is clocked at the depth
+of the registers. A ``BUFx4`` of its own, placed beside the buffer of that
+leaf, stands between the net and the gate, and the net is driven by a
+``BUFx16f``, the cell of the tree's root, which keeps its edges within the
+limit with the added loads. A capture RAM's gate stands in the capture channel
+beside its pin. A bank's pins face a channel without rows, so its read and
+write gates stand together in the first row north of the bank row.
+``reg_clk`` clocks no SRAM.
 
 ``test_mode`` and ``scan_en`` reach the SRAM enables and the clock gates
 without timing. The chip must change them only while ``core_rst_n`` is held
@@ -390,16 +451,16 @@ Clock insertion delay
 =====================
 
 The insertion delays below were measured by the clock report that
-``make clock-report`` runs, on the routed layout of run 25 (commit d54a47c)
-with its extracted parasitics and the 5% derates of the constraints. They
-count from the clock edge at the macro's clock pin, which the constraints
-drive from a ``BUFx2_ASAP7_75t_L`` cell, so that cell's delay is included.
-The minimum is the earliest early arrival and the maximum the latest late
-arrival. The skew is the spread of the late arrivals. In the shift mode the
-register figures are those of the functional mode, and no SRAM clock pin is
-reached, because ``test_mode`` holds every SRAM clock gate closed.
+``make clock-report`` runs, on the routed layout of each grade in run 29 with
+its extracted parasitics and the 5% derates of the constraints. They count
+from the clock edge at the macro's clock pin, which the constraints drive from
+a ``BUFx2_ASAP7_75t_L`` cell, so that cell's delay is included. The minimum is
+the earliest early arrival and the maximum the latest late arrival. The skew
+is the spread of the late arrivals. In the shift mode the register figures are
+those of the functional mode, and no SRAM clock pin is reached, because
+``test_mode`` holds every SRAM clock gate closed.
 
-.. list-table:: Clock insertion delay, run 25 (commit d54a47c)
+.. list-table:: Clock insertion delay, 1100 grade, run 29 (commit 8cca7f0)
    :header-rows: 1
    :widths: 14 10 26 10 14 14 12
 
@@ -413,108 +474,279 @@ reached, because ``test_mode`` holds every SRAM clock gate closed.
    * - ``core_clk``
      - SS
      - registers
-     - 9,085
-     - 192.5
-     - 277.0
-     - 43.4
+     - 9,088
+     - 197.0
+     - 267.0
+     - 37.5
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 10
-     - 221.8
-     - 300.8
-     - 39.7
+     - 248.5
+     - 311.3
+     - 22.6
    * - ``reg_clk``
      - SS
      - registers
      - 87
-     - 63.1
-     - 77.1
+     - 64.3
+     - 79.7
+     - 2.8
+   * - ``core_clk``
+     - TT
+     - registers
+     - 9,088
+     - 147.9
+     - 199.9
+     - 28.0
+   * - ``core_clk``
+     - TT
+     - SRAM clock pins (estimate)
+     - 10
+     - 186.2
+     - 235.7
+     - 19.7
+   * - ``reg_clk``
+     - TT
+     - registers
+     - 87
+     - 47.0
+     - 58.1
+     - 2.3
+   * - ``core_clk``
+     - FF
+     - registers
+     - 9,088
+     - 120.2
+     - 164.1
+     - 24.9
+   * - ``core_clk``
+     - FF
+     - SRAM clock pins (estimate)
+     - 10
+     - 151.4
+     - 193.1
+     - 18.1
+   * - ``reg_clk``
+     - FF
+     - registers
+     - 87
+     - 37.4
+     - 46.2
+     - 2.1
+
+.. list-table:: Clock insertion delay, 1250 grade, run 29 (commit 8cca7f0)
+   :header-rows: 1
+   :widths: 14 10 26 10 14 14 12
+
+   * - clock
+     - corner
+     - sinks
+     - pins
+     - minimum (ps)
+     - maximum (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - registers
+     - 9,088
+     - 209.4
+     - 269.6
+     - 22.4
+   * - ``core_clk``
+     - SS
+     - SRAM clock pins (estimate)
+     - 10
+     - 265.3
+     - 323.4
+     - 15.2
+   * - ``reg_clk``
+     - SS
+     - registers
+     - 87
+     - 60.8
+     - 75.5
+     - 2.4
+   * - ``core_clk``
+     - TT
+     - registers
+     - 9,088
+     - 157.7
+     - 203.1
+     - 17.8
+   * - ``core_clk``
+     - TT
+     - SRAM clock pins (estimate)
+     - 10
+     - 198.1
+     - 240.2
+     - 11.3
+   * - ``reg_clk``
+     - TT
+     - registers
+     - 87
+     - 44.7
+     - 54.9
+     - 1.7
+   * - ``core_clk``
+     - FF
+     - registers
+     - 9,088
+     - 126.5
+     - 165.7
+     - 17.9
+   * - ``core_clk``
+     - FF
+     - SRAM clock pins (estimate)
+     - 10
+     - 159.7
+     - 192.8
+     - 8.7
+   * - ``reg_clk``
+     - FF
+     - registers
+     - 87
+     - 35.4
+     - 43.3
      - 1.5
-   * - ``core_clk``
-     - FF
-     - registers
-     - 9,085
-     - 119.2
-     - 162.7
-     - 21.9
-   * - ``core_clk``
-     - FF
-     - SRAM clock pins (estimate)
-     - 10
-     - 136.1
-     - 176.4
-     - 17.6
-   * - ``reg_clk``
-     - FF
-     - registers
-     - 87
-     - 36.7
-     - 44.6
-     - 1.3
 
 The report counts 10 of the 16 SRAM clock pins, one on each macro, because it
 takes as sinks only the clock pins that the timer lists as register clocks.
 The clock of every capture RAM is among them, but only one of the two clocks
 of each bank, so the insertion delay of the other six bank clock pins was not
-measured.
+measured. No SRAM is clocked by ``reg_clk``. The SRAM rows are estimates,
+because the load of the SRAM clock pins comes from their typical views.
 
-The same report reads the slew at every pin of both trees, 11,300 pins from
-the clock ports through buffers and gates to the register and SRAM clock
-pins, all 16 of the latter included. The worst slew is 108.3 ps at SS,
-71.0 ps at TT and 51.1 ps at FF, in both modes at the output of the clock gate
-of capture RAM 2 (``u_capture.ram[2].u_ram.u_macro_gate.u_icg/GCLK``). No
-limit was checked, because the constraints set none on clock slew.
+The same report reads the slew at every pin of both trees, from the clock
+ports through buffers and gates to the register and SRAM clock pins, all 16 of
+the latter included, and fails where a pin is over the limit of the
+constraints. The table gives the worst pin of each grade and corner. The shift
+mode gives the same figures, and in neither mode of either grade is any pin
+over the 85 ps limit.
 
-No SRAM is clocked by ``reg_clk``. The SRAM rows are estimates, because the
-load of the SRAM clock pins comes from their typical views.
+.. list-table:: Worst clock slew, both trees, run 29 (commit 8cca7f0)
+   :header-rows: 1
+   :widths: 8 8 10 10 48 16
+
+   * - grade
+     - corner
+     - pins
+     - worst slew
+     - pin
+     - pins over 85 ps
+   * - 1100
+     - SS
+     - 11,312
+     - 74.1 ps
+     - ``lanes[4].u_mac_lane.u_bank.u_read_gate.u_icg/GCLK``
+     - 0
+   * - 1100
+     - TT
+     - 11,312
+     - 49.6 ps
+     - ``lanes[4].u_mac_lane.u_bank.u_read_gate.u_icg/GCLK``
+     - 0
+   * - 1100
+     - FF
+     - 11,312
+     - 45.0 ps
+     - ``clkbuf_leaf_12_lanes_2__u_mac_lane__0432_/A``
+     - 0
+   * - 1250
+     - SS
+     - 11,192
+     - 73.8 ps
+     - ``lanes[0].u_mac_lane.u_bank.u_write_gate.u_icg/GCLK``
+     - 0
+   * - 1250
+     - TT
+     - 11,192
+     - 49.5 ps
+     - ``lanes[0].u_mac_lane.u_bank.u_write_gate.u_icg/GCLK``
+     - 0
+   * - 1250
+     - FF
+     - 11,192
+     - 46.6 ps
+     - ``clkbuf_leaf_0_lanes_3__u_mac_lane__0432_/A``
+     - 0
 
 The port budgets count from the clock pin of one register near the mean
-arrival, which the constraints pick at each corner. The top must place its
-own port delays against the arrivals of that register.
+arrival, which the constraints pick for each grade and corner. The top must
+place its own port delays against the arrivals of that register.
 
-.. list-table:: Registers that the port budgets count from, run 25 (commit d54a47c)
+.. list-table:: Registers that the port budgets count from, run 29 (commit 8cca7f0)
    :header-rows: 1
-   :widths: 10 14 48 14 14
+   :widths: 8 8 12 48 12 12
 
-   * - corner
+   * - grade
+     - corner
      - clock
      - register clock pin
      - early (ps)
      - late (ps)
-   * - SS
+   * - 1100
+     - SS
      - ``core_clk``
-     - ``lanes[5].u_mac_lane.product_qq_high[5]$_DFF_P_/CLK``
-     - 210.8
-     - 247.6
-   * - SS
+     - ``u_solver.buffer_1[290]$_DFF_P_/CLK``
+     - 211.5
+     - 250.1
+   * - 1100
+     - SS
      - ``reg_clk``
-     - ``u_reg_port.reg_rdata[25]$_SDFFE_PP0P_/CLK``
-     - 63.8
-     - 76.4
-   * - FF
+     - ``u_reg_reset.stage[1]$_DFF_P_/CLK``
+     - 65.0
+     - 77.8
+   * - 1100
+     - FF
      - ``core_clk``
-     - ``u_basis_gen.order5_product_i[10]$_DFF_P_/CLK``
-     - 129.5
-     - 151.9
-   * - FF
+     - ``lanes[1].u_mac_lane.product_re[3]$_DFF_P_/CLK``
+     - 132.3
+     - 154.1
+   * - 1100
+     - FF
      - ``reg_clk``
-     - ``u_reg_port.reg_rdata[12]$_SDFFE_PP0P_/CLK``
-     - 37.3
-     - 44.0
+     - ``u_reg_port.request_write_data[11]$_DFF_P_/CLK``
+     - 38.2
+     - 45.0
+   * - 1250
+     - SS
+     - ``core_clk``
+     - ``u_solver.words.word[37].value[1]$_DFF_P_/CLK``
+     - 217.8
+     - 260.1
+   * - 1250
+     - SS
+     - ``reg_clk``
+     - ``u_reg_port.request_write_data[10]$_DFF_P_/CLK``
+     - 61.7
+     - 74.4
+   * - 1250
+     - FF
+     - ``core_clk``
+     - ``u_reg_bridge.reply_read_data[29]$_DFFE_PP_/CLK``
+     - 135.4
+     - 157.0
+   * - 1250
+     - FF
+     - ``reg_clk``
+     - ``u_reg_port.state[1]$_SDFFE_PP0P_/CLK``
+     - 36.1
+     - 42.7
 
 
 Interface timing of the Liberty views
 =====================================
 
-``make view-timing`` compares the Liberty views with the routed block at SS
-and FF. The block is timed from its netlist, its SPEF and the functional
-constraints. Each view is timed as the only instance of a top whose ports are
-wired straight to the macro's pins, under the same constraints. Every session
-loads one corner only. For each port and edge the worst path is taken and
-referred to the port. An input gives its setup and hold constraint, counted
-from the clock edge at the macro's clock pin, and an output gives its late and
-early clock-to-output time. The two sides then differ only by the model.
+``make view-timing`` compares the Liberty views of a grade with its routed
+block at SS and FF. The block is timed from its netlist, its SPEF and the
+functional constraints. Each view is timed as the only instance of a top whose
+ports are wired straight to the macro's pins, under the same constraints.
+Every session loads one corner only. For each port and edge the worst path is
+taken and referred to the port. An input gives its setup and hold constraint,
+counted from the clock edge at the macro's clock pin, and an output gives its
+late and early clock-to-output time. The two sides then differ only by the
+model.
 
 The views' clock-to-output arcs carry no derate, while their setup and hold
 arcs carry the block's own. The chip constraints must therefore apply the 5%
@@ -604,26 +836,32 @@ The check fails where an arc differs from the block by more than 5 ps.
 Where the view is right, the residue comes from the port driver loading the
 pin capacitance of the view in place of the extracted port net, and from table
 interpolation. Every setup, hold and clock-to-output arc shows that residue.
-In run 25 it is at most 1.8 ps at SS and 0.9 ps at FF, except the rising setup
-arc of ``coef_ready``, which the SS view gives 2.6 ps longer than the block,
-on the pessimistic side. The limit of 5 ps lies above all of these, and it
-stays below the 8 ps hold uncertainty, so an error that passes cannot use up
-the hold margin at the top. A check also fails where an arc has no
+In run 29 it is at most 3.0 ps at SS and 2.0 ps at FF in the 1100 grade, and
+2.2 ps and 1.2 ps in the 1250 grade. The largest are early clock-to-output
+arcs of the west and east outputs (``cap_req`` and ``coef_job`` in the 1100
+grade, ``coef_last`` in the 1250 grade), which the views give shorter than the
+block, and the setup arcs of ``core_rst_n`` at FF, which they give longer.
+Both lie on the pessimistic side. The limit of 5 ps lies above all of these,
+and it stays below the 8 ps hold uncertainty, so an error that passes cannot
+use up the hold margin at the top. A check also fails where an arc has no
 counterpart on the other side, or where the view's arc together with the
 outside budget does not fit the period.
 
-Every input whose first load lies more than 50 um from its pin has a buffer
-placed at the pin. A Liberty pin can give a long input wire only as a lumped
-capacitance, which the driver at the top charges in full, while in the block
-the resistance of the wire shields part of it from the driver. On the layout
-of run 11 the first buffer of ``core_rst_n`` stood about 110 um from its pin,
-with 16.8 fF on the net between them, and the views failed the check on the
-setup arcs of that pin, which were up to 8.4 ps pessimistic at SS. In run 25
-``core_rst_n`` drives a ``BUFx4_ASAP7_75t_L`` next to its pin on the south
-edge, through less than 0.1 fF of wire, and the long wire lies behind that
-buffer inside the block. Its setup arcs differ from the block's by at most
-0.1 ps at SS and 0.2 ps at FF, those of ``reg_rst_n`` by at most 0.4 ps, and
-the views pass the check.
+Every input whose first load lies more than 50 um from its pin is given a
+buffer at the pin during placement. A Liberty pin can give a long input wire
+only as a lumped capacitance, which the driver at the top charges in full,
+while in the block the resistance of the wire shields part of it from the
+driver. On the layout of run 11 the first buffer of ``core_rst_n`` stood about
+110 um from its pin, with 16.8 fF on the net between them, and the views
+failed the check on the setup arcs of that pin, which were up to 8.4 ps
+pessimistic at SS. In run 29 ``core_rst_n`` no longer drives a buffer at its
+pin. It drives an inverter placed by the timing repair, 9 um west and 43 um
+north of the pin in the 1100 grade (``rebuffer3556``, with 7.5 fF on the net
+from the pin), and 1 um west and 27 um north of it in the 1250 grade
+(``rebuffer4030``, with 4.3 fF). Its setup arcs still differ from the block's
+by at most 1.7 ps at SS and 2.0 ps at FF in the 1100 grade, and by 1.0 and
+1.2 ps in the 1250 grade. Those of ``reg_rst_n`` differ by at most 0.4 ps, and
+the views of both grades pass the check.
 
 The tables give the largest setup or hold constraint of each port group, the
 largest late and the smallest early clock-to-output. The difference is the
@@ -633,7 +871,7 @@ in early clock-to-output, is optimistic. The slacks are the margin that is
 left when the outside budget is added, counted from the registers in the table
 above, once with the view's arc and once in the block.
 
-.. list-table:: Interface timing at SS, run 25 (commit d54a47c)
+.. list-table:: Interface timing at SS, 1100 grade, run 29 (commit 8cca7f0)
    :header-rows: 1
    :widths: 22 10 7 11 11 13 13 13
 
@@ -648,125 +886,125 @@ above, once with the view's arc and once in the block.
    * - west capture inputs
      - setup
      - 140
-     - -30.6
-     - -30.5
-     - +0.4
-     - 347.4
-     - 347.3
+     - -43.7
+     - -43.7
+     - +0.6
+     - 358.6
+     - 358.5
    * - west capture inputs
      - hold
      - 140
-     - 148.5
-     - 148.8
-     - -0.3
-     - 53.4
-     - 53.0
+     - 161.6
+     - 161.9
+     - -0.4
+     - 42.2
+     - 41.9
    * - west outputs
      - late
      - 12
-     - 407.1
-     - 407.0
+     - 428.6
+     - 428.4
      - +0.4
-     - 392.8
-     - 392.9
+     - 374.4
+     - 374.6
    * - west outputs
      - early
      - 12
-     - 319.9
-     - 320.4
-     - -1.2
-     - 107.9
-     - 108.5
+     - 315.6
+     - 316.1
+     - -3.0
+     - 102.3
+     - 102.8
    * - east outputs
      - late
      - 80
-     - 409.5
-     - 409.3
-     - +0.3
-     - 300.4
-     - 300.6
+     - 391.2
+     - 391.0
+     - +0.4
+     - 321.8
+     - 322.0
    * - east outputs
      - early
      - 80
-     - 301.9
-     - 302.2
-     - -1.8
-     - 90.0
-     - 90.3
+     - 298.8
+     - 299.2
+     - -2.6
+     - 85.5
+     - 85.9
    * - ``coef_ready``
      - setup
      - 2
-     - 154.3
+     - 73.9
+     - 73.4
+     - +0.5
      - 152.5
-     - +2.6
-     - 75.1
-     - 77.0
+     - 153.0
    * - ``coef_ready``
      - hold
      - 2
-     - 151.4
-     - 151.2
-     - +0.2
-     - 43.2
-     - 43.4
+     - 162.0
+     - 161.8
+     - +0.3
+     - 33.8
+     - 34.0
    * - north inputs
      - setup
      - 88
-     - 37.3
-     - 36.4
-     - +0.9
-     - 2,735.7
-     - 2,736.2
+     - 55.8
+     - 56.0
+     - +0.4
+     - 2,726.5
+     - 2,726.3
    * - north inputs
      - hold
      - 88
-     - 13.9
-     - 13.7
-     - -0.6
-     - 31.7
-     - 31.9
+     - 15.3
+     - 15.3
+     - +0.4
+     - 33.4
+     - 33.7
    * - north outputs
      - late
      - 68
-     - 213.1
-     - 212.6
-     - +0.6
-     - 2,697.3
-     - 2,697.8
+     - 226.9
+     - 226.6
+     - +0.5
+     - 2,684.8
+     - 2,685.2
    * - north outputs
      - early
      - 68
-     - 149.5
-     - 149.9
-     - -0.9
-     - 90.7
-     - 91.1
+     - 151.0
+     - 151.4
+     - -0.8
+     - 91.0
+     - 91.4
    * - scan and test
      - setup
      - 24
-     - 43.1
-     - 43.3
-     - -0.2
-     - 405.1
-     - 405.0
+     - 54.0
+     - 54.3
+     - -0.3
+     - 412.0
+     - 411.9
    * - scan and test
      - hold
      - 24
-     - 143.5
-     - 143.4
+     - 151.8
+     - 151.5
      - +0.4
-     - 34.6
-     - 35.0
+     - 42.4
+     - 42.8
    * - resets
      - setup
      - 4
-     - 15.6
-     - 15.9
-     - -0.3
+     - 20.1
+     - 20.4
+     - +1.7
      - --
      - --
 
-.. list-table:: Interface timing at FF, run 25 (commit d54a47c)
+.. list-table:: Interface timing at FF, 1100 grade, run 29 (commit 8cca7f0)
    :header-rows: 1
    :widths: 22 10 7 11 11 13 13 13
 
@@ -781,121 +1019,387 @@ above, once with the view's arc and once in the block.
    * - west capture inputs
      - setup
      - 140
-     - -36.2
-     - -36.0
-     - +0.3
-     - 447.4
-     - 447.3
+     - -46.8
+     - -46.6
+     - +0.6
+     - 456.3
+     - 456.1
    * - west capture inputs
      - hold
      - 140
-     - 97.2
-     - 97.4
-     - +0.3
-     - 23.8
-     - 23.6
+     - 110.7
+     - 110.9
+     - -0.4
+     - 13.7
+     - 13.5
    * - west outputs
      - late
      - 12
-     - 227.9
-     - 227.7
+     - 243.5
+     - 243.2
      - +0.4
-     - 480.6
-     - 480.8
+     - 467.5
+     - 467.7
    * - west outputs
      - early
      - 12
-     - 182.7
-     - 183.0
-     - -0.6
-     - 49.1
-     - 49.4
+     - 186.8
+     - 187.1
+     - -1.4
+     - 50.1
+     - 50.4
    * - east outputs
      - late
      - 80
-     - 230.6
-     - 230.4
-     - +0.3
-     - 388.0
-     - 388.2
+     - 222.2
+     - 221.9
+     - +0.4
+     - 398.7
+     - 399.1
    * - east outputs
      - early
      - 80
-     - 177.6
-     - 177.7
-     - -0.9
-     - 44.0
-     - 44.1
+     - 176.5
+     - 176.5
+     - -1.5
+     - 39.7
+     - 39.8
    * - ``coef_ready``
      - setup
      - 2
-     - 64.7
-     - 64.1
-     - +0.6
-     - 258.0
-     - 258.6
+     - 25.3
+     - 25.5
+     - +0.2
+     - 295.0
+     - 294.8
    * - ``coef_ready``
      - hold
      - 2
-     - 100.0
-     - 99.7
+     - 103.8
+     - 103.5
+     - +0.3
+     - 16.3
+     - 16.6
+   * - north inputs
+     - setup
+     - 88
+     - 26.0
+     - 26.3
+     - +0.4
+     - 2,784.1
+     - 2,783.7
+   * - north inputs
+     - hold
+     - 88
+     - 14.9
+     - 14.8
+     - +0.5
+     - 11.9
+     - 12.1
+   * - north outputs
+     - late
+     - 68
+     - 118.3
+     - 117.8
+     - +0.6
+     - 2,768.4
+     - 2,768.9
+   * - north outputs
+     - early
+     - 68
+     - 84.5
+     - 84.6
+     - -0.3
+     - 45.1
+     - 45.2
+   * - scan and test
+     - setup
+     - 24
+     - 35.2
+     - 35.6
+     - -0.4
+     - 505.7
+     - 505.5
+   * - scan and test
+     - hold
+     - 24
+     - 108.0
+     - 107.8
+     - +0.5
+     - 12.1
+     - 12.4
+   * - resets
+     - setup
+     - 4
+     - 6.0
+     - 6.4
+     - +2.0
+     - --
+     - --
+
+.. list-table:: Interface timing at SS, 1250 grade, run 29 (commit 8cca7f0)
+   :header-rows: 1
+   :widths: 22 10 7 11 11 13 13 13
+
+   * - port group
+     - check
+     - arcs
+     - view (ps)
+     - block (ps)
+     - difference (ps)
+     - slack, view (ps)
+     - slack, block (ps)
+   * - west capture inputs
+     - setup
+     - 140
+     - -47.3
+     - -47.4
+     - +1.0
+     - 243.3
+     - 243.4
+   * - west capture inputs
+     - hold
+     - 140
+     - 175.8
+     - 176.5
+     - -0.8
+     - 41.0
+     - 40.2
+   * - west outputs
+     - late
+     - 12
+     - 423.0
+     - 423.7
+     - -0.7
+     - 285.9
+     - 285.2
+   * - west outputs
+     - early
+     - 12
+     - 323.2
+     - 323.9
+     - -1.2
+     - 102.2
+     - 102.9
+   * - east outputs
+     - late
+     - 80
+     - 394.3
+     - 394.2
+     - -0.3
+     - 224.6
+     - 224.6
+   * - east outputs
+     - early
+     - 80
+     - 309.3
+     - 309.7
+     - -2.2
+     - 88.3
+     - 88.7
+   * - ``coef_ready``
+     - setup
+     - 2
+     - 36.5
+     - 36.2
+     - +0.9
+     - 72.5
+     - 72.8
+   * - ``coef_ready``
+     - hold
+     - 2
+     - 160.5
+     - 160.4
+     - +0.1
+     - 43.1
+     - 43.2
+   * - north inputs
+     - setup
+     - 88
+     - 35.9
+     - 36.2
+     - -0.4
+     - 2,743.4
+     - 2,743.1
+   * - north inputs
+     - hold
+     - 88
+     - 16.8
+     - 16.8
+     - +0.5
+     - 28.6
+     - 29.1
+   * - north outputs
+     - late
+     - 68
+     - 197.8
+     - 197.1
+     - +0.7
+     - 2,712.9
+     - 2,713.6
+   * - north outputs
+     - early
+     - 68
+     - 135.3
+     - 135.5
+     - -0.8
+     - 76.4
+     - 76.6
+   * - scan and test
+     - setup
+     - 24
+     - 57.1
+     - 57.4
+     - -0.4
+     - 338.6
+     - 338.6
+   * - scan and test
+     - hold
+     - 24
+     - 156.1
+     - 156.1
+     - +0.5
+     - 46.1
+     - 46.6
+   * - resets
+     - setup
+     - 4
+     - 14.4
+     - 14.8
+     - +1.0
+     - --
+     - --
+
+.. list-table:: Interface timing at FF, 1250 grade, run 29 (commit 8cca7f0)
+   :header-rows: 1
+   :widths: 22 10 7 11 11 13 13 13
+
+   * - port group
+     - check
+     - arcs
+     - view (ps)
+     - block (ps)
+     - difference (ps)
+     - slack, view (ps)
+     - slack, block (ps)
+   * - west capture inputs
+     - setup
+     - 140
+     - -46.7
+     - -46.7
+     - +1.1
+     - 345.9
+     - 345.9
+   * - west capture inputs
+     - hold
+     - 140
+     - 113.8
+     - 114.7
+     - -0.9
+     - 16.9
+     - 16.1
+   * - west outputs
+     - late
+     - 12
+     - 243.1
+     - 243.5
+     - -0.3
+     - 365.8
+     - 365.4
+   * - west outputs
+     - early
+     - 12
+     - 189.5
+     - 189.9
+     - -0.7
+     - 48.9
+     - 49.3
+   * - east outputs
+     - late
+     - 80
+     - 222.6
+     - 222.4
+     - +0.3
+     - 296.3
+     - 296.5
+   * - east outputs
+     - early
+     - 80
+     - 182.5
+     - 183.0
+     - -1.1
+     - 42.0
+     - 42.4
+   * - ``coef_ready``
+     - setup
+     - 2
+     - 12.7
+     - 12.7
+     - +0.1
+     - 198.3
+     - 198.2
+   * - ``coef_ready``
+     - hold
+     - 2
+     - 106.8
+     - 106.7
      - +0.2
      - 17.1
      - 17.3
    * - north inputs
      - setup
      - 88
-     - 18.1
-     - 17.6
-     - +0.8
-     - 2,787.0
-     - 2,787.6
+     - 16.6
+     - 16.9
+     - -0.4
+     - 2,791.1
+     - 2,791.2
    * - north inputs
      - hold
      - 88
-     - 14.3
-     - 14.3
-     - -0.5
-     - 11.4
+     - 12.4
+     - 12.2
+     - +0.6
+     - 11.1
      - 11.7
    * - north outputs
      - late
      - 68
-     - 112.2
-     - 111.6
-     - +0.7
-     - 2,773.5
-     - 2,774.1
+     - 106.7
+     - 106.0
+     - +0.8
+     - 2,778.8
+     - 2,779.5
    * - north outputs
      - early
      - 68
-     - 83.0
-     - 83.1
-     - -0.4
-     - 44.4
-     - 44.5
+     - 77.5
+     - 77.5
+     - -0.3
+     - 39.1
+     - 39.1
    * - scan and test
      - setup
      - 24
-     - 28.5
-     - 28.8
-     - -0.3
-     - 496.6
-     - 496.4
+     - 37.3
+     - 37.7
+     - -0.4
+     - 432.6
+     - 432.6
    * - scan and test
      - hold
      - 24
-     - 95.9
-     - 95.6
-     - +0.5
-     - 20.4
-     - 20.9
+     - 105.5
+     - 105.4
+     - +0.6
+     - 18.5
+     - 18.6
    * - resets
      - setup
      - 4
-     - 5.1
-     - 5.4
-     - -0.4
+     - 6.8
+     - 7.3
+     - +1.2
      - --
      - --
 
@@ -903,16 +1407,17 @@ The scan outputs, ``scan_en`` and ``test_mode`` have no arc in the functional
 mode on either side, because ``scan_en`` and ``test_mode`` are held at 0. No
 port has a timing path into or out of an SRAM in the functional mode, so no
 figure in these tables rests on the SRAM models. The reset pins are bounded in
-the block by a 909 ps maximum delay without clock latency, which no Liberty
-arc can express. Their setup arcs are compared with that bound removed on both
-sides, as ordinary checks against the clock, and they have no budget.
+the block by a maximum delay of one core period without clock latency, which
+no Liberty arc can express. Their setup arcs are compared with that bound
+removed on both sides, as ordinary checks against the clock, and they have no
+budget.
 
 ``make view-timing-case`` shows that the check fails on a bad view. It copies
 the SS view with the late clock-to-output of ``coef_valid`` made 30 ps slower
 (``tests/cases/view_timing_slow_coef_valid.py``). On the views of run 13 the
 check reported that arc 33.0 ps off, which is the 30 ps with the 5% derate on
 top of the arc's own difference of 1.5 ps. The case was not run on the views
-of run 25.
+of run 29.
 
 
 Neighbours
@@ -934,11 +1439,11 @@ Coefficient consumers
 
 The DPD actuator and the PIM canceller share the coefficient bus and must
 select their sets by ``coef_job``. ``coef_ready`` goes from the pin to the
-load enable of the coefficient output registers without a flip-flop, so the
-consumer must drive it from a flip-flop within the 410 ps budget. A consumer
-that holds ``coef_ready`` low for a long time stalls both job types while its
-type is enabled. From release 1.1 a stalled set of a disabled type is
-abandoned, as the interface specification gives (Coefficient bus, Stalls,
+registers of the coefficient port beside the east pins without a flip-flop,
+so the consumer must drive it from a flip-flop within the 410 ps budget. A
+consumer that holds ``coef_ready`` low for a long time stalls both job types
+while its type is enabled. From release 1.1 a stalled set of a disabled type
+is abandoned, as the interface specification gives (Coefficient bus, Stalls,
 aborts and errors). ``coef_valid`` stays 1 within a set, so a fall of
 ``coef_valid`` before ``coef_last`` means that the set was abandoned or cut by
 a core reset, and the consumer must discard it.
@@ -978,14 +1483,15 @@ test enable.
 Scan
 ====
 
-The block has full scan in 12 chains, and all 9,172 flip-flops are on them.
+The block has full scan in 12 chains, and all 9,175 flip-flops are on them.
 Chains 0 to 10 take the ``core_clk`` flip-flops in eleven strips of equal
 count from west to east, and chain 11 takes the ``reg_clk`` flip-flops of the
 register port. No chain crosses between the clocks, and no chain ends on the
 first stage of a synchronizer. The chains are stitched in the layout, so the
-RTL has no chains and the routed netlist is the reference for test.
+RTL has no chains and the routed netlist is the reference for test. In run 29
+the two grades have the same chain lengths and the same polarities.
 
-.. list-table:: Scan chains, run 25 (commit d54a47c)
+.. list-table:: Scan chains, both grades, run 29 (commit 8cca7f0)
    :header-rows: 1
    :widths: 10 16 16 19 19 20
 
@@ -997,10 +1503,10 @@ RTL has no chains and the routed netlist is the reference for test.
      - end to end
    * - 0
      - ``core_clk``
-     - 825
+     - 826
      - 7.596
      - 9.612
-     - inverted
+     - true
    * - 1
      - ``core_clk``
      - 826
@@ -1027,10 +1533,10 @@ RTL has no chains and the routed netlist is the reference for test.
      - true
    * - 5
      - ``core_clk``
-     - 826
+     - 827
      - 93.756
      - 95.772
-     - true
+     - inverted
    * - 6
      - ``core_clk``
      - 826
@@ -1057,10 +1563,10 @@ RTL has no chains and the routed netlist is the reference for test.
      - true
    * - 10
      - ``core_clk``
-     - 826
+     - 827
      - 179.916
      - 181.932
-     - true
+     - inverted
    * - 11
      - ``reg_clk``
      - 87
@@ -1071,9 +1577,10 @@ RTL has no chains and the routed netlist is the reference for test.
 To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at
 100 MHz (10 ns). Every scan port then has 30% of the period, 3 ns, each way.
 The reset pins must be held steady around the shift edges, because hold is
-not checked from them. The longest chain has 826 flip-flops, so a full load
-takes 826 shift cycles, 8.26 us. In run 25 the shift mode met setup by
-173.0 ps at SS and hold by 10.1 ps at FF.
+not checked from them. The longest chain has 827 flip-flops, so a full load
+takes 827 shift cycles, 8.27 us. In run 29 the shift mode met setup by
+226.6 ps at SS and hold by 9.7 ps at FF in the 1100 grade, and by 184.4 ps and
+8.5 ps in the 1250 grade.
 
 The ASAP7 scan flip-flop has only a QN output, so every stage inverts. Whether
 a chain inverts from ``scan_in`` to ``scan_out`` depends on its length and on
@@ -1081,7 +1588,8 @@ the inverters that the layout placed between stages, so a new layout can
 change the last column. The scan shift check of ``make signoff``
 traces every chain in the routed netlist, reports its length and polarity,
 and shifts 96 random bits through it, one clock domain at a time with the
-other clock stopped. On the netlist of run 25 no bit was wrong in any chain.
+other clock stopped. On the netlists of both grades in run 29 no bit was wrong
+in any chain.
 
 
 SRAM macros
@@ -1139,67 +1647,88 @@ and read data holds until the next read. A chip simulation of the netlist
 needs these models, or models of the real macros that behave the same way.
 
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 is a new implementation of release 1.1 from synthesis, on the
-same outline and with the same pins, and with the function of 1.1 at every
-port and register. Each SRAM clock pin is driven by a clock gate of its own
-(section Clock structure), and the output registers of the capture RAMs are
-clocked only in the cycle after a read. ``make views`` writes the views of
-1.2 under ``build/quarto_ace/``. In this section the figures of 1.1 come from
-the views and view timing of its release build (commit 382ad91), and those of
-1.2 from run 25.
+Release 1.3 adds the 1250 grade and builds both grades anew from the 1.3 RTL,
+on the outline and with the pins of release 1.2. In this section the figures
+of 1.2 come from its release run, run 26 (commit fcd69be), whose layout is
+that of run 25, and those of 1.3 from run 29.
 
-Nothing changed at the pins. The abstract LEF of 1.2 is equal to that of 1.1
-byte for byte, and ``make lef-compare`` with the 1.1 LEF as ``LEF_REFERENCE``
-reports the outline, pin order, direction, use, layers and shapes as
-identical. The SDC views differ from those of 1.1 only in the register that
-the port delays refer to. The Liberty views were written again from the new
-layout, so their arcs and pin capacitances moved.
+The one change of the RTL lies in the coefficient port (specification,
+section Coefficient port). ``coef_ready`` now
+reaches only the registers of the port beside the east pins, and three new
+registers of the port pass the last transfer of a set, a wait cycle and an
+abandon on to the rest of the core one cycle later. Every pin and register
+keeps the cycle that it had in 1.2 (interface specification, Ports).
+``make lockstep`` runs every testbench run on the RTL of 1.3 and of 1.2 side
+by side and compares every output, and the registers that the port corrects,
+in every cycle. In run 29 it passed all 11 runs at 909 ps and at 800 ps
+without a mismatch.
 
-.. list-table:: Views of release 1.2 against release 1.1
+The layout changed in the clock trees (section Clock structure). In 1.2 the
+capture RAMs had ``ICGx3`` gates, the constraints set no limit on clock slew,
+and the worst pin of the tree was the output of the gate of capture RAM 2, at
+108.3 ps at SS in run 26. In run 29 the worst pin at SS is 74.1 ps in the 1100
+grade and 73.8 ps in the 1250 grade.
+
+.. list-table:: Views of release 1.3 against release 1.2
    :header-rows: 1
    :widths: 22 78
 
    * - view
      - change
    * - GDS
-     - a new layout on the same outline, with the SRAM macros where they
-       stood in 1.1
+     - a new layout of each grade on the same outline, with the SRAM macros
+       where they stood in 1.2
    * - abstract LEF
-     - none: the file is equal to that of 1.1 byte for byte.
+     - none: the file of each grade is equal to that of 1.2 byte for byte.
    * - Liberty, SS and FF
-     - written again from the new layout. The arcs that moved by more than
-       5 ps are given below. The ``core_clk`` pin takes 3.06 fF at SS and
-       3.52 fF at FF, against 7.24 and 7.69 fF in 1.1, because the root
-       buffer of the core tree now stands on the south edge 8.5 um from the
-       pin, where in 1.1 it stood about 43 um inside the block.
+     - written again from the new layouts. The arcs that moved by more than
+       5 ps are given below. The ``core_clk`` pin takes 2.85 fF at SS and
+       3.30 fF at FF in the 1100 grade, and 2.33 and 2.79 fF in the 1250
+       grade, against 3.06 and 3.52 fF in 1.2.
    * - netlist
-     - a new netlist with the 16 SRAM clock gates. The 9,172 flip-flops are
-       on 12 chains as in 1.1, and the longest chain has 826 of them, against
-       827 in 1.1.
+     - a new netlist of each grade, with the three new registers of the
+       coefficient port. The 9,175 flip-flops are on 12 chains, and the
+       longest chain has 827 of them, against 9,172 and 826 in 1.2.
    * - SPEF
-     - extracted from the new layout
+     - extracted from each new layout
    * - SDC, functional and shift
-     - equal to those of 1.1 except the ``-reference_pin`` register of each
-       clock, as the table below gives
+     - equal to those of 1.2 in the 1100 grade, except the
+       ``-reference_pin`` register of each clock and the clock-path limit of
+       85 ps on both clocks. The functional view of the 1250 grade differs from that of
+       the 1100 grade in the core period, the core setup uncertainty, the
+       scan and test budgets (240.0 ps) and the bounds on the crossings and
+       the resets (800 ps), and its shift view in those bounds only. The
+       ``-reference_pin`` registers differ as well, as the table below gives.
 
-.. list-table:: Port delay reference of the SDC views, both modes
+.. list-table:: Port delay reference of the SDC views
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 11 9 27 27 26
 
    * - clock
-     - 1.1
+     - mode
      - 1.2
+     - 1100
+     - 1250
    * - ``core_clk``
-     - ``u_crossbar.lane_path[0].candidates_a2[16]$_DFF_P_/CLK``
+     - func
      - ``u_solver.request_write_address[1]$_DFFE_PP_/CLK``
+     - ``u_basis_gen.order3_q[10]$_DFF_P_/CLK``
+     - ``lanes[5].u_mac_lane.bank_write_data[14]$_DFF_P_/CLK``
+   * - ``core_clk``
+     - shift
+     - ``u_solver.request_write_address[1]$_DFFE_PP_/CLK``
+     - ``u_crossbar.lane_path[2].operand_a3[10]$_DFF_P_/CLK``
+     - ``lanes[5].u_mac_lane.bank_write_data[14]$_DFF_P_/CLK``
    * - ``reg_clk``
-     - ``u_reg_port.reg_rdata[10]$_SDFFE_PP0P_/CLK``
+     - both
      - ``u_reg_port.request_write_data[11]$_DFF_P_/CLK``
+     - ``u_reg_port.reg_rdata[10]$_SDFFE_PP0P_/CLK``
+     - ``u_reg_port.request_write_data[21]$_DFF_P_/CLK``
 
-The session that writes the SDC views picks its own register near the mean
+The session that writes an SDC view picks its own register near the mean
 arrival, so it need not be the register that the view timing picks at SS or
 FF (section Clock insertion delay).
 
@@ -1207,188 +1736,155 @@ Interface arcs
 --------------
 
 ``make view-arcs-change``, with ``VIEW_REFERENCE`` set to the view timing of
-1.1, compares every arc of the 1.2 views with the same arc of the 1.1 views at
-SS and FF. An arc is one bit, one check and one edge, so each corner has 832
-of them. At SS 559 arcs moved by more than 5 ps, and at FF 393. Every one of
-them lies in a row of the table below, which gives for each port and check
-the number of arcs, how many of them moved by more than 5 ps, and the range of
-the change over all the arcs of the row. A positive change is a longer arc.
-A bus stands for all its bits. The arcs of ``reg_req`` (setup and hold) and
-``reg_rst_n`` (setup) moved by at most 4.4 ps and are left out.
+1.2, compares every arc of a grade's views with the same arc of the 1.2 views
+at SS and FF. An arc is one bit, one check and one edge, so each corner has
+832 of them. In the 1100 grade 604 arcs moved by more than 5 ps at SS and 517
+at FF, and in the 1250 grade 608 and 479. The tables give for each port and
+check the number of arcs, how many of them moved by more than 5 ps, and the
+range of the change over all the arcs of the row. A positive change is a
+longer arc. A bus stands for all its bits. The rows in which no arc moved by
+more than 5 ps are left out. In the 1100 grade these are the arcs of
+``coef_job``, ``coef_valid``, ``reg_ack``, ``reg_req``, ``reg_rst_n`` and
+``reg_write``, which moved by at most 4.5 ps, and in the 1250 grade those of
+``coef_valid``, ``reg_req``, ``reg_rst_n`` and ``reg_write``, which moved by
+at most 4.8 ps.
 
-.. table:: Arcs of the 1.2 views that moved by more than 5 ps from 1.1
+.. table:: Arcs of the 1100 grade that moved by more than 5 ps from 1.2
 
-   ================  =====  ====  =====  ==============  =====  ==============
-   \                              SS                     FF
-   ----------------  -----  ----  ---------------------  ---------------------
-   port              check  arcs  moved  change (ps)     moved  change (ps)
-   ================  =====  ====  =====  ==============  =====  ==============
-   ``cap_basis_i``   hold   32    30     -24.6 to +1.6   15     -8.5 to +1.8
-   ``cap_basis_i``   setup  32    31     -0.9 to +28.5   21     -0.5 to +11.1
-   ``cap_basis_q``   hold   32    23     -22.6 to +2.8   12     -7.4 to +4.2
-   ``cap_basis_q``   setup  32    25     -0.5 to +26.4   18     -2.5 to +10.0
-   ``cap_first``     hold   2     1      +2.7 to +7.2    0      -1.0 to -0.2
-   ``cap_first``     setup  2     1      +4.0 to +8.0    2      +5.2 to +5.3
-   ``cap_id``        hold   8     2      -5.8 to +2.6    0      0.0 to +2.4
-   ``cap_id``        setup  8     5      -1.3 to +9.4    0      -1.0 to +2.3
-   ``cap_job``       early  2     2      +9.9 to +10.7   0      +4.6 to +4.7
-   ``cap_job``       late   2     2      +18.3 to +19.6  2      +8.4 to +8.6
-   ``cap_req``       early  2     2      +23.9 to +24.3  2      +12.4 to +12.5
-   ``cap_req``       late   2     2      +34.4 to +34.6  2      +17.0 to +17.1
-   ``cap_req_id``    early  8     8      +8.0 to +30.4   6      +3.9 to +14.0
-   ``cap_req_id``    late   8     8      +16.6 to +41.6  8      +8.2 to +19.3
-   ``cap_target_i``  hold   32    21     -21.6 to +2.7   15     -7.8 to +2.5
-   ``cap_target_i``  setup  32    22     -1.5 to +25.7   18     -1.1 to +10.4
-   ``cap_target_q``  hold   32    19     -21.7 to +9.0   14     -8.1 to +6.9
-   ``cap_target_q``  setup  32    26     -6.5 to +26.0   13     -5.2 to +10.7
-   ``cap_valid``     hold   2     1      +3.7 to +8.6    0      +0.8 to +1.3
-   ``cap_valid``     setup  2     1      +4.1 to +9.4    0      +4.4 to +4.5
-   ``coef_i``        early  32    32     +12.5 to +35.7  32     +8.0 to +20.8
-   ``coef_i``        late   32    32     +13.3 to +37.1  32     +8.6 to +21.9
-   ``coef_index``    early  10    9      +4.2 to +16.5   4      +3.2 to +9.2
-   ``coef_index``    late   10    9      +4.4 to +18.0   8      +3.5 to +10.1
-   ``coef_job``      early  2     2      +7.5 to +7.7    0      +4.3 to +4.4
-   ``coef_job``      late   2     2      +9.4 to +10.5   2      +5.9 to +5.9
-   ``coef_last``     early  2     2      +5.9 to +8.4    0      +3.5 to +3.8
-   ``coef_last``     late   2     1      +4.0 to +7.3    0      +2.4 to +3.0
-   ``coef_q``        early  32    32     +19.7 to +45.7  32     +15.8 to +25.7
-   ``coef_q``        late   32    32     +20.9 to +49.4  32     +17.0 to +28.1
-   ``coef_ready``    hold   2     2      +9.0 to +14.4   2      +10.0 to +14.2
-   ``coef_ready``    setup  2     1      -28.9 to +2.6   1      -19.5 to -0.1
-   ``coef_valid``    early  2     2      -11.3 to -11.2  0      -4.6 to -4.0
-   ``coef_valid``    late   2     2      -13.6 to -12.5  0      -5.0 to -4.7
-   ``core_rst_n``    setup  2     2      -23.8 to -21.9  2      -20.3 to -19.8
-   ``reg_ack``       early  2     2      +5.4 to +6.8    0      +2.5 to +2.8
-   ``reg_ack``       late   2     2      +5.6 to +7.1    0      +2.6 to +3.0
-   ``reg_addr``      hold   20    2      -5.7 to +0.6    0      -3.8 to 0.0
-   ``reg_addr``      setup  20    2      -0.6 to +6.7    0      -0.1 to +4.4
-   ``reg_error``     early  2     2      +15.9 to +16.1  2      +6.8 to +7.7
-   ``reg_error``     late   2     2      +18.6 to +18.7  2      +8.5 to +9.1
-   ``reg_rdata``     early  64    45     -20.2 to +10.4  36     -10.5 to +1.3
-   ``reg_rdata``     late   64    44     -21.0 to +12.9  34     -11.0 to +2.1
-   ``reg_wdata``     hold   64    9      -2.8 to +19.3   4      -1.8 to +9.9
-   ``reg_wdata``     setup  64    12     -20.8 to +3.5   6      -10.6 to +1.9
-   ``reg_write``     hold   2     1      +3.5 to +5.3    0      +2.2 to +2.6
-   ``reg_write``     setup  2     1      -5.7 to -3.5    0      -2.7 to -2.3
-   ``scan_in``       hold   24    19     -31.5 to -1.3   5      -10.6 to +1.8
-   ``scan_in``       setup  24    22     +0.1 to +41.5   9      +1.5 to +16.9
-   ================  =====  ====  =====  ==============  =====  ==============
+   ================  =====  ====  =====  ================  =====  ================
+   \                              SS                       FF
+   ----------------  -----  ----  -----------------------  -----------------------
+   port              check  arcs  moved  change (ps)       moved  change (ps)
+   ================  =====  ====  =====  ================  =====  ================
+   ``cap_basis_i``   hold   32    32     +6.0 to +39.5     32     +7.4 to +21.8
+   ``cap_basis_i``   setup  32    31     -44.0 to -4.4     32     -23.1 to -5.8
+   ``cap_basis_q``   hold   32    30     +0.4 to +38.2     30     +4.5 to +22.9
+   ``cap_basis_q``   setup  32    29     -39.1 to +1.8     30     -22.8 to -2.7
+   ``cap_first``     hold   2     2      +11.5 to +16.1    2      +15.3 to +15.4
+   ``cap_first``     setup  2     2      -20.4 to -15.9    2      -16.8 to -16.6
+   ``cap_id``        hold   8     8      +15.6 to +22.4    8      +11.3 to +13.3
+   ``cap_id``        setup  8     8      -23.0 to -14.5    8      -12.8 to -10.5
+   ``cap_job``       early  2     2      -5.2 to -5.1      0      +4.0 to +4.1
+   ``cap_job``       late   2     2      -8.8 to -8.7      0      +3.1 to +3.2
+   ``cap_req``       early  2     2      +19.1 to +22.3    2      +14.3 to +15.2
+   ``cap_req``       late   2     2      +17.6 to +21.5    2      +14.6 to +15.5
+   ``cap_req_id``    early  8     2      -10.4 to +4.9     4      +1.9 to +8.8
+   ``cap_req_id``    late   8     4      -14.6 to +1.9     4      +0.8 to +7.7
+   ``cap_target_i``  hold   32    32     +14.7 to +39.7    32     +10.8 to +23.8
+   ``cap_target_i``  setup  32    32     -40.9 to -12.5    32     -23.9 to -9.4
+   ``cap_target_q``  hold   32    32     +8.4 to +34.4     32     +8.0 to +20.7
+   ``cap_target_q``  setup  32    32     -35.1 to -6.0     32     -20.8 to -6.5
+   ``cap_valid``     hold   2     0      +1.0 to +3.8      2      +8.4 to +8.5
+   ``cap_valid``     setup  2     2      -9.3 to -5.9      2      -10.1 to -9.9
+   ``coef_i``        early  32    28     -27.5 to +1.0     27     -13.4 to -1.0
+   ``coef_i``        late   32    27     -28.8 to +2.6     27     -13.3 to -0.6
+   ``coef_index``    early  10    8      -10.4 to +13.2    1      -4.9 to +5.4
+   ``coef_index``    late   10    8      -11.7 to +14.2    3      -5.0 to +6.2
+   ``coef_last``     early  2     1      -6.4 to -2.5      0      -2.7 to -2.1
+   ``coef_last``     late   2     1      -6.3 to -1.6      0      -1.8 to -1.2
+   ``coef_q``        early  32    31     -29.6 to -1.9     30     -15.1 to -3.3
+   ``coef_q``        late   32    31     -30.8 to +0.5     30     -15.3 to -1.7
+   ``coef_ready``    hold   2     2      -11.0 to +29.6    1      -3.9 to +14.2
+   ``coef_ready``    setup  2     2      -80.4 to -75.7    2      -44.6 to -35.8
+   ``core_rst_n``    setup  2     2      -34.6 to -28.7    2      -20.8 to -17.1
+   ``reg_addr``      hold   20    10     -0.1 to +12.3     3      -2.1 to +7.2
+   ``reg_addr``      setup  20    8      -13.3 to +2.6     4      -7.9 to +2.6
+   ``reg_error``     early  2     2      -13.5 to -12.7    2      -6.6 to -5.4
+   ``reg_error``     late   2     2      -15.4 to -15.4    2      -7.5 to -6.8
+   ``reg_rdata``     early  64    36     -14.4 to +33.3    13     -6.3 to +15.6
+   ``reg_rdata``     late   64    38     -15.3 to +35.8    19     -6.6 to +16.7
+   ``reg_wdata``     hold   64    17     -19.1 to +8.4     10     -12.2 to +1.6
+   ``reg_wdata``     setup  64    16     -7.5 to +23.7     10     -3.5 to +13.8
+   ``scan_in``       hold   24    24     -8.3 to +29.1     21     -6.0 to +15.3
+   ``scan_in``       setup  24    24     -30.2 to +10.9    22     -17.5 to +6.8
+   ================  =====  ====  =====  ================  =====  ================
 
-The budget slack of every port group stays positive at both corners. The
-table gives the smallest slack of each group with the view's arc, each release
-counted from the registers that its own view timing picks. The smallest in
-1.2 is the hold slack of the north inputs at FF, 11.4 ps against 12.1 ps in
-1.1.
+.. table:: Arcs of the 1250 grade that moved by more than 5 ps from 1.2
 
-.. list-table:: Budget slack of each port group with the view's arc (ps)
-   :header-rows: 1
-   :widths: 24 10 14 14 14 14
+   ================  =====  ====  =====  ================  =====  ================
+   \                              SS                       FF
+   ----------------  -----  ----  -----------------------  -----------------------
+   port              check  arcs  moved  change (ps)       moved  change (ps)
+   ================  =====  ====  =====  ================  =====  ================
+   ``cap_basis_i``   hold   32    32     +13.3 to +54.5    32     +9.2 to +25.5
+   ``cap_basis_i``   setup  32    32     -55.9 to -7.6     32     -26.7 to -6.4
+   ``cap_basis_q``   hold   32    32     +5.4 to +35.2     32     +5.6 to +20.1
+   ``cap_basis_q``   setup  32    27     -30.0 to +1.2     30     -17.6 to -2.3
+   ``cap_first``     hold   2     2      +17.0 to +18.9    2      +16.0 to +16.2
+   ``cap_first``     setup  2     2      -24.7 to -23.8    2      -18.4 to -18.2
+   ``cap_id``        hold   8     7      +5.0 to +16.3     7      +4.5 to +7.7
+   ``cap_id``        setup  8     3      -11.5 to +1.4     1      -5.0 to -1.5
+   ``cap_job``       early  2     0      +2.0 to +2.4      2      +6.5 to +6.8
+   ``cap_job``       late   2     0      -1.8 to -1.0      2      +5.1 to +5.3
+   ``cap_req``       early  2     2      +20.0 to +24.6    2      +16.8 to +17.4
+   ``cap_req``       late   2     2      +15.9 to +21.9    2      +15.2 to +16.4
+   ``cap_req_id``    early  8     4      -0.2 to +18.8     8      +5.5 to +14.3
+   ``cap_req_id``    late   8     4      -4.3 to +16.4     4      +4.1 to +13.4
+   ``cap_target_i``  hold   32    30     +3.3 to +37.0     28     +3.7 to +20.5
+   ``cap_target_i``  setup  32    28     -32.1 to +3.4     28     -18.2 to -0.5
+   ``cap_target_q``  hold   32    28     -3.2 to +37.2     26     +0.7 to +20.5
+   ``cap_target_q``  setup  32    21     -32.3 to +10.2    15     -18.2 to +2.7
+   ``cap_valid``     hold   2     2      -15.6 to -9.5     0      -0.5 to +0.3
+   ``cap_valid``     setup  2     2      +5.6 to +12.4     0      -0.6 to -0.2
+   ``coef_i``        early  32    20     -22.1 to +1.0     17     -9.9 to +0.5
+   ``coef_i``        late   32    26     -25.3 to -0.1     23     -11.9 to -1.1
+   ``coef_index``    early  10    10     +5.4 to +12.7     4      +2.6 to +6.9
+   ``coef_index``    late   10    6      +3.6 to +11.7     2      +0.9 to +6.0
+   ``coef_job``      early  2     1      -6.1 to -3.3      0      -2.1 to -1.4
+   ``coef_job``      late   2     2      -11.2 to -7.3     0      -4.9 to -4.1
+   ``coef_last``     early  2     2      +8.5 to +10.3     2      +5.2 to +5.3
+   ``coef_last``     late   2     2      +9.1 to +11.9     2      +5.8 to +6.2
+   ``coef_q``        early  32    26     -24.9 to +7.4     23     -11.3 to +1.1
+   ``coef_q``        late   32    28     -28.5 to +7.1     27     -13.8 to +0.4
+   ``coef_ready``    hold   2     2      +5.3 to +28.1     1      +2.3 to +17.2
+   ``coef_ready``    setup  2     2      -118.6 to -107.1  2      -56.9 to -48.4
+   ``core_rst_n``    setup  2     2      -65.0 to -61.3    2      -34.4 to -28.9
+   ``reg_ack``       early  2     2      -19.7 to -16.6    2      -7.7 to -6.6
+   ``reg_ack``       late   2     2      -21.7 to -18.3    2      -8.4 to -7.4
+   ``reg_addr``      hold   20    9      -0.2 to +12.4     0      -2.8 to +4.7
+   ``reg_addr``      setup  20    8      -11.9 to +2.3     3      -7.3 to +3.2
+   ``reg_error``     early  2     2      -29.3 to -25.5    2      -13.0 to -11.0
+   ``reg_error``     late   2     2      -34.3 to -30.3    2      -15.2 to -13.7
+   ``reg_rdata``     early  64    57     -28.3 to +10.5    28     -11.9 to +7.9
+   ``reg_rdata``     late   64    59     -31.3 to +9.7     34     -13.1 to +7.7
+   ``reg_wdata``     hold   64    21     -7.6 to +9.0      1      -5.1 to +2.9
+   ``reg_wdata``     setup  64    13     -8.6 to +8.5      5      -5.5 to +5.8
+   ``scan_in``       hold   24    22     -11.2 to +31.0    20     -8.0 to +21.3
+   ``scan_in``       setup  24    22     -31.5 to +15.7    20     -20.9 to +8.8
+   ================  =====  ====  =====  ================  =====  ================
 
-   * - port group
-     - check
-     - SS 1.1
-     - SS 1.2
-     - FF 1.1
-     - FF 1.2
-   * - west capture inputs
-     - setup
-     - 385.5
-     - 347.4
-     - 469.1
-     - 447.4
-   * - west capture inputs
-     - hold
-     - 46.6
-     - 53.4
-     - 15.8
-     - 23.8
-   * - west outputs
-     - late
-     - 412.1
-     - 392.8
-     - 483.7
-     - 480.6
-   * - west outputs
-     - early
-     - 104.8
-     - 107.9
-     - 51.4
-     - 49.1
-   * - east outputs
-     - late
-     - 297.5
-     - 300.4
-     - 381.5
-     - 388.0
-   * - east outputs
-     - early
-     - 88.7
-     - 90.0
-     - 46.3
-     - 44.0
-   * - ``coef_ready``
-     - setup
-     - 60.6
-     - 75.1
-     - 252.0
-     - 258.0
-   * - ``coef_ready``
-     - hold
-     - 37.5
-     - 43.2
-     - 16.0
-     - 17.1
-   * - north inputs
-     - setup
-     - 2,724.2
-     - 2,735.7
-     - 2,782.6
-     - 2,787.0
-   * - north inputs
-     - hold
-     - 36.4
-     - 31.7
-     - 12.1
-     - 11.4
-   * - north outputs
-     - late
-     - 2,694.4
-     - 2,697.3
-     - 2,772.8
-     - 2,773.5
-   * - north outputs
-     - early
-     - 93.9
-     - 90.7
-     - 46.8
-     - 44.4
-   * - scan and test
-     - setup
-     - 443.4
-     - 405.1
-     - 520.0
-     - 496.6
-   * - scan and test
-     - hold
-     - 28.9
-     - 34.6
-     - 9.7
-     - 20.4
+The setup arcs of ``coef_ready`` moved most, because of the RTL change. In
+1.2 its worst setup path ended at the sequencer's state
+(``u_solver.sequencer.state[0]``), and in 1.3 it ends at registers of the
+coefficient port (``u_solver.coef_port``). At SS its setup arc is 73.9 ps in
+the 1100 grade and 36.5 ps in the 1250 grade, against 154.3 ps in 1.2, and its
+budget slack at SS is 152.5 and 72.5 ps, against 75.1 ps.
 
-Among the east outputs, the clock-to-output of the coefficient words grew
-most. Each output register of ``coef_i`` and ``coef_q``
-(``u_solver.coef_port``) drives its pin through one ``INVx1``, whose output
-net also returns to the register's load-enable logic. At SS the late arcs of
-``coef_q`` grew by 20.9 to 49.4 ps and those of ``coef_i`` by 13.3 to 37.1 ps.
-The largest growth is at ``coef_q[1]``, whose rising arc went from 353.1 to
-402.5 ps at SS and from 199.9 to 228.0 ps at FF. Its register and inverter
-stand within 3 um of where they stood in 1.1, and the extracted pin net
-carries 5.35 fF against 3.51 fF. The growth was not split between that wire,
-the inverter and the clock arrival at the register. The worst late arc of the
-east outputs is now that of ``coef_i[8]``, 409.5 ps at SS, which leaves a
-budget slack of 300.4 ps at SS and 388.0 ps at FF. In 1.1 ``coef_valid`` set
-these figures at 297.5 and 381.5 ps, and its late arc at SS is 12.5 to 13.6 ps
-shorter in 1.2.
+The setup arcs of the capture inputs became shorter and their hold arcs
+longer in both grades, by up to 44.0 and 39.7 ps at SS in the 1100 grade and
+55.9 and 54.5 ps in the 1250 grade. The change was not split between the port
+wires, the cells and the clock arrival at the capture registers. The hold
+slack of the capture inputs at FF is now 13.7 ps in the 1100 grade and 16.9 ps
+in the 1250 grade, against 23.8 ps in 1.2, each counted from the register that
+its own view timing picks.
+
+The budget slack of every port group stays positive at both corners in both
+grades. The smallest is still the hold slack of the north inputs at FF,
+11.9 ps in the 1100 grade and 11.1 ps in the 1250 grade, against 11.4 ps in
+1.2. At both corners the setup and late slacks of the ``core_clk`` ports are
+73 to 115 ps smaller in the 1250 grade than in the 1100 grade, mainly because
+its period is 109 ps shorter while the budgets of the functional ports stay
+the same.
+
+Release 1.2
+-----------
+
+Release 1.2 was a new implementation of release 1.1 from synthesis, on the
+same outline and with the same pins, and with the function of 1.1 at every
+port and register. It gave each SRAM clock pin a clock gate of its own and
+clocked the output registers of the capture RAMs only in the cycle after a
+read. Its abstract LEF was equal to that of 1.1 byte for byte. Its release run
+was run 26 (commit fcd69be).
 
 Release 1.1
 -----------
@@ -1397,7 +1893,7 @@ Release 1.1 was a functional ECO on the routed database of release 1.0. A
 stalled set of a disabled job type is abandoned and recorded in the register
 ABANDONED (interface specification, Coefficient bus, Stalls, aborts and
 errors). Releases 1.0 and 1.1 are both built by ``make signoff`` on a
-checkout of commit 382ad91. Release 1.2 keeps that function.
+checkout of commit 382ad91. Releases 1.2 and 1.3 keep that function.
 
 
 Not checked
@@ -1416,9 +1912,11 @@ The following was not checked for the block, with the reason for each.
        delay that coupling to the trunk adds or removes. As a bound, it
        reports each net's coupling to the trunk as a share of the net's wire
        capacitance, which limits the peak of a glitch on a quiet net to that
-       share of the trunk's swing. In run 25 the worst is 23.9%
-       (``u_basis_gen._05914_``, 1.61 of 6.75 fF), and of the 6,791 coupled
-       nets 209 are over 10% and 11 over 20%.
+       share of the trunk's swing. In run 29 the worst is 20.7% in the 1100
+       grade (``lanes[4].u_mac_lane._0369_``, 0.62 of 3.02 fF), and of the
+       6,921 coupled nets 150 are over 10% and 1 over 20%. In the 1250 grade
+       the worst is 23.3% (``u_basis_gen._00826_``, 0.29 of 1.25 fF), and of
+       the 6,696 coupled nets 176 are over 10% and 4 over 20%.
    * - delay and slew of the trunk itself
      - The block does not drive the trunk. The trunk's coupling to the block
        is given above for the chip's own timing.
@@ -1427,6 +1925,13 @@ The following was not checked for the block, with the reason for each.
        own, and is the only level of this project, so no boundary inside it
        is timed through an abstract. The eight copies in the chip are timed
        by the chip, from the Liberty views or from the netlist and SPEF.
+   * - every testbench run at 800 ps on a netlist
+     - Sign-off runs the testbench on the RTL and on the synthesized and
+       routed netlists with the core clock at 909 ps in both grades. On the
+       routed netlist of the 1250 grade only the sustained workload runs at
+       800 ps, in the power check and in the macro clock check of
+       ``make signoff``. ``make lockstep`` runs every testbench run at the
+       period of each grade, on the RTL only and not on a netlist.
    * - timing, power and IR drop of the SRAMs
      - Estimates, because the kit has typical views alone and no layout.
    * - SRAM layouts in DRC and LVS
@@ -1435,8 +1940,9 @@ The following was not checked for the block, with the reason for each.
      - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS
        to the cells' pins and extracted no device.
    * - DRC of the whole die
-     - The deck ran on 50 of the die's 247 windows. In run 25, 24,662
-       markers in 15 rules that stock blocks break too were not judged.
+     - The deck ran on 50 of the die's 247 windows. In run 29, 24,278
+       markers in the 1100 grade and 23,629 in the 1250 grade, in 14 rules
+       that stock blocks break too, were not judged.
    * - antennas
      - The kit has no antenna rules.
    * - scan capture (``test_mode`` 1, ``scan_en`` 0) and test patterns
@@ -1451,8 +1957,8 @@ The following was not checked for the block, with the reason for each.
      - Equivalence was proved with ``scan_en`` at 0 and without the scan
        outputs. The chains are covered by the scan shift check instead.
    * - part of the equivalence with the RTL
-     - In run 25, 1,305 of 28,788 compare points rest on 20,000 random
-       cycles, not on a proof.
+     - In run 29, 1,296 of 28,797 compare points in the 1100 grade and 1,341
+       in the 1250 grade rest on 20,000 random cycles, not on a proof.
    * - clock-domain crossings beyond structure
      - The crossing check reads structure only, and the shift mode was not
        searched. Gray coding, pulse widths and data stability are left to the
