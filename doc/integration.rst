@@ -15,7 +15,9 @@ ports, registers and protocols are given in the interface specification.
 These notes describe release 1.3 and call the grades by their clock, 1100 and
 1250. Their figures come from the layouts of run 29 (commit 8cca7f0), their
 views and the whole sign-off run of each grade, unless a figure names another
-run. Where the grades differ, the figures of both are given. Figures that
+run. The release run, run 30 (commit e7879d6), rebuilt both layouts from a
+clean checkout, and its final DEFs are equal to those of run 29 byte for
+byte. Where the grades differ, the figures of both are given. Figures that
 involve the SRAM macros are estimates, because the kit has only typical views
 of them.
 

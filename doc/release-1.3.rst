@@ -93,13 +93,18 @@ Release 1.2 is rebuilt by ``make signoff`` on a clean checkout of commit fcd69be
 1.0 and 1.1 by ``make signoff`` on one of commit 382ad91.
 
 
-Figures against 1.2
-===================
+Figures of the release run
+==========================
 
-The figures are those of run 29, which signed off both grades side by side with the record
-flag from the layouts of commit 8cca7f0, and the 1.2 figures those of its release run, run 26.
+The release run is run 30: ``make signoff`` on a clean checkout of commit e7879d6 with an
+empty build folder and an empty HOME. It built both grades side by side and ended SIGNOFF PASS
+with the release bars for each (28 checks, the record of run 29 included), all 12 own steps
+passed on both layouts, and the pins of the two LEFs compared equal. Its final DEFs are equal
+to those of run 29 byte for byte. Run 29 signed off both grades side by side with the record
+flag from the layouts of commit 8cca7f0, so the figures below are those of both runs. The 1.2
+figures are those of its release run, run 26.
 
-.. list-table:: Release 1.3 figures, run 29, against 1.2
+.. list-table:: Release 1.3 figures, runs 29 and 30, against 1.2
    :header-rows: 1
    :widths: 34 22 22 22
 

@@ -214,3 +214,12 @@ grade's Liberty power (59.1 mW) is 1.15 times the 1100 grade's (51.7 mW).
 The default mutant draw of the 1.3 RTL catches 27 of 30 and 18 of 20, and the seed 2 probe 25
 of 30, with the survivors of 1.2 in both. What was not run: a bench on the netlists at 800 ps
 (the lockstep runs at 800 ps on the RTL).
+
+Run 30: the release run
+=======================
+
+``make signoff`` on a clean checkout of commit e7879d6, with an empty build folder and an empty
+HOME, built both grades side by side and ended SIGNOFF PASS with the release bars for each (28
+checks, the record of run 29 included). All 12 own steps passed on both layouts, and the pins
+of the two LEFs compared equal. Both final DEFs are equal to those of run 29 byte for byte, so
+the figures of run 29 stand for the release.

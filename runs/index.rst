@@ -43,6 +43,8 @@ included, macros excluded. Area is the core outline.
    28   84ca7aa   6      1250, whole sign-off    +26.7     0         +8.5       0 gr        0      54,808 cells, 53.8%
    29   8cca7f0   6      1100, whole sign-off    +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
    29   8cca7f0   6      1250, whole sign-off    +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
+   30   e7879d6   6      1100 release sign-off   +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
+   30   e7879d6   6      1250 release sign-off   +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -56,7 +58,8 @@ sign-off's slack, electrical, clock, power and IR checks alone, run 22 the LEF c
 24 stopped after sign-off when its power came out higher, and run 26 is the release run. Runs 27 to 29 are release 1.3, with the 1.3 RTL from run 28 on: run 27 timed the
 1.2 layout at 800 ps in the timer alone (738 failing endpoints), run 28 built both grades and
 signed off the 1250 grade, and run 29, after the hold buffers were taken off the critical
-paths, signed off both grades side by side and recorded their figures.
+paths, signed off both grades side by side and recorded their figures. Run 30 is the release
+run of 1.3, whose final DEFs equal those of run 29.
 
 Records:
 
@@ -73,7 +76,7 @@ Records:
   layouts.
 - power-1.2.rst: runs 20 to 26, the SRAM clock gates and the other power changes of release
   1.2, the pins kept from 1.1, the view timing finding and the reverted attempt.
-- grade-1250.rst: runs 27 to 29, the plan of the 1250 grade from the 1.2 layout timed at
+- grade-1250.rst: runs 27 to 30, the plan of the 1250 grade from the 1.2 layout timed at
   800 ps, the change of the coefficient port, the clock trees within the clock-path limit,
   the hold buffers taken off the critical paths, and the sign-off of both grades.
 - signoff-excerpt_quarto_ace.rst and signoff-excerpt_quarto_ace_1250.rst: the worst paths

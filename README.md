@@ -22,14 +22,17 @@ reserved tracks, which are too narrow to show at this scale.
 
 The current release is 1.3 (`doc/release-1.3.rst`): the 1.25 GHz grade beside the 1.1 GHz
 one, and a change of the coefficient port that keeps `coef_ready` beside the east pins with
-every pin and register cycle of 1.2. Both grades were built from commit 8cca7f0 and signed off
-side by side with the record flag (run 29 in `runs/index.rst`): SIGNOFF PASS for each, and
-every own step passed on both layouts. The closure is recorded in `runs/grade-1250.rst`, the
+every pin and register cycle of 1.2. It is signed off: `make signoff` on a clean checkout of
+commit e7879d6 with an empty build folder and an empty HOME (run 30 in `runs/index.rst`) built
+both grades side by side and ended SIGNOFF PASS with the release bars for each, with every own
+step passed on both layouts and the two LEFs' pins equal. Its final DEFs are those of run 29,
+the record run of both grades (layouts of commit 8cca7f0), byte for byte, so the figures below
+are those of both runs. The closure is recorded in `runs/grade-1250.rst`, the
 worst paths and IR drop lines in `runs/signoff-excerpt_quarto_ace_1250.rst` and
 `runs/signoff-excerpt_quarto_ace.rst`. Release 1.2 is rebuilt by `make signoff` on a clean
 checkout of commit fcd69be, and releases 1.0 and 1.1 on one of commit 382ad91.
 
-| target | limit (1100 / 1250) | 1.2 (run 26) | 1100 grade (run 29) | 1250 grade (run 29) | status |
+| target | limit (1100 / 1250) | 1.2 (run 26) | 1100 grade (runs 29, 30) | 1250 grade (runs 29, 30) | status |
 |---|---|---|---|---|---|
 | bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | met |
 | pins and registers as in 1.2 | every cycle | | lockstep with 1.2 in 11 of 11 runs at 909 ps | lockstep with 1.2 in 11 of 11 runs at 800 ps | met (own check, `make lockstep`) |
@@ -50,7 +53,7 @@ checkout of commit fcd69be, and releases 1.0 and 1.1 on one of commit 382ad91.
 | DRC, LVS | no class beyond a stock block's | 0 judged markers | the same | the same | met |
 | placed cells | about 53,000 (estimate) | 52,949 | 52,912 | 54,808 | met |
 | mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 98.8%, 98.5% | 27 of 30, 18 of 20; 98.8%, 98.5% | the same RTL and draw | met |
-| sign-off | SIGNOFF PASS | PASS with `--release` | PASS (run 29, record) | PASS (run 29, record) | signed off at the release run |
+| sign-off | SIGNOFF PASS | PASS with `--release` | PASS with `--release`, 28 checks, 12 of 12 own steps | PASS with `--release`, 28 checks, 12 of 12 own steps | signed off (run 30) |
 
 Power by part (mW, run 29): SRAMs at 4 mW 40.00 and 40.00; lane banks (Liberty) 30.88 and
 34.91; flip-flops 8.69 and 9.93; other cells 7.76 and 9.27; clock buffers 3.37 and 3.98;
