@@ -826,6 +826,10 @@ cell area.
 Floorplan
 =========
 
+Both speed grades use this floorplan, with the macros, pins, grid and reserved
+tracks in the same places. Only the cells, the clock tree and the routing
+differ, so the two grades' abstract LEFs are equal.
+
 The floorplan follows the data flow from west to east. Samples enter at the
 west edge, the term bus runs east beside the bank row, and the coefficients
 leave at the east edge. The floorplan script places the macros, the keep-outs,

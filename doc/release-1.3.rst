@@ -227,8 +227,40 @@ ratio of 1.136, for its faster cells and their leakage. Its worst setup paths ar
 generator's order-5 product and the FMA's partial product, and its worst hold is a scan link
 in the FMA. The 1100 grade's setup is 17 ps below that of 1.2 because synthesis and the tree
 were built anew, and its worst hold is the write data of capture RAM 3. The SLVT share by unit
-is in the run record: the solver takes the most (10.4% of its cells in the 1250 grade), the
-lanes next (8.6%).
+comes from the final netlists of run 29:
+
+.. list-table:: SLVT cells by unit, share of the unit's cells
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - unit
+     - 1100 grade
+     - 1250 grade
+   * - lanes (6)
+     - 3.8%
+     - 8.6%
+   * - solver
+     - 5.7%
+     - 10.4%
+   * - basis generator
+     - 3.1%
+     - 6.4%
+   * - crossbar
+     - 2.5%
+     - 7.5%
+   * - capture
+     - 0.9%
+     - 6.7%
+   * - job arbiter
+     - 1.8%
+     - 5.4%
+   * - block, final netlist
+     - 4.43%
+     - 8.47%
+
+The solver, whose FMA holds the normalize and round, takes the most, and the lanes, whose
+worst paths start at the bank read registers behind the SRAMs, come next. No unit comes near
+the cap of 20% of its own cells that the plan set.
 
 The 1100 grade's final DEF is not that of run 26: the RTL, the clock tree and the routing
 threads changed. Its LEF is that of 1.2.
@@ -246,7 +278,8 @@ Known weaknesses and unchecked items
 * The lockstep check compares the 1.3 RTL with that of 1.2 in the cases that the bench drives
   (21 sets and 7 abandon cycles over the 11 runs), on the RTL and not on the netlists.
 * The sign-off bench runs at 909 ps for both grades. At 800 ps the bench runs on the RTL in
-  the lockstep check, and the power workload on the 1250 netlist.
+  the lockstep check, and the workload runs on the 1250 netlist for power and for the SRAM
+  clock edge count.
 * The seed 2 mutant probe catches 25 of 30 on the 1.3 RTL, as on 1.2, with the same five
   survivors, under the bar of 26 (the specification's verification section argues each).
 * Every figure that involves the SRAMs, power and IR drop included, rests on their

@@ -85,8 +85,9 @@ Known weaknesses:
   cannot catch it. The SRAM clock edge count of `make signoff` does.
 - The lockstep check compares the 1.3 RTL with that of 1.2 only in the cases the bench drives
   (21 sets and 7 abandon cycles over the 11 runs), and on the RTL, not on the netlists.
-- The sign-off bench runs at 909 ps in both grades; the 1250 grade's workload for power runs
-  at 800 ps, and the lockstep runs every bench run at 800 ps on the RTL.
+- The sign-off bench runs at 909 ps in both grades. At 800 ps the workload runs on the 1250
+  netlist for power and for the SRAM clock edge count, and the lockstep runs every bench run on
+  the RTL.
 - The clock report gives the insertion delay of only one of the two clock pins of each bank.
 - The bench took about 50 s of simulation over all runs, over the 40 s guidance.
 
