@@ -992,6 +992,236 @@ keep the net under the clock-path limit. No clock gate lies between
 ``core_clk`` and an SRAM gate.
 
 
+Compact outline
+===============
+
+The compact derivative ``quarto_ace_compact`` is the 1.1 GHz grade on a
+smaller outline: the same RTL, testbench, constraints, modes, clocks and port
+budgets, with a floorplan, pins, grid and clock tree of its own. The SoC
+arrays eight copies of the block, so its outline is the cost that integration
+sees eight times. The floorplan script builds both floorplans, selected by
+the make variable ``CONFIG`` (``FLOORPLAN=compact`` in the layout scripts),
+and derives every position from the outline and the macros' abstract views.
+The figures below are the plan, made before the first placement from the
+layout of the 1.1 GHz grade in run 30. The runs are recorded in
+``runs/compact.rst``.
+
+Outline
+-------
+
+The outline follows the derivation of section Outline at 60% starting
+utilization.
+
+.. table:: Compact outline derivation
+
+   ==========================================  ==============
+   item                                        figure
+   ==========================================  ==============
+   cells and macros at the freeze              11,038.9 um2
+   core area at 60%, 11,038.9 / 0.60           18,398.2 um2
+   height in row pairs, 205 x 0.54             110.70 um
+   width, 1.5 x 110.70                         166.05 um
+   core area                                   18,381.7 um2
+   starting utilization                        60.05%
+   against the 1.1 GHz grade's 23,950.3 um2    23.3% less
+   ==========================================  ==============
+
+The floorplan of the two grades does not fit. Its capture region with the
+halo ends at 55.7 um, its bank row with the pin channels spans 92 um and its
+east strip is 22.3 um, 170 um in all against 166.05 um. Its bank row also
+spends 1,498 um2 on six rowless pin channels, which the compact outline cannot
+afford.
+
+Macros
+------
+
+The data flow still runs from west to east. The capture RAMs stand at the west
+edge as in the two grades, the basis generator and the crossbar west and south
+of the bank row, the six lanes round their banks, the solver north and east of
+them, and the coefficient port at the east edge.
+
+The capture RAMs keep their arrangement: two columns of two, the west column
+flush with the west edge and mirrored (MY), the east column R0, both facing
+the capture channel with their pins. The channel is planned at 14 um, the
+narrowest that holds rows, and is 15.788 um once the east column's edges clear
+the straps. The stack is centred vertically on the 2.16 um grid, at y = 10.8
+and 56.832 um.
+
+The lane banks stand in one row across the middle, y = 38.88 to 72.48 um, in
+three back-to-back pairs. In each pair the west bank is R0, with its pins to
+the west, and the east bank MY, with its pins to the east, and the two abut.
+Every bank so faces a gap of rows that holds its own lane's logic, and no
+rowless pin channel is needed. The gaps between pairs are planned at 16.5 um
+(12.5 um of rows between the halos), and each pair moves east on its own in
+0.054 um steps until its three edges clear the straps. The row is centred
+between the capture RAMs and the east edge before those steps.
+
+.. table:: Compact macro arrangement
+
+   ===============  ===================  ================  ===============================
+   macros           x (um)               orientation       gap to the east
+   ===============  ===================  ================  ===============================
+   capture, west    0 to 16.72           MY                15.788 um capture channel
+   capture, east    32.508 to 49.228     R0                16.868 um of rows to lane 0
+   lanes 0 and 1    66.096 to 82.816     R0, MY            16.598 um of rows
+   lanes 2 and 3    99.414 to 116.134    R0, MY            16.652 um of rows
+   lanes 4 and 5    132.786 to 149.506   R0, MY            16.544 um of rows to the east edge
+   ===============  ===================  ================  ===============================
+
+Every macro has a 2 um halo, and no gap beside a macro is under 14 um except
+the 4.032 um between the levels of the capture stack, which has no rows. The
+floorplan check holds the compact outline to 60% starting utilization, to
+back-to-back pairs of R0 and MY banks, and to gaps of at least 14 um between
+pairs.
+
+Strap clearance
+---------------
+
+The compact grid has its M9 straps at a 5.568 um pitch (section Compact power
+grid). Every macro edge clears the nearest strap edge by at least 0.1 um.
+
+.. table:: Clearance of each macro edge from the nearest M9 strap
+
+   ===================  ================  ================
+   macros               west edge (um)    east edge (um)
+   ===================  ================  ================
+   capture, west        0.240             0.224
+   capture, east        0.140             0.156
+   lanes 0 and 1        0.320             0.336
+   lanes 2 and 3        0.230             0.246
+   lanes 4 and 5        0.194             0.210
+   ===================  ================  ================
+
+The edge shared by the two banks of a pair clears by 0.232, 0.142 and 0.106 um.
+At the 5.568 um pitch a 16.72 um capture RAM and a bank pair both have over 30
+clear positions in each pitch. At 6.144 um, the pitch first tried, the
+capture RAM has none, so that pitch was dropped.
+
+Row area and cell density
+-------------------------
+
+.. table:: Row area against the 1.1 GHz grade
+
+   ==========================================  =============  =============
+   item                                        1.1 GHz grade  compact
+   ==========================================  =============  =============
+   core                                        23,950.3 um2   18,381.7 um2
+   macros                                      4,494.3 um2    4,494.3 um2
+   halos, rowless channels, stack gap          2,633.9 um2    1,513.3 um2
+   rows                                        16,822.1 um2   12,374.1 um2
+   kept-out band (soft, south of the banks)    1,840.0 um2    none
+   placed cells of run 30, taps included       8,221.2 um2    8,221.2 um2
+   cells over the rows                         48.9%          66.4%
+   cells and macros over the core              53.1%          69.2%
+   ==========================================  =============  =============
+
+The compact outline saves rows mainly at the banks: their halos and pin
+channels take 1,774 um2 in the two grades and 652 um2 in pairs. The term-bus
+band of the grades is not kept (section Compact term bus), so global placement
+sees the whole row area. The cell density in the rows rises from 49% to 66%
+at the placed cell area of run 30. Hold buffers and the tree come on top of the placed area, about 750 um2
+in run 30, and they are counted in the 66.4%.
+
+Routing supply
+--------------
+
+Signals stay on M2 to M6 and the clock on M4 to M6, as in the two grades,
+because every free M7 track lies beside a switching trunk wire. Signals on M7
+would need the trunk timing check to show that they hold, and they are not
+planned.
+
+.. table:: Global-route supply and demand, M2 to M6
+
+   ===================  ===============  ====================  ==================
+   item                 run 30 (1100)    compact, planned      per layer, run 30
+   ===================  ===============  ====================  ==================
+   supply (tracks)      2,845,903        2,184,000             M2 17.98%
+   demand (tracks)      694,775          608,600               M3 30.58%
+   usage                24.4%            27.9%                 M4 25.13%
+   wire length          509,301 um       446,100 um            M5 25.65%
+                                                               M6 18.46%
+   ===================  ===============  ====================  ==================
+
+The supply scales with the core (0.7675), and the demand with the wire length,
+which scales with the side of the outline (0.876). The busiest layer, M3 at
+30.6% in run 30, is then planned at 34.9%. In run 30 the hot spot was the pin
+edge of the middle banks, where the bank row is crossed on M5 alone (109% of
+what detailed routing can fill). In pairs every bank's pins face 12.5 um of
+rows, and the row can be crossed on M3 and M5 in every gap.
+
+Compact term bus
+----------------
+
+The crossbar feeds the lane input registers (address, operands, valid and
+first, 57 bits a lane). In run 30 these are 839 nets with 13,373 um of
+half-perimeter wire, and the farthest lane, 5, sits 122.9 um from the
+crossbar's centre. The compact bank row spans 83.4 um, as the grades' row
+does, from x = 66.1 um, so the bus is planned no longer than in run 30. The
+band south of the bank row that the grades keep free of cells for the bus is
+left out, because the rows cannot be spared and the bus no longer runs along
+one pin edge. The first placement is judged for it at global route.
+
+Compact power grid
+------------------
+
+The rails, the M8 straps and the via stacks are those of section Power grid.
+The M9 straps stand closer, at 5.568 um (29 reserved-track pitches) from
+x = 1.040 um, VSS 2.688 um east of each VDD, so the outline holds 30 straps of
+each net, and the last VSS strap ends at 166.0 um.
+
+The static drop of the 1.1 GHz grade in run 30 is 2.06% on VDD and 2.50% on
+VSS, with the SRAMs at 4 mW each (40 mW of 91.7 mW). The power stays about
+the same in 23% less area, so the cells' current per unit area rises by about
+30% on average and by 36% in the rows (49% to 66% density), while the SRAMs'
+currents stay as they were. The drop from an M9 strap to a cell is the drop
+along the rail to the nearest stack and in the stack, which grow with the
+current per unit area and with the strap pitch, between its first and its
+second power. At the 1.1 GHz grade's pitch the estimate reaches 3.4% on VSS,
+over the 3% limit. At 5.568 um the pitch falls by 0.744, and the estimate,
+with the drop taken as linear in the pitch, is 2.06 x 1.36 x 0.744 = 2.08% on
+VDD and 2.50 x 1.36 x 0.744 = 2.53% on VSS. The first routed layout's drop is
+read before anything else is spent.
+
+Compact pins
+------------
+
+Every pin keeps the edge, the order along the edge, the layer and the size
+that the 1.1 LEF gives it, and moves only along its edge by whole tracks. The
+west and east pins, on M4, move with the capture stack, 8.64 um down
+(180 M4 tracks), so the capture pins stay clear of the stack's halo below and
+above it. On the south and north edges, on M5, the pins form groups, a pin
+joining its neighbour's group within 1 um, and each group moves by the share
+that the edge shrinks (0.876), taken at its centre and rounded to the 48 nm
+M5 track. ``core_clk`` stays at the middle of the south edge and ``reg_clk``
+at the middle of the north edge. Every pin is fixed, so that the grid leaves
+out the supply vias beside it. The floorplan stops on a pin that is off its
+layer's tracks, under one track from its neighbour, in a macro's halo, or out
+of the pin map's order.
+
+.. table:: Pins on each edge, compact against the 1.1 GHz grade
+
+   =====  ====  =====  ===================  ===================  =============
+   edge   pins  layer  span (um)            span, 1.1 GHz (um)   least pitch
+   =====  ====  =====  ===================  ===================  =============
+   west   76    M4     5.868 to 105.132     14.508 to 113.772    0.096 um
+   east   41    M4     68.652 to 98.604     77.292 to 107.244    0.096 um
+   south  28    M5     6.636 to 159.372     7.596 to 181.932     0.768 um
+   north  80    M5     83.004 to 125.292    94.764 to 142.092    0.096 um
+   =====  ====  =====  ===================  ===================  =============
+
+The least pitch is two tracks of the pin layer (48 nm) on every edge but the
+south, where it is 16 tracks. The reserved M7 tracks stay every third track
+from x = 0.016 um, 865 of them across 166.05 um, with a blockage in the layout
+and an opening in the LEF, as in the two grades.
+
+Compact clock tree
+------------------
+
+The tree is built by the same stage as the grades'. Each SRAM clock gate
+stands beside its pin, and a bank's pins now face rows, so its two gates
+stand in the gap in front of the bank rather than north of the bank row.
+
+
 Budgets
 =======
 
