@@ -193,12 +193,17 @@ check_lef_tracks = CHECK_LEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -n
 check-lef-tracks:
 	$(call check_lef_tracks,$(CHECK_LEF))
 
-# outline and pins of the abstract LEF against the LEF of an earlier release (LEF_REFERENCE)
+# outline and pins of the abstract LEF against the LEF of an earlier release (LEF_REFERENCE).
+# LEF_COMPARE_MODE=positions lets the outline and pin positions change, and holds every pin to
+# its edge, its order along the edge, its layers and its shape sizes.
 LEF_REFERENCE ?=
+LEF_COMPARE_MODE ?=
 
 lef-compare: $(CHECK_LEF)
 	@test -n "$(LEF_REFERENCE)" || { echo "LEF PINS FAIL: no reference LEF given (LEF_REFERENCE)"; exit 1; }
-	python3 scripts/compare_lef_pins.py $(LEF_REFERENCE) $(CHECK_LEF)
+	@test -z "$(filter-out positions,$(LEF_COMPARE_MODE))" || \
+	    { echo "LEF PINS FAIL: LEF_COMPARE_MODE is empty or positions, not $(LEF_COMPARE_MODE)"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(if $(LEF_COMPARE_MODE),--positions-move )$(LEF_REFERENCE) $(CHECK_LEF)
 
 # setup and hold with a switching wire on every reserved M7 track, and the block as delivered
 # each mode in a session of its own, as delivered (no wires) and with the trunk
@@ -304,18 +309,42 @@ check-cases:
 	out=$$(python3 scripts/compare_lef_pins.py $$lef $(BUILD)/checks/lef_pins_moved.lef 2>&1); status=$$?; \
 	echo "$$out" | grep -E '^(  pin|LEF PINS)'; \
 	test $$status -ne 0 && echo "$$out" | grep -q '^  pin core_clk: shapes changed' && echo "$$case: refused"
+	@case=tests/cases/compare_lef_pins_swapped.sed; lef=tests/cases/compare_lef_pins_edges.lef; \
+	mkdir -p $(BUILD)/checks && sed -f $$case $$lef > $(BUILD)/checks/lef_pins_swapped.lef; \
+	out=$$(python3 scripts/compare_lef_pins.py --positions-move $$lef $(BUILD)/checks/lef_pins_swapped.lef 2>&1); status=$$?; \
+	echo "$$out" | grep -E '^(  [a-z]+ edge: order|LEF PINS)'; \
+	test $$status -ne 0 && echo "$$out" | grep -q '^  west edge: order changed at pin 2 of 3 (cap_valid, cap_target_q\[9\]' && echo "$$case: refused"
 
-# clock tree of the routed design at every corner and mode
+# clock tree of the routed design at every corner and mode, then its bad inputs
 CLOCK_CORNERS := ss tt ff
 CLOCK_MODES := func shift
+CLOCK_LOGS ?= $(LAYOUT)/logs
+CLOCK_ENV = $(STAGE_ENV) CHECK_ODB=$(LAYOUT)/final.odb CHECK_SPEF=$(LAYOUT)/final.spef
 
 clock-report: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
+	@mkdir -p $(CLOCK_LOGS)
 	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	    $(STAGE_ENV) CHECK_ODB=$(LAYOUT)/final.odb CHECK_SPEF=$(LAYOUT)/final.spef MODE=$$mode CORNER=$$corner \
-	        $(PNR) scripts/clock_report.tcl > $(LAYOUT)/logs/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(clock report|utilization|core_clk|reg_clk|clock tree|limit|.*sets no limit|  over|CLOCK)' \
-	        $(LAYOUT)/logs/clock_$${mode}_$$corner.log || { tail -5 $(LAYOUT)/logs/clock_$${mode}_$$corner.log; failed=1; }; \
-	done; done; test $$failed -eq 0
+	    log=$(CLOCK_LOGS)/clock_$${mode}_$$corner.log; \
+	    $(CLOCK_ENV) MODE=$$mode CORNER=$$corner $(PNR) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(clock report|utilization|core_clk|reg_clk|sram clock pins|clock tree|limit|  over|FAIL|CLOCK)' $$log \
+	        || { tail -5 $$log; failed=1; }; \
+	done; done; \
+	$(MAKE) --no-print-directory clock-report-case || failed=1; \
+	test $$failed -eq 0
+
+# a clock-path limit under the worst slew of the trees at SS, and constraints without a limit, must be refused
+.PHONY: clock-report-case
+
+clock-report-case: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
+	@mkdir -p $(CLOCK_LOGS)
+	@case=tests/cases/clock_report_limit_below_slew.sdc; log=$(CLOCK_LOGS)/clock_case_limit_below_slew.log; \
+	$(CLOCK_ENV) MODE=func CORNER=ss CLOCK_SDC=$$case $(PNR) scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(limit|FAIL|CLOCK)' $$log || tail -5 $$log; \
+	test $$status -ne 0 && grep -q "^limit from $$case: 40 ps, [1-9][0-9]* pins over" $$log && echo "$$case: refused"
+	@case=tests/cases/clock_report_no_limit.sdc; log=$(CLOCK_LOGS)/clock_case_no_limit.log; \
+	$(CLOCK_ENV) MODE=func CORNER=ss CLOCK_SDC=$$case $(PNR) scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(limit|FAIL|CLOCK)' $$log || tail -5 $$log; \
+	test $$status -ne 0 && grep -q "^FAIL: $$case sets no clock-path transition limit" $$log && echo "$$case: refused"
 
 # the whole sign-off, then the checks it leaves to the project, each counted
 SIGNOFF_STEPS := signoff-run check-tracks check-lef-tracks trunk-timing view-timing xcheck-final scan-shift macro-clock slvt \

@@ -22,6 +22,9 @@ if {[info exists ::env(CHECK_ODB)]} {
 
 set ::clock_tree_built 1
 set sdc_file constraints/$mode.sdc
+if {[info exists ::env(CLOCK_SDC)] && $::env(CLOCK_SDC) ne ""} {
+    set sdc_file $::env(CLOCK_SDC)
+}
 read_sdc $sdc_file
 read_spef $::env(CHECK_SPEF)
 
@@ -43,32 +46,65 @@ proc clock_slew_limit {file} {
                 set limit $found
             }
         } elseif {[regexp {^set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+            set value ""
             foreach word [lrange $line 1 end] {
                 if {[string is double -strict $word]} {
-                    set limit $word
+                    set value $word
                 }
             }
+            if {$value eq ""} {
+                error "$file: clock-path limit not read from \"$line\""
+            }
+            set limit $value
         }
     }
     return $limit
 }
 
 set failures 0
-puts "clock report: mode $mode, corner $corner"
+puts "clock report: mode $mode, corner $corner, constraints $sdc_file"
 
-# utilization: cells, taps and macros over the core, fill left out
+# utilization, fill left out
+# Cells and macros count over the core, and the standard cells with the taps over the rows alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set area 0.0
+set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
         continue
     }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set size [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match BLOCK* [$master getType]]} {
+        set macro_area [expr {$macro_area + $size}]
+    } else {
+        set cell_area [expr {$cell_area + $size}]
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set core [$block getCoreArea]
-puts [format "utilization %.1f%% of the core" [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "utilization %.1f%% of the core (cells and macros), cells %.1f%% of the row area (%.1f um2 of rows)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $row_area}] \
+    [expr {$row_area / $dbu / $dbu}]]
+
+# SRAM clock pins
+# The timer lists only pins with a clock-to-output arc as register clocks, which leaves out the
+# write clock of a bank, so the pins are taken from the macros' libraries instead.
+set sram_pins {}
+foreach master $macro_masters {
+    set names [lsort -unique [lmap port [get_lib_pins -filter "is_clock==1" */$master/*] {get_name $port}]]
+    foreach cell [get_cells -hierarchical -filter "ref_name==$master"] {
+        foreach name $names {
+            lappend sram_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name==$name"]
+        }
+    }
+}
 
 # insertion delay and skew, registers and SRAM clock pins apart
 # The minimum is the earliest early arrival and the maximum the latest late one, while the skew
@@ -78,22 +114,35 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set sinks {registers {} srams {}}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set kind registers
-        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
-            set kind srams
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+            dict lappend sinks registers $pin
         }
-        dict lappend sinks $kind $pin
+    }
+    foreach pin $sram_pins {
+        if {$name in [lmap other [get_property $pin clocks] {get_name $other}]} {
+            dict lappend sinks srams $pin
+        }
     }
     foreach kind {registers srams} {
         set early {}
         set late {}
+        set lost 0
         foreach pin [dict get $sinks $kind] {
             set minimum [get_property $pin arrival_min_rise]
             set maximum [get_property $pin arrival_max_rise]
             if {$minimum ni {"" INF -INF} && $maximum ni {"" INF -INF}} {
                 lappend early $minimum
                 lappend late $maximum
+                if {$kind eq "srams"} {
+                    puts "  $name [get_full_name $pin]: insertion delay [ps $minimum] to [ps $maximum] ps"
+                }
+            } else {
+                incr lost
             }
+        }
+        if {$lost} {
+            puts "FAIL: $name $kind, $lost clock pins without an arrival"
+            incr failures $lost
         }
         if {![llength $late]} {
             puts "$name $kind: none reached"
@@ -110,10 +159,36 @@ foreach clock [all_clocks] {
             [ps $mean] [ps [expr {$high - $low}]]]
     }
 }
+
+# an SRAM clock pin that no clock reaches must be held by the mode's case analysis
+set clocked 0
+set held 0
+foreach pin $sram_pins {
+    if {[llength [get_property $pin clocks]]} {
+        incr clocked
+    } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr held
+    } else {
+        puts "FAIL: SRAM clock pin [get_full_name $pin] is neither clocked nor held"
+        incr failures
+    }
+}
+puts "sram clock pins: [llength $sram_pins] on the macros, $clocked clocked, $held held by case analysis"
+if {![llength $sram_pins]} {
+    puts "FAIL: no SRAM clock pin found"
+    incr failures
+}
 report_clock_skew
 
 # every pin of the trees, from the clock ports through buffers, inverters and gates
-set limit [clock_slew_limit $sdc_file]
+if {[catch {clock_slew_limit $sdc_file} limit]} {
+    puts "FAIL: $limit"
+    incr failures
+    set limit ""
+} elseif {$limit eq ""} {
+    puts "FAIL: $sdc_file sets no clock-path transition limit"
+    incr failures
+}
 set visited {}
 set pins {}
 set nets {}
@@ -167,9 +242,7 @@ foreach pin $pins {
     }
 }
 puts [format "clock tree pins: %d, worst slew %s ps at %s" [llength $pins] [ps $worst_slew] $worst]
-if {$limit eq ""} {
-    puts "$sdc_file sets no limit on clock slew"
-} else {
+if {$limit ne ""} {
     puts "limit from $sdc_file: $limit ps, $over pins over"
     incr failures $over
 }
