@@ -1,19 +1,28 @@
 DESIGN := quarto_ace
 LANES ?= 6
 
-# speed grades, from one RTL, testbench and flow: the grade sets the core period, the sign-off
-# configuration and the build folder. 1100 (1.1 GHz) keeps the block's name.
-GRADE ?= 1100
-GRADES := 1100 1250
-ifeq ($(GRADE),1100)
+# configurations, from one RTL, testbench and flow: CONFIG sets the core period, the outline, the
+# sign-off configuration and the build folder. 1100 (1.1 GHz) keeps the block's name, 1250 is the
+# 1.25 GHz grade on the same outline, and compact the 1.1 GHz grade on the compact outline.
+# GRADE is the older name of the same variable.
+CONFIG ?= $(or $(GRADE),1100)
+CONFIGS := 1100 1250 compact
+ifeq ($(CONFIG),1100)
 NAME := quarto_ace
 CORE_PERIOD_PS := 909
-else ifeq ($(GRADE),1250)
+FLOORPLAN := row
+else ifeq ($(CONFIG),1250)
 NAME := quarto_ace_1250
 CORE_PERIOD_PS := 800
+FLOORPLAN := row
+else ifeq ($(CONFIG),compact)
+NAME := quarto_ace_compact
+CORE_PERIOD_PS := 909
+FLOORPLAN := compact
 else
-$(error GRADE is one of $(GRADES))
+$(error CONFIG is one of $(CONFIGS))
 endif
+export FLOORPLAN
 export CORE_PERIOD_PS
 
 BUILD := $(shell mkdir -p build/$(NAME) && cd build/$(NAME) && pwd -P)
@@ -26,7 +35,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-grade ci-grade lockstep
+.PHONY: signoff-config ci-config lockstep
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-flow-case check-floorplan \
         check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
@@ -70,7 +79,7 @@ $(or $(5),$(BUILD))/$(1).odb $(or $(5),$(BUILD))/$(1).def $(3) &: $(or $(5),$(BU
 	    flow/$(1).tcl > $(or $(5),$(BUILD))/logs/$(1).log 2>&1 || { tail -20 $(or $(5),$(BUILD))/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v flow/pin_map.tcl))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(BUILD)/pdn.odb))
@@ -169,10 +178,10 @@ check-flow-case: $(CHECK_DEF)
 check-floorplan: $(CHECK_DEF)
 	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl
 
-# every broken floorplan must be refused
+# every broken floorplan must be refused; the cases are made from the row floorplan
 check-floorplan-cases:
 	@for case in $(FLOORPLAN_CASES); do \
-	    if $(STAGE_ENV) CHECK_DEF=$$case $(PNR) scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    if $(STAGE_ENV) FLOORPLAN=row CHECK_DEF=$$case $(PNR) scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	    then echo "$$case: passed the floorplan check"; exit 1; else echo "$$case: refused"; fi; \
 	done
 
@@ -356,8 +365,8 @@ SIGNOFF_FLAGS ?= --release
 signoff-run: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS)
 
-# one grade: its layout and hand-off, then each step
-signoff-grade: $(BUILD)/final.gds $(VIEW_FILES)
+# one configuration: its layout and hand-off, then each step
+signoff-config: $(BUILD)/final.gds $(VIEW_FILES)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS) equivalence; do \
 	    if $(MAKE) $$step LAYOUT=$(BUILD) FINAL_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def EQ_NETLIST=$(BUILD)/final.v; \
@@ -366,15 +375,19 @@ signoff-grade: $(BUILD)/final.gds $(VIEW_FILES)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# both grades side by side, each in its own folder and log, then the pins of the two LEFs
+# every configuration, two side by side, each in its own folder and log, then the pins of the
+# LEFs against the 1.1 GHz grade's: equal for the 1250 grade, moved along their edges for the
+# compact outline. Two whole sign-offs side by side peak at about 38 GB, so a third waits.
 signoff-%:
-	@echo "grade $*: make signoff-grade GRADE=$*, log in build/signoff-$*.log"
-	@$(MAKE) --no-print-directory -j1 GRADE=$* signoff-grade > build/signoff-$*.log 2>&1; status=$$?; \
-	    grep -E '^(SIGNOFF|signoff: .* failed|[0-9]+ passed)' build/signoff-$*.log | sed 's/^/grade $*: /'; exit $$status
+	@echo "config $*: make signoff-config CONFIG=$*, log in build/signoff-$*.log"
+	@$(MAKE) --no-print-directory -j1 CONFIG=$* signoff-config > build/signoff-$*.log 2>&1; status=$$?; \
+	    grep -E '^(SIGNOFF|signoff: .* failed|[0-9]+ passed)' build/signoff-$*.log | sed 's/^/config $*: /'; exit $$status
 
 signoff:
-	@status=0; $(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(GRADES)) || status=1; \
-	$(MAKE) --no-print-directory GRADE=1250 lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef || status=1; \
+	@status=0; $(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(CONFIGS)) || status=1; \
+	$(MAKE) --no-print-directory CONFIG=1250 lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef || status=1; \
+	$(MAKE) --no-print-directory CONFIG=compact lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef \
+	    LEF_COMPARE_MODE=positions || status=1; \
 	exit $$status
 
 # slack and electrical checks alone, between layouts
@@ -386,14 +399,14 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # everything that continuous integration runs, each step counted: the bench and the checks'
-# bad inputs once, then the flow through detailed placement and its checks for each grade, side
-# by side
+# bad inputs once, then the flow through detailed placement and its checks for each configuration,
+# side by side
 CI_STEPS := bench check-cases
-CI_GRADE_STEPS := xcheck lockstep place checks scan-shift macro-clock slvt equivalence early
+CI_CONFIG_STEPS := xcheck lockstep place checks scan-shift macro-clock slvt equivalence early
 
-ci-grade:
+ci-config:
 	@passed=0; failed=0; \
-	for step in $(CI_GRADE_STEPS); do \
+	for step in $(CI_CONFIG_STEPS); do \
 	    if $(MAKE) $$step EARLY_OUT=build/signoff-early-ci-$(NAME); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
@@ -401,10 +414,10 @@ ci-grade:
 	test $$failed -eq 0
 
 ci-%:
-	@echo "grade $*: make ci-grade GRADE=$*, log in build/ci-$*.log"
-	@rm -f build/ci-$*.status; $(MAKE) --no-print-directory -j1 GRADE=$* ci-grade > build/ci-$*.log 2>&1; status=$$?; \
+	@echo "config $*: make ci-config CONFIG=$*, log in build/ci-$*.log"
+	@rm -f build/ci-$*.status; $(MAKE) --no-print-directory -j1 CONFIG=$* ci-config > build/ci-$*.log 2>&1; status=$$?; \
 	    echo $$status > build/ci-$*.status; \
-	    grep -E '^(ci: .* failed|[0-9]+ passed)' build/ci-$*.log | sed 's/^/grade $*: /'; exit $$status
+	    grep -E '^(ci: .* failed|[0-9]+ passed)' build/ci-$*.log | sed 's/^/config $*: /'; exit $$status
 
 ci:
 	@passed=0; failed=0; \
@@ -412,11 +425,11 @@ ci:
 	    if $(MAKE) $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
-	$(MAKE) --no-print-directory -k -j2 $(addprefix ci-,$(GRADES)); \
-	for grade in $(GRADES); do \
-	    echo "== grade $$grade"; cat build/ci-$$grade.log; \
-	    if test "$$(cat build/ci-$$grade.status 2>/dev/null)" = 0; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: grade $$grade failed"; fi; \
+	$(MAKE) --no-print-directory -k -j3 $(addprefix ci-,$(CONFIGS)); \
+	for config in $(CONFIGS); do \
+	    echo "== config $$config"; cat build/ci-$$config.log; \
+	    if test "$$(cat build/ci-$$config.status 2>/dev/null)" = 0; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: config $$config failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -25,12 +25,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# Fixed at RTL freeze: 6,544.6 um2 of synthesized cells and 4,494.3 um2 of macros over 0.46
-# give 23,997.6 um2, and 1.5:1 on whole row pairs gives 189.54 x 126.36 um.
-set height 126.36
-set width 189.54
-puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-    $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+# The outlines follow the derivation of the specification from the freeze figures, 6,544.6 um2
+# of synthesized cells and 4,494.3 um2 of macros, at 1.5:1 on whole row pairs: at 46% starting
+# utilization 23,997.6 um2 give 189.54 x 126.36 um, and at 60% for the compact outline
+# 18,398.2 um2 give 166.05 x 110.70 um. The pin map was written on the first of them.
+set outlines {row {189.54 126.36} compact {166.05 110.70}}
+if {![dict exists $outlines $floorplan_style]} {
+    error "unknown floorplan $floorplan_style"
+}
+lassign [dict get $outlines $floorplan_style] width height
+lassign [dict get $outlines row] map_width map_height
+puts [format "floorplan %s, outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $floorplan_style $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -66,12 +72,12 @@ proc clear_of_straps {x} {
     return 1
 }
 
-proc clear_position {x width {count 1} {pitch 0} {step 0.054}} {
+# the first position from x on whose macro edges, at the given offsets, all clear the straps
+proc clear_position {x edges {step 0.054}} {
     for {set tries 0} {$tries < 200} {incr tries} {
         set clear 1
-        for {set index 0} {$index < $count} {incr index} {
-            set left [expr {$x + $index * $pitch}]
-            if {![clear_of_straps $left] || ![clear_of_straps [expr {$left + $width}]]} {
+        foreach edge $edges {
+            if {![clear_of_straps [expr {$x + $edge}]]} {
                 set clear 0
             }
         }
@@ -103,12 +109,15 @@ if {[llength $capture_rams] != 4 || [llength $lane_banks] < 4 || [llength $lane_
 set ram [lindex $capture_rams 0]
 set ram_width [expr {[[$ram getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[$ram getMaster] getHeight] / double($dbu)}]
-set capture_channel 16.0
+set capture_channel [dict get {row 16.0 compact 14.0} $floorplan_style]
 set stack_gap [expr {ceil(2 * $halo / 0.048) * 0.048}]
 
 # 2.16 um holds whole rows and whole M4 tracks, so the macro pins stay on the track grid
-set stack_bottom [snap [expr {($height - 2 * $ram_height - $stack_gap) / 2}] 2.16]
-set east_column [clear_position [snap [expr {$ram_width + $capture_channel}] 0.216] $ram_width]
+proc stack_bottom {height} {
+    return [snap [expr {($height - 2 * $::ram_height - $::stack_gap) / 2}] 2.16]
+}
+set stack_bottom [stack_bottom $height]
+set east_column [clear_position [snap [expr {$ram_width + $capture_channel}] 0.216] [list 0 $ram_width]]
 foreach inst $capture_rams column {0 0 1 1} level {0 1 0 1} {
     set y [expr {$stack_bottom + $level * ($ram_height + $stack_gap)}]
     if {$column == 0} {
@@ -120,20 +129,51 @@ foreach inst $capture_rams column {0 0 1 1} level {0 1 0 1} {
 set capture_east [expr {$east_column + $ram_width}]
 puts [format "capture channel %.3f um" [expr {$east_column - $ram_width}]]
 
-# lane banks: one row across the middle at a 15 um pitch, pins to the west
+# lane banks: one row across the middle
 set bank [lindex $lane_banks 0]
 set bank_width [expr {[[$bank getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
-set bank_pitch 15.0
-set bank_channel [expr {$bank_pitch - $bank_width}]
-set row_span [expr {([llength $lane_banks] - 1) * $bank_pitch + $bank_width}]
-set first_bank [clear_position [snap [expr {($capture_east + $width - $row_span) / 2}] 0.216] \
-    $bank_width [llength $lane_banks] $bank_pitch]
 set bank_bottom [snap [expr {($height - $bank_height) / 2}] 2.16]
-set index 0
-foreach inst $lane_banks {
-    put_macro $inst [expr {$first_bank + $index * $bank_pitch}] $bank_bottom R0
-    incr index
+if {$floorplan_style eq "compact"} {
+    # Back-to-back pairs, R0 then MY, so that every bank faces a gap with rows for its lane
+    # and no rowless pin channel is spent. Each pair moves east on its own until its three
+    # edges clear the straps, so the gaps between pairs are 16.5 um or a little more.
+    set pair_gap 16.5
+    set pairs [expr {([llength $lane_banks] + 1) / 2}]
+    set row_span [expr {$pairs * (2 * $bank_width + $pair_gap) - $pair_gap}]
+    set x [snap [expr {($capture_east + $width - $row_span) / 2}] 0.216]
+    set first_bank ""
+    set index 0
+    foreach inst $lane_banks {
+        if {$index % 2 == 0} {
+            set x [clear_position $x [list 0 $bank_width [expr {2 * $bank_width}]]]
+            if {$first_bank eq ""} {
+                set first_bank $x
+            }
+            put_macro $inst $x $bank_bottom R0
+        } else {
+            put_macro $inst [expr {$x + $bank_width}] $bank_bottom MY
+            set x [snap [expr {$x + 2 * $bank_width + $pair_gap}] 0.216]
+        }
+        incr index
+    }
+    set row_span [expr {[[[lindex $lane_banks end] getBBox] xMax] / double($dbu) - $first_bank}]
+    set bank_channel $halo
+} else {
+    # a 15 um pitch, pins to the west
+    set bank_pitch 15.0
+    set bank_edges {}
+    foreach index [lsearch -all $lane_banks *] {
+        lappend bank_edges [expr {$index * $bank_pitch}] [expr {$index * $bank_pitch + $bank_width}]
+    }
+    set row_span [tcl::mathfunc::max {*}$bank_edges]
+    set first_bank [clear_position [snap [expr {($capture_east + $width - $row_span) / 2}] 0.216] $bank_edges]
+    set index 0
+    foreach inst $lane_banks {
+        put_macro $inst [expr {$first_bank + $index * $bank_pitch}] $bank_bottom R0
+        incr index
+    }
+    set bank_channel [expr {$bank_pitch - $bank_width}]
 }
 set bank_top [expr {$bank_bottom + $bank_height}]
 set bank_row_west [expr {$first_bank - $bank_channel}]
@@ -174,8 +214,10 @@ foreach a $macros {
     }
 }
 
-# the first bank gets the same pin channel as the others
-lappend no_rows [list $bank_row_west [expr {$bank_bottom - $halo}] $first_bank [expr {$bank_top + $halo}]]
+# in a row at a 15 um pitch the first bank gets the same pin channel as the others
+if {$floorplan_style eq "row"} {
+    lappend no_rows [list $bank_row_west [expr {$bank_bottom - $halo}] $first_bank [expr {$bank_top + $halo}]]
+}
 
 foreach box $no_rows {
     lassign $box x1 y1 x2 y2
@@ -186,9 +228,11 @@ foreach box $no_rows {
 # Term bus band south of the bank row, kept for the bus on M4 and M6. Global placement
 # leaves a soft blockage empty. A density limit would do instead, but it leaves the band's
 # taps under a blockage, which the placement check refuses.
-set band_height 20.0
+set band_height [dict get {row 20.0 compact 0.0} $floorplan_style]
 set band_top [expr {$bank_bottom - $halo}]
-create_blockage -region [list $bank_row_west [expr {$band_top - $band_height}] $bank_row_east $band_top] -soft
+if {$band_height > 0} {
+    create_blockage -region [list $bank_row_west [expr {$band_top - $band_height}] $bank_row_east $band_top] -soft
+}
 
 # rows
 proc cut_row_pieces {box} {
@@ -233,17 +277,158 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The block drops into the chip in place of release 1.1, so every signal pin keeps the
 # layer, centre and size that 1.1 gave it. The pin map was written from the 1.1 LEF. The
 # clock and scan pins are fixed, as in 1.1, and the rest only placed, because the grid
-# leaves out the supply vias beside fixed pins alone, and 1.1's grid was built so.
+# leaves out the supply vias beside fixed pins alone, and 1.1's grid was built so. The
+# compact outline has a grid of its own, and every pin is fixed, so that no supply via
+# stands beside one.
 proc put_pin {name layer x y width height} {
+    lappend ::pin_map [list $name $layer $x $y $width $height]
+}
+proc pin_edge {x y} {
+    if {$x < 0.5} {
+        return west
+    } elseif {$x > $::map_width - 0.5} {
+        return east
+    } elseif {$y < 0.5} {
+        return south
+    } elseif {$y > $::map_height - 0.5} {
+        return north
+    }
+    error "pin at $x $y lies on no edge"
+}
+
+set pin_map {}
+source flow/pin_map.tcl
+set map_order [dict create]
+foreach edge {west east south north} {
+    set on_edge {}
+    foreach pin $pin_map {
+        lassign $pin name layer x y
+        if {[pin_edge $x $y] eq $edge} {
+            lappend on_edge [list $name [expr {$edge in {west east} ? $y : $x}]]
+        }
+    }
+    dict set map_order $edge [lmap pin [lsort -real -index 1 $on_edge] {lindex $pin 0}]
+}
+
+# On the compact outline every pin keeps its edge, order, layer and size. The west and east
+# pins move with the capture stack, so they stay clear of its halo, and each group of south
+# and north pins moves to the same share of the shorter edge. Every shift is whole tracks.
+proc track_pitch {layer_name axis} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set positions [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [expr {([lindex $positions 1] - [lindex $positions 0]) / double($::dbu)}]
+}
+
+
+if {$width != $map_width || $height != $map_height} {
+    set shift_y [expr {[stack_bottom $height] - [stack_bottom $map_height]}]
+    set moved {}
+    foreach edge {west east south north} {
+        set on_edge {}
+        foreach pin $pin_map {
+            lassign $pin name layer x y
+            if {[pin_edge $x $y] eq $edge} {
+                lappend on_edge $pin
+            }
+        }
+        if {$edge in {west east}} {
+            set pitch [track_pitch [lindex $on_edge 0 1] y]
+            set step [expr {round($shift_y / $pitch) * $pitch}]
+            foreach pin $on_edge {
+                lassign $pin name layer x y pin_width pin_height
+                set x [expr {$edge eq "west" ? $x : $x - $map_width + $width}]
+                lappend moved [list $name $layer $x [expr {$y + $step}] $pin_width $pin_height]
+            }
+            continue
+        }
+        set on_edge [lsort -real -index 2 $on_edge]
+        set groups {}
+        set group {}
+        foreach pin $on_edge {
+            if {[llength $group] && [lindex $pin 2] - [lindex $group end 2] > 1.0} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $pin
+        }
+        lappend groups $group
+        foreach group $groups {
+            set pitch [track_pitch [lindex $group 0 1] x]
+            set centre [expr {([lindex $group 0 2] + [lindex $group end 2]) / 2}]
+            set step [expr {round($centre * ($width / $map_width - 1) / $pitch) * $pitch}]
+            foreach pin $group {
+                lassign $pin name layer x y pin_width pin_height
+                set y [expr {$edge eq "south" ? $y : $y - $map_height + $height}]
+                lappend moved [list $name $layer [expr {$x + $step}] $y $pin_width $pin_height]
+            }
+        }
+    }
+    set pin_map $moved
+}
+
+# pins on tracks, in the map's order along each edge, one track apart at least, clear of halos
+proc along {pin} {
+    lassign $pin name layer x y
+    return [expr {[pin_edge_here $x $y] in {west east} ? $y : $x}]
+}
+proc pin_edge_here {x y} {
+    if {$x < 0.5} {
+        return west
+    } elseif {$x > $::width - 0.5} {
+        return east
+    } elseif {$y < 0.5} {
+        return south
+    }
+    return north
+}
+foreach edge {west east south north} {
+    set on_edge {}
+    foreach pin $pin_map {
+        if {[pin_edge_here [lindex $pin 2] [lindex $pin 3]] eq $edge} {
+            lappend on_edge [concat $pin [along $pin]]
+        }
+    }
+    set on_edge [lsort -real -index 6 $on_edge]
+    set previous ""
+    foreach pin $on_edge {
+        lassign $pin name layer x y pin_width pin_height position
+        set axis [expr {$edge in {west east} ? "y" : "x"}]
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+        if {[lsearch -exact -integer -sorted $tracks [to_dbu $position]] < 0} {
+            error "pin $name at $position um is off the $layer tracks"
+        }
+        if {$previous ne "" && $position - $previous < [track_pitch $layer $axis] - 0.001} {
+            error "pin $name lies under one $layer track from its neighbour"
+        }
+        set previous $position
+        set box [list [expr {$x - $pin_width / 2}] [expr {$y - $pin_height / 2}] \
+            [expr {$x + $pin_width / 2}] [expr {$y + $pin_height / 2}]]
+        foreach inst [concat $capture_rams $lane_banks] {
+            set macro [$inst getBBox]
+            if {[lindex $box 0] < [$macro xMax] / double($dbu) + $halo && [lindex $box 2] > [$macro xMin] / double($dbu) - $halo \
+                && [lindex $box 1] < [$macro yMax] / double($dbu) + $halo && [lindex $box 3] > [$macro yMin] / double($dbu) - $halo} {
+                error "pin $name lies in the halo of [$inst getName]"
+            }
+        }
+    }
+    if {[lmap pin $on_edge {lindex $pin 0}] ne [dict get $map_order $edge]} {
+        error "the $edge pins are not in the order of the pin map"
+    }
+    puts "$edge pins: [llength $on_edge] in the order of the pin map"
+}
+
+foreach pin $pin_map {
+    lassign $pin name layer x y pin_width pin_height
     set location [list $x $y]
-    set size [list $width $height]
-    if {[string match {core_clk} $name] || [string match {reg_clk} $name] || [string match {scan_*} $name]} {
+    set size [list $pin_width $pin_height]
+    if {$floorplan_style eq "compact" || [string match {core_clk} $name] || [string match {reg_clk} $name] \
+        || [string match {scan_*} $name]} {
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     } else {
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
     }
 }
-source flow/pin_map.tcl
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {

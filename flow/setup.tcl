@@ -17,11 +17,18 @@ foreach vt {R L SL} {
 }
 
 # M9 supply straps, VDD then VSS, centres at offset + k * pitch. Every centre lies on the
-# second M7 track after a reserved one (0.080 + 0.192 k um), where the via stacks land.
+# second M7 track after a reserved one (0.080 + 0.192 k um), where the via stacks land. The
+# compact outline carries about 30% more current per unit area, so its straps stand closer.
+set floorplan_style [setting FLOORPLAN row]
 set strap_width 1.6
 set strap_spacing 1.088
-set strap_pitch 7.488
-set strap_offset 3.344
+if {$floorplan_style eq "compact"} {
+    set strap_pitch 5.568
+    set strap_offset 1.040
+} else {
+    set strap_pitch 7.488
+    set strap_offset 3.344
+}
 file mkdir $build_dir/reports
 
 # kit views

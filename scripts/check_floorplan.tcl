@@ -4,6 +4,10 @@ if {[info exists ::env(PLATFORM_DIR)]} {
     set platform $::env(FLOW_HOME)/platforms/asap7
 }
 set checked $::env(CHECK_DEF)
+set floorplan_style row
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne ""} {
+    set floorplan_style $::env(FLOORPLAN)
+}
 set rules {utilization macros keepouts pins layers trunk chains}
 if {[info exists ::env(CHECK_RULES)]} {
     set rules $::env(CHECK_RULES)
@@ -90,8 +94,9 @@ proc check_utilization {} {
     set utilization [expr {100.0 * $area / ($width * $height)}]
     puts [format "utilization %.1f%% at the floorplan (%s), outline %.2f x %.2f um" \
         $utilization [file tail $floorplan] $width $height]
-    if {abs($utilization - 46.0) > 1.0} {
-        fail utilization [format "starting utilization %.1f%%, target 46%%" $utilization]
+    set target [dict get {row 46.0 compact 60.0} $::floorplan_style]
+    if {abs($utilization - $target) > 1.0} {
+        fail utilization [format "starting utilization %.1f%%, target %.0f%%" $utilization $target]
     }
     if {abs($width / $height - 1.5) > 0.01} {
         fail utilization [format "outline %.2f x %.2f um is not 1.5:1" $width $height]
@@ -185,15 +190,24 @@ proc check_macros {} {
     if {[llength $banks] < 4 || [llength $banks] > 6} {
         fail macros "[llength $banks] lane banks, expected 4 to 6"
     } else {
-        set row [lsort -real -index 0 [lmap inst $banks {box_of [$inst getBBox]}]]
+        set row [lsort -real -index 1 [lmap inst $banks {concat [$inst getOrient] [box_of [$inst getBBox]]}]]
         for {set i 1} {$i < [llength $row]} {incr i} {
-            lassign [lindex $row [expr {$i - 1}]] px1 py1
-            lassign [lindex $row $i] x1 y1
+            lassign [lindex $row [expr {$i - 1}]] porient px1 py1 px2
+            lassign [lindex $row $i] orient x1 y1
             if {abs($y1 - $py1) > 0.001} {
                 fail macros "the lane banks are not in one row"
             }
-            if {abs($x1 - $px1 - 15.0) > 0.01} {
+            if {$::floorplan_style eq "row" && abs($x1 - $px1 - 15.0) > 0.01} {
                 fail macros [format "lane bank pitch %.3f um, expected 15" [expr {$x1 - $px1}]]
+            }
+            if {$::floorplan_style eq "compact"} {
+                # back-to-back pairs, R0 then MY, with a gap of rows between pairs
+                if {$i % 2 == 1 && ($porient ne "R0" || $orient ne "MY" || abs($x1 - $px2) > 0.001)} {
+                    fail macros [format "lane banks at %.3f and %.3f um are not a back-to-back pair" $px1 $x1]
+                }
+                if {$i % 2 == 0 && $x1 - $px2 < 14.0} {
+                    fail macros [format "a %.2f um gap between bank pairs at %.3f um, under 14 um" [expr {$x1 - $px2}] $px2]
+                }
             }
         }
     }
