@@ -109,7 +109,7 @@ if {[llength $capture_rams] != 4 || [llength $lane_banks] < 4 || [llength $lane_
 set ram [lindex $capture_rams 0]
 set ram_width [expr {[[$ram getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[$ram getMaster] getHeight] / double($dbu)}]
-set capture_channel [dict get {row 16.0 compact 14.0} $floorplan_style]
+set capture_channel [dict get {row 16.0 compact 14.2} $floorplan_style]
 set stack_gap [expr {ceil(2 * $halo / 0.048) * 0.048}]
 
 # 2.16 um holds whole rows and whole M4 tracks, so the macro pins stay on the track grid
@@ -217,6 +217,44 @@ foreach a $macros {
 # in a row at a 15 um pitch the first bank gets the same pin channel as the others
 if {$floorplan_style eq "row"} {
     lappend no_rows [list $bank_row_west [expr {$bank_bottom - $halo}] $first_bank [expr {$bank_top + $halo}]]
+}
+
+# Where rows end inside an M9 strap, the grid lands the rails' via stacks in the middle of the
+# part that the rows cover, off the free M7 track. On the compact outline such row ends are cut
+# back past the strap. The two grades keep the rows that they were signed off with, where no
+# stack landed so.
+proc strap_cover {x} {
+    set half [expr {$::strap_width / 2}]
+    for {set k 0} {$::strap_offset + $k * $::strap_pitch + $half <= $::width} {incr k} {
+        foreach centre [list [expr {$::strap_offset + $k * $::strap_pitch}] \
+            [expr {$::strap_offset + $k * $::strap_pitch + $::strap_width + $::strap_spacing}]] {
+            if {$centre + $half <= $::width && $x > $centre - $half - 0.1 && $x < $centre + $half + 0.1} {
+                return [list [expr {$centre - $half - 0.1}] [expr {$centre + $half + 0.1}]]
+            }
+        }
+    }
+    return {}
+}
+if {$floorplan_style eq "compact"} {
+    set row_ends 0
+    foreach inst [concat $capture_rams $lane_banks] {
+        set box [$inst getBBox]
+        set y1 [expr {[$box yMin] / double($dbu) - $halo}]
+        set y2 [expr {[$box yMax] / double($dbu) + $halo}]
+        set west_end [expr {[$box xMin] / double($dbu) - $halo}]
+        set east_end [expr {[$box xMax] / double($dbu) + $halo}]
+        set cover [strap_cover $west_end]
+        if {$west_end > 0 && [llength $cover]} {
+            lappend no_rows [list [lindex $cover 0] $y1 $west_end $y2]
+            incr row_ends
+        }
+        set cover [strap_cover $east_end]
+        if {$east_end < $width && [llength $cover]} {
+            lappend no_rows [list $east_end $y1 [lindex $cover 1] $y2]
+            incr row_ends
+        }
+    }
+    puts "row ends cut back past a strap: $row_ends"
 }
 
 foreach box $no_rows {

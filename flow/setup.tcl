@@ -17,14 +17,16 @@ foreach vt {R L SL} {
 }
 
 # M9 supply straps, VDD then VSS, centres at offset + k * pitch. Every centre lies on the
-# second M7 track after a reserved one (0.080 + 0.192 k um), where the via stacks land. The
-# compact outline carries about 30% more current per unit area, so its straps stand closer.
+# first free M7 track after a reserved one (0.080 + 0.192 k um), where the via stacks land.
+# The compact outline carries about 30% more current per unit area, so its straps stand
+# closer, and its first and last straps stand about 3 um inside the edges, as in the grades,
+# so that abutted copies keep their straps apart.
 set floorplan_style [setting FLOORPLAN row]
 set strap_width 1.6
 set strap_spacing 1.088
 if {$floorplan_style eq "compact"} {
     set strap_pitch 5.568
-    set strap_offset 1.040
+    set strap_offset 3.920
 } else {
     set strap_pitch 7.488
     set strap_offset 3.344

@@ -213,7 +213,9 @@ proc check_macros {} {
     }
 }
 
-# Halos of 2 um round every macro, and no rows in a gap under 14 um beside a macro.
+# Halos of 2 um round every macro, and no rows in a gap under 14 um beside a macro. A strip
+# between a macro and the south or north edge holds rows that run on past the macro, with
+# their taps, so it is left out.
 proc check_keepouts {} {
     set keepouts {}
     foreach inst $::macros {
@@ -221,8 +223,7 @@ proc check_keepouts {} {
     }
     foreach a $::macros {
         lassign [box_of [$a getBBox]] ax1 ay1 ax2 ay2
-        set strips [list [list x 0 $ay1 $ax1 $ay2] [list x $ax2 $ay1 $::die_width $ay2] \
-            [list y $ax1 0 $ax2 $ay1] [list y $ax1 $ay2 $ax2 $::die_height]]
+        set strips [list [list x 0 $ay1 $ax1 $ay2] [list x $ax2 $ay1 $::die_width $ay2]]
         foreach b $::macros {
             lassign [box_of [$b getBBox]] bx1 by1 bx2 by2
             if {$bx1 >= $ax2 && $by1 < $ay2 && $by2 > $ay1} {
