@@ -947,8 +947,8 @@ No supply strap runs on M3 to M7.
                                               2.688 um east of each VDD
    =====  ===========  ===========  ========  =============================
 
-The outline holds 25 M9 straps of each net. Every M9 centre lies on the second
-M7 track after a reserved one, at x = 0.080 + 0.192k um, and the M9 pitch is
+The outline holds 25 M9 straps of each net. Every M9 centre lies on the first
+free M7 track after a reserved one, at x = 0.080 + 0.192k um, and the M9 pitch is
 39 reserved-track pitches. Each M8 strap lies between two rails, because one
 laid over a rail stops the via stacks of the rails beside it. The via stacks
 from M2 to M9, and from the macros' M4 supply pins up to M9, use one column of
@@ -1026,11 +1026,12 @@ utilization.
    against the 1.1 GHz grade's 23,950.3 um2    23.3% less
    ==========================================  ==============
 
-The floorplan of the two grades does not fit. Its capture region with the
-halo ends at 55.7 um, its bank row with the pin channels spans 92 um and its
-east strip is 22.3 um, 170 um in all against 166.05 um. Its bank row also
-spends 1,498 um2 on six rowless pin channels, which the compact outline cannot
-afford.
+The floorplan of the two grades would fit in width only with a narrower
+capture channel, and its rows would not hold the cells. Its bank row spends
+1,774 um2 on halos and six rowless pin channels, and its term-bus band
+another 1,840 um2. On the compact outline that arrangement leaves about
+11,300 um2 of rows, 73% for the placed cells of run 30 and 87% with the band
+kept.
 
 Macros
 ------
@@ -1042,10 +1043,10 @@ them, and the coefficient port at the east edge.
 
 The capture RAMs keep their arrangement: two columns of two, the west column
 flush with the west edge and mirrored (MY), the east column R0, both facing
-the capture channel with their pins. The channel is planned at 14 um, the
-narrowest that holds rows, and is 15.788 um once the east column's edges clear
-the straps. The stack is centred vertically on the 2.16 um grid, at y = 10.8
-and 56.832 um.
+the capture channel with their pins. The channel is planned at 14.2 um, since
+14 um is the narrowest that holds rows and the 0.216 um grid would round 14.0
+under it, and is 15.950 um once the east column's edges clear the straps. The
+stack is centred vertically on the 2.16 um grid, at y = 10.8 and 56.832 um.
 
 The lane banks stand in one row across the middle, y = 38.88 to 72.48 um, in
 three back-to-back pairs. In each pair the west bank is R0, with its pins to
@@ -1061,18 +1062,21 @@ between the capture RAMs and the east edge before those steps.
    ===============  ===================  ================  ===============================
    macros           x (um)               orientation       gap to the east
    ===============  ===================  ================  ===============================
-   capture, west    0 to 16.72           MY                15.788 um capture channel
-   capture, east    32.508 to 49.228     R0                16.868 um of rows to lane 0
-   lanes 0 and 1    66.096 to 82.816     R0, MY            16.598 um of rows
-   lanes 2 and 3    99.414 to 116.134    R0, MY            16.652 um of rows
-   lanes 4 and 5    132.786 to 149.506   R0, MY            16.544 um of rows to the east edge
+   capture, west    0 to 16.72           MY                15.950 um capture channel
+   capture, east    32.670 to 49.390     R0                16.706 um of rows to lane 0
+   lanes 0 and 1    66.096 to 82.816     R0, MY            16.706 um of rows
+   lanes 2 and 3    99.522 to 116.242    R0, MY            16.652 um of rows
+   lanes 4 and 5    132.894 to 149.614   R0, MY            16.436 um of rows to the east edge
    ===============  ===================  ================  ===============================
 
-Every macro has a 2 um halo, and no gap beside a macro is under 14 um except
-the 4.032 um between the levels of the capture stack, which has no rows. The
-floorplan check holds the compact outline to 60% starting utilization, to
-back-to-back pairs of R0 and MY banks, and to gaps of at least 14 um between
-pairs.
+Every macro has a 2 um halo, and no gap between two macros is under 14 um
+except the 4.032 um between the levels of the capture stack, which has no
+rows. The strips between the capture stack and the south and north edges
+(8.8 and 9.868 um of rows beyond the halo) hold rows that run on across the
+block, with their taps. The banks of a pair abut with no gap, so their shared
+edge has no halo and no rows. The floorplan check holds the compact outline
+to 60% starting utilization, to back-to-back pairs of R0 and MY banks, and to
+gaps of at least 14 um between pairs.
 
 Strap clearance
 ---------------
@@ -1085,17 +1089,26 @@ grid). Every macro edge clears the nearest strap edge by at least 0.1 um.
    ===================  ================  ================
    macros               west edge (um)    east edge (um)
    ===================  ================  ================
-   capture, west        0.240             0.224
-   capture, east        0.140             0.156
-   lanes 0 and 1        0.320             0.336
-   lanes 2 and 3        0.230             0.246
-   lanes 4 and 5        0.194             0.210
+   capture, west        3.120             0.224
+   capture, east        0.110             0.126
+   lanes 0 and 1        0.128             0.144
+   lanes 2 and 3        0.146             0.162
+   lanes 4 and 5        0.110             0.126
    ===================  ================  ================
 
-The edge shared by the two banks of a pair clears by 0.232, 0.142 and 0.106 um.
+The edge shared by the two banks of a pair clears by 0.232, 0.250 and 0.214 um.
 At the 5.568 um pitch a 16.72 um capture RAM and a bank pair both have over 30
 clear positions in each pitch. At 6.144 um, the pitch first tried, the
 capture RAM has none, so that pitch was dropped.
+
+The halo edges cannot all clear the straps as well. Where the rows end inside
+a strap, at the halo edge of a macro, the grid lands the rails' via stacks in
+the middle of the part of the strap that the rows cover, and that is off the
+free M7 track: in the first layout 57 stacks beside lanes 2 and 3 stood on a
+reserved track. On the compact outline such a row end is cut back past the
+strap and 0.1 um more. Eight row ends are cut, 133.3 um2 of rows. The two
+grades keep the rows that they were signed off with, in which no stack landed
+so.
 
 Row area and cell density
 -------------------------
@@ -1107,20 +1120,21 @@ Row area and cell density
    ==========================================  =============  =============
    core                                        23,950.3 um2   18,381.7 um2
    macros                                      4,494.3 um2    4,494.3 um2
-   halos, rowless channels, stack gap          2,633.9 um2    1,513.3 um2
-   rows                                        16,822.1 um2   12,374.1 um2
+   halos, rowless channels, row ends           2,633.9 um2    1,646.6 um2
+   rows                                        16,822.1 um2   12,240.8 um2
    kept-out band (soft, south of the banks)    1,840.0 um2    none
    placed cells of run 30, taps included       8,221.2 um2    8,221.2 um2
-   cells over the rows                         48.9%          66.4%
+   cells over the rows                         48.9%          67.2%
+   cells over the rows outside the band        54.9%          67.2%
    cells and macros over the core              53.1%          69.2%
    ==========================================  =============  =============
 
 The compact outline saves rows mainly at the banks: their halos and pin
 channels take 1,774 um2 in the two grades and 652 um2 in pairs. The term-bus
 band of the grades is not kept (section Compact term bus), so global placement
-sees the whole row area. The cell density in the rows rises from 49% to 66%
-at the placed cell area of run 30. Hold buffers and the tree come on top of the placed area, about 750 um2
-in run 30, and they are counted in the 66.4%.
+sees the whole row area. The cell density in the rows rises from 55% (49% with
+the band counted) to 67% at the placed cell area of run 30. That area holds
+the tree and the hold buffers of run 30, about 750 um2.
 
 Routing supply
 --------------
@@ -1166,8 +1180,12 @@ Compact power grid
 
 The rails, the M8 straps and the via stacks are those of section Power grid.
 The M9 straps stand closer, at 5.568 um (29 reserved-track pitches) from
-x = 1.040 um, VSS 2.688 um east of each VDD, so the outline holds 30 straps of
-each net, and the last VSS strap ends at 166.0 um.
+x = 3.920 um, VSS 2.688 um east of each VDD, so the outline holds 29 straps of
+each net. The first strap starts 3.12 um from the west edge and the last ends
+2.738 um from the east edge, as in the grades (2.544 and 2.996 um), so that
+copies placed side by side keep about 5.9 um between their straps. An offset
+of 1.040 um, the first tried, put 30 straps of each net between 0.24 um and
+166.0 um, 0.05 um from the east edge.
 
 The static drop of the 1.1 GHz grade in run 30 is 2.06% on VDD and 2.50% on
 VSS, with the SRAMs at 4 mW each (40 mW of 91.7 mW). The power stays about
@@ -1193,8 +1211,11 @@ above it. On the south and north edges, on M5, the pins form groups, a pin
 joining its neighbour's group within 1 um, and each group moves by the share
 that the edge shrinks (0.876), taken at its centre and rounded to the 48 nm
 M5 track. ``core_clk`` stays at the middle of the south edge and ``reg_clk``
-at the middle of the north edge. Every pin is fixed, so that the grid leaves
-out the supply vias beside it. The floorplan stops on a pin that is off its
+at the middle of the north edge. The register pins span 50.0% to 75.5% of the
+north edge, just past the middle half that the grades keep, and the scan pins
+of chain 11 sit 2.6 um either side of ``core_clk``. Every pin is fixed, so
+that the grid leaves out the supply vias beside it: with the pins only placed,
+the first layout left five router faults between north pins and supply vias. The floorplan stops on a pin that is off its
 layer's tracks, under one track from its neighbour, in a macro's halo, or out
 of the pin map's order.
 
