@@ -321,14 +321,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 proc put_pin {name layer x y width height} {
     lappend ::pin_map [list $name $layer $x $y $width $height]
 }
-proc pin_edge {x y} {
+proc pin_edge {x y width height} {
     if {$x < 0.5} {
         return west
-    } elseif {$x > $::map_width - 0.5} {
+    } elseif {$x > $width - 0.5} {
         return east
     } elseif {$y < 0.5} {
         return south
-    } elseif {$y > $::map_height - 0.5} {
+    } elseif {$y > $height - 0.5} {
         return north
     }
     error "pin at $x $y lies on no edge"
@@ -341,7 +341,7 @@ foreach edge {west east south north} {
     set on_edge {}
     foreach pin $pin_map {
         lassign $pin name layer x y
-        if {[pin_edge $x $y] eq $edge} {
+        if {[pin_edge $x $y $map_width $map_height] eq $edge} {
             lappend on_edge [list $name [expr {$edge in {west east} ? $y : $x}]]
         }
     }
@@ -365,7 +365,7 @@ if {$width != $map_width || $height != $map_height} {
         set on_edge {}
         foreach pin $pin_map {
             lassign $pin name layer x y
-            if {[pin_edge $x $y] eq $edge} {
+            if {[pin_edge $x $y $map_width $map_height] eq $edge} {
                 lappend on_edge $pin
             }
         }
@@ -407,22 +407,12 @@ if {$width != $map_width || $height != $map_height} {
 # pins on tracks, in the map's order along each edge, one track apart at least, clear of halos
 proc along {pin} {
     lassign $pin name layer x y
-    return [expr {[pin_edge_here $x $y] in {west east} ? $y : $x}]
-}
-proc pin_edge_here {x y} {
-    if {$x < 0.5} {
-        return west
-    } elseif {$x > $::width - 0.5} {
-        return east
-    } elseif {$y < 0.5} {
-        return south
-    }
-    return north
+    return [expr {[pin_edge $x $y $::width $::height] in {west east} ? $y : $x}]
 }
 foreach edge {west east south north} {
     set on_edge {}
     foreach pin $pin_map {
-        if {[pin_edge_here [lindex $pin 2] [lindex $pin 3]] eq $edge} {
+        if {[pin_edge [lindex $pin 2] [lindex $pin 3] $width $height] eq $edge} {
             lappend on_edge [concat $pin [along $pin]]
         }
     }
