@@ -33,3 +33,20 @@ quarto_ace_1250,setup_slack_ns,0.033586
 quarto_ace_1250,synth_cells,43505
 quarto_ace_1250,timed_endpoints,37548
 quarto_ace_1250,wire_length_um,392995
+quarto_ace_compact,bench_lanes,6
+quarto_ace_compact,bench_set_cycles,42731
+quarto_ace_compact,cell_area_um2,8180.39
+quarto_ace_compact,core_area_um2,18381.7
+quarto_ace_compact,die_area_um2,18381.7
+quarto_ace_compact,excepted_endpoints,2002
+quarto_ace_compact,exceptions,20
+quarto_ace_compact,hold_slack_ns,0.010006
+quarto_ace_compact,lanes,6
+quarto_ace_compact,max_delays_ns,0.909
+quarto_ace_compact,period_ns,0.909
+quarto_ace_compact,power_mw,91.7188
+quarto_ace_compact,set_overhead_cycles,2795
+quarto_ace_compact,setup_slack_ns,0.064511
+quarto_ace_compact,synth_cells,42103
+quarto_ace_compact,timed_endpoints,37548
+quarto_ace_compact,wire_length_um,363057
