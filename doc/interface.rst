@@ -7,12 +7,15 @@ takes sample pairs from the digital front end. The coefficient bus on the east
 edge delivers coefficient sets to the DPD actuator and the PIM canceller. The
 register port on the north edge, on its own clock, carries setup, status and
 readback. The function and the number formats are given in the specification.
-This text describes releases 1.1, 1.2 and 1.3, which behave the same at every
+This text describes releases 1.1 to 1.4, which behave the same at every
 port and register, and names the behaviour of release 1.0 where it differs.
 Release 1.3 comes in two speed grades with the same ports, pins and
 behaviour: ``quarto_ace`` at a core clock of 1.1 GHz (909 ps) and
-``quarto_ace_1250`` at 1.25 GHz (800 ps). The port budgets below are the same
-absolute delays in both grades.
+``quarto_ace_1250`` at 1.25 GHz (800 ps). Release 1.4 adds the compact
+derivative ``quarto_ace_compact``, the 1.1 GHz grade on a smaller outline,
+with the same ports and behaviour and each pin on the same edge, in the same
+order, on the same layer and of the same size, at other positions along the
+edge. The port budgets below are the same absolute delays in all three.
 
 Every port is sampled or launched on the rising edge of its clock. Every port
 except ``coef_ready`` is registered at the edge: an input goes straight to a

@@ -15,8 +15,10 @@ clock.
 The block is hardened flat in ASAP7 as one macro in two speed grades, for a
 core clock of 1.1 GHz (``quarto_ace``) or 1.25 GHz (``quarto_ace_1250``) at
 the slow corner. Both grades are built from the same RTL, constraints and flow
-on the same outline and pins, and differ only in the core period. The SoC places eight of them, one for each
-antenna path. Every result is bit-exact against the reference model, which
+on the same outline and pins, and differ only in the core period. The compact
+derivative ``quarto_ace_compact`` is the 1.1 GHz grade on an outline 23%
+smaller, with its own floorplan, pins, grid and clock tree (section Compact
+outline). The SoC places eight of them, one for each antenna path. Every result is bit-exact against the reference model, which
 implements the number formats and rounding given below.
 
 The ports, the registers and the outcome of every collision at the ports are
@@ -828,7 +830,8 @@ Floorplan
 
 Both speed grades use this floorplan, with the macros, pins, grid and reserved
 tracks in the same places. Only the cells, the clock tree and the routing
-differ, so the two grades' abstract LEFs are equal.
+differ, so the two grades' abstract LEFs are equal. The compact derivative has
+a floorplan of its own, from the same script (section Compact outline).
 
 The floorplan follows the data flow from west to east. Samples enter at the
 west edge, the term bus runs east beside the bank row, and the coefficients
