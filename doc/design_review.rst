@@ -16,7 +16,10 @@ in the same way, and that review found U1 to U12. The plan of release 1.3, the
 1.25 GHz grade and its change to the coefficient port, was reviewed on the
 requirements, the two specifications and the plan of the grade's run record
 alone, with every budget recomputed at 800 ps, and that review found V1 to
-V16.
+V16. The plan of release 1.4, the compact derivative, was reviewed on the
+requirements, the two specifications and the derivative's plan alone, with the
+density, the routing supply, the pin pitch, the IR estimate and the west,
+east and north budgets recomputed, and that review found C1 to C14.
 
 The last column names the testbench run (``+test=NAME``), the project's own
 check or the sign-off run that covers the case.
@@ -565,3 +568,111 @@ check or the sign-off run that covers the case.
      - On the layout of run 28, the forecast with sign-off's parasitics
        gives sign-off's worst setup to 0.1 ps (+26.7 ps).
      - ``scripts/period_forecast.tcl`` on run 28
+   * - C1
+     - The requirements fix 46% starting utilization at RTL freeze, and the
+       compact plan starts at 60.05%.
+     - high
+     - The compact derivative has its own locked limits, whose die-area goal
+       (18,381 to 18,382 um2) is the 60% outline. The two grades keep 46%.
+       The floorplan check takes the target of each configuration.
+     - sign-off goals of the compact configuration, ``make check-floorplan``
+   * - C2
+     - The term bus loses its 20 um band and gets no track budget, and the
+       839 nets measured are not its long wires.
+     - high
+     - Measured at global route: the 504-bit bus from the basis generator to
+       the crossbar has 575 nets and 13,087 um (565 and 12,805 um in run 30),
+       the lane inputs 488 nets and 9,419 um (556 and 11,415 um). M4 is the
+       busiest layer at 36.4% and M6 at 28.8%, with no gcell over what
+       detailed routing can fill. The crossbar's paths meet setup.
+     - global route and sign-off slack of runs 31 to 33
+   * - C3
+     - Each gap between pairs faces the pins of two banks, so the hot spot of
+       run 30 may move into the gaps, and the capture channel narrows.
+     - high
+     - The tightest gcell lies under the capture stack at the south edge
+       (100% in run 33), not in a gap. The router left no fault.
+     - global route and sign-off routing of run 33
+   * - C4
+     - The plan said the tree and the hold buffers were both on top of and
+       inside the placed area, and the grade's density in the rows outside
+       its band was 54.9%.
+     - medium
+     - The placed area of run 30 holds them (about 750 um2), and the table
+       gives both densities of the grade. Run 33 measured 67.5% of the rows.
+     - ``make clock-report`` (utilization line)
+   * - C5
+     - The strips south and north of the capture stack are under 14 um, so
+       the rule of no rows in such gaps would take 956 um2 of rows.
+     - medium
+     - The rule is for gaps between macros. The strips to the south and
+       north edges hold rows that run across the block with their taps. The
+       floorplan check now treats them so.
+     - ``make check-floorplan``, sign-off placement (taps)
+   * - C6
+     - The routing supply was scaled with the core, while the macros' M2 to
+       M4 blockage does not shrink and the via stacks are denser.
+     - medium
+     - Run 33 measured 2,052,677 tracks and 30.6% usage, M3 at 33.8%.
+     - global route of run 33
+   * - C7
+     - The IR estimate holds for the interior at average density and leaves
+       out local peaks, the edges and the power.
+     - medium
+     - Run 33: VDD 2.68% at bank 1 and VSS 2.50% at bank 0 at 91.7 mW. The
+       VDD drop exceeds the estimate of 2.08%, because its worst point lies
+       at an SRAM's supply pins. Both rails stay within 3%.
+     - sign-off ir of the compact configuration
+   * - C8
+     - No plan was given for the 85 ps clock-path limit or for the SRAM gate
+       feeds in the shared gaps.
+     - medium
+     - The tree stage is that of the grades. Run 33: worst clock-path slew
+       70.2 ps at SS and 56.0 ps at FF, on every pin of the trees.
+     - ``make clock-report``
+   * - C9
+     - The first straps stood 0.24 um and 0.05 um from the die edges, so
+       copies side by side would bring one block's VSS within 0.29 um of the
+       next block's VDD.
+     - low
+     - The straps start at 3.920 um and stand 3.12 and 2.738 um inside the
+       edges.
+     - floorplan and grid of run 33, sign-off grid
+   * - C10
+     - The north pins leave the middle half of the edge, chain 11's pins sit
+       2.6 um from ``core_clk``, and group scaling does not by itself keep
+       order and spacing.
+     - low
+     - The specification states the compact positions. The floorplan stops on
+       a pin out of the map's order, off its tracks, under one track from its
+       neighbour or in a halo.
+     - floorplan stage, ``make lef-compare LEF_COMPARE_MODE=positions``
+   * - C11
+     - The port budgets hold, with less margin at the east strip.
+     - low
+     - Run 33 at SS: west inputs +374.1 ps, east outputs +251.2 ps,
+       ``coef_ready`` +143.9 ps, north inputs +2,732.0 ps, port register
+       skew 10.6 ps.
+     - ``make view-timing``, sign-off slack and port skew
+   * - C12
+     - The grades' floorplan would fit in width with a 14 um capture channel,
+       so the plan's reason was wrong.
+     - low
+     - The specification gives the reason as row area (about 11,300 um2, 73%
+       for the cells of run 30).
+     - not applicable (wording)
+   * - C13
+     - The abutted bank pairs need a defined halo, a legality result and a
+       grid connection at the shared edge.
+     - low
+     - Each bank keeps its 2 um halo outside the pair. Sign-off found the
+       macros inside the die, on the grid and overlapping nothing, and every
+       supply pin on the grid.
+     - sign-off macros and grid of the compact configuration
+   * - C14
+     - Both specifications said that every configuration has the same outline
+       and pins, and called the strap track the second after a reserved one.
+     - low
+     - Both name the compact derivative and its pins. The strap centre is the
+       first free track after a reserved one.
+     - not applicable (wording)

@@ -6,14 +6,18 @@ Quarto-ACE is the DPD and PIM coefficient engine of one antenna path, hardened
 flat in ASAP7. Release 1.3 comes in two speed grades, ``quarto_ace`` for a core
 clock of 1.1 GHz (909 ps) and ``quarto_ace_1250`` for 1.25 GHz (800 ps). Both
 are built from the same RTL, constraints and flow, on the same outline and with
-the same pins, and they behave the same at every port and register. The SoC
+the same pins, and they behave the same at every port and register. Release
+1.4 adds the compact derivative ``quarto_ace_compact``, the 1.1 GHz grade on an
+outline 23% smaller (section Compact derivative). The SoC
 places eight of them. Each takes sample pairs from the digital front end on its
 west edge, sends coefficient sets to the DPD actuator and the PIM canceller on
 its east edge, and is set up through a register port on its north edge. The
 ports, registers and protocols are given in the interface specification.
 
-These notes describe release 1.3 and call the grades by their clock, 1100 and
-1250. Their figures come from the layouts of run 29 (commit 8cca7f0), their
+These notes describe releases 1.3 and 1.4 and call the grades by their clock,
+1100 and 1250. The grades' layouts are those of 1.3 in release 1.4 as well (the
+release run of 1.4 rebuilt them equal byte for byte). Their figures come from
+the layouts of run 29 (commit 8cca7f0), their
 views and the whole sign-off run of each grade, unless a figure names another
 run. The release run, run 30 (commit e7879d6), rebuilt both layouts from a
 clean checkout, and its final DEFs are equal to those of run 29 byte for
@@ -612,11 +616,13 @@ those of the functional mode, and no SRAM clock pin is reached, because
      - 43.3
      - 1.5
 
-The report counts 10 of the 16 SRAM clock pins, one on each macro, because it
-takes as sinks only the clock pins that the timer lists as register clocks.
-The clock of every capture RAM is among them, but only one of the two clocks
-of each bank, so the insertion delay of the other six bank clock pins was not
-measured. No SRAM is clocked by ``reg_clk``. The SRAM rows are estimates,
+In release 1.3 the report counted 10 of the 16 SRAM clock pins, one on each
+macro, because it took as sinks only the clock pins that the timer lists as
+register clocks, and a bank's write clock has only setup and hold checks.
+From release 1.4 on it takes every clock pin of every SRAM from the macros'
+libraries. On the 1100 layout of run 30 the 16 pins see 248.5 to 311.3 ps at
+SS (mean 299.8 ps, skew 22.6 ps) and 151.4 to 193.1 ps at FF (mean 182.4 ps,
+skew 18.1 ps). No SRAM is clocked by ``reg_clk``. The SRAM rows are estimates,
 because the load of the SRAM clock pins comes from their typical views.
 
 The same report reads the slew at every pin of both trees, from the clock
@@ -1647,6 +1653,136 @@ match the LEF pins. The block is simulated with its own models in ``sim/``,
 which have the same module names and pins. In them a write replaces the word
 and read data holds until the next read. A chip simulation of the netlist
 needs these models, or models of the real macros that behave the same way.
+
+
+Compact derivative
+==================
+
+Release 1.4 adds ``quarto_ace_compact``, the 1.1 GHz grade on a smaller
+outline. It has the ports, registers, constraints and budgets of the 1100
+grade, and every pin on the same edge, in the same order, on the same layer
+and of the same size. Only the positions along the edges differ, so a chip
+that takes the compact macro needs its own placement and pin access, and a
+chip netlist can hold copies of one configuration only, since all three name
+the macro ``quarto_ace``. ``make CONFIG=compact`` builds it into
+``build/quarto_ace_compact/``, with the views under the same file names as
+the grades'. The figures below come from the record run of the compact
+configuration, run 33 (commit e22470c), and the 1100 figures from run 30.
+
+.. table:: Footprint
+
+   ==================  =======================  =======================
+   item                1100 and 1250 grades     compact
+   ==================  =======================  =======================
+   outline             189.54 x 126.36 um       166.05 x 110.70 um
+   area                23,950.3 um2             18,381.7 um2
+   M9 straps           25 of each net, 7.488    29 of each net, 5.568
+                       um pitch                 um pitch
+   first strap         x = 2.544 um             x = 3.12 um
+   last strap ends     2.996 um from the east   2.738 um from the east
+                       edge                     edge
+   reserved M7 tracks  988                      865
+   ==================  =======================  =======================
+
+The reserved tracks lie at x = 0.016 + 0.192k um from the west edge, as in
+the grades, with the LEF's M7 obstruction cut into strips between them.
+Copies of the compact macro side by side keep about 5.9 um between their M9
+straps.
+
+.. table:: Pins of the compact macro
+
+   =====  =====  ====  ========================  ========================
+   edge   layer  bits  pin centres (um)          1100 grade (um)
+   =====  =====  ====  ========================  ========================
+   west   M4     76    y = 5.868 to 8.748        y = 14.508 to 17.388
+                       and 100.908 to 105.132    and 109.548 to 113.772
+   east   M4     41    y = 68.652 to 98.604      y = 77.292 to 107.244
+   north  M5     80    x = 83.004 to 125.292     x = 94.764 to 142.092
+   south  M5     28    x = 6.636 to 159.372      x = 7.596 to 181.932
+   =====  =====  ====  ========================  ========================
+
+The west and east pins lie 8.64 um lower than in the grades, so the capture
+pins stay below and above the capture RAM stack and its halo (y = 8.8 to
+100.832 um). The south and north pins move in groups by the share that the
+edge shrinks (0.876), ``core_clk`` and ``reg_clk`` to the middle of their
+edges (x = 83.004 um). ``make lef-compare LEF_COMPARE_MODE=positions`` against
+the 1.3 LEF passes: the same 227 pins on the same edges in the same order,
+with the same shapes, moved by at most 25.0 um (``coef_i[0]``).
+
+The clocks are those of the 1100 grade. At SS the ``core_clk`` registers see
+191.3 to 249.7 ps of insertion delay (skew 22.3 ps) and the 16 SRAM clock
+pins 244.8 to 302.7 ps (skew 18.7 ps), and at FF 113.1 to 154.6 ps and 145.8
+to 179.4 ps. The worst clock-path transition is 70.2 ps at SS and 56.0 ps at
+FF. The static drop is 2.68% on VDD and 2.50% on VSS with the SRAMs at 4 mW,
+at 91.7 mW on the workload.
+
+The Liberty views agree with the block within 2.7 ps on every port group at SS
+and FF. Against the 1100 grade's views of run 30, 581 of the 832 arcs moved
+by more than 5 ps at SS and 506 at FF. The table gives each port and check
+with an arc that moved by more than 5 ps, the number of arcs, how many moved
+and the range of the change over all the arcs of the row, a positive change
+being a longer arc. ``reg_req`` and ``reg_rst_n`` moved by at most 2.3 ps.
+
+.. table:: Arcs of the compact macro that moved by more than 5 ps from the 1100 grade
+
+   ================  =======  ====  =====  ================  =====  ================
+   port              check    arcs  moved  SS change (ps)    moved  FF change (ps)
+   ================  =======  ====  =====  ================  =====  ================
+   ``cap_basis_i``   hold     32    22     -40.8 to +6.0     27     -22.9 to -2.9
+   ``cap_basis_i``   setup    32    25     -11.1 to +43.7    20     -0.9 to +23.4
+   ``cap_basis_q``   hold     32    24     -17.4 to +8.5     22     -13.8 to -1.3
+   ``cap_basis_q``   setup    32    26     -13.8 to +15.6    20     -2.6 to +11.3
+   ``cap_first``     hold     2     2      -24.1 to -20.2    2      -17.0 to -16.4
+   ``cap_first``     setup    2     2      +13.0 to +18.0    2      +13.0 to +13.2
+   ``cap_id``        hold     8     8      -16.4 to -9.0     8      -11.1 to -9.7
+   ``cap_id``        setup    8     8      +5.6 to +15.5     8      +7.3 to +8.8
+   ``cap_job``       early    2     2      -19.4 to -17.7    2      -14.5 to -14.2
+   ``cap_job``       late     2     2      -24.7 to -22.7    2      -18.0 to -17.7
+   ``cap_req``       early    2     2      -36.8 to -30.3    2      -21.9 to -20.3
+   ``cap_req``       late     2     2      -46.3 to -39.7    2      -27.5 to -26.1
+   ``cap_req_id``    early    8     8      -19.4 to -13.8    8      -14.2 to -11.7
+   ``cap_req_id``    late     8     8      -24.5 to -19.5    8      -17.7 to -15.5
+   ``cap_target_i``  hold     32    32     -24.6 to -8.6     32     -18.1 to -9.4
+   ``cap_target_i``  setup    32    32     +5.4 to +22.0     32     +7.1 to +15.6
+   ``cap_target_q``  hold     32    32     -20.7 to -8.4     32     -15.2 to -9.0
+   ``cap_target_q``  setup    32    31     +5.0 to +20.3     32     +6.8 to +12.6
+   ``cap_valid``     hold     2     2      -20.0 to -19.2    2      -14.4 to -14.0
+   ``cap_valid``     setup    2     2      +13.3 to +13.9    2      +11.0 to +11.0
+   ``coef_i``        early    32    17     -18.1 to +5.6     15     -10.8 to -0.4
+   ``coef_i``        late     32    20     -22.6 to +3.0     24     -14.3 to -3.1
+   ``coef_index``    early    10    7      -1.1 to +11.4     0      -0.4 to +3.4
+   ``coef_index``    late     10    4      -4.0 to +10.2     0      -2.6 to +2.3
+   ``coef_job``      early    2     2      +16.3 to +19.3    2      +7.8 to +8.5
+   ``coef_job``      late     2     2      +16.0 to +19.0    2      +6.7 to +7.5
+   ``coef_last``     early    2     2      +39.9 to +42.4    2      +18.8 to +21.9
+   ``coef_last``     late     2     2      +44.3 to +47.9    2      +20.0 to +23.6
+   ``coef_q``        early    32    19     -18.5 to +13.7    6      -11.0 to +3.7
+   ``coef_q``        late     32    19     -22.9 to +12.0    9      -14.5 to +1.4
+   ``coef_ready``    hold     2     2      -27.1 to -17.6    2      -18.3 to -15.5
+   ``coef_ready``    setup    2     2      +18.5 to +27.2    2      +23.9 to +28.6
+   ``coef_valid``    early    2     2      +55.4 to +57.1    2      +25.5 to +25.8
+   ``coef_valid``    late     2     2      +60.5 to +61.1    2      +26.3 to +26.5
+   ``core_rst_n``    setup    2     2      +9.1 to +9.9      2      +8.0 to +8.6
+   ``reg_ack``       early    2     2      +14.4 to +15.4    2      +7.1 to +7.6
+   ``reg_ack``       late     2     2      +15.7 to +16.9    2      +7.7 to +8.2
+   ``reg_addr``      hold     20    6      -4.0 to +11.5     3      -1.0 to +5.8
+   ``reg_addr``      setup    20    6      -12.2 to +2.3     3      -6.1 to +1.6
+   ``reg_error``     early    2     2      +17.4 to +19.7    2      +9.6 to +10.4
+   ``reg_error``     late     2     2      +19.3 to +21.7    2      +10.5 to +11.5
+   ``reg_rdata``     early    64    51     -20.6 to +26.0    43     -5.9 to +13.9
+   ``reg_rdata``     late     64    54     -22.0 to +28.5    46     -6.2 to +15.3
+   ``reg_wdata``     hold     64    19     -6.7 to +27.0     11     -0.8 to +14.7
+   ``reg_wdata``     setup    64    20     -32.0 to +5.5     11     -16.1 to +3.1
+   ``reg_write``     hold     2     2      -7.6 to -6.2      0      -3.4 to -3.2
+   ``reg_write``     setup    2     2      +6.4 to +8.1      0      +3.6 to +3.7
+   ``scan_in``       hold     24    18     -29.5 to +20.8    24     -17.2 to +17.7
+   ``scan_in``       setup    24    19     -23.5 to +33.4    20     -19.9 to +17.9
+   ================  =======  ====  =====  ================  =====  ================
+
+The largest changes are the capture inputs' setup arcs, up to 43.7 ps longer
+at SS, and the coefficient outputs, up to 61.1 ps longer (``coef_valid``).
+Every arc keeps its budget: at SS the west inputs have +374.1 ps of setup
+slack, the east outputs +251.2 ps and ``coef_ready`` +143.9 ps.
 
 
 Release 1.3

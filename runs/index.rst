@@ -45,6 +45,12 @@ included, macros excluded. Area is the core outline.
    29   8cca7f0   6      1250, whole sign-off    +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
    30   e7879d6   6      1100 release sign-off   +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
    30   e7879d6   6      1250 release sign-off   +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
+   31   --        6      compact, routed         +59.0     0         +9.1       5 gr        5      see compact.rst
+   32   aa62eb7   6      compact, sign-off       +28.0     0         +9.1       7 gr        0      52,850 cells, 68.8%
+   33   e22470c   6      compact, sign-off       +64.5     0         +10.0      21 gr       0      53,418 cells, 69.4%
+   34   010ccd7   6      1100 release sign-off   +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
+   34   010ccd7   6      1250 release sign-off   +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
+   34   010ccd7   6      compact release         +64.5     0         +10.0      21 gr       0      53,418 cells, 69.4%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -59,7 +65,13 @@ sign-off's slack, electrical, clock, power and IR checks alone, run 22 the LEF c
 1.2 layout at 800 ps in the timer alone (738 failing endpoints), run 28 built both grades and
 signed off the 1250 grade, and run 29, after the hold buffers were taken off the critical
 paths, signed off both grades side by side and recorded their figures. Run 30 is the release
-run of 1.3, whose final DEFs equal those of run 29.
+run of 1.3, whose final DEFs equal those of run 29. Runs 31 to 34 are release 1.4, the compact
+derivative on 166.05 x 110.70 um: run 31 routed its first layout with the flow's extraction
+(five router faults beside pins that were only placed), run 32 signed it off with its pins
+fixed (the record was missing and 114 supply vias stood on a reserved track), and run 33,
+with row ends cut back past the straps, signed it off and recorded its figures. Run 34 is the
+release run of all three configurations. For the compact runs "gr" counts the gcell edges over
+the router's adjusted capacity, all of which had free tracks.
 
 Records:
 
@@ -79,7 +91,10 @@ Records:
 - grade-1250.rst: runs 27 to 30, the plan of the 1250 grade from the 1.2 layout timed at
   800 ps, the change of the coefficient port, the clock trees within the clock-path limit,
   the hold buffers taken off the critical paths, and the sign-off of both grades.
+- compact.rst: runs 31 to 34, the plan of the compact derivative, its three layouts, the row
+  ends cut back past the straps, and its sign-off against the 1.1 GHz grade.
 - signoff-excerpt_quarto_ace.rst and signoff-excerpt_quarto_ace_1250.rst: the worst paths
-  and IR drop lines of the two grades in run 29.
+  and IR drop lines of the two grades in run 29; signoff-excerpt_quarto_ace_compact.rst those
+  of the compact derivative in run 33.
 - signoff-excerpt-1.2.rst: those of the 1.2 layout in run 26.
 - signoff-excerpt-1.1.rst: those of the 1.1 layout in run 19.

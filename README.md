@@ -7,74 +7,88 @@ accumulates the Gram matrix and the cross-correlation in six complex multiply-ac
 and solves the regularized normal equations with one binary32 fused multiply-add (Cholesky and
 both substitutions). The 20 coefficients leave on a valid/ready bus to the DPD actuator or the
 PIM canceller. Every result is bit-exact against the reference model in `model/`. The block is
-hardened flat in ASAP7, with four 256x64 capture RAMs and six 128x64 register-file banks, in two
-speed grades from one RTL, one testbench and one flow, on the same outline and pins: the macro
-`quarto_ace` for 1.1 GHz and `quarto_ace_1250` for 1.25 GHz at the slow corner.
+hardened flat in ASAP7, with four 256x64 capture RAMs and six 128x64 register-file banks, in three
+configurations from one RTL, one testbench and one flow: the macro `quarto_ace` for 1.1 GHz and
+`quarto_ace_1250` for 1.25 GHz at the slow corner, on the same outline and pins, and the compact
+derivative `quarto_ace_compact`, the 1.1 GHz grade on an outline 23% smaller with its pins in
+the same order on the same edges.
 
-![routed 1250 grade, M4 to M7](runs/routed_quarto_ace_1250.png)
+![routed compact derivative, M4 to M7](runs/routed_quarto_ace_compact.png)
 
-The picture is the routed 1250 grade (run 29), drawn by `make picture GRADE=1250` with the
-cells, the macros and the wires on M4 to M7: capture RAMs at the west edge, the six lane banks
-across the middle, the solver to the east. M7 holds only supply via landings between the
-reserved tracks, which are too narrow to show at this scale.
+The picture is the routed compact derivative (run 33), drawn by `make picture CONFIG=compact`
+with the cells, the macros and the wires on M4 to M7: the capture RAMs at the west edge, the
+three pairs of lane banks across the middle under the wires, the solver to the north-east. M7
+holds only supply via landings between the reserved tracks, which are too narrow to show at
+this scale. `runs/routed_quarto_ace_1250.png` shows the 1250 grade.
 
 ## Targets and results
 
-The current release is 1.3 (`doc/release-1.3.rst`): the 1.25 GHz grade beside the 1.1 GHz
-one, and a change of the coefficient port that keeps `coef_ready` beside the east pins with
-every pin and register cycle of 1.2. It is signed off: `make signoff` on a clean checkout of
-commit e7879d6 with an empty build folder and an empty HOME (run 30 in `runs/index.rst`) built
-both grades side by side and ended SIGNOFF PASS with the release bars for each, with every own
-step passed on both layouts and the two LEFs' pins equal. Its final DEFs are those of run 29,
-the record run of both grades (layouts of commit 8cca7f0), byte for byte, so the figures below
-are those of both runs. The closure is recorded in `runs/grade-1250.rst`, the
-worst paths and IR drop lines in `runs/signoff-excerpt_quarto_ace_1250.rst` and
-`runs/signoff-excerpt_quarto_ace.rst`. Release 1.2 is rebuilt by `make signoff` on a clean
-checkout of commit fcd69be, and releases 1.0 and 1.1 on one of commit 382ad91.
+The current release is 1.4 (`doc/release-1.4.rst`): the compact derivative beside the two
+grades of 1.3, which stay as they are. It is signed off: `make signoff` on a clean checkout of
+commit 010ccd7 with an empty build folder and an empty HOME (run 34 in `runs/index.rst`) built
+the three configurations and ended SIGNOFF PASS with the release bars for each, with every own
+step passed on all three layouts, the 1250 LEF's pins equal to the 1100 LEF's and the compact
+LEF's pins in the same order on the same edges. The final DEFs of the two grades are those of
+run 30, the release run of 1.3, and that of the compact derivative is that of run 33, its
+record run (commit e22470c), byte for byte, so the figures below are those of runs 30, 33 and
+34. The compact closure is recorded in `runs/compact.rst`, and the worst paths and IR drop
+lines in `runs/signoff-excerpt_quarto_ace_compact.rst`, `runs/signoff-excerpt_quarto_ace.rst`
+and `runs/signoff-excerpt_quarto_ace_1250.rst`. Release 1.3 is rebuilt by `make signoff` on a
+clean checkout of commit e7879d6, 1.2 on one of commit fcd69be, and 1.0 and 1.1 on one of
+commit 382ad91.
 
-| target | limit (1100 / 1250) | 1.2 (run 26) | 1100 grade (runs 29, 30) | 1250 grade (runs 29, 30) | status |
+| target | limit (1100 / 1250 / compact) | 1100 grade (runs 30, 34) | 1250 grade (runs 30, 34) | compact (runs 33, 34) | status |
 |---|---|---|---|---|---|
 | bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | met |
-| pins and registers as in 1.2 | every cycle | | lockstep with 1.2 in 11 of 11 runs at 909 ps | lockstep with 1.2 in 11 of 11 runs at 800 ps | met (own check, `make lockstep`) |
+| pins and registers as in 1.2 | every cycle | lockstep with 1.2 in 11 of 11 runs at 909 ps | lockstep with 1.2 in 11 of 11 runs at 800 ps | the 1100 RTL | met (own check, `make lockstep`) |
 | interval between coefficient sets | 48,936 cycles | 42,731 cycles | 42,731 cycles | 42,731 cycles | met |
-| power on the workload, SRAMs at 4 mW each | 95 / 103 mW | 91.6 mW | 91.7 mW (estimate) | 99.1 mW (estimate) | met |
-| core clock setup at SS with 5% OCV | 909 / 800 ps, 3% uncertainty | +49.3 ps, shift +173.0 ps | +32.1 ps, shift +226.6 ps | +33.6 ps, shift +184.4 ps | met |
-| hold at SS and FF | 8 ps uncertainty | +8.3 ps (FF) | +9.3 ps (FF) | +8.5 ps (FF) | met |
-| port budgets, port register skew | absolute budgets; skew within 5% or 30 ps | 22.4 ps skew | 10.4 ps skew | 7.0 ps skew | met |
-| setup and hold with the SoC's trunk on every reserved M7 track | 0 ps, func and shift | func +48.0 / +8.0 ps, shift +156.5 / +11.8 ps | func +31.3 / +7.1 ps, shift +222.3 / +10.2 ps | func +35.0 / +8.2 ps, shift +177.4 / +10.8 ps | met (own check, `make trunk-timing`) |
-| clock-path transition | 85 ps at every pin of the trees | 108.3 ps (no limit set) | 74.1 ps at SS, 45.0 ps at FF | 73.8 ps at SS, 46.6 ps at FF | met (own check, `make clock-report`) |
+| power on the workload, SRAMs at 4 mW each | 95 / 103 / 95 mW | 91.7 mW (estimate) | 99.1 mW (estimate) | 91.7 mW (estimate) | met |
+| core clock setup at SS with 5% OCV | 909 / 800 / 909 ps, 3% uncertainty | +32.1 ps, shift +226.6 ps | +33.6 ps, shift +184.4 ps | +64.5 ps, shift +292.1 ps | met |
+| hold at SS and FF | 8 ps uncertainty | +9.3 ps (FF) | +8.5 ps (FF) | +10.0 ps (FF) | met |
+| port budgets, port register skew | absolute budgets; skew within 5% or 30 ps | 10.4 ps skew | 7.0 ps skew | 10.6 ps skew | met |
+| setup and hold with the SoC's trunk on every reserved M7 track | 0 ps, func and shift | func +31.3 / +7.1 ps, shift +222.3 / +10.2 ps | func +35.0 / +8.2 ps, shift +177.4 / +10.8 ps | func +63.4 / +9.3 ps, shift +287.0 / +10.3 ps | met (own check, `make trunk-timing`) |
+| clock-path transition | 85 ps at every pin of the trees | 74.1 ps at SS, 45.0 ps at FF | 73.8 ps at SS, 46.6 ps at FF | 70.2 ps at SS, 56.0 ps at FF | met (own check, `make clock-report`) |
 | modes and scan | func and shift, full scan | 12 chains | 12 chains | 12 chains | met (own check, scan shift) |
 | SRAM clocks | an edge only in a cycle that accesses the macro | 16 of 16 pins | 16 of 16 pins | 16 of 16 pins | met (own check, `make macro-clock`) |
-| outline and pins | as in 1.2 | 189.54 x 126.36 um | LEF equal to 1.2's | LEF equal to 1.2's | met (`make lef-compare`) |
+| outline | 23,950 / 23,950 / 18,381.7 um2 | 189.54 x 126.36 um | 189.54 x 126.36 um | 166.05 x 110.70 um | met |
+| pins | as in 1.2; compact: same edges, order, layers and shapes | LEF equal to 1.2's | LEF equal to 1.2's | moved along their edges only | met (`make lef-compare`) |
 | routing layers, reserved M7 tracks | signals M1 to M7, every third M7 track free | 0 shapes on the reserved tracks | the same | the same | met |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty within 2.6 ps of the block | Liberty within 3.0 ps of the block | Liberty within 2.2 ps of the block | met (own check, `make view-timing`) |
-| SLVT share | at most 32% of cells | 1.07% | 4.43% | 8.47% | met |
-| static IR drop, SRAMs at 4 mW | at most 3% per rail | VDD 2.06%, VSS 2.50% | VDD 2.06%, VSS 2.50% (estimate) | VDD 2.22%, VSS 2.68% (estimate) | met |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty within 3.0 ps of the block | Liberty within 2.2 ps of the block | Liberty within 2.7 ps of the block | met (own check, `make view-timing`) |
+| SLVT share | at most 32% of cells | 4.43% | 8.47% | 6.08% | met |
+| static IR drop, SRAMs at 4 mW | at most 3% per rail | VDD 2.06%, VSS 2.50% (estimate) | VDD 2.22%, VSS 2.68% (estimate) | VDD 2.68%, VSS 2.50% (estimate) | met |
+| utilization, cells and macros over the core | 46% / 46% / 60% at the floorplan | 53.1% placed | 53.8% placed | 69.4% placed, cells 67.5% of the rows | met |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers | the same | the same | met |
-| placed cells | about 53,000 (estimate) | 52,949 | 52,912 | 54,808 | met |
-| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 98.8%, 98.5% | 27 of 30, 18 of 20; 98.8%, 98.5% | the same RTL and draw | met |
-| sign-off | SIGNOFF PASS | PASS with `--release` | PASS with `--release`, 28 checks, 12 of 12 own steps | PASS with `--release`, 28 checks, 12 of 12 own steps | signed off (run 30) |
+| placed cells | about 53,000 (estimate) | 52,912 | 54,808 | 53,418 | met |
+| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 98.8%, 98.5% | the same RTL and draw | the same RTL and draw | met |
+| sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 12 of 12 own steps | PASS with `--release`, 28 checks, 12 of 12 own steps | PASS with `--release`, 28 checks, 12 of 12 own steps | signed off (run 34) |
 
-Power by part (mW, run 29): SRAMs at 4 mW 40.00 and 40.00; lane banks (Liberty) 30.88 and
-34.91; flip-flops 8.69 and 9.93; other cells 7.76 and 9.27; clock buffers 3.37 and 3.98;
-capture RAMs (Liberty) 0.65 and 0.66; clock gates 0.34 and 0.38; total 91.68 and 99.13, for
-the 1100 and the 1250 grade.
+Power by part (mW, runs 30 and 33): SRAMs at 4 mW 40.00, 40.00 and 40.00; lane banks (Liberty)
+30.88, 34.91 and 30.72; flip-flops 8.69, 9.93 and 8.67; other cells 7.76, 9.27 and 7.90; clock
+buffers 3.37, 3.98 and 3.40; capture RAMs (Liberty) 0.65, 0.66 and 0.65; clock gates 0.34,
+0.38 and 0.38; total 91.68, 99.13 and 91.72, for the 1100 grade, the 1250 grade and the
+compact derivative.
 
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the reference model and its vectors, the
 full RTL at six lanes with the coefficient port of 1.3, the testbench with coverage and
-mutants, constraints for both modes and both grades, the flow from synthesis to GDS with its
-routed ECO stage, the hand-off views with their checks, the integration notes
-(`doc/integration.rst`) and the release notes of 1.0 to 1.3. The pending list is empty, and
+mutants, constraints for both modes and every grade, the flow from synthesis to GDS with its
+routed ECO stage for all three configurations, the compact floorplan, pins and grid, the
+hand-off views with their checks, the integration notes (`doc/integration.rst`) and the
+release notes of 1.0 to 1.4. The pending list is empty, and
 no locked limit was found misstated (the comment of the 1250 power goal gives 98.7 mW where
 its arithmetic gives 98.6 mW; the bound of 103 mW stands).
 
 Known weaknesses:
 
-- Hold is thin: +8.5 ps at FF in the 1250 grade (a scan link in the FMA) and +9.3 ps in the
-  1100 grade (write data of capture RAM 3, an estimate on its typical-only view), and +7.1 ps
-  in the 1100 grade with a switching wire on every reserved M7 track.
+- Hold is thin: +8.5 ps at FF in the 1250 grade (a scan link in the FMA), +9.3 ps in the
+  1100 grade (write data of capture RAM 3, an estimate on its typical-only view) and +10.0 ps
+  in the compact derivative (a scan link in the solver's operand file), and +7.1 ps in the
+  1100 grade with a switching wire on every reserved M7 track.
+- The compact derivative's VDD drop (2.68%) is 0.6 points over its plan's estimate, because
+  its worst point lies at a bank's supply pins, which the estimate did not scale. Its global
+  route leaves up to 21 gcell edges over the adjusted capacity (all with free tracks) in the
+  strip under the capture RAMs, which detailed routing clears.
 - Two hold buffers of the 1250 grade still stand on paths within 60 ps of failing setup,
   where the loads behind them need the delay (`runs/grade-1250.rst`).
 - One mutant survives the bench: the FMA's Inf - Inf case, which needs an overflow in a
@@ -85,10 +99,9 @@ Known weaknesses:
   cannot catch it. The SRAM clock edge count of `make signoff` does.
 - The lockstep check compares the 1.3 RTL with that of 1.2 only in the cases the bench drives
   (21 sets and 7 abandon cycles over the 11 runs), and on the RTL, not on the netlists.
-- The sign-off bench runs at 909 ps in both grades. At 800 ps the workload runs on the 1250
+- The sign-off bench runs at 909 ps in all three configurations. At 800 ps the workload runs on the 1250
   netlist for power and for the SRAM clock edge count, and the lockstep runs every bench run on
   the RTL.
-- The clock report gives the insertion delay of only one of the two clock pins of each bank.
 - The bench took about 50 s of simulation over all runs, over the 40 s guidance.
 
 Not checked, with the reason:
@@ -98,7 +111,7 @@ Not checked, with the reason:
   project; the chip times its copies from the Liberty views or from the netlist and SPEF.
 - Figures that involve the SRAMs, power included, rest on their typical-only views and are
   estimates. The GDS holds the SRAMs as empty cells, and DRC and LVS took them as black boxes.
-- The DRC deck ran on 50 of the die's 247 windows; LVS extracted no device, because the kit
+- The DRC deck ran on 50 of the die's 247 windows (41 of 204 on the compact outline); LVS extracted no device, because the kit
   has no LVS deck; the kit has no antenna rules. Scan sees no SRAM clock edge, so a stuck SRAM
   clock gate escapes scan test. The integration notes list every unchecked item.
 
@@ -109,26 +122,30 @@ The test command is
     make ci
 
 It runs the bench, coverage and mutants through the sign-off command and the own checks' bad
-inputs in `tests/cases/` once, then for each speed grade side by side: the four-state reset
+inputs in `tests/cases/` once, then for each configuration side by side: the four-state reset
 check, the lockstep against the 1.2 RTL, the flow from synthesis through detailed placement
 with its floorplan, track and flow checks, scan shift, the SRAM clock edge count, the SLVT
 share, equivalence of the placed netlist against the RTL and the early sign-off run on the
 placed DEF. It ends with a line counting passed and failed steps.
 
-`make` rebuilds every result from the committed files into `build/`. `GRADE=1100` (the
-default, `quarto_ace`, 909 ps) or `GRADE=1250` (`quarto_ace_1250`, 800 ps) selects the grade,
-which builds into `build/quarto_ace` or `build/quarto_ace_1250`. `make signoff` builds both
-grades side by side to GDS and the hand-off views, and runs for each the whole sign-off with
-the release bars and the project's own checks on the routed layout (reserved tracks in the
-layout and in the LEF, trunk timing in both modes, interface timing of the Liberty views,
-four-state reset, scan shift, SRAM clock edge count, SLVT share, clock report with the
-clock-path limit, lockstep, equivalence), with a log for each grade in `build/`, and then
-compares the pins of the two LEFs. `make signoff-1250` does one grade.
-`make lef-compare LEF_REFERENCE=...` and `make view-arcs-change VIEW_REFERENCE=...` compare
-the LEF and the view arcs with an earlier release, `make power-split` splits the workload's
-power by part, unit and cell, `scripts/period_forecast.tcl` times a routed layout at another
-period, and `make picture` and `make excerpt` renew the picture and the report excerpts in
-`runs/` from the last whole sign-off.
+`make` rebuilds every result from the committed files into `build/`. `CONFIG` selects the
+configuration: `1100` (the default, `quarto_ace`, 909 ps), `1250` (`quarto_ace_1250`, 800 ps)
+or `compact` (`quarto_ace_compact`, 909 ps on the compact outline), which build into
+`build/quarto_ace`, `build/quarto_ace_1250` or `build/quarto_ace_compact` (`GRADE` is the older
+name of the variable). `make signoff` builds the three configurations to GDS and the hand-off
+views, two side by side and the third after them, and runs for each the whole sign-off with the
+release bars and the project's own checks on the routed layout (reserved tracks in the layout
+and in the LEF, trunk timing in both modes, interface timing of the Liberty views, four-state
+reset, scan shift, SRAM clock edge count, SLVT share, clock report with the clock-path limit
+and its bad inputs, lockstep, equivalence), with a log for each in `build/`. It then compares
+the 1250 LEF's pins with the 1100 LEF's for equality and the compact LEF's in the moved-pins
+mode. `make signoff-compact` does one configuration.
+`make lef-compare LEF_REFERENCE=...` (with `LEF_COMPARE_MODE=positions` for moved pins) and
+`make view-arcs-change VIEW_REFERENCE=...` compare the LEF and the view arcs with another
+layout, `make power-split` splits the workload's power by part, unit and cell,
+`scripts/period_forecast.tcl` times a routed layout at another period, and `make picture` and
+`make excerpt` renew the picture and the report excerpts in `runs/` from the last whole
+sign-off.
 
 The project needs the installed sign-off command `signoff` (it judges every result; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools
@@ -148,6 +165,6 @@ memory at their peak (run 29).
 | `constraints/` | one SDC per mode, and the flow's |
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks and the picture script |
-| `signoff/` | the sign-off configurations of both grades and their locked limits |
+| `signoff/` | the sign-off configurations of the three configurations and their locked limits |
 | `tools/` | the tool layer: make include, synthesis script, hooks, log excerpts |
 | `runs/` | the run table and the records of the runs that decided something |
