@@ -1246,6 +1246,110 @@ stands beside its pin, and a bank's pins now face rows, so its two gates
 stand in the gap in front of the bank rather than north of the bank row.
 
 
+Memory derivative
+=================
+
+The memory derivative ``quarto_ace_ram128`` is the 1.1 GHz grade with the
+capture memory in two 256x128 single-port SRAMs (``fakeram_256x128``, 16.72 x
+84.0 um, one enable, one write enable and no write mask) instead of four
+256x64. It has eight SRAMs instead of ten. Ports, pins, outline, period, modes,
+constraints and testbench are the 1.1 GHz grade's, and every port and register
+behaves as in that grade in every cycle. Only the capture unit and its RAM
+wrapper differ, selected by the parameter ``CAPTURE_WORD`` of ``quarto_ace``
+(64 or 128 bits a capture RAM word), which the configuration sets as it sets
+``LANES``. The make variable ``CONFIG=ram128`` sets it to 128 for synthesis and
+equivalence, and the Verilog macro ``QUARTO_ACE_CAPTURE_WORD``, which gives the
+parameter its default, does so for the simulations and for sign-off's view of
+the RTL. At 64 the capture unit elaborates to the logic of release 1.4, so the
+netlists of the other three configurations do not change.
+
+Capture words at 128 bits
+-------------------------
+
+Pair n is stored in capture RAM n div 512 at word (n mod 512) div 2, in bits
+[63:0] when n is even and in bits [127:64] when n is odd. Each half holds the
+pair as a 64-bit capture word does (section Capture words). RAM 0 holds pairs
+0 to 511 and RAM 1 pairs 512 to 1,023.
+
+Held pair
+---------
+
+A word is written whole, so an even pair waits for its odd partner. The pair
+counting, the request, the drops, the restarts and ``capture_done`` are those
+of the grade; only the write differs.
+
+- An accepted pair with an even number n is loaded into the hold register (64
+  flip-flops, clocked through a clock gate of their own only in the cycle of
+  such a store) and is not written.
+- An accepted pair with an odd number n + 1 is written, with the held pair in
+  bits [63:0], as word (n mod 512) div 2 of RAM n div 512, at the end of the
+  cycle in which it is stored. That is the cycle in which the grade writes pair
+  n + 1, and pair n is stored in the RAM one or more cycles later than in the
+  grade.
+- The pair count changes only by a store (to the stored number plus 1), by a
+  capture start or by a core reset (both to 0), and a pair is stored as number
+  0 or as the count. A pair is therefore stored with an odd number 2k + 1 only
+  when the last store before it, in the same capture, was pair 2k, and the
+  hold register holds that pair. The hold register needs no valid bit and no
+  reset.
+- Pair 1,023 is odd, so no pair is held when ``capture_done`` rises.
+
+Where a held pair goes:
+
+.. table:: The held pair at the end of a capture
+
+   ===================  ========================================================
+   event                held pair
+   ===================  ========================================================
+   capture abort        Never written. The capture buffer is freed and is not
+                        replayed, as in the grade, so no read sees the word it
+                        would have completed. It stays in the hold register
+                        until the next even pair replaces it.
+   job disable          The disable reaches the capture as an abort in cycle
+                        c + 1 (interface specification, section Enables and
+                        job stages), so as for an abort.
+   core reset           Never written. The count returns to 0, the hold
+                        register keeps its value (it has no reset), and the
+                        first pair of the next capture, pair 0, replaces it.
+   restart              A matching ``cap_first`` is stored as pair 0, which is
+                        even and replaces the held pair at once. In the grade
+                        the old pair would have been written and then
+                        overwritten by the new burst's pair of the same number
+                        before the buffer could be replayed, so the words that
+                        a replay reads are the same.
+   capture start        The count returns to 0. A held pair is possible only
+                        in a capture that was aborted or reset, and the new
+                        capture's pair 0 replaces it.
+   ===================  ========================================================
+
+None of these is seen at a port or in a register. After each of them the next
+core cycle serves register accesses as in the grade, since the capture unit
+drives no register other than through the counts and the status bits, which
+do not depend on the word layout.
+
+Replay read at 128 bits
+-----------------------
+
+A replay read of pair n issued by the basis generator in cycle t enables RAM
+n div 512 in cycle t + 1 with word (n mod 512) div 2, and the half n mod 2
+goes with it. The wrapper registers the addressed half (64 flip-flops a RAM)
+at the end of cycle t + 2, and the capture unit selects the RAM by the bit n
+div 512 registered in cycle t. The pair is on ``replay_pair`` from cycle
+t + 3, as in the grade, so the basis generator sees every pair in the same
+cycle. Each pair is read on its own, 1,024 reads a replay as in the grade, so
+a RAM's clock has an edge only in the cycles of a word write or a pair read.
+
+Scan and test mode
+------------------
+
+As in the grade, ``test_mode`` holds every capture RAM enable low inside the
+wrapper, so scan shift neither writes nor reads a RAM, and the RAM clock
+gates pass no edge in test mode. The hold register and the wrappers' output
+registers are scan flip-flops like every other, and their clock gates pass
+the shift clock with ``scan_en``. After shift the hold register holds scan
+data, which, as after a core reset, the next even pair replaces before any
+word write. The stored words are kept through shift.
+
 Budgets
 =======
 
