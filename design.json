@@ -5,6 +5,7 @@
     "rtl/sync_cell.v",
     "rtl/reset_sync.v",
     "rtl/capture_ram.v",
+    "rtl/capture_ram_wide.v",
     "rtl/bank_ram.v",
     "rtl/capture.v",
     "rtl/basis_gen.v",

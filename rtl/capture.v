@@ -1,4 +1,8 @@
-module capture (
+module capture #(
+    // bits a capture RAM word: 64 (four 256x64 RAMs) or 128 (two 256x128 RAMs, a pair
+    // held until its word is complete)
+    parameter WORD = 64
+) (
     input  wire        clk,
     input  wire        reset,
     input  wire        test_enable,
@@ -54,6 +58,7 @@ module capture (
     wire [9:0]  write_index;
     wire [9:0]  read_index;
     wire [255:0] ram_read_data;
+    wire [63:0] held_pair;
 
     // port registers
     always @(posedge clk) begin
@@ -166,10 +171,10 @@ module capture (
         end
     end
 
-    // capture RAMs
+    // capture RAMs of 64-bit words, one pair a word
     genvar n;
     generate
-        for (n = 0; n < 4; n = n + 1) begin : ram
+        for (n = 0; n < (WORD == 64 ? 4 : 0); n = n + 1) begin : ram
             wire ram_write;
 
             assign ram_write = store & (write_index[9:8] == n);
@@ -184,6 +189,51 @@ module capture (
                 .write_data(pair_in),
                 .read_data(ram_read_data[64*n+63:64*n])
             );
+        end
+
+        // capture RAMs of 128-bit words: an even pair waits in the hold register and is
+        // written with its odd partner, which completes the word
+        if (WORD == 128) begin : hold
+            wire       hold_clk;
+            reg [63:0] pair;
+
+            clock_gate u_hold_gate (
+                .clk(clk),
+                .enable(store & ~write_index[0]),
+                .reset(1'b0),
+                .test_enable(test_enable),
+                .gated_clk(hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                pair <= pair_in;
+            end
+
+            assign held_pair = pair;
+        end
+
+        // RAM n holds the quarters 2n and 2n + 1 of the buffer and serves both read slots;
+        // its wrapper returns the half that the read addressed
+        for (n = 0; n < (WORD == 128 ? 2 : 0); n = n + 1) begin : ram_wide
+            wire        ram_write;
+            wire [63:0] half_data;
+
+            assign ram_write = store & write_index[0] & (write_index[9] == n);
+
+            capture_ram_wide u_ram (
+                .clk(clk),
+                .test_enable(test_enable),
+                .test_mode(test_mode),
+                .enable(ram_write | replay_strobe[2*n] | replay_strobe[2*n+1]),
+                .write(ram_write),
+                .address(ram_write ? write_index[8:1] : {replay_select[0], replay_address[7:1]}),
+                .half(replay_address[0]),
+                .write_data({pair_in, held_pair}),
+                .read_data(half_data)
+            );
+
+            assign ram_read_data[128*n+63:128*n] = half_data;
+            assign ram_read_data[128*n+127:128*n+64] = half_data;
         end
     endgenerate
 

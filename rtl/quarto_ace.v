@@ -1,5 +1,13 @@
+// The configuration gives the capture RAM word through this macro where it cannot set the
+// parameter itself.
+`ifndef QUARTO_ACE_CAPTURE_WORD
+`define QUARTO_ACE_CAPTURE_WORD 64
+`endif
+
 module quarto_ace #(
-    parameter LANES = 6
+    parameter LANES = 6,
+    // bits a capture RAM word: 64 (four 256x64 RAMs) or 128 (two 256x128 RAMs)
+    parameter CAPTURE_WORD = `QUARTO_ACE_CAPTURE_WORD
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -146,7 +154,9 @@ module quarto_ace #(
     wire [24*LANES-1:0]   lane_operand_b;
     wire [LANES-1:0]      lane_saturated;
 
-    capture u_capture (
+    capture #(
+        .WORD(CAPTURE_WORD)
+    ) u_capture (
         .clk(core_clk),
         .reset(reset),
         .test_enable(scan_en),
