@@ -13,7 +13,11 @@ foreach vt {L SL} {
         $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
         $libs/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz]
 }
-read_liberty [list $libs/fakeram_256x64.lib $libs/fakeregfile_128x64.lib]
+set macro_libs {}
+foreach macro $env(SYNTH_MACROS) {
+    lappend macro_libs $libs/$macro.lib
+}
+read_liberty $macro_libs
 
 # cells the layout does not take
 # DFFHQx4 has no scan twin, and scan flip-flops come in only at the scan swap

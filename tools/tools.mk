@@ -37,11 +37,11 @@ SYNTH_EFFORT ?= high
 SLVT_PRICE ?= 0.3
 SYNTH_DERATE ?= 0.12
 SYNTH_UNITS := capture basis_gen crossbar mac_lane solver job_arbiter reg_port reg_bridge reg_file
-SYNTH_SETTINGS = units=$(SYNTH_UNITS) effort=$(SYNTH_EFFORT) slvt_price=$(SLVT_PRICE) derate=$(SYNTH_DERATE) LANES=$(LANES)
+SYNTH_SETTINGS = units=$(SYNTH_UNITS) effort=$(SYNTH_EFFORT) slvt_price=$(SLVT_PRICE) derate=$(SYNTH_DERATE) LANES=$(LANES) CAPTURE_WORD=$(CAPTURE_WORD)
 
 define synthesize
 	@echo "synth: tools/synth.tcl, log in $(BUILD)/logs/synth.log"
-	@env SYNTH_TOP=$(DESIGN) SYNTH_PARAMETERS="LANES=$(LANES)" RTL_FILES="$(RTL)" SYNTH_UNITS="$(SYNTH_UNITS)" \
+	@env SYNTH_TOP=$(DESIGN) SYNTH_PARAMETERS="LANES=$(LANES) CAPTURE_WORD=$(CAPTURE_WORD)" SYNTH_MACROS="$(CAPTURE_MACRO) fakeregfile_128x64" RTL_FILES="$(RTL)" SYNTH_UNITS="$(SYNTH_UNITS)" \
 	    SYNTH_SDC=constraints/func.sdc SYNTH_NETLIST=$(BUILD)/synth.v \
 	    SYNTH_REPORTS=$(BUILD)/reports/synth SYNTH_STAGES=$(BUILD)/synth_stages \
 	    SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DERATE=$(SYNTH_DERATE) \
@@ -56,7 +56,7 @@ endef
 # equivalence: the reference is the RTL without the scan outputs, the netlist loses them too
 # and scan_en is held low, so the scan muxes pass the functional data
 EQ_LIBS = $(wildcard $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_*.lib*))) \
-          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+          $(PLATFORM_DIR)/lib/NLDM/$(CAPTURE_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 comma := ,
 space := $(subst x, ,x)
@@ -64,7 +64,7 @@ space := $(subst x, ,x)
 define check_equivalence
 	@echo "eqcheck: $(1) against the RTL, log in $(EQ_DIR)/eqcheck.log"
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@gatesyn ref --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
+	@gatesyn ref --top $(DESIGN) -G LANES=$(LANES) -G CAPTURE_WORD=$(CAPTURE_WORD) $(addprefix --lib ,$(EQ_LIBS)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/drop_port.py $(DESIGN) scan_out $(1) > $(EQ_DIR)/in/net.v
