@@ -1350,6 +1350,103 @@ the shift clock with ``scan_en``. After shift the hold register holds scan
 data, which, as after a core reset, the next even pair replaces before any
 word write. The stored words are kept through shift.
 
+Memory derivative floorplan
+---------------------------
+
+The derivative keeps the 1.1 GHz grade's outline, pins, bank row, term-bus
+band, grid and reserved tracks. The floorplan script finds the capture RAMs by
+their master and builds the capture stack from their count: two columns of
+two 256x64 RAMs in the grades, or two columns of one 256x128 RAM here. The
+figures below are the plan, made before the first placement from the routed
+layout of the 1.1 GHz grade in run 30 and from the derivative's floorplan.
+
+.. table:: Capture stack, 1.1 GHz grade and memory derivative
+
+   ===========================  =========================  =========================
+   item                         1.1 GHz grade              memory derivative
+   ===========================  =========================  =========================
+   RAMs a column                two 256x64, 42.0 um tall,  one 256x128, 84.0 um tall
+                                4.032 um apart
+   west column                  x = 0, MY, pins east       x = 0, MY, pins east
+   east column                  x = 36.936 um, R0, pins    x = 36.936 um, R0, pins
+                                west                       west
+   capture channel              20.216 um                  20.216 um
+   stack, y                     19.44 to 107.472 um        21.6 to 105.6 um
+   signal pins facing the       4 x 139 = 556              2 x 267 = 534
+   channel
+   row area of the block        16,822.1 um2               16,982.1 um2
+   ===========================  =========================  =========================
+
+The stack is centred vertically on whole steps of 2.16 um, which hold whole
+rows and whole M4 tracks, so the macro pins stay on the track grid. The column
+positions, and so the channel, are those of the grade. Both edges of each
+column clear the M9 straps there, and a narrower channel that clears them
+would be under 14 um and get no rows. Each macro keeps the 2 um halo. The
+single 84 um macro closes the rowless 4.032 um gap between the two levels of
+a column, and the stack is 4.032 um shorter, so the block gains 160.0 um2 of
+rows (0.95%) in the strips above and below the stack.
+
+A 256x128 RAM has 267 signal pins on its 84 um edge at a 0.288 um pitch, the
+pitch of the 256x64 RAM's pins, so the pin density along the channel is that
+of the grade. The two columns are mirrored, so pin k of the west RAM faces pin
+k of the east RAM at the same height. A write data or address bit, which goes
+to both RAMs, then crosses the channel straight on M4. In the grade the 64
+write data bits and the 8 address bits also ran between the two levels of a
+column, about 46 um each.
+
+.. table:: Capture channel, routing supply against the routed demand of run 30
+
+   =====  ==========  ==============  ============  ===========
+   layer  direction   supply (um)     run 30 (um)   share
+   =====  ==========  ==============  ============  ===========
+   M2     horizontal  46,137          4,302         9%
+   M3     vertical    49,406          12,285        25%
+   M4     horizontal  37,076          7,461         20%
+   M5     vertical    37,077          12,949        35%
+   M6     horizontal  27,802          2,690         10%
+   all                197,498         39,686        20%
+   =====  ==========  ==============  ============  ===========
+
+The supply is the track length of each layer inside the channel (20.216 x
+88.032 um, the height of the grade's stack), and the demand is the length of
+the routed signal and clock wires of run 30 inside it. The derivative's demand
+is expected at or below the grade's, since the same number of pins face the
+channel and the vertical runs between levels fall away, so the channel is not
+expected to bind. Global routing decides it before detailed routing.
+
+Power and drop estimate
+-----------------------
+
+Each SRAM is counted at 4 mW for power and drop, so the two capture RAMs take
+8 mW instead of 16. The capture RAMs' Liberty views of both sizes give the same
+energy a clock edge and the same leakage (128.9 uW) a macro, so the Liberty
+part of the capture RAMs falls with the macro count and with the 512 word
+writes of a capture in place of 1,024 pair writes. The hold register and the
+64 fewer output flip-flops are clocked only in the cycles of a store or a
+read, which are about 1% of the workload's cycles.
+
+.. table:: Power by part, run 30 and the derivative's estimate (mW)
+
+   ==============================  ========  ==========
+   part                            run 30    estimate
+   ==============================  ========  ==========
+   SRAMs at 4 mW                   40.00     32.00
+   lane banks (Liberty)            30.88     30.88
+   flip-flops                      8.69      8.69
+   other cells                     7.76      7.76
+   clock buffers                   3.37      3.37
+   capture RAMs (Liberty)          0.65      0.40
+   clock gates                     0.34      0.34
+   total                           91.68     83.43
+   ==============================  ========  ==========
+
+The limit is 87 mW. In run 30 the worst drop points of both rails lie at the
+supply pins of lane banks 0 and 1 (VDD 2.06%, VSS 2.50%), 40 to 50 um east of
+the capture stack, and the grid is unchanged. The current drawn by the capture
+stack falls by half, and that of every other part is unchanged, so the
+estimate is at most the grade's drop on both rails: VDD 2.06% and VSS 2.50%
+against the limit of 3%. The drop near the capture stack falls.
+
 Budgets
 =======
 
