@@ -2,11 +2,13 @@ DESIGN := quarto_ace
 LANES ?= 6
 
 # configurations, from one RTL, testbench and flow: CONFIG sets the core period, the outline, the
-# sign-off configuration and the build folder. 1100 (1.1 GHz) keeps the block's name, 1250 is the
-# 1.25 GHz grade on the same outline, and compact the 1.1 GHz grade on the compact outline.
+# capture RAM word, the sign-off configuration and the build folder. 1100 (1.1 GHz) keeps the
+# block's name, 1250 is the 1.25 GHz grade on the same outline, compact the 1.1 GHz grade on the
+# compact outline, and ram128 the 1.1 GHz grade with the capture memory in two 256x128 SRAMs.
 # GRADE is the older name of the same variable.
 CONFIG ?= $(or $(GRADE),1100)
-CONFIGS := 1100 1250 compact
+CONFIGS := 1100 1250 compact ram128
+CAPTURE_WORD := 64
 ifeq ($(CONFIG),1100)
 NAME := quarto_ace
 CORE_PERIOD_PS := 909
@@ -19,11 +21,22 @@ else ifeq ($(CONFIG),compact)
 NAME := quarto_ace_compact
 CORE_PERIOD_PS := 909
 FLOORPLAN := compact
+else ifeq ($(CONFIG),ram128)
+NAME := quarto_ace_ram128
+CORE_PERIOD_PS := 909
+FLOORPLAN := row
+CAPTURE_WORD := 128
 else
 $(error CONFIG is one of $(CONFIGS))
 endif
+# the capture RAM macro follows the word; the simulations take the word through a macro
+CAPTURE_MACRO := fakeram_256x$(CAPTURE_WORD)
+CAPTURE_DEFINE := +define+QUARTO_ACE_CAPTURE_WORD=$(CAPTURE_WORD)
 export FLOORPLAN
 export CORE_PERIOD_PS
+export CAPTURE_WORD
+export CAPTURE_MACRO
+export CAPTURE_DEFINE
 
 BUILD := $(shell mkdir -p build/$(NAME) && cd build/$(NAME) && pwd -P)
 STAMPS := $(BUILD)/stamps
@@ -107,7 +120,7 @@ final: $(BUILD)/final.odb
 
 # GDS: the final DEF with the cell layouts; the SRAM macros have none and stay abstracts
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-           $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+           $(PLATFORM_DIR)/lef/$(CAPTURE_MACRO).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # GDS and hand-off views of a final database, one router session each

@@ -31,7 +31,8 @@ set_wire_rc -clock -layer M5
 # ICGx5: a bank's pins face a channel without rows, so its gates stand about 20 um away, and
 # with ICGx3 there the write clock's slew reached 114 ps at SS; at a capture RAM an ICGx3 gave
 # 108.3 ps at SS (release 1.2), over the 85 ps that the constraints allow on clock paths.
-set macro_gate_masters [dict create fakeram_256x64 ICGx5_ASAP7_75t_L fakeregfile_128x64 ICGx5_ASAP7_75t_L]
+set macro_gate_masters [dict create fakeram_256x64 ICGx5_ASAP7_75t_L fakeram_256x128 ICGx5_ASAP7_75t_L \
+    fakeregfile_128x64 ICGx5_ASAP7_75t_L]
 set macro_gates {}
 foreach cell [get_cells -filter "is_memory==1"] {
     set macro [$block findInst [get_full_name $cell]]

@@ -96,29 +96,38 @@ proc put_macro {inst x y orient} {
 }
 
 set halo 2.0
-set capture_rams [macros_of fakeram_256x64]
+set capture_master [lindex $macro_masters 0]
+set capture_rams [macros_of $capture_master]
 set lane_banks [macros_of fakeregfile_128x64]
 if {![clear_of_straps 0]} {
     error "the supply straps cross the west edge"
 }
-if {[llength $capture_rams] != 4 || [llength $lane_banks] < 4 || [llength $lane_banks] > 6} {
-    error "expected 4 capture RAMs and 4 to 6 lane banks, found [llength $capture_rams] and [llength $lane_banks]"
+set capture_count [dict get {fakeram_256x64 4 fakeram_256x128 2} $capture_master]
+if {[llength $capture_rams] != $capture_count || [llength $lane_banks] < 4 || [llength $lane_banks] > 6} {
+    error "expected $capture_count capture RAMs ($capture_master) and 4 to 6 lane banks,\
+        found [llength $capture_rams] and [llength $lane_banks]"
 }
 
-# capture RAMs: two columns of two, pins facing the capture channel
+# capture RAMs: two columns, pins facing the capture channel, of two 256x64 RAMs or one 256x128
 set ram [lindex $capture_rams 0]
 set ram_width [expr {[[$ram getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[$ram getMaster] getHeight] / double($dbu)}]
+set levels [expr {$capture_count / 2}]
 set capture_channel [dict get {row 16.0 compact 14.2} $floorplan_style]
 set stack_gap [expr {ceil(2 * $halo / 0.048) * 0.048}]
 
 # 2.16 um holds whole rows and whole M4 tracks, so the macro pins stay on the track grid
 proc stack_bottom {height} {
-    return [snap [expr {($height - 2 * $::ram_height - $::stack_gap) / 2}] 2.16]
+    set stack [expr {$::levels * $::ram_height + ($::levels - 1) * $::stack_gap}]
+    return [snap [expr {($height - $stack) / 2}] 2.16]
 }
 set stack_bottom [stack_bottom $height]
 set east_column [clear_position [snap [expr {$ram_width + $capture_channel}] 0.216] [list 0 $ram_width]]
-foreach inst $capture_rams column {0 0 1 1} level {0 1 0 1} {
+set index 0
+foreach inst $capture_rams {
+    set column [expr {$index / $levels}]
+    set level [expr {$index % $levels}]
+    incr index
     set y [expr {$stack_bottom + $level * ($ram_height + $stack_gap)}]
     if {$column == 0} {
         put_macro $inst 0 $y MY

@@ -10,7 +10,7 @@ set_thread_count [setting THREADS 4]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build_dir [setting BUILD_DIR build/quarto_ace]
 set sdc_file [setting SDC constraints/func.sdc]
-set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set macro_masters [list [setting CAPTURE_MACRO fakeram_256x64] fakeregfile_128x64]
 set fill_masters {}
 foreach vt {R L SL} {
     lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
