@@ -19,7 +19,12 @@ alone, with every budget recomputed at 800 ps, and that review found V1 to
 V16. The plan of release 1.4, the compact derivative, was reviewed on the
 requirements, the two specifications and the derivative's plan alone, with the
 density, the routing supply, the pin pitch, the IR estimate and the west,
-east and north budgets recomputed, and that review found C1 to C14.
+east and north budgets recomputed, and that review found C1 to C14. The
+plan of release 1.5, the memory derivative, was reviewed on the requirements,
+the two specifications and the derivative's plan alone, with the held pair
+worked through an abort, a disable, a core reset, a restart and a start, and
+the channel supply, the power and the drop recomputed, and that review found
+M1 to M10. It found no case in which a wrong pair reaches a replayed word.
 
 The last column names the testbench run (``+test=NAME``), the project's own
 check or the sign-off run that covers the case.
@@ -675,4 +680,82 @@ check or the sign-off run that covers the case.
      - low
      - Both name the compact derivative and its pins. The strap centre is the
        first free track after a reserved one.
+     - not applicable (wording)
+   * - M1
+     - The power table adds each SRAM's 4 mW to its Liberty power, and the
+       plan does not say that this is the rule of the 87 mW limit.
+     - medium
+     - The specification states the rule: sign-off's workload power, every
+       cell and macro from its Liberty view and each SRAM's 4 mW on top, as
+       for the grades' limits (91.7 mW less 8 mW).
+     - sign-off power of the memory derivative
+   * - M2
+     - The derivative departs from the requirements' four 256x64 capture
+       SRAMs without saying so.
+     - medium
+     - The specification names the departure and its reason (the SoC's
+       memory list), and keeps the requirements' capture memory for the
+       grades and the compact derivative.
+     - not applicable (wording)
+   * - M3
+     - No run stores an odd number of pairs and then restarts, aborts or
+       resets, so a hold enable taken from the count would pass the bench.
+     - medium
+     - A capture-path bench runs both organizations side by side on every
+       case of the held-pair table, with an odd count when the case strikes,
+       a register access in the next cycle and a completed job checked bit
+       for bit.
+     - ``make capture-cases`` and its bad inputs in ``make check-cases``
+   * - M4
+     - The SRAM clock check, the RAM model, the floorplan check and the
+       sign-off configuration are built for four capture RAMs.
+     - medium
+     - The checks find the macros by their masters (14 SRAM clock pins in the
+       derivative), the project has its own 256x128 model, and the derivative
+       has its own sign-off configuration with the locked limits.
+     - ``make macro-clock``, ``make check-floorplan``, sign-off of the
+       memory derivative
+   * - M5
+     - The replay latency (t + 3) reads as one cycle more than section
+       Memories gives.
+     - low
+     - The specification states that the capture unit registers the replay
+       request in both organizations, so the read is issued in t + 1, and
+       that the select registers load only on a replay request.
+     - ``make lockstep`` of the derivative against release 1.4
+   * - M6
+     - The hold register is clocked in scan shift, and functional use could
+       resume after scan without a core reset.
+     - low
+     - The specification states when the hold gate opens (its reset input is
+       tied low), and the interface specification requires a core reset
+       before functional use after scan, which holds for both organizations.
+     - not applicable (wording)
+   * - M7
+     - The scan chains are 64 flip-flops shorter, so ``scan_out`` in shift
+       differs from the grade.
+     - low
+     - The claim of equal behaviour is limited to functional use.
+     - scan shift of the derivative over 12 chains
+   * - M8
+     - The channel supply uses the grade's 88 um box, and the demand leaves
+       out the half select, the second write data source and the hold
+       register inputs.
+     - low
+     - The specification gives the 84 um supply and the new nets, with a
+       bound of 58% on M5.
+     - global route of the derivative's first layout
+   * - M9
+     - The power text miscounts the flip-flops, the activity and the bank
+       distances.
+     - low
+     - Corrected: 64 fewer flip-flops, 2.4% and 1.2% of the cycles, 28 to
+       52 um.
+     - not applicable (wording)
+   * - M10
+     - The interface specification and the tables of memories, clock gates
+       and checks do not name the derivative.
+     - low
+     - Both specifications name it, with rows in the memory and SRAM clock
+       gate tables.
      - not applicable (wording)

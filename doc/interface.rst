@@ -7,7 +7,7 @@ takes sample pairs from the digital front end. The coefficient bus on the east
 edge delivers coefficient sets to the DPD actuator and the PIM canceller. The
 register port on the north edge, on its own clock, carries setup, status and
 readback. The function and the number formats are given in the specification.
-This text describes releases 1.1 to 1.4, which behave the same at every
+This text describes releases 1.1 to 1.5, which behave the same at every
 port and register, and names the behaviour of release 1.0 where it differs.
 Release 1.3 comes in two speed grades with the same ports, pins and
 behaviour: ``quarto_ace`` at a core clock of 1.1 GHz (909 ps) and
@@ -15,7 +15,10 @@ behaviour: ``quarto_ace`` at a core clock of 1.1 GHz (909 ps) and
 derivative ``quarto_ace_compact``, the 1.1 GHz grade on a smaller outline,
 with the same ports and behaviour and each pin on the same edge, in the same
 order, on the same layer and of the same size, at other positions along the
-edge. The port budgets below are the same absolute delays in all three.
+edge. Release 1.5 adds the memory derivative ``quarto_ace_ram128``, the 1.1
+GHz grade with the capture memory in two 256x128 SRAMs, with the grade's
+ports, pins and behaviour. The port budgets below are the same absolute
+delays in all four.
 
 Every port is sampled or launched on the rising edge of its clock. Every port
 except ``coef_ready`` is registered at the edge: an input goes straight to a
@@ -73,7 +76,8 @@ Ports
      - south
      - 30% of the period
      - 1 in scan shift and scan test, 0 in functional use; changes only
-       while ``core_rst_n`` is low or ``core_clk`` is stopped
+       while ``core_rst_n`` is low or ``core_clk`` is stopped, and a core
+       reset precedes functional use after scan
    * - ``scan_en``
      - in
      - 1
@@ -285,6 +289,11 @@ pins in cycle t, ``cap_req`` is 0 from cycle t + 2, and the pair in cycle
 t + 1 is dropped.
 
 A dropped pair is not stored and increments DROPPED.
+
+In the memory derivative a stored pair with an even number waits inside the
+block until its odd partner completes the RAM word (specification, section
+Memory derivative). No port or register shows the wait, and every outcome
+below is the grade's.
 
 Capture outcomes
 ----------------

@@ -202,6 +202,10 @@ Memories
                   one read, one write port
    =============  ========================  =====  ===============  ============================================
 
+The memory derivative has two ``fakeram_256x128`` capture RAMs instead of the
+four ``fakeram_256x64``, each holding 512 pairs, behind ``capture_ram_wide``
+(section Memory derivative).
+
 Every macro sits behind a wrapper (``capture_ram``, ``bank_ram``). A read
 issued in cycle t is registered in the wrapper at the end of cycle t + 1, so
 the data is valid from cycle t + 2 and holds until the next read. A bank write
@@ -721,13 +725,15 @@ the gate is the one that the macro samples.
 
 .. table:: SRAM clock gates
 
-   ===========  =========================  ======================================
-   wrapper      macro pin                  enable
-   ===========  =========================  ======================================
-   capture_ram  ``clk`` of each RAM        RAM enable (write or replay read)
-   bank_ram     ``rclk`` of each bank      bank read enable
-   bank_ram     ``wclk`` of each bank      bank write enable
-   ===========  =========================  ======================================
+   ================  =========================  ======================================
+   wrapper           macro pin                  enable
+   ================  =========================  ======================================
+   capture_ram       ``clk`` of each RAM        RAM enable (write or replay read)
+   capture_ram_wide  ``clk`` of each RAM of     RAM enable (word write or replay read)
+                     the memory derivative
+   bank_ram          ``rclk`` of each bank      bank read enable
+   bank_ram          ``wclk`` of each bank      bank write enable
+   ================  =========================  ======================================
 
 An ICG latch holds its enable while the clock is high, so an enable that
 changes after a rising edge cannot cut that pulse short. The enable must
@@ -1252,9 +1258,14 @@ Memory derivative
 The memory derivative ``quarto_ace_ram128`` is the 1.1 GHz grade with the
 capture memory in two 256x128 single-port SRAMs (``fakeram_256x128``, 16.72 x
 84.0 um, one enable, one write enable and no write mask) instead of four
-256x64. It has eight SRAMs instead of ten. Ports, pins, outline, period, modes,
-constraints and testbench are the 1.1 GHz grade's, and every port and register
-behaves as in that grade in every cycle. Only the capture unit and its RAM
+256x64. It has eight SRAMs instead of ten, two fewer instances for the chip's
+memory test and repair, as the SoC's memory list asks. The requirements' four
+256x64 capture SRAMs stand for the two grades and the compact derivative, and
+only this derivative departs from them. Ports, pins, outline, period, modes,
+constraints and testbench are the 1.1 GHz grade's, and in functional use
+every port and register behaves as in that grade in every cycle. The scan
+chains hold 64 fewer flip-flops, so in shift a chain's length differs, as it
+does between any two layouts. Only the capture unit and its RAM
 wrapper differ, selected by the parameter ``CAPTURE_WORD`` of ``quarto_ace``
 (64 or 128 bits a capture RAM word), which the configuration sets as it sets
 ``LANES``. The make variable ``CONFIG=ram128`` sets it to 128 for synthesis and
@@ -1279,8 +1290,9 @@ counting, the request, the drops, the restarts and ``capture_done`` are those
 of the grade; only the write differs.
 
 - An accepted pair with an even number n is loaded into the hold register (64
-  flip-flops, clocked through a clock gate of their own only in the cycle of
-  such a store) and is not written.
+  flip-flops) and is not written. Its clock gate opens in the cycle of such a
+  store and in scan shift. Unlike the unit gates it takes no reset, so a core
+  reset does not load it.
 - An accepted pair with an odd number n + 1 is written, with the held pair in
   bits [63:0], as word (n mod 512) div 2 of RAM n div 512, at the end of the
   cycle in which it is stored. That is the cycle in which the grade writes pair
@@ -1330,9 +1342,11 @@ do not depend on the word layout.
 Replay read at 128 bits
 -----------------------
 
-A replay read of pair n issued by the basis generator in cycle t enables RAM
-n div 512 in cycle t + 1 with word (n mod 512) div 2, and the half n mod 2
-goes with it. The wrapper registers the addressed half (64 flip-flops a RAM)
+In both organizations the capture unit registers the basis generator's replay
+request, so a request for pair n in cycle t issues the RAM read (section
+Memories) in cycle t + 1. At 128 bits it enables RAM n div 512 in cycle t + 1
+with word (n mod 512) div 2, and the half n mod 2 goes with it. The address,
+half and RAM select registers load only on a replay request. The wrapper registers the addressed half (64 flip-flops a RAM)
 at the end of cycle t + 2, and the capture unit selects the RAM by the bit n
 div 512 registered in cycle t. The pair is on ``replay_pair`` from cycle
 t + 3, as in the grade, so the basis generator sees every pair in the same
@@ -1347,8 +1361,11 @@ wrapper, so scan shift neither writes nor reads a RAM, and the RAM clock
 gates pass no edge in test mode. The hold register and the wrappers' output
 registers are scan flip-flops like every other, and their clock gates pass
 the shift clock with ``scan_en``. After shift the hold register holds scan
-data, which, as after a core reset, the next even pair replaces before any
-word write. The stored words are kept through shift.
+data. The stored words are kept through shift. Scan leaves every register of
+the block in an arbitrary state, the pair count and the request included, so
+in both organizations a core reset must precede functional use after scan
+(interface specification, section Ports). After that reset the next even pair
+replaces the scanned hold register before any word write.
 
 Memory derivative floorplan
 ---------------------------
@@ -1409,21 +1426,29 @@ column, about 46 um each.
 
 The supply is the track length of each layer inside the channel (20.216 x
 88.032 um, the height of the grade's stack), and the demand is the length of
-the routed signal and clock wires of run 30 inside it. The derivative's demand
-is expected at or below the grade's, since the same number of pins face the
-channel and the vertical runs between levels fall away, so the channel is not
-expected to bind. Global routing decides it before detailed routing.
+the routed signal and clock wires of run 30 inside it. The derivative's stack
+is 84 um tall, which gives 188,420 um of supply (M5 35,364 um). Its channel
+loses the vertical runs between levels and gains three kinds of net: each
+wrapper's half select joins ``rd_out[k]`` and ``rd_out[k+64]``, 18.432 um
+apart on the pin edge (at least 2,359 um over both RAMs), the write data come
+from two registers (the pair port register and the hold register), and the
+64 hold register inputs. With all of the new wire put on M5, and 64 more feed
+nets over the whole 84 um, M5 would reach 58% of its supply, so the channel is
+not expected to bind. Global routing decides it before detailed routing.
 
 Power and drop estimate
 -----------------------
 
-Each SRAM is counted at 4 mW for power and drop, so the two capture RAMs take
-8 mW instead of 16. The capture RAMs' Liberty views of both sizes give the same
+The power figure is sign-off's: the workload's power of every cell and macro
+from its Liberty view, with each SRAM's 4 mW added on top. The 87 mW limit of
+the derivative is counted the same way (the 1.1 GHz grade's 91.7 mW less 8 mW),
+so the two capture RAMs take 8 mW instead of 16. The capture RAMs' Liberty views of both sizes give the same
 energy a clock edge and the same leakage (128.9 uW) a macro, so the Liberty
 part of the capture RAMs falls with the macro count and with the 512 word
-writes of a capture in place of 1,024 pair writes. The hold register and the
-64 fewer output flip-flops are clocked only in the cycles of a store or a
-read, which are about 1% of the workload's cycles.
+writes of a capture in place of 1,024 pair writes. The wrappers' output
+registers shrink from 256 to 128 flip-flops and the hold register adds 64, 64
+fewer in all. All of them are clocked only in the cycles of a read or an even
+store, 2.4% and 1.2% of the cycles of a set on the workload.
 
 .. table:: Power by part, run 30 and the derivative's estimate (mW)
 
@@ -1441,7 +1466,7 @@ read, which are about 1% of the workload's cycles.
    ==============================  ========  ==========
 
 The limit is 87 mW. In run 30 the worst drop points of both rails lie at the
-supply pins of lane banks 0 and 1 (VDD 2.06%, VSS 2.50%), 40 to 50 um east of
+supply pins of lane banks 1 and 0 (VDD 2.06%, VSS 2.50%), 28 to 52 um east of
 the capture stack, and the grid is unchanged. The current drawn by the capture
 stack falls by half, and that of every other part is unchanged, so the
 estimate is at most the grade's drop on both rails: VDD 2.06% and VSS 2.50%
@@ -1598,8 +1623,8 @@ register, so every run of the 1.1 testbench must pass unchanged on the RTL
 and on the final netlist, the job latency included. Nothing at the ports
 shows a macro clock that runs in a cycle without an access, so an own check
 counts, over the workload run, the rising edges at each of the 16 SRAM clock
-pins and the core cycles in which that pin's enable is 1, and requires the
-two to be equal. It runs on the RTL in CI, on the final netlist in
+pins (14 in the memory derivative, found by their masters) and the core
+cycles in which that pin's enable is 1, and requires the two to be equal. It runs on the RTL in CI, on the final netlist in
 ``make signoff``, and must refuse an RTL with one gate held open. The
 equivalence check compares the final netlist with the 1.2 RTL, macros at
 their pins.
