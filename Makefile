@@ -48,7 +48,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-config ci-config lockstep
+.PHONY: signoff-config ci-config lockstep capture-cases
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-flow-case check-floorplan \
         check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
@@ -315,9 +315,16 @@ macro-clock: $(FINAL_NETLIST)
 lockstep:
 	$(CHECK_ENV) scripts/lockstep.sh rtl
 
+# the held pair of the 128-bit capture words at an abort, a disable, a core reset and a restart,
+# with both capture organizations side by side in every cycle; the bench sets each copy's word
+# itself, so it runs the same under every CONFIG
+capture-cases:
+	$(CHECK_ENV) scripts/capture_cases.sh rtl
+
 # every check must fail on its bad inputs
 check-cases:
 	$(CHECK_ENV) scripts/xcheck.sh bad
+	$(CHECK_ENV) scripts/capture_cases.sh bad
 	$(CHECK_ENV) scripts/lockstep.sh bad
 	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
@@ -414,7 +421,7 @@ bench:
 # everything that continuous integration runs, each step counted: the bench and the checks'
 # bad inputs once, then the flow through detailed placement and its checks for each configuration,
 # side by side
-CI_STEPS := bench check-cases
+CI_STEPS := bench check-cases capture-cases
 CI_CONFIG_STEPS := xcheck lockstep place checks scan-shift macro-clock slvt equivalence early
 
 ci-config:
