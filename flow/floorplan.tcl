@@ -124,9 +124,11 @@ proc stack_bottom {height} {
 set stack_bottom [stack_bottom $height]
 set east_column [clear_position [snap [expr {$ram_width + $capture_channel}] 0.216] [list 0 $ram_width]]
 set index 0
+set capture_level {}
 foreach inst $capture_rams {
     set column [expr {$index / $levels}]
     set level [expr {$index % $levels}]
+    dict set capture_level $inst $level
     incr index
     set y [expr {$stack_bottom + $level * ($ram_height + $stack_gap)}]
     if {$column == 0} {
@@ -194,10 +196,38 @@ foreach inst [concat $capture_rams $lane_banks] {
     $inst setHalo [to_dbu $halo] [to_dbu $halo] [to_dbu $halo] [to_dbu $halo]
 }
 
+# The capture keep-out spans the height of a stack of two 256x64 RAMs with their gap, also
+# where one 256x128 RAM stands in each column. The rows, rails and straps at the west edge, and
+# with them the supply pins of the abstract, then stay those of the grades: the rows in the
+# strips above and below the stack are cut, and once the taps are placed, the halo grows over
+# them for the placer and the grid.
+set keepout_bottom [snap [expr {($height - $levels * $ram_height - $stack_gap) / 2}] 2.16]
+set keepout_top [expr {$keepout_bottom + $levels * $ram_height + $stack_gap}]
+set capture_strips {}
+set capture_halos {}
+foreach inst $capture_rams {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu) - $halo}]
+    set x2 [expr {[$box xMax] / double($dbu) + $halo}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    set below $halo
+    set above $halo
+    if {[dict get $capture_level $inst] == 0 && $y1 - $keepout_bottom > 0.001} {
+        set below [expr {$halo + $y1 - $keepout_bottom}]
+        lappend capture_strips [list $x1 [expr {$y1 - $below}] $x2 [expr {$y1 - $halo}]]
+    }
+    if {[dict get $capture_level $inst] == $levels - 1 && $keepout_top - $y2 > 0.001} {
+        set above [expr {$halo + $keepout_top - $y2}]
+        lappend capture_strips [list $x1 [expr {$y2 + $halo}] $x2 [expr {$y2 + $above}]]
+    }
+    dict set capture_halos $inst [list $below $above]
+}
+
 # A gap under 14 um beside a macro would hold rows without taps, so it gets no rows
 # and carries routing only.
 set narrow 14.0
-set no_rows {}
+set no_rows $capture_strips
 set macros [concat $capture_rams $lane_banks]
 foreach a $macros {
     set box_a [$a getBBox]
@@ -319,6 +349,11 @@ foreach box $no_rows {
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
+
+dict for {inst sides} $capture_halos {
+    lassign $sides below above
+    $inst setHalo [to_dbu $halo] [to_dbu $below] [to_dbu $halo] [to_dbu $above]
+}
 
 # pins
 # The block drops into the chip in place of release 1.1, so every signal pin keeps the

@@ -32,8 +32,32 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-define_pdn_grid -name macros -macro -cells $macro_masters -halo {2 2 2 2} -voltage_domains Core
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+# Capture RAMs whose keep-out the floorplan stretched to the grades' stack get a grid of their
+# own with that keep-out, so that the core straps stop where they stop in the grades.
+set dbu [$block getDbUnitsPerMicron]
+set capture_keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [lindex $macro_masters 0]} {
+        set keepout [$inst getHalo]
+        lappend capture_keepouts [lmap side [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] \
+            {expr {$side / double($dbu)}}]
+    }
+}
+set capture_keepouts [lsort -unique $capture_keepouts]
+if {[llength $capture_keepouts] != 1} {
+    error "the capture RAMs have different keep-outs: $capture_keepouts"
+}
+set capture_keepout [lindex $capture_keepouts 0]
+
+if {$capture_keepout eq {2.0 2.0 2.0 2.0}} {
+    define_pdn_grid -name macros -macro -cells $macro_masters -halo {2 2 2 2} -voltage_domains Core
+    add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+} else {
+    define_pdn_grid -name macros -macro -cells [lrange $macro_masters 1 end] -halo {2 2 2 2} -voltage_domains Core
+    add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+    define_pdn_grid -name capture -macro -cells [lindex $macro_masters 0] -halo $capture_keepout -voltage_domains Core
+    add_pdn_connect -grid capture -layers {M4 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+}
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 
