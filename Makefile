@@ -48,7 +48,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-config ci-config lockstep capture-cases
+.PHONY: signoff-config ci-config lockstep capture-cases check-cases-rtl
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-flow-case check-floorplan \
         check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
@@ -191,10 +191,11 @@ check-flow-case: $(CHECK_DEF)
 check-floorplan: $(CHECK_DEF)
 	$(STAGE_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl
 
-# every broken floorplan must be refused; the cases are made from the row floorplan
+# every broken floorplan must be refused; the cases are made from the row floorplan with 64-bit
+# capture RAMs
 check-floorplan-cases:
 	@for case in $(FLOORPLAN_CASES); do \
-	    if $(STAGE_ENV) FLOORPLAN=row CHECK_DEF=$$case $(PNR) scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    if $(STAGE_ENV) FLOORPLAN=row CAPTURE_MACRO=fakeram_256x64 CHECK_DEF=$$case $(PNR) scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	    then echo "$$case: passed the floorplan check"; exit 1; else echo "$$case: refused"; fi; \
 	done
 
@@ -310,8 +311,10 @@ macro-clock: $(FINAL_NETLIST)
 	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh rtl
 	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh $(FINAL_NETLIST)
 
-# the RTL against release 1.2 (commit fcd69be) in lockstep over every bench run, at the grade's
-# period: every output and the registers that the 1.3 coefficient port corrects, in every cycle
+# the RTL in lockstep over every bench run, at the configuration's period, against release 1.2
+# (commit fcd69be) with every output and the registers that the 1.3 coefficient port corrects, or
+# at 128-bit capture words against release 1.4 (commit 010ccd7) with every output and every
+# register that the register port reads, in every cycle
 lockstep:
 	$(CHECK_ENV) scripts/lockstep.sh rtl
 
@@ -321,12 +324,17 @@ lockstep:
 capture-cases:
 	$(CHECK_ENV) scripts/capture_cases.sh rtl
 
-# every check must fail on its bad inputs
-check-cases:
+# bad inputs of the RTL simulations at the configuration's capture word
+check-cases-rtl:
 	$(CHECK_ENV) scripts/xcheck.sh bad
-	$(CHECK_ENV) scripts/capture_cases.sh bad
 	$(CHECK_ENV) scripts/lockstep.sh bad
 	$(CHECK_ENV) CHECK_WORK=$(CHECK_WORK)/macro-clock scripts/macro_clock.sh bad
+
+# every check must fail on its bad inputs, those of the RTL simulations at both capture words
+check-cases:
+	$(MAKE) --no-print-directory CONFIG=1100 check-cases-rtl
+	$(MAKE) --no-print-directory CONFIG=ram128 check-cases-rtl
+	$(CHECK_ENV) scripts/capture_cases.sh bad
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
 	@case=tests/cases/check_lef_tracks_obstruction_on_track.lef; \
@@ -396,8 +404,9 @@ signoff-config: $(BUILD)/final.gds $(VIEW_FILES)
 	test $$failed -eq 0
 
 # every configuration, two side by side, each in its own folder and log, then the pins of the
-# LEFs against the 1.1 GHz grade's: equal for the 1250 grade, moved along their edges for the
-# compact outline. Two whole sign-offs side by side peak at about 38 GB, so a third waits.
+# LEFs against the 1.1 GHz grade's: equal for the 1250 grade and the memory derivative, moved
+# along their edges for the compact outline, and the capture-path bench. Two whole sign-offs
+# side by side peak at about 38 GB, so a third waits.
 signoff-%:
 	@echo "config $*: make signoff-config CONFIG=$*, log in build/signoff-$*.log"
 	@$(MAKE) --no-print-directory -j1 CONFIG=$* signoff-config > build/signoff-$*.log 2>&1; status=$$?; \
@@ -408,6 +417,8 @@ signoff:
 	$(MAKE) --no-print-directory CONFIG=1250 lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef || status=1; \
 	$(MAKE) --no-print-directory CONFIG=compact lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef \
 	    LEF_COMPARE_MODE=positions || status=1; \
+	$(MAKE) --no-print-directory CONFIG=ram128 lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef || status=1; \
+	$(MAKE) --no-print-directory capture-cases || status=1; \
 	exit $$status
 
 # slack and electrical checks alone, between layouts
@@ -445,7 +456,7 @@ ci:
 	    if $(MAKE) $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
-	$(MAKE) --no-print-directory -k -j3 $(addprefix ci-,$(CONFIGS)); \
+	$(MAKE) --no-print-directory -k -j4 $(addprefix ci-,$(CONFIGS)); \
 	for config in $(CONFIGS); do \
 	    echo "== config $$config"; cat build/ci-$$config.log; \
 	    if test "$$(cat build/ci-$$config.status 2>/dev/null)" = 0; then passed=$$((passed + 1)); \

@@ -64,34 +64,12 @@ for file in $files; do
     readlink -f "$file"
 done > "$work/files.f"
 
-# The template builds and then runs. When its last step is the run, the build is done once
-# and the runs reuse the binary, otherwise every run builds again.
-template=${SIM2//\{files\}/$work/files.f}
-template=${template//\{top\}/capture_cases_tb}
-template=${template//\{build\}/$work/obj}
-build_command=""
-run_template=$template
-if [[ $template == *" && "* ]] && [[ ${template##* && } == *"{plusargs}"* ]] \
-    && [[ ${template% && *} != *"{plusargs}"* ]]; then
-    build_command=${template% && *}
-    run_template=${template##* && }
-fi
+simulator_template capture_cases_tb "$work"
 
 # the simulator can abort at the first $error, and no core file must be left in the checkout
 ulimit -c 0
-build_seconds=0
-if [ -n "$build_command" ]; then
-    echo "$build_command" > "$work/build_command"
-    start=$SECONDS
-    status=0
-    timeout "${CAPTURE_CASES_BUILD_TIMEOUT:-1800}" bash -c "$build_command" > "$work/build.log" 2>&1 || status=$?
-    build_seconds=$((SECONDS - start))
-    [ "$status" -ne 124 ] || fail "build timed out after $build_seconds s, log in $work/build.log"
-    [ "$status" -eq 0 ] || { tail -20 "$work/build.log"; fail "build exit $status, log in $work/build.log"; }
-    echo "build: $build_seconds s"
-else
-    echo "build: with each run"
-fi
+build_bench "$work" "${CAPTURE_CASES_BUILD_TIMEOUT:-1800}"
+[ -n "$build_command" ] || echo "build: with each run"
 
 # one run per case
 failed=0

@@ -8,16 +8,22 @@ set floorplan_style row
 if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne ""} {
     set floorplan_style $::env(FLOORPLAN)
 }
-set rules {utilization macros keepouts pins layers trunk chains}
+set capture_macro fakeram_256x64
+if {[info exists ::env(CAPTURE_MACRO)] && $::env(CAPTURE_MACRO) ne ""} {
+    set capture_macro $::env(CAPTURE_MACRO)
+}
+set rules {utilization macros keepouts pins layers trunk grid chains}
 if {[info exists ::env(CHECK_RULES)]} {
     set rules $::env(CHECK_RULES)
 }
 
+# Both capture RAMs are read, so that a layout with the other configuration's RAMs is read and
+# refused by the macro rule.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master {fakeram_256x64 fakeregfile_128x64} {
+foreach master {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
     read_lef $platform/lef/$master.lef
 }
 read_def $checked
@@ -165,13 +171,19 @@ proc check_macros {} {
             fail macros [format "%s has a pin channel of %.2f um, under 5 um" $name $reach]
         }
 
-        switch [[$inst getMaster] getName] {
-            fakeram_256x64 {lappend rams $inst}
-            fakeregfile_128x64 {lappend banks $inst}
+        set master [[$inst getMaster] getName]
+        if {$master eq $::capture_macro} {
+            lappend rams $inst
+        } elseif {$master eq "fakeregfile_128x64"} {
+            lappend banks $inst
+        } else {
+            fail macros "$name is a $master, which the configuration does not use"
         }
     }
 
-    if {[llength $rams] != 4} {
+    if {$::capture_macro eq "fakeram_256x128"} {
+        check_capture_level $rams
+    } elseif {[llength $rams] != 4} {
         fail macros "[llength $rams] capture RAMs, expected 4"
     } else {
         set west_column 0
@@ -209,6 +221,43 @@ proc check_macros {} {
                     fail macros [format "a %.2f um gap between bank pairs at %.3f um, under 14 um" [expr {$x1 - $px2}] $px2]
                 }
             }
+        }
+        lassign [lindex $row 0] orient x1 y1
+        if {$::floorplan_style eq "row" && (abs($x1 - 81.864) > 0.0005 || abs($y1 - 45.36) > 0.0005)} {
+            fail macros [format "the bank row starts at %.3f, %.3f um, expected 81.864, 45.360 um" $x1 $y1]
+        }
+    }
+}
+
+# One level of two 256x128 RAMs, at the place of the row floorplan's two columns: the west RAM
+# flush with the west edge as MY, the east one R0 at the east column's x (a 16.72 um RAM and
+# the 20.216 um channel), so both face the channel with their pins. Both stand at the bottom
+# that centres the level on whole 2.16 um steps.
+proc check_capture_level {rams} {
+    if {[llength $rams] != 2} {
+        fail macros "[llength $rams] capture RAMs ($::capture_macro), expected 2"
+        return
+    }
+    set east_columns {row 36.936}
+    if {![dict exists $east_columns $::floorplan_style]} {
+        fail macros "the $::floorplan_style floorplan has no place for the capture RAMs $::capture_macro"
+        return
+    }
+    set east_column [dict get $east_columns $::floorplan_style]
+    set height [um [[[lindex $rams 0] getMaster] getHeight]]
+    set bottom [expr {round(($::die_height - $height) / 2 / 2.16) * 2.16}]
+    set rams [lsort -real -index 1 [lmap inst $rams {concat [list $inst] [box_of [$inst getBBox]]}]]
+    foreach ram $rams side {west east} orient {MY R0} x [list 0.0 $east_column] facing {east west} {
+        lassign $ram inst x1 y1
+        set name [$inst getName]
+        if {[$inst getOrient] ne $orient || abs($x1 - $x) > 0.0005} {
+            fail macros [format "%s is %s at x = %.3f um, expected %s at %.3f um in the %s column" \
+                $name [$inst getOrient] $x1 $orient $x $side]
+        } elseif {[pin_side $inst] ne $facing} {
+            fail macros "$name has its pins to the [pin_side $inst], away from the capture channel"
+        }
+        if {abs($y1 - $bottom) > 0.0005} {
+            fail macros [format "%s stands at y = %.3f um, expected %.3f um" $name $y1 $bottom]
         }
     }
 }
@@ -258,6 +307,21 @@ proc check_keepouts {} {
             if {[overlaps $box [lindex $keepout 1]]} {
                 fail keepouts "row [$row getName] enters [lindex $keepout 0]"
             }
+        }
+    }
+
+    # the term-bus band south of the bank row, a soft placement blockage
+    if {$::floorplan_style eq "row"} {
+        set band {75.224 23.36 167.224 43.36}
+        set found 0
+        foreach blockage [$::block getBlockages] {
+            set box [box_of [$blockage getBBox]]
+            if {[$blockage isSoft] && [tcl::mathfunc::max {*}[lmap a $box b $band {expr {abs($a - $b)}}]] < 0.0005} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            fail keepouts "no soft blockage over the term-bus band, x 75.224 to 167.224 um, y 23.36 to 43.36 um"
         }
     }
     foreach inst $::cells {
@@ -319,6 +383,38 @@ proc check_pins {} {
             }
         }
     }
+    # The row floorplan places every signal pin at the layer, centre and size of the pin map.
+    if {$::floorplan_style eq "row"} {
+        set flow_dir flow
+        if {[info exists ::env(FLOW_DIR)]} {
+            set flow_dir $::env(FLOW_DIR)
+        }
+        set ::pin_map {}
+        proc ::put_pin {name layer x y width height} {
+            lappend ::pin_map [list $name $layer $x $y $width $height]
+        }
+        source $flow_dir/pin_map.tcl
+        foreach pin $::pin_map {
+            lassign $pin name layer x y width height
+            set bterm [$::block findBTerm $name]
+            if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+                continue
+            }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            lassign [box_of $box] x1 y1 x2 y2
+            set shift [expr {max(abs(($x1 + $x2) / 2 - $x), abs(($y1 + $y2) / 2 - $y))}]
+            set size [expr {max(abs($x2 - $x1 - $width), abs($y2 - $y1 - $height))}]
+            if {[[$box getTechLayer] getName] ne $layer || $shift > 0.0005 || $size > 0.0005} {
+                fail pins [format "%s is a %.3f x %.3f um shape on %s at %.4f, %.4f um, the pin map's is %s x %s on %s at %s, %s" \
+                    $name [expr {$x2 - $x1}] [expr {$y2 - $y1}] [[$box getTechLayer] getName] \
+                    [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $width $height $layer $x $y]
+            }
+        }
+        if {[llength $::pin_map] == 0} {
+            fail pins "no pin in $flow_dir/pin_map.tcl"
+        }
+    }
+
     foreach {name edge low high} [list core_clk south 0.49 0.51 reg_clk north 0.25 0.75] {
         set bterm [$::block findBTerm $name]
         if {$bterm eq "NULL"} {
@@ -415,6 +511,63 @@ proc check_trunk {} {
     if {$missing > 5} {
         fail trunk "[expr {$missing - 5}] more reserved tracks without a blockage"
     }
+}
+
+# Supply straps: M9 VDD at offset + k pitch, VSS 2.688 um east of each, 1.6 um wide, as many
+# as fit inside the die, and M8 VDD at y = 5.805 + 10.8 k um, VSS 0.81 um above each, 0.1 um
+# wide. The compact outline's M9 straps stand closer. Centres are compared in database units.
+proc check_grid {} {
+    lassign [dict get {row {7.488 3.344} compact {5.568 3.920}} $::floorplan_style] pitch offset
+    set expected {M9 {} M8 {}}
+    foreach {net first} [list VDD $offset VSS [expr {$offset + 2.688}]] {
+        for {set k 0} {$first + $k * $pitch + 0.8 <= $::die_width + 0.0005} {incr k} {
+            dict lappend expected M9 "$net [expr {round(($first + $k * $pitch) * $::dbu)}]"
+        }
+    }
+    foreach {net first} {VDD 5.805 VSS 6.615} {
+        for {set k 0} {$first + $k * 10.8 + 0.05 <= $::die_height + 0.0005} {incr k} {
+            dict lappend expected M8 "$net [expr {round(($first + $k * 10.8) * $::dbu)}]"
+        }
+    }
+    set found {M9 {} M8 {}}
+    foreach name {VDD VSS} {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            fail grid "no net $name"
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "M9" && [$box dx] == round(1.6 * $::dbu)} {
+                    dict lappend found M9 "$name [expr {([$box xMin] + [$box xMax]) / 2}]"
+                } elseif {$layer eq "M8" && [$box dy] == round(0.1 * $::dbu)} {
+                    dict lappend found M8 "$name [expr {([$box yMin] + [$box yMax]) / 2}]"
+                }
+            }
+        }
+    }
+    foreach layer {M9 M8} {
+        set want [lsort -dictionary -unique [dict get $expected $layer]]
+        set have [lsort -dictionary -unique [dict get $found $layer]]
+        set missing [lmap strap $want {if {$strap in $have} continue; format "%s %.3f" {*}[strap_um $strap]}]
+        set others [lmap strap $have {if {$strap in $want} continue; format "%s %.3f" {*}[strap_um $strap]}]
+        if {[llength $missing]} {
+            fail grid "[llength $missing] of [llength $want] $layer straps missing: [join [lrange $missing 0 3] ", "]"
+        }
+        if {[llength $others]} {
+            fail grid "[llength $others] $layer straps off the grid: [join [lrange $others 0 3] ", "]"
+        }
+    }
+    puts "supply straps: [llength [lsort -unique [dict get $found M9]]] on M9, [llength [lsort -unique [dict get $found M8]]] on M8"
+}
+
+proc strap_um {strap} {
+    lassign $strap net centre
+    return [list $net [um $centre]]
 }
 
 proc driver_of {net} {

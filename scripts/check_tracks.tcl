@@ -10,7 +10,11 @@ if {[info exists ::env(CHECK_DEF)] || [info exists ::env(CHECK_ODB)]} {
     foreach vt {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    foreach master {fakeram_256x64 fakeregfile_128x64} {
+    set capture_macro fakeram_256x64
+    if {[info exists ::env(CAPTURE_MACRO)] && $::env(CAPTURE_MACRO) ne ""} {
+        set capture_macro $::env(CAPTURE_MACRO)
+    }
+    foreach master [list $capture_macro fakeregfile_128x64] {
         read_lef $platform/lef/$master.lef
     }
     if {[info exists ::env(CHECK_DEF)]} {

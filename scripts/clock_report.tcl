@@ -4,7 +4,11 @@ if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
 }
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set capture_macro fakeram_256x64
+if {[info exists ::env(CAPTURE_MACRO)] && $::env(CAPTURE_MACRO) ne ""} {
+    set capture_macro $::env(CAPTURE_MACRO)
+}
+set macro_masters [list $capture_macro fakeregfile_128x64]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -97,13 +101,34 @@ puts [format "utilization %.1f%% of the core (cells and macros), cells %.1f%% of
 # The timer lists only pins with a clock-to-output arc as register clocks, which leaves out the
 # write clock of a bank, so the pins are taken from the macros' libraries instead.
 set sram_pins {}
+set clock_pin_names {}
 foreach master $macro_masters {
     set names [lsort -unique [lmap port [get_lib_pins -filter "is_clock==1" */$master/*] {get_name $port}]]
+    dict set clock_pin_names $master $names
     foreach cell [get_cells -hierarchical -filter "ref_name==$master"] {
         foreach name $names {
             lappend sram_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name==$name"]
         }
     }
+}
+
+# every macro of the layout must be among them, with all of its clock pins found
+set macro_clock_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[$master getName] ni $macro_masters} {
+        puts "FAIL: macro [$inst getName] is a [$master getName], not one of $macro_masters"
+        incr failures
+        continue
+    }
+    incr macro_clock_pins [llength [dict get $clock_pin_names [$master getName]]]
+}
+if {[llength $sram_pins] != $macro_clock_pins} {
+    puts "FAIL: [llength $sram_pins] SRAM clock pins found, the macros have $macro_clock_pins"
+    incr failures
 }
 
 # insertion delay and skew, registers and SRAM clock pins apart

@@ -8,3 +8,17 @@ foreach vt {RVT LVT SLVT} {
 foreach master $macro_masters {
     read_liberty $platform/lib/NLDM/$master.lib
 }
+
+# a cell without a timing view, such as the capture RAM of another configuration, would be
+# timed as a black box
+proc check_timing_views {} {
+    set missing {}
+    foreach master [lsort -unique [lmap cell [get_cells *] {get_property $cell ref_name}]] {
+        if {![llength [get_lib_cells -quiet */$master]] && ![string match TAPCELL* $master]} {
+            lappend missing $master
+        }
+    }
+    if {[llength $missing]} {
+        error "no timing view of $missing"
+    }
+}

@@ -15,11 +15,17 @@ rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
 base=${CHECK_WORK:-build/quarto_ace/checks}
 [ -n "${CORE_PERIOD_PS:-}" ] || fail "no core period in CORE_PERIOD_PS"
 [[ $CORE_PERIOD_PS =~ ^[1-9][0-9]*$ ]] || fail "CORE_PERIOD_PS is $CORE_PERIOD_PS, not a whole number of ps"
+capture_settings
 
 # bad inputs, each of which must give a mismatch: waiting and abandon_recorded moved onto the
-# solver's gated clock, and ABANDONED's held bits set by abandon_recorded ahead of a clearing write
+# solver's gated clock, ABANDONED's held bits set by abandon_recorded ahead of a clearing write,
+# and at 128-bit capture words the wide RAM wrapper returning the other half of the word
 if [ "$design" = bad ]; then
-    for case in check_lockstep_waiting_gated:solver_coef_port.v check_lockstep_abandoned_priority:reg_file.v; do
+    cases="check_lockstep_waiting_gated:solver_coef_port.v check_lockstep_abandoned_priority:reg_file.v"
+    if [ "$capture_word" = 128 ]; then
+        cases="$cases check_lockstep_half_swapped:capture_ram_wide.v"
+    fi
+    for case in $cases; do
         name=${case%%:*}
         work=$base/lockstep-bad/$name
         rm -rf "$work"
@@ -45,10 +51,25 @@ work=$base/lockstep-rtl-$CORE_PERIOD_PS
 rm -rf "$work"
 mkdir -p "$work"
 
-# release 1.2
-reference=fcd69be
-command -v git > /dev/null || fail "git not found, so release 1.2 cannot be read"
-git rev-parse -q --verify "$reference^{commit}" > /dev/null 2>&1 || fail "commit $reference of release 1.2 is not in this checkout"
+# The reference is release 1.2 at 64-bit capture words, for the coefficient port that release
+# 1.3 changed, and release 1.4 at 128-bit words, against which every register that the register
+# port reads is compared as well.
+reference=${LOCKSTEP_REFERENCE:-$(if [ "$capture_word" = 128 ]; then echo 010ccd7; else echo fcd69be; fi)}
+case $reference in
+    fcd69be) reference_name="release 1.2" ;;
+    010ccd7) reference_name="release 1.4" ;;
+    *) reference_name="commit $reference" ;;
+esac
+lockstep_plusargs="+lockstep_reference='$reference_name'"
+if [ "$reference" != fcd69be ]; then
+    lockstep_plusargs="$lockstep_plusargs +lockstep_registers"
+fi
+if [ "$capture_word" = 128 ]; then
+    lockstep_plusargs="$lockstep_plusargs +lockstep_held_pairs"
+fi
+echo "reference: $reference_name ($reference), current RTL with $capture_define"
+command -v git > /dev/null || fail "git not found, so $reference_name cannot be read"
+git rev-parse -q --verify "$reference^{commit}" > /dev/null 2>&1 || fail "commit $reference of $reference_name is not in this checkout"
 mkdir -p "$work/release"
 reference_files=""
 for file in $(git ls-tree --name-only "$reference" rtl/ | grep '\.v$'); do
@@ -87,51 +108,40 @@ cell_models "$work"
 
 # file list
 {
+    echo "$capture_define"
     for file in tb/quarto_ace_tb.sv tb/quarto_ace_lockstep.sv $current_copies $reference_copies \
-        sim/fakeram_256x64.v sim/fakeregfile_128x64.v $rvt_files "$models/empty.v" "$work/cells_L.v" "$work/cells_SL.v"; do
+        sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v \
+        $rvt_files "$models/empty.v" "$work/cells_L.v" "$work/cells_SL.v"; do
         [ -f "$file" ] || fail "source $file not found"
         readlink -f "$file"
     done
 } > "$work/files.f"
 [ -d tests/cases ] || fail "bench data tests/cases not found"
 
-# The template builds and then runs. When its last step is the run, the build is done once
-# and the runs reuse the binary, otherwise every run builds again.
-template=${SIM2//\{files\}/$work/files.f}
-template=${template//\{top\}/quarto_ace_tb}
-template=${template//\{build\}/$work/obj}
-build_command=""
-run_template=$template
-if [[ $template == *" && "* ]] && [[ ${template##* && } == *"{plusargs}"* ]] \
-    && [[ ${template% && *} != *"{plusargs}"* ]]; then
-    build_command=${template% && *}
-    run_template=${template##* && }
-fi
+simulator_template quarto_ace_tb "$work"
 
 # the simulator can abort at the first $error, and no core file must be left in the checkout
 ulimit -c 0
-build_seconds=0
-if [ -n "$build_command" ]; then
-    echo "$build_command" > "$work/build_command"
-    start=$SECONDS
-    status=0
-    timeout "${LOCKSTEP_BUILD_TIMEOUT:-1800}" bash -c "$build_command" > "$work/build.log" 2>&1 || status=$?
-    build_seconds=$((SECONDS - start))
-    [ "$status" -ne 124 ] || fail "build timed out after $build_seconds s, log in $work/build.log"
-    [ "$status" -eq 0 ] || { tail -20 "$work/build.log"; fail "build exit $status, log in $work/build.log"; }
-    echo "build: $build_seconds s"
-fi
+build_bench "$work" "${LOCKSTEP_BUILD_TIMEOUT:-1800}"
 
 # bench runs
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') \
     || fail "no bench runs in design.json"
 [ "${#runs[@]}" -gt 0 ] || fail "no bench runs in design.json"
+
+# No bench run resets the core while a pair is held, so at 128-bit capture words two more runs
+# of the core reset test do, with seeds at which the reset falls after an even pair, and at
+# least one such reset must be seen.
+if [ "$capture_word" = 128 ]; then
+    runs+=("+test=reset_core +seed=13" "+test=reset_core +seed=14")
+fi
+held_resets=0
 failed=0
 mismatched=0
 run_seconds=0
 for index in "${!runs[@]}"; do
     number=$((index + 1))
-    plusargs="${runs[$index]} +period_ns=$period"
+    plusargs="${runs[$index]} +period_ns=$period $lockstep_plusargs"
     log=$work/run-$number.log
     command=${run_template//\{plusargs\}/$plusargs}
     echo "$command" > "$work/run-$number.command"
@@ -160,6 +170,11 @@ for index in "${!runs[@]}"; do
     else
         activity=$(grep -E '^LOCKSTEP activity: ' "$log" | tail -1 || true)
         result="pass, ${summary#LOCKSTEP compared }; ${activity#LOCKSTEP activity: }"
+        held=$(grep -E '^LOCKSTEP held pairs: ' "$log" | tail -1 || true)
+        if [[ $held =~ core\ reset\ ([0-9]+)$ ]]; then
+            result="$result; held pairs ${held#LOCKSTEP held pairs: }"
+            held_resets=$((held_resets + BASH_REMATCH[1]))
+        fi
     fi
     case $result in
         pass,*) ;;
@@ -172,4 +187,7 @@ if [ "$failed" -ne 0 ]; then
     [ "$mismatched" -eq 0 ] || fail "$mismatched of ${#runs[@]} runs with a mismatch at $CORE_PERIOD_PS ps, $((failed - mismatched)) other failures, logs in $work"
     fail "$failed of ${#runs[@]} runs failed at $CORE_PERIOD_PS ps, logs in $work"
 fi
-echo "LOCKSTEP PASS: ${#runs[@]} runs at $CORE_PERIOD_PS ps, current RTL against release 1.2 ($reference), build $build_seconds s, runs $run_seconds s"
+if [ "$capture_word" = 128 ] && [ "$held_resets" -eq 0 ]; then
+    fail "no run reset the core while a pair was held, logs in $work"
+fi
+echo "LOCKSTEP PASS: ${#runs[@]} runs at $CORE_PERIOD_PS ps, current RTL against $reference_name ($reference), build $build_seconds s, runs $run_seconds s"

@@ -8,7 +8,7 @@ from collections import Counter
 PIN_LINE = re.compile(r"^MACRO CLOCK PIN (\w+) edges (\d+) enabled (\d+) cycles (\d+) stray (\d+) missed (\d+) at (.+)$")
 BENCH_CYCLES = re.compile(r"^test workload: .*, (\d+) core cycles, ")
 COUNTER_NAME = re.compile(r"\.u_(clk|rclk|wclk)_count$")
-EXPECTED_PINS = {"clk": 4, "rclk": 6, "wclk": 6}
+PIN_COUNT = re.compile(r"^(clk|rclk|wclk)=(\d+)$")
 
 
 def fail(message):
@@ -23,6 +23,18 @@ def instance_name(path):
     return re.sub(r"^quarto_ace_tb\.dut\.", "", path)
 
 
+def pin_counts(text):
+    counts = {}
+    for item in text.split(","):
+        match = PIN_COUNT.match(item.strip())
+        if not match or match.group(1) in counts:
+            fail(f"pin counts '{text}' are not clk=N,rclk=N,wclk=N")
+        counts[match.group(1)] = int(match.group(2))
+    if set(counts) != {"clk", "rclk", "wclk"}:
+        fail(f"pin counts '{text}' are not clk=N,rclk=N,wclk=N")
+    return counts
+
+
 def natural_key(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
@@ -31,7 +43,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--design", default="")
+    parser.add_argument("--pins", default="clk=4,rclk=6,wclk=6",
+                        help="expected clock pins by name, 4 capture RAMs and 6 banks unless given")
     arguments = parser.parse_args()
+    expected = pin_counts(arguments.pins)
 
     try:
         with open(arguments.log, errors="replace") as handle:
@@ -68,9 +83,10 @@ def main():
 
     # the set of pins
     counts = Counter(entry["pin"] for entry in pins)
-    if len(pins) != sum(EXPECTED_PINS.values()) or counts != Counter(EXPECTED_PINS):
-        found = ", ".join(f"{counts[name]} {name}" for name in EXPECTED_PINS)
-        fail(f"{len(pins)} macro clock pins reported ({found}), expected 4 clk, 6 rclk and 6 wclk")
+    if len(pins) != sum(expected.values()) or counts != Counter(expected):
+        found = ", ".join(f"{counts[name]} {name}" for name in expected)
+        fail(f"{len(pins)} macro clock pins reported ({found}), "
+             f"expected {expected['clk']} clk, {expected['rclk']} rclk and {expected['wclk']} wclk")
     names = Counter((entry["instance"], entry["pin"]) for entry in pins)
     repeated = [f"{instance} {pin}" for (instance, pin), count in names.items() if count > 1]
     if repeated:

@@ -13,6 +13,12 @@ design=${1:-}
 [ -n "$design" ] || fail "no design given (rtl, bad or a netlist)"
 rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
 base=${CHECK_WORK:-build/quarto_ace/checks/macro-clock}
+capture_settings
+
+# SRAM clock pins: the clk of each capture RAM (1,024 pairs of 64 bits in RAMs of 256 words)
+# and the rclk and wclk of each of the six lane banks
+capture_rams=$((1024 * 64 / capture_word / 256))
+pins=$((capture_rams + 12))
 
 # bad input: the RTL with the write clock gate of every bank held open must fail at the six wclk pins
 if [ "$design" = bad ]; then
@@ -25,7 +31,7 @@ if [ "$design" = bad ]; then
     named=$(grep -c '^MACRO CLOCK MISMATCH lanes\[[0-5]\]\.u_mac_lane\.u_bank\.u_macro wclk:' "$work/check.log" || true)
     others=$(grep '^MACRO CLOCK MISMATCH' "$work/check.log" | grep -vc ' wclk:' || true)
     if [ "$status" -ne 0 ] && [ "$named" -eq 6 ] && [ "$others" -eq 0 ] \
-        && grep -q '^MACRO CLOCK FAIL: edges differ from enabled cycles at 6 of 16 pins: .*lanes\[0\]\.u_mac_lane\.u_bank\.u_macro wclk' "$work/check.log"; then
+        && grep -q "^MACRO CLOCK FAIL: edges differ from enabled cycles at 6 of $pins pins: .*lanes\\[0\\]\\.u_mac_lane\\.u_bank\\.u_macro wclk" "$work/check.log"; then
         echo "MACRO CLOCK BAD INPUT CAUGHT: check_macro_clock_open"
         exit 0
     fi
@@ -37,10 +43,12 @@ fi
 if [ "$design" = rtl ]; then
     name=rtl
     sources=$rtl_files
+    defines=$capture_define
 else
     [ -f "$design" ] || fail "netlist $design not found"
     name=$(basename "$design" .v)
     sources=$design
+    defines=""
 fi
 work=$base/$name
 rm -rf "$work"
@@ -50,7 +58,9 @@ cell_models "$work"
 
 # file list
 {
-    for file in tb/quarto_ace_tb.sv tb/macro_clock_count.sv $sources sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+    [ -z "$defines" ] || echo "$defines"
+    for file in tb/quarto_ace_tb.sv tb/macro_clock_count.sv $sources \
+        sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v \
         $rvt_files "$models/empty.v" "$work/cells_L.v" "$work/cells_SL.v"; do
         [ -f "$file" ] || fail "source $file not found"
         readlink -f "$file"
@@ -73,5 +83,5 @@ seconds=$((SECONDS - start))
 grep -E '^MACRO CLOCK ERROR|^BENCH' "$work/sim.log" | head -40 || true
 [ "$status" -ne 124 ] || fail "simulation timed out after $seconds s, log in $work/sim.log"
 [ "$status" -eq 0 ] || { tail -20 "$work/sim.log"; fail "simulator exit $status on $name, log in $work/sim.log"; }
-python3 scripts/macro_clock.py "$work/sim.log" --design "$name"
+python3 scripts/macro_clock.py "$work/sim.log" --design "$name" --pins "clk=$capture_rams,rclk=6,wclk=6"
 echo "MACRO CLOCK build and run: $seconds s"

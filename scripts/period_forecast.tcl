@@ -4,19 +4,25 @@
 # grade asks of a layout before any layout is run.
 #   NETLIST, SPEF: the routed block; CORE_PERIOD_PS: the period to time; CORNER: ss (default)
 #   CRITICAL_PS: endpoints under this setup slack are counted (default 0, the failing ones)
-#   OUT_DIR: where the report goes
+#   OUT_DIR: where the report goes; CAPTURE_MACRO: the capture RAM (default fakeram_256x64)
 set platform $::env(FLOW_HOME)/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
     set platform $::env(PLATFORM_DIR)
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set out_dir $::env(OUT_DIR)
-set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set capture_macro fakeram_256x64
+if {[info exists ::env(CAPTURE_MACRO)] && $::env(CAPTURE_MACRO) ne ""} {
+    set capture_macro $::env(CAPTURE_MACRO)
+}
+set macro_masters [list $capture_macro fakeregfile_128x64]
 file mkdir $out_dir
 
 source scripts/corner_liberty.tcl
 read_verilog $::env(NETLIST)
 link_design quarto_ace
+
+check_timing_views
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

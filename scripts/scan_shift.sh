@@ -42,7 +42,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 cell_models "$work"
-model_files="sim/fakeram_256x64.v sim/fakeregfile_128x64.v $rvt_files $models/empty.v $work/cells_L.v $work/cells_SL.v"
+model_files="sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v $rvt_files $models/empty.v $work/cells_L.v $work/cells_SL.v"
 
 # chains from the netlist
 status=0

@@ -6,7 +6,11 @@ set side $::env(TIMING_SIDE)
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
 set sdc_file constraints/func.sdc
-set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set capture_macro fakeram_256x64
+if {[info exists ::env(CAPTURE_MACRO)] && $::env(CAPTURE_MACRO) ne ""} {
+    set capture_macro $::env(CAPTURE_MACRO)
+}
+set macro_masters [list $capture_macro fakeregfile_128x64]
 file mkdir $out_dir
 
 # libraries of one corner
@@ -15,15 +19,7 @@ source scripts/corner_liberty.tcl
 if {$side eq "block"} {
     read_verilog $::env(NETLIST)
     link_design quarto_ace
-    set missing {}
-    foreach master [lsort -unique [lmap cell [get_cells *] {get_property $cell ref_name}]] {
-        if {![llength [get_lib_cells -quiet */$master]] && ![string match TAPCELL* $master]} {
-            lappend missing $master
-        }
-    }
-    if {[llength $missing]} {
-        error "no timing view of $missing"
-    }
+    check_timing_views
 
     # parasitics first, then the constraints, as sign-off reads them
     read_spef $::env(SPEF)

@@ -12,6 +12,7 @@ source scripts/check_common.sh
 design=${1:-}
 [ -n "$design" ] || fail "no design given (rtl, bad or a netlist)"
 rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
+capture_settings
 
 # bad input: the RTL with the reset of cap_req_id removed must fail
 if [ "$design" = bad ]; then
@@ -43,13 +44,16 @@ mkdir -p "$work"
 
 cell_models "$work"
 
-# file list
+# file list, with the capture word for the RTL
 if [ "$design" = rtl ]; then
     sources=$rtl_files
+    defines=$capture_define
 else
     sources=$design
+    defines=""
 fi
 {
+    [ -z "$defines" ] || echo "$defines"
     for file in tb/xcheck_tb.sv $sources sim/*.v $rvt_files "$models/empty.v" "$work/cells_L.v" "$work/cells_SL.v"; do
         [ -f "$file" ] || fail "source $file not found"
         readlink -f "$file"

@@ -57,5 +57,6 @@ module macro_clock_count #(
 endmodule
 
 bind fakeram_256x64 macro_clock_count #(.PIN("clk")) u_clk_count (.clock(clk), .enable(ce_in));
+bind fakeram_256x128 macro_clock_count #(.PIN("clk")) u_clk_count (.clock(clk), .enable(ce_in));
 bind fakeregfile_128x64 macro_clock_count #(.PIN("rclk")) u_rclk_count (.clock(rclk), .enable(ren_in));
 bind fakeregfile_128x64 macro_clock_count #(.PIN("wclk")) u_wclk_count (.clock(wclk), .enable(wen_in));

@@ -38,7 +38,7 @@ module quarto_ace #(
     output wire [31:0] reg_rdata
 );
 
-    // release 1.2 outputs
+    // reference outputs
     wire [11:0] reference_scan_out;
     wire        reference_cap_req;
     wire        reference_cap_job;
@@ -91,7 +91,7 @@ module quarto_ace #(
         .reg_rdata(reg_rdata)
     );
 
-    // release 1.2
+    // reference release
     lockstep_old_quarto_ace #(
         .LANES(LANES)
     ) reference_design (
@@ -140,13 +140,24 @@ module quarto_ace #(
     int unsigned cycle_mismatches = 0;
     string first_mismatch;
 
+    // The reference's name comes with the run, release 1.2 unless given. With
+    // +lockstep_registers every register that the register port reads is compared in every
+    // core cycle as well, the coefficient window included while its set is stored.
+    string reference_name = "release 1.2";
+    bit compare_registers = 1'b0;
+
+    initial begin
+        void'($value$plusargs("lockstep_reference=%s", reference_name));
+        compare_registers = $test$plusargs("lockstep_registers");
+    end
+
     task automatic compare(input string name, input logic [31:0] reference_value,
                            input logic [31:0] current_value, input string clock_name,
                            input longint unsigned cycle);
         string message;
         if (reference_value !== current_value) begin
-            message = $sformatf("%s in %s cycle %0d at %0.3f ns: release 1.2 %0h, current %0h",
-                                name, clock_name, cycle, $realtime, reference_value, current_value);
+            message = $sformatf("%s in %s cycle %0d at %0.3f ns: %s %0h, current %0h",
+                                name, clock_name, cycle, $realtime, reference_name, reference_value, current_value);
             if (cycle_mismatches == 0)
                 first_mismatch = message;
             cycle_mismatches++;
@@ -208,6 +219,55 @@ module quarto_ace #(
         end
     end
 
+    // Coefficient window: word k of set J is the bank word at row {J, SLOTS + k / LANES} of lane
+    // k mod LANES.
+    localparam int SLOTS = (230 + LANES - 1) / LANES;
+    localparam int WINDOW_WORDS = 21;
+
+    wire [63:0] reference_window [0:1][0:WINDOW_WORDS-1];
+    wire [63:0] current_window [0:1][0:WINDOW_WORDS-1];
+
+    for (genvar job = 0; job < 2; job++) begin : window_job
+        for (genvar word = 0; word < WINDOW_WORDS; word++) begin : window_word
+            localparam int ROW = job * 64 + SLOTS + word / LANES;
+            assign reference_window[job][word] =
+                reference_design.lanes[word % LANES].u_mac_lane.u_bank.u_macro.memory[ROW];
+            assign current_window[job][word] =
+                current_design.lanes[word % LANES].u_mac_lane.u_bank.u_macro.memory[ROW];
+        end
+    end
+
+    task automatic compare_register_values();
+        compare("CONTROL", reference_design.u_reg_file.enable, current_design.u_reg_file.enable, "core", core_cycle);
+        compare("STATUS", reference_design.u_reg_file.status, current_design.u_reg_file.status, "core", core_cycle);
+        compare("STALL_LIMIT", reference_design.u_reg_file.stall_limit,
+                current_design.u_reg_file.stall_limit, "core", core_cycle);
+        compare("DPD_LOAD", reference_design.u_reg_file.dpd_load, current_design.u_reg_file.dpd_load, "core", core_cycle);
+        compare("DPD_SCALE", reference_design.u_reg_file.dpd_scale, current_design.u_reg_file.dpd_scale, "core", core_cycle);
+        compare("PIM_LOAD", reference_design.u_reg_file.pim_load, current_design.u_reg_file.pim_load, "core", core_cycle);
+        compare("PIM_SCALE", reference_design.u_reg_file.pim_scale, current_design.u_reg_file.pim_scale, "core", core_cycle);
+        compare("ERROR", reference_design.u_reg_file.error_flags,
+                current_design.u_reg_file.error_flags, "core", core_cycle);
+        compare("SATURATION", reference_design.u_reg_file.saturation,
+                current_design.u_reg_file.saturation, "core", core_cycle);
+        compare("RESTARTS", reference_design.u_reg_file.restarts, current_design.u_reg_file.restarts, "core", core_cycle);
+        compare("DROPPED", reference_design.u_reg_file.dropped, current_design.u_reg_file.dropped, "core", core_cycle);
+        compare("SEQUENCE", reference_design.u_reg_file.set_sequence,
+                current_design.u_reg_file.set_sequence, "core", core_cycle);
+        for (int job = 0; job < 2; job++) begin
+            if (reference_design.u_reg_file.set_stored[job] === 1'b1) begin
+                for (int word = 0; word < WINDOW_WORDS; word++) begin
+                    if (reference_window[job][word] !== current_window[job][word]) begin
+                        compare($sformatf("window %03h", 'h200 + 64 * job + 2 * word), reference_window[job][word][63:32],
+                                current_window[job][word][63:32], "core", core_cycle);
+                        compare($sformatf("window %03h", 'h201 + 64 * job + 2 * word), reference_window[job][word][31:0],
+                                current_window[job][word][31:0], "core", core_cycle);
+                    end
+                end
+            end
+        end
+    endtask
+
     // core clock cycle
     always @(negedge core_clk) begin
         if (core_reset_done) begin
@@ -247,6 +307,9 @@ module quarto_ace #(
                     current_design.u_job_arbiter.output_stalled, "core", core_cycle);
             compare("arbiter output_abandon", reference_design.u_job_arbiter.output_abandon,
                     current_design.u_job_arbiter.output_abandon, "core", core_cycle);
+            if (compare_registers) begin
+                compare_register_values();
+            end
         end
         close_cycle();
     end
@@ -266,7 +329,7 @@ module quarto_ace #(
         close_cycle();
     end
 
-    // activity of the changed logic, counted on release 1.2
+    // activity of the changed logic, counted on the reference
     longint unsigned sets_ended = 0;
     longint unsigned abandons = 0;
     longint unsigned wait_cycles = 0;
@@ -279,11 +342,43 @@ module quarto_ace #(
         end
     end
 
+    // At 128-bit capture words a pair is held while the pair count is odd. These count the
+    // aborts, restarts, capture starts and core resets that meet a held pair, a reset in the
+    // first cycle in which it has acted.
+    bit count_held_pairs = 1'b0;
+    longint unsigned held_aborts = 0;
+    longint unsigned held_restarts = 0;
+    longint unsigned held_starts = 0;
+    longint unsigned held_resets = 0;
+    bit pair_held = 1'b0;
+
+    initial begin
+        count_held_pairs = $test$plusargs("lockstep_held_pairs");
+    end
+
+    always @(negedge core_clk) begin
+        if (current_design.reset === 1'b1) begin
+            held_resets += pair_held;
+            pair_held = 1'b0;
+        end else if (core_reset_done) begin
+            pair_held = (current_design.u_capture.count[0] === 1'b1);
+            held_aborts += (pair_held && current_design.u_capture.capture_abort === 1'b1
+                            && current_design.u_capture.cap_req === 1'b1);
+            held_restarts += (pair_held && current_design.u_capture.store === 1'b1
+                              && current_design.u_capture.match === 1'b1);
+            held_starts += (pair_held && current_design.u_capture.capture_start === 1'b1);
+        end
+    end
+
     final begin
         $display("LOCKSTEP compared %0d core cycles and %0d register cycles, %0d with a mismatch",
                  core_compared, reg_compared, mismatch_cycles);
         $display("LOCKSTEP activity: sets ended %0d, abandon cycles %0d, wait cycles %0d",
                  sets_ended, abandons, wait_cycles);
+        if (count_held_pairs) begin
+            $display("LOCKSTEP held pairs: abort %0d, restart %0d, capture start %0d, core reset %0d",
+                     held_aborts, held_restarts, held_starts, held_resets);
+        end
     end
 
 endmodule
