@@ -52,18 +52,18 @@ quarto_ace_compact,timed_endpoints,37548
 quarto_ace_compact,wire_length_um,363057
 quarto_ace_ram128,bench_lanes,6
 quarto_ace_ram128,bench_set_cycles,42731
-quarto_ace_ram128,cell_area_um2,8124.36
+quarto_ace_ram128,cell_area_um2,8109.7
 quarto_ace_ram128,core_area_um2,23950.3
 quarto_ace_ram128,die_area_um2,23950.3
 quarto_ace_ram128,excepted_endpoints,2002
 quarto_ace_ram128,exceptions,20
-quarto_ace_ram128,hold_slack_ns,0.009141
+quarto_ace_ram128,hold_slack_ns,0.008795
 quarto_ace_ram128,lanes,6
 quarto_ace_ram128,max_delays_ns,0.909
 quarto_ace_ram128,period_ns,0.909
-quarto_ace_ram128,power_mw,83.5267
+quarto_ace_ram128,power_mw,83.3085
 quarto_ace_ram128,set_overhead_cycles,2795
-quarto_ace_ram128,setup_slack_ns,0.095557
+quarto_ace_ram128,setup_slack_ns,0.041866
 quarto_ace_ram128,synth_cells,41910
 quarto_ace_ram128,timed_endpoints,37526
-quarto_ace_ram128,wire_length_um,385807
+quarto_ace_ram128,wire_length_um,392563
