@@ -1391,17 +1391,24 @@ layout of the 1.1 GHz grade in run 30 and from the derivative's floorplan.
    stack, y                     19.44 to 107.472 um        21.6 to 105.6 um
    signal pins facing the       4 x 139 = 556              2 x 267 = 534
    channel
-   row area of the block        16,822.1 um2               16,982.1 um2
+   capture keep-out, y          17.44 to 109.472 um        17.44 to 109.472 um
+   row area of the block        16,822.1 um2               16,822.1 um2
    ===========================  =========================  =========================
 
 The stack is centred vertically on whole steps of 2.16 um, which hold whole
 rows and whole M4 tracks, so the macro pins stay on the track grid. The column
 positions, and so the channel, are those of the grade. Both edges of each
 column clear the M9 straps there, and a narrower channel that clears them
-would be under 14 um and get no rows. Each macro keeps the 2 um halo. The
-single 84 um macro closes the rowless 4.032 um gap between the two levels of
-a column, and the stack is 4.032 um shorter, so the block gains 160.0 um2 of
-rows (0.95%) in the strips above and below the stack.
+would be under 14 um and get no rows. The single 84 um macro closes the
+rowless 4.032 um gap between the two levels of a column, and the stack is
+4.032 um shorter. The strips above and below it (2.16 and 1.872 um with the
+halo) would hold 160.0 um2 of rows, whose rails and one M8 strap would reach
+the west edge and add 31 supply pin shapes to the abstract (run 36). The
+derivative must take the grade's place with the grade's pins, so the capture
+RAMs' keep-out spans the grade's stack: the rows in the strips are cut, the
+halo grows to 4.16 um below and 3.872 um above the stack, and the grid takes
+that keep-out for the capture RAMs. The rows, rails and straps outside the
+stack are then those of the grade.
 
 A 256x128 RAM has 267 signal pins on its 84 um edge at a 0.288 um pitch, the
 pitch of the 256x64 RAM's pins, so the pin density along the channel is that
@@ -1435,6 +1442,19 @@ from two registers (the pair port register and the hold register), and the
 64 hold register inputs. With all of the new wire put on M5, and 64 more feed
 nets over the whole 84 um, M5 would reach 58% of its supply, so the channel is
 not expected to bind. Global routing decides it before detailed routing.
+
+Memory derivative grid and clock tree
+-------------------------------------
+
+The grid is the grade's, with the straps, rails and pins of the grade. Only
+the macro grid of the capture RAMs differs: it takes their stretched keep-out,
+so the core straps stop at the grade's stack height, and it joins the RAMs'
+M4 supply pins up to M9 as in the grade. The tree is built by the grade's
+stage. Each of the two capture RAM clock gates (``ICGx5``) stands beside its
+pin in the capture channel and is fed from the ungated tree, as in the grade,
+so the derivative has 14 SRAM clock pins, two capture RAM clocks and the two
+clocks of each bank. The hold register's gate and the two wrappers' output
+gates are unit gates on the register tree.
 
 Power and drop estimate
 -----------------------
