@@ -20,22 +20,32 @@ capture_settings
 capture_rams=$((1024 * 64 / capture_word / 256))
 pins=$((capture_rams + 12))
 
-# bad input: the RTL with the write clock gate of every bank held open must fail at the six wclk pins
+# bad inputs: the RTL with the write clock gate of every bank held open must fail at the six
+# wclk pins, and at 128-bit capture words the RTL with the gate of each capture RAM held open at
+# its two clk pins
 if [ "$design" = bad ]; then
-    work=$base/bad
-    rm -rf "$work"
-    patched_rtl tests/cases/check_macro_clock_open.sed "$work/sources" bank_ram.v
-    status=0
-    RTL_FILES=$sources CHECK_WORK=$work "$0" rtl > "$work/check.log" 2>&1 || status=$?
-    cat "$work/check.log"
-    named=$(grep -c '^MACRO CLOCK MISMATCH lanes\[[0-5]\]\.u_mac_lane\.u_bank\.u_macro wclk:' "$work/check.log" || true)
-    others=$(grep '^MACRO CLOCK MISMATCH' "$work/check.log" | grep -vc ' wclk:' || true)
-    if [ "$status" -ne 0 ] && [ "$named" -eq 6 ] && [ "$others" -eq 0 ] \
-        && grep -q "^MACRO CLOCK FAIL: edges differ from enabled cycles at 6 of $pins pins: .*lanes\\[0\\]\\.u_mac_lane\\.u_bank\\.u_macro wclk" "$work/check.log"; then
-        echo "MACRO CLOCK BAD INPUT CAUGHT: check_macro_clock_open"
-        exit 0
+    cases="check_macro_clock_open:bank_ram.v:wclk:6"
+    if [ "$capture_word" = 128 ]; then
+        cases="$cases check_macro_clock_capture_open:capture_ram_wide.v:clk:2"
     fi
-    fail "the RTL with the bank write clocks held open was not caught"
+    for entry in $cases; do
+        IFS=: read -r name changed clock count <<< "$entry"
+        work=$base/bad/$name
+        rm -rf "$work"
+        patched_rtl "tests/cases/$name.sed" "$work/sources" "$changed"
+        status=0
+        RTL_FILES=$sources CHECK_WORK=$work "$0" rtl > "$work/check.log" 2>&1 || status=$?
+        cat "$work/check.log"
+        named=$(grep -c "^MACRO CLOCK MISMATCH .* $clock:" "$work/check.log" || true)
+        others=$(grep '^MACRO CLOCK MISMATCH' "$work/check.log" | grep -vc " $clock:" || true)
+        if [ "$status" -ne 0 ] && [ "$named" -eq "$count" ] && [ "$others" -eq 0 ] \
+            && grep -q "^MACRO CLOCK FAIL: edges differ from enabled cycles at $count of $pins pins: " "$work/check.log"; then
+            echo "MACRO CLOCK BAD INPUT CAUGHT: $name"
+        else
+            fail "the bad input $name was not caught at its $count $clock pins"
+        fi
+    done
+    exit 0
 fi
 
 [ -n "${SIM2:-}" ] || fail "no simulator command in SIM2"
