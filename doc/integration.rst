@@ -8,15 +8,17 @@ clock of 1.1 GHz (909 ps) and ``quarto_ace_1250`` for 1.25 GHz (800 ps). Both
 are built from the same RTL, constraints and flow, on the same outline and with
 the same pins, and they behave the same at every port and register. Release
 1.4 adds the compact derivative ``quarto_ace_compact``, the 1.1 GHz grade on an
-outline 23% smaller (section Compact derivative). The SoC
+outline 23% smaller (section Compact derivative), and release 1.5 the memory
+derivative ``quarto_ace_ram128``, the 1.1 GHz grade with eight SRAMs (section
+Memory derivative). The SoC
 places eight of them. Each takes sample pairs from the digital front end on its
 west edge, sends coefficient sets to the DPD actuator and the PIM canceller on
 its east edge, and is set up through a register port on its north edge. The
 ports, registers and protocols are given in the interface specification.
 
-These notes describe releases 1.3 and 1.4 and call the grades by their clock,
-1100 and 1250. The grades' layouts are those of 1.3 in release 1.4 as well (the
-release run of 1.4 rebuilt them equal byte for byte). Their figures come from
+These notes describe releases 1.3 to 1.5 and call the grades by their clock,
+1100 and 1250. The grades' layouts are those of 1.3 in releases 1.4 and 1.5 as
+well (the release runs of 1.4 and 1.5 rebuilt them equal byte for byte). Their figures come from
 the layouts of run 29 (commit 8cca7f0), their
 views and the whole sign-off run of each grade, unless a figure names another
 run. The release run, run 30 (commit e7879d6), rebuilt both layouts from a
@@ -1604,7 +1606,8 @@ SRAM macros
 ===========
 
 The block holds ten SRAM macros from the kit, four capture RAMs and one bank
-for each of the six lanes.
+for each of the six lanes. The memory derivative holds eight, with two
+capture RAMs (section Memory derivative).
 
 .. list-table:: SRAM instances, lower-left corners from the block's origin
    :header-rows: 1
@@ -1783,6 +1786,139 @@ The largest changes are the capture inputs' setup arcs, up to 43.7 ps longer
 at SS, and the coefficient outputs, up to 61.1 ps longer (``coef_valid``).
 Every arc keeps its budget: at SS the west inputs have +374.1 ps of setup
 slack, the east outputs +251.2 ps and ``coef_ready`` +143.9 ps.
+
+
+Memory derivative
+=================
+
+Release 1.5 adds ``quarto_ace_ram128``, the 1100 grade with the capture memory
+in two 256x128 SRAMs instead of four 256x64. It has the 1100 grade's ports,
+registers, constraints, budgets, outline and pins, and in functional use it
+behaves as the 1100 grade at every port and register in every cycle, so it
+takes the 1100 grade's place in the SoC floorplan. A chip netlist can hold
+copies of one configuration only, since all four name the macro
+``quarto_ace``. ``make CONFIG=ram128`` builds it into
+``build/quarto_ace_ram128/``, with the views under the grades' file names.
+The figures below come from its record run, run 37 (commit acb179d), and the
+1100 figures from run 30.
+
+.. table:: Footprint
+
+   ==================  =======================  =======================
+   item                1100 grade               memory derivative
+   ==================  =======================  =======================
+   outline             189.54 x 126.36 um       189.54 x 126.36 um
+   SRAM macros         10                       8
+   capture RAMs        4 x ``fakeram_256x64``   2 x ``fakeram_256x128``
+   scan flip-flops     9,175 in 12 chains       9,111 in 12 chains
+   M9 straps, M7       as in the grades         as in the grades
+   reserved tracks
+   pins                those of release 1.2     equal to the 1100 LEF
+   ==================  =======================  =======================
+
+``make lef-compare`` in the equal mode passes against the 1.4 LEF of the
+1100 grade: the same 227 pins with the same shapes, supply pins included, and
+the same outline. The capture RAMs keep the grade's keep-out (y = 17.44 to
+109.472 um), so the rows and rails at the west edge are the grade's.
+
+.. list-table:: Capture RAM instances of the memory derivative
+   :header-rows: 1
+   :widths: 42 22 14 22
+
+   * - instance
+     - master, size (um)
+     - orientation
+     - corner (um)
+   * - ``u_capture.ram_wide[0].u_ram.u_macro``
+     - ``fakeram_256x128``, 16.72 x 84.0
+     - MY
+     - (0, 21.600)
+   * - ``u_capture.ram_wide[1].u_ram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - (36.936, 21.600)
+
+The banks stand as in the grades. The GDS holds ``fakeram_256x128`` as an
+empty cell of its own name, which the chip's GDS merge must fill, and the
+block is simulated with its own model ``sim/fakeram_256x128.v``, in which a
+write replaces the whole word and read data holds until the next read. The
+macro has no write mask, so the block writes a word only when both of its
+pairs are in (specification, section Memory derivative).
+
+The clocks are those of the 1100 grade. At SS the ``core_clk`` registers see
+214.9 to 280.7 ps of insertion delay (skew 26.7 ps) and the 14 SRAM clock pins
+264.3 to 321.2 ps (skew 14.3 ps), and at FF 130.8 to 172.4 ps and 158.5 to
+191.1 ps. The worst clock-path transition is 73.6 ps at SS and 45.7 ps at FF.
+The static drop is 2.06% on VDD and 2.50% on VSS with the SRAMs at 4 mW, at
+83.3 mW on the workload, 8.4 mW less than the 1100 grade.
+
+The Liberty views agree with the block within 2.1 ps on every port group at SS
+and FF. Against the 1100 grade's views of run 30, 570 of the 832 arcs moved by
+more than 5 ps at SS and 344 at FF, because the layout is new. The table gives
+each port and check with an arc that moved by more than 5 ps, the number of
+arcs, how many moved and the range of the change over all the arcs of the
+row, a positive change being a longer arc (``make view-arcs-change``).
+``cap_first`` setup and ``reg_rst_n`` moved by at most 4.7 ps.
+
+.. table:: Arcs of the memory derivative that moved by more than 5 ps from the 1100 grade
+
+   ================  =======  ====  =====  ================  =====  ================
+   port              check    arcs  moved  SS change (ps)    moved  FF change (ps)
+   ================  =======  ====  =====  ================  =====  ================
+   ``cap_basis_i``   hold     32    32     -29.4 to +36.5    22     -20.6 to +8.9
+   ``cap_basis_i``   setup    32    32     -39.2 to +37.2    22     -12.0 to +23.8
+   ``cap_basis_q``   hold     32    29     -9.2 to +40.7     12     -10.4 to +11.8
+   ``cap_basis_q``   setup    32    29     -43.2 to +10.4    18     -14.7 to +8.9
+   ``cap_first``     hold     2     1      -5.8 to -3.6      0      -4.3 to -3.0
+   ``cap_id``        hold     8     3      -2.1 to +11.2     2      -5.7 to -0.5
+   ``cap_id``        setup    8     2      -10.7 to +4.2     0      -0.7 to +4.8
+   ``cap_job``       early    2     2      +9.8 to +10.2     0      +3.8 to +4.1
+   ``cap_job``       late     2     2      +8.3 to +9.2      0      +2.6 to +2.9
+   ``cap_req``       early    2     2      -16.1 to -13.5    2      -7.0 to -6.1
+   ``cap_req``       late     2     2      -23.1 to -20.3    2      -10.7 to -9.9
+   ``cap_req_id``    early    8     4      -4.8 to +8.7      0      -2.8 to +3.5
+   ``cap_req_id``    late     8     5      -7.2 to +7.3      0      -4.5 to +1.9
+   ``cap_target_i``  hold     32    10     -14.2 to +5.4     18     -12.6 to -2.4
+   ``cap_target_i``  setup    32    15     -3.8 to +17.4     16     +2.0 to +13.0
+   ``cap_target_q``  hold     32    10     -13.4 to +6.6     10     -12.5 to -1.3
+   ``cap_target_q``  setup    32    10     -4.1 to +16.1     9      +1.4 to +12.3
+   ``cap_valid``     hold     2     2      -22.5 to -17.6    2      -12.3 to -10.6
+   ``cap_valid``     setup    2     2      +17.8 to +23.7    2      +11.6 to +12.5
+   ``coef_i``        early    32    32     +5.4 to +37.8     24     +2.8 to +15.9
+   ``coef_i``        late     32    26     +2.7 to +39.5     22     +0.3 to +14.7
+   ``coef_index``    early    10    10     +6.6 to +23.6     6      +4.6 to +12.2
+   ``coef_index``    late     10    8      +4.4 to +23.5     6      +2.6 to +10.8
+   ``coef_job``      early    2     2      +9.9 to +12.9     1      +5.0 to +5.4
+   ``coef_job``      late     2     2      +7.0 to +10.8     0      +2.4 to +2.8
+   ``coef_last``     early    2     2      +13.6 to +15.6    2      +8.3 to +8.5
+   ``coef_last``     late     2     2      +12.4 to +14.6    2      +6.7 to +7.1
+   ``coef_q``        early    32    30     +0.5 to +18.5     18     +0.6 to +9.2
+   ``coef_q``        late     32    26     -2.2 to +17.1     8      -2.2 to +7.1
+   ``coef_ready``    hold     2     2      -18.0 to +23.0    2      -5.5 to +5.8
+   ``coef_ready``    setup    2     0      +0.3 to +3.4      1      -0.2 to +7.4
+   ``coef_valid``    early    2     2      +16.2 to +21.1    2      +11.2 to +11.4
+   ``coef_valid``    late     2     2      +13.9 to +20.5    2      +8.9 to +9.7
+   ``core_rst_n``    setup    2     2      +12.7 to +16.2    2      +6.5 to +8.1
+   ``reg_ack``       early    2     1      -6.5 to -4.0      1      -5.1 to -4.5
+   ``reg_ack``       late     2     1      -7.3 to -4.6      2      -6.0 to -5.4
+   ``reg_addr``      hold     20    13     -11.1 to -2.4     4      -6.7 to +0.6
+   ``reg_addr``      setup    20    13     +1.5 to +13.4     8      -0.4 to +7.3
+   ``reg_error``     early    2     2      -10.9 to -8.6     2      -6.8 to -6.3
+   ``reg_error``     late     2     2      -12.6 to -9.7     2      -8.0 to -7.5
+   ``reg_rdata``     early    64    22     -31.1 to +12.3    2      -12.4 to +4.7
+   ``reg_rdata``     late     64    25     -34.7 to +12.5    2      -13.8 to +4.6
+   ``reg_req``       hold     2     2      -15.4 to -14.5    2      -9.4 to -9.1
+   ``reg_req``       setup    2     2      +15.3 to +17.2    2      +9.8 to +10.0
+   ``reg_wdata``     hold     64    50     -14.5 to +14.2    15     -7.0 to +9.2
+   ``reg_wdata``     setup    64    49     -17.7 to +14.0    26     -10.2 to +9.7
+   ``reg_write``     hold     2     2      -10.8 to -9.7     2      -6.4 to -5.8
+   ``reg_write``     setup    2     2      +10.8 to +13.1    2      +6.8 to +7.0
+   ``scan_in``       hold     24    22     -30.1 to +23.2    17     -17.2 to +7.1
+   ``scan_in``       setup    24    20     -24.5 to +39.6    20     -8.0 to +18.1
+   ================  =======  ====  =====  ================  =====  ================
+
+Every arc keeps its budget: at SS the west inputs have +353.6 ps of setup
+slack, the east outputs +311.7 ps and ``coef_ready`` +139.1 ps.
 
 
 Release 1.3

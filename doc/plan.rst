@@ -18,7 +18,9 @@ the slow corner. Both grades are built from the same RTL, constraints and flow
 on the same outline and pins, and differ only in the core period. The compact
 derivative ``quarto_ace_compact`` is the 1.1 GHz grade on an outline 23%
 smaller, with its own floorplan, pins, grid and clock tree (section Compact
-outline). The SoC places eight of them, one for each antenna path. Every result is bit-exact against the reference model, which
+outline). The memory derivative ``quarto_ace_ram128`` is the 1.1 GHz grade
+with the capture memory in two 256x128 RAMs, on the grade's outline and pins
+(section Memory derivative). The SoC places eight of them, one for each antenna path. Every result is bit-exact against the reference model, which
 implements the number formats and rounding given below.
 
 The ports, the registers and the outcome of every collision at the ports are
@@ -1608,6 +1610,19 @@ and numeric runs check it exactly.
    5      58,849 cycles
    6      51,661 cycles
    =====  ==============================
+
+The held pair of the memory derivative is tested by a bench of its own beside
+the locked one (``tb/capture_cases_tb.sv``, ``make capture-cases``). It builds
+the block at both capture words side by side, drives both with the same
+capture bursts and register accesses, and compares every port and register of
+the two in every cycle. One run strikes each case of the table "The held pair
+at the end of a capture" (an abort, a disable, a core reset and a restart)
+with 1, 3, 511, 513 and 1,023 pairs stored, reads a register in the first
+cycle that the register port allows after the strike, and then completes a
+capture and a job whose coefficients must be bit-exact against a vector. Four
+bad inputs must fail it: the halves of a word swapped, the hold register
+loaded on odd pairs, the last word not written, and the hold register loaded
+by the parity of the count, which only the restart case shows.
 
 The figures were measured in the testbench on commit a0c59dc, at four and five
 lanes in a build with the parameter changed. They include the sweep of

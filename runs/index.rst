@@ -51,6 +51,13 @@ included, macros excluded. Area is the core outline.
    34   010ccd7   6      1100 release sign-off   +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
    34   010ccd7   6      1250 release sign-off   +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
    34   010ccd7   6      compact release         +64.5     0         +10.0      21 gr       0      53,418 cells, 69.4%
+   35   0714a4a   6      ram128, sign-off        +56.9     0         +10.1      0 gr        0      52,861 cells, 53.1%
+   36   fb68c0b   6      ram128, sign-off        +95.6     0         +9.1       0 gr        0      52,640 cells, 53.0%
+   37   acb179d   6      ram128, sign-off        +41.9     0         +8.8       0 gr        0      52,725 cells, 53.0%
+   38   42a5128   6      1100 release sign-off   +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
+   38   42a5128   6      1250 release sign-off   +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
+   38   42a5128   6      compact release         +64.5     0         +10.0      21 gr       0      53,418 cells, 69.4%
+   38   42a5128   6      ram128 release          +41.9     0         +8.8       0 gr        0      52,725 cells, 53.0%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -71,7 +78,13 @@ derivative on 166.05 x 110.70 um: run 31 routed its first layout with the flow's
 fixed (the record was missing and 114 supply vias stood on a reserved track), and run 33,
 with row ends cut back past the straps, signed it off and recorded its figures. Run 34 is the
 release run of all three configurations. For the compact runs "gr" counts the gcell edges over
-the router's adjusted capacity, all of which had free tracks.
+the router's adjusted capacity, all of which had free tracks. Runs 35 to 38 are release 1.5, the
+memory derivative with two 256x128 capture RAMs: run 35 failed sign-off on the macro derate of
+the new RAMs (and the missing record), run 36 signed it off and recorded it but its LEF had 31
+more supply pin shapes than the grade's, run 37, with the grades' capture keep-out, signed it
+off with the grade's pins and recorded its figures, and run 38 is the release run of all four
+configurations. For the memory derivative "gr" counts the gcell edges over the router's
+capacity, adjusted capacity included, after repair.
 
 Records:
 
@@ -93,8 +106,12 @@ Records:
   the hold buffers taken off the critical paths, and the sign-off of both grades.
 - compact.rst: runs 31 to 34, the plan of the compact derivative, its three layouts, the row
   ends cut back past the straps, and its sign-off against the 1.1 GHz grade.
+- ram128.rst: runs 35 to 38, the plan of the memory derivative, the macro derate, the capture
+  keep-out kept for the grade's pins, its sign-off against the 1.1 GHz grade, and its mutant
+  draws.
 - signoff-excerpt_quarto_ace.rst and signoff-excerpt_quarto_ace_1250.rst: the worst paths
   and IR drop lines of the two grades in run 29; signoff-excerpt_quarto_ace_compact.rst those
-  of the compact derivative in run 33.
+  of the compact derivative in run 33; signoff-excerpt_quarto_ace_ram128.rst those of the
+  memory derivative in run 37.
 - signoff-excerpt-1.2.rst: those of the 1.2 layout in run 26.
 - signoff-excerpt-1.1.rst: those of the 1.1 layout in run 19.
