@@ -77,3 +77,24 @@ build_bench() {
     [ "$status" -eq 0 ] || { tail -20 "$work/build.log"; fail "build exit $status, log in $work/build.log"; }
     echo "build: $build_seconds s"
 }
+
+# a copy of source files with every module name prefixed, for two designs side by side. Only
+# module headers and instantiations are renamed, and a missed instance leaves a module that no
+# file defines, which stops the build. Sets copies.
+renamed_copy() {
+    local prefix=$1 folder=$2 names name file
+    shift 2
+    mkdir -p "$folder"
+    names=$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$@")
+    [ -n "$names" ] || fail "no modules in $*"
+    for name in $names; do
+        echo "s/^module $name\\b/module $prefix$name/"
+        echo "s/^\\(\\s*\\)$name\\(\\s*#\\|\\s\\+[A-Za-z_][A-Za-z0-9_]*\\s*(\\)/\\1$prefix$name\\2/"
+    done > "$folder.sed"
+    copies=""
+    for file in "$@"; do
+        [ -f "$file" ] || fail "source $file not found"
+        sed -f "$folder.sed" "$file" > "$folder/$(basename "$file")"
+        copies="$copies $folder/$(basename "$file")"
+    done
+}

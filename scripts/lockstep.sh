@@ -79,26 +79,7 @@ done
 [ -n "$reference_files" ] || fail "no RTL in commit $reference"
 
 # Both copies get their own module names, so that the two designs can be elaborated side by
-# side. Only module headers and instantiations are renamed, and a missed instance leaves a
-# module that no file defines, which stops the build.
-renamed_copy() {
-    local prefix=$1 folder=$2 names name file
-    shift 2
-    mkdir -p "$folder"
-    names=$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$@")
-    [ -n "$names" ] || fail "no modules in $*"
-    for name in $names; do
-        echo "s/^module $name\\b/module $prefix$name/"
-        echo "s/^\\(\\s*\\)$name\\(\\s*#\\|\\s\\+[A-Za-z_][A-Za-z0-9_]*\\s*(\\)/\\1$prefix$name\\2/"
-    done > "$folder.sed"
-    copies=""
-    for file in "$@"; do
-        [ -f "$file" ] || fail "source $file not found"
-        sed -f "$folder.sed" "$file" > "$folder/$(basename "$file")"
-        copies="$copies $folder/$(basename "$file")"
-    done
-}
-
+# side.
 renamed_copy lockstep_new_ "$work/current" $rtl_files
 current_copies=$copies
 renamed_copy lockstep_old_ "$work/reference" $reference_files
