@@ -1265,7 +1265,12 @@ module quarto_ace_tb;
     // callers are served in order of arrival
     ticket = port_ticket;
     port_ticket = port_ticket + 1;
-    wait (port_turn == ticket);
+
+    // Wait on the shared counter alone, because the simulator copies this task into every call,
+    // and a wait on the local ticket would give each copy its own trigger to evaluate in every
+    // time step.
+    while (port_turn != ticket)
+      @(port_turn);
     command_write = write;
     command_address = address;
     command_data = data;
@@ -1566,7 +1571,8 @@ module quarto_ace_tb;
     int ticket;
     ticket = shared_ticket;
     shared_ticket = shared_ticket + 1;
-    wait (shared_turn == ticket);
+    while (shared_turn != ticket)
+      @(shared_turn);
     shared_operation = operation;
     shared_job = job;
     shared_case = c;
@@ -1728,7 +1734,8 @@ module quarto_ace_tb;
   endtask
 
   task automatic wait_jobs(input int count);
-    wait (set_number + errors_done >= count);
+    while (set_number + errors_done < count)
+      @(set_number or errors_done);
   endtask
 
   task automatic wait_core_cycles(input int count);
@@ -2395,13 +2402,15 @@ module quarto_ace_tb;
   endtask
 
   task automatic until_cycle(input longint cycle);
-    wait (core_cycles >= cycle);
+    while (core_cycles < cycle)
+      @(core_cycles);
     #0.3;
   endtask
 
   // returns in the second cycle of the offer, once the monitor has its first cycle
   task automatic wait_offer(input int job, input int index);
-    wait (coef_valid === 1'b1 && coef_job === job[0] && coef_index === index[4:0]);
+    while (!(coef_valid === 1'b1 && coef_job === job[0] && coef_index === index[4:0]))
+      @(coef_valid or coef_job or coef_index);
     core_step();
   endtask
 
