@@ -541,7 +541,8 @@ The register port is a four-phase request/acknowledge port on ``reg_clk``:
 4. The block drops ``reg_ack``. The master waits for ``reg_ack`` = 0 before
    its next request.
 
-A write takes effect in the core before ``reg_ack`` rises. An access to an
+A write takes effect in the core before ``reg_ack`` rises, and its
+``reg_rdata`` is 0. An access to an
 address that is not in the register map, or a write to a read-only register
 other than the clear actions in the map, ends with ``reg_error`` = 1 and read
 data 0, and changes nothing.
@@ -696,8 +697,10 @@ it issues the first write of the set into the coefficient store. STATUS.output
 active is 1 from the cycle after that write is issued, and 0 again from the
 cycle after the last transfer of the set or its abandon.
 STATUS.accumulating is 1 while a half is accumulated. STATUS.capture stalled
-is 1 while ``cap_req`` has been 1 for more than STALL_LIMIT cycles, and the
-fall of ``cap_req`` clears it.
+is 1 while ``cap_req`` has been 1 for more than STALL_LIMIT cycles, and only
+the fall of ``cap_req`` clears it. A write that raises STALL_LIMIT while the
+bit is 1 leaves it at 1 until ``cap_req`` falls, as for STATUS.output
+stalled.
 
 STATUS.output stalled comes from a counter of the wait cycles of the
 coefficient bus. ``coef_ready`` is registered before the counter, so the
@@ -777,7 +780,8 @@ Enables and job stages
 Clearing CONTROL.enable[J] aborts the job of type J in whatever stage it is,
 up to the first store write of its set. In this section c is the first cycle
 in which CONTROL holds the cleared enable. The half of the job is free from
-cycle c + 1. The abort reaches the capture, the lanes and the solver in cycle
+cycle c + 1. Which free half the next job takes is not visible at the ports
+and is left to the design. The abort reaches the capture, the lanes and the solver in cycle
 c + 1, before ``reg_ack`` of the write rises, and it wins over a stage that
 ends in that cycle.
 
@@ -789,8 +793,9 @@ ends in that cycle.
      - outcome
    * - capture requested or in progress
      - ``cap_req`` is 0 from cycle c + 2, before ``reg_ack`` rises. The
-       stored pairs are discarded, later pairs are dropped and counted, and
-       the capture buffer and the half are freed.
+       stored pairs are discarded, with a pair on the bus in cycle c, which
+       is not counted as dropped. Pairs from cycle c + 1 on are dropped and
+       counted, and the capture buffer and the half are freed.
    * - capture complete, waiting for the lanes
      - The capture buffer and the half are freed.
    * - accumulation
