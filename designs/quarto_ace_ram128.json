@@ -75,7 +75,8 @@
       "+test=reset_reg +seed=7",
       "+test=reset_cross +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=abandon +seed=10",
-      "+test=abandon_cases +seed=11"
+      "+test=abandon_cases +seed=11",
+      "+test=stages +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

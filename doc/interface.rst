@@ -793,9 +793,10 @@ ends in that cycle.
      - outcome
    * - capture requested or in progress
      - ``cap_req`` is 0 from cycle c + 2, before ``reg_ack`` rises. The
-       stored pairs are discarded, with a pair on the bus in cycle c, which
-       is not counted as dropped. Pairs from cycle c + 1 on are dropped and
-       counted, and the capture buffer and the half are freed.
+       stored pairs are discarded. A pair that the capture takes in cycle c
+       is discarded with them and not counted as dropped. Pairs from cycle
+       c + 1 on are dropped and counted, and the capture buffer and the half
+       are freed.
    * - capture complete, waiting for the lanes
      - The capture buffer and the half are freed.
    * - accumulation

@@ -2,7 +2,7 @@ module quarto_ace_tb;
 
   // vector files
   localparam int WORDS = 2076;
-  localparam int CASES = 13;
+  localparam int CASES = 14;
   localparam logic [31:0] FORMAT_TAG = 32'h51AC0001;
 
   localparam int DPD_RANDOM_0 = 0;
@@ -18,6 +18,7 @@ module quarto_ace_tb;
   localparam int PIM_RANDOM_2 = 10;
   localparam int DPD_PIVOT_SMALL = 11;
   localparam int DPD_STICKY_TIE = 12;
+  localparam int DPD_QUADRATURE = 13;
 
   localparam int DPD = 0;
   localparam int PIM = 1;
@@ -354,6 +355,7 @@ module quarto_ace_tb;
     case_names[PIM_RANDOM_2] = "pim_random_2";
     case_names[DPD_PIVOT_SMALL] = "dpd_pivot_small";
     case_names[DPD_STICKY_TIE] = "dpd_sticky_tie";
+    case_names[DPD_QUADRATURE] = "dpd_quadrature";
     for (int c = 0; c < CASES; c++) begin
       for (int w = 0; w < WORDS; w++)
         file_words[w] = 32'd0;
@@ -981,6 +983,12 @@ module quarto_ace_tb;
   bit cap_req_before = 1'b0;
   bit cap_job_before = 1'b0;
 
+  // first request after the watch was armed, with its rise and fall
+  bit watch_armed = 1'b0;
+  longint watch_rise = -1;
+  longint watch_fall = -1;
+  int watch_job = -1;
+
   always @(posedge core_clk) begin
     if (core_in_reset || !core_reset_seen)
       cap_req_before = 1'b0;
@@ -989,6 +997,11 @@ module quarto_ace_tb;
         cap_fall_cycle = core_cycles;
         cap_fall_job = int'(cap_job_before);
       end
+      if (watch_armed && watch_rise < 0 && !cap_req_before && cap_req === 1'b1) begin
+        watch_rise = core_cycles;
+        watch_job = int'(cap_job);
+      end else if (watch_armed && watch_rise >= 0 && watch_fall < 0 && cap_req_before && cap_req === 1'b0)
+        watch_fall = core_cycles;
       cap_req_before = cap_req === 1'b1;
       cap_job_before = cap_job;
     end
@@ -1221,6 +1234,8 @@ module quarto_ace_tb;
         command_error = reg_error;
         last_ack_time = $realtime;
         last_ack_cycle = core_cycles;
+        if (command_write && command_error === 1'b0 && command_rdata !== 32'd0)
+          fail($sformatf("write of %h acknowledged with reg_rdata %h, expected 0", command_address, command_rdata));
       end
       if (command_write)
         track_write_end(command_address, command_ended, command_error);
@@ -1947,6 +1962,17 @@ module quarto_ace_tb;
     wait_cap_req_low(64, "disable after the numeric jobs");
     settle();
     check_store(DPD, "numeric end");
+
+    // clipped imaginary entries, with a load that keeps every pivot
+    plan_job(DPD, DPD_QUADRATURE, ANSWER_NORMAL, 0, 1'b0);
+    program_setup(DPD, DPD_QUADRATURE);
+    set_control(2'b01);
+    wait_jobs(2);
+    set_control(2'b00);
+    wait_cap_req_low(64, "disable after the quadrature job");
+    settle();
+    check_store(DPD, "quadrature end");
+    check_saturation("after the quadrature job");
     check_counters("numeric end");
     check_quiet("numeric end");
   endtask
@@ -2755,6 +2781,442 @@ module quarto_ace_tb;
     check_quiet("abandon_cases end");
   endtask
 
+  // capture bus driven by the test itself, one core cycle at a time
+  longint burst_rise = -1;
+  longint burst_last = -1;
+  longint burst_fall = -1;
+
+  // returns just after the driver's decision time of the new cycle, so that what is driven now
+  // is on the pins in this cycle
+  task automatic drive_step();
+    @(posedge core_clk);
+    #0.1;
+  endtask
+
+  function automatic void watch_burst_request();
+    if (burst_fall < 0 && cap_req !== 1'b1)
+      burst_fall = core_cycles;
+  endfunction
+
+  // Pair 0 goes on the pins in the first cycle of cap_req, with the request number predicted.
+  // Pairs 1 to 511 follow back to back, then cycles with cap_first but no cap_valid, with the
+  // matching number and another in turn, until pairs 512 to 1023 end in cycle burst_last. The
+  // caller sets burst_last once it knows the rise. The trailing pairs come in the cycles after it.
+  task automatic aimed_burst(input int c, input logic [3:0] id, input int trailing);
+    int waited;
+    drive_step();
+    waited = 0;
+    while (cap_req !== 1'b1 && waited < 5000) begin
+      drive_step();
+      waited = waited + 1;
+    end
+    if (cap_req !== 1'b1) begin
+      fail("no cap_req within 5000 cycles of the enable, so the cases that follow cannot run");
+      finish_run();
+    end
+    burst_rise = core_cycles;
+    if (cap_req_id !== id)
+      fail($sformatf("cap_req_id %0d, expected %0d", cap_req_id, id));
+    for (int n = 0; n < 1024 + trailing; n++) begin
+      if (n > 0)
+        drive_step();
+      if (n == 512) begin
+        if (burst_last < core_cycles + 511)
+          fail($sformatf("bench timing: the 1024th pair is due in cycle %0d, but pair 512 comes in cycle %0d", burst_last, core_cycles));
+        while (core_cycles < burst_last - 511) begin
+          watch_burst_request();
+          drive_cap_valid = 1'b0;
+          drive_cap_first = 1'b1;
+          drive_cap_id = core_cycles % 2 == 0 ? id : id ^ 4'h5;
+          drive_step();
+        end
+      end
+      watch_burst_request();
+      drive_cap_valid = 1'b1;
+      drive_cap_first = n == 0;
+      drive_cap_id = id;
+      if (n < 1024) begin
+        {drive_basis_i, drive_basis_q} = basis_pair(c, n);
+        {drive_target_i, drive_target_q} = target_pair(c, n);
+      end else begin
+        {drive_basis_i, drive_basis_q} = next_random();
+        {drive_target_i, drive_target_q} = next_random();
+      end
+      pairs_sent = pairs_sent + 1;
+    end
+    for (int n = 0; n < 4; n++) begin
+      drive_step();
+      watch_burst_request();
+      drive_cap_valid = 1'b0;
+      drive_cap_first = 1'b0;
+    end
+  endtask
+
+  // The 1024th pair is placed so that the first cycle that holds a disable written at the chosen
+  // register edge comes offset cycles after it. With now set, the disable is written at once.
+  task automatic aimed_capture(input logic [1:0] enable, input int c, input longint offset, input bit now, output realtime launch,
+                               output longint cycle);
+    logic [3:0] id;
+    realtime edge_time;
+    longint edge_cycle;
+    id = last_request_id + 4'd1;
+    burst_rise = -1;
+    burst_last = -1;
+    burst_fall = -1;
+    fork
+      aimed_burst(c, id, 2);
+      begin
+        set_control(enable);
+        while (burst_rise < 0)
+          @(burst_rise);
+        next_timed_edge(burst_rise + 1025 + offset - write_latency, EARLY_LOW, EARLY_HIGH, edge_time, edge_cycle);
+        burst_last = edge_cycle + write_latency - offset;
+        if (now)
+          timed_control(enable & 2'b00, edge_time, edge_cycle);
+      end
+    join
+    launch = edge_time;
+    cycle = edge_cycle;
+    expected_dropped = expected_dropped + 2 + (offset < 0 ? int'(-offset) : 0);
+  endtask
+
+  function automatic void drop_pending_last(input int job);
+    if (pending(job) == 0)
+      fail($sformatf("bench order: no job of type %0d to drop", job));
+    else
+      pending_tail[job] = pending_tail[job] - 1;
+  endfunction
+
+  task automatic check_fall(input longint expected, input string what);
+    if (burst_fall != expected)
+      fail($sformatf("%s: cap_req rose in cycle %0d and is 0 from cycle %0d, expected from cycle %0d (1024th pair in cycle %0d)", what,
+                     burst_rise, burst_fall, expected, burst_last));
+  endtask
+
+  // The test drives the register pins itself here, holding the port ticket, so that reg_req can
+  // rise inside a register reset or stay high across one. A negative count raises reg_req two
+  // edges into the reset, otherwise the reset starts that many edges after reg_req rose.
+  task automatic request_across_reset(input int edges, input logic [9:0] address, input logic [31:0] data);
+    int ticket;
+    int waited;
+    ticket = port_ticket;
+    port_ticket = port_ticket + 1;
+    while (port_turn != ticket)
+      @(port_turn);
+    @(posedge reg_clk);
+    drive_reg_addr = address;
+    drive_reg_write = 1'b1;
+    drive_reg_wdata = data;
+    if (edges < 0) begin
+      reg_rst_n = 1'b0;
+      repeat (2) @(posedge reg_clk);
+      drive_reg_req = 1'b1;
+      #(reset_min_ns - 2.0 * REG_PERIOD_NS);
+    end else begin
+      drive_reg_req = 1'b1;
+      repeat (edges + 1) @(posedge reg_clk);
+      #0.7;
+      reg_rst_n = 1'b0;
+      #(reset_min_ns);
+    end
+    reg_rst_n = 1'b1;
+
+    // a new access, one or two edges slower than usual
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 8) begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+    end
+    if (reg_ack !== 1'b1 || reg_error !== 1'b0 || reg_rdata !== 32'd0)
+      fail($sformatf("request held across a register reset from edge %0d: ack %b error %b rdata %h %0d edges after the reset ended",
+                     edges, reg_ack, reg_error, reg_rdata, waited));
+    drive_reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 8) begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+    end
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack still high after the request held across a register reset fell"));
+    port_turn = port_turn + 1;
+  endtask
+
+  // disables at the ends of the job stages, the request number wrap and the capture bus edges
+  task automatic test_stages();
+    realtime launch;
+    longint cycle;
+    longint latency;
+    longint landing;
+    longint offers;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    bit ended;
+    longint first;
+    int fillers;
+    int captures;
+    int earlier;
+    int limit;
+    longint sweep_rise;
+    logic [3:0] id;
+
+    power_on();
+    check_capability();
+    auto_setup[DPD] = 1'b0;
+    auto_setup[PIM] = 1'b0;
+    latency = job_latency(lanes);
+    calibrate_latency(EARLY_LOW, EARLY_HIGH, write_latency);
+
+    // capture stalled stays set after STALL_LIMIT is raised
+    reg_write_word(STALL_LIMIT, 32'd100);
+    set_control(2'b01);
+    while (cap_req !== 1'b1)
+      @(cap_req);
+    wait_core_cycles(300);
+    reg_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0011, "STATUS with a request unanswered for 300 cycles at STALL_LIMIT 100");
+    reg_write_word(STALL_LIMIT, 32'd100000);
+    reg_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0011, "capture stalled after STALL_LIMIT was raised");
+    wait_core_cycles(200);
+    reg_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0011, "capture stalled 200 cycles after STALL_LIMIT was raised");
+    set_control(2'b00);
+    wait_cap_req_low(64, "disable of the stalled request");
+    reg_expect(STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS after the stalled request fell");
+    reg_write_word(STALL_LIMIT, STALL_LIMIT_RESET);
+
+    // write requests held across register resets
+    for (int edges = -1; edges <= 6; edges++) begin
+      request_across_reset(edges, PIM_LOAD, 32'h3F80_0000 + edges + 1);
+      reg_expect(PIM_LOAD, 32'hFFFF_FFFF, 32'h3F80_0000 + edges + 1, $sformatf("PIM_LOAD written across a register reset from edge %0d", edges));
+    end
+
+    // PIM disabled around its 1024th pair, from the cycle before it to six cycles after
+    program_setup(PIM, PIM_RANDOM_0);
+    for (int offset = -1; offset <= 6; offset++) begin
+      aimed_capture(2'b10, PIM_RANDOM_0, offset, 1'b1, launch, cycle);
+      landing = cycle + write_latency;
+      check_fall(offset < 0 ? landing + 2 : burst_last + 2, $sformatf("disable %0d cycles after the 1024th pair", offset));
+      settle();
+      reg_expect(STATUS, 32'hFFFF_FFFF, 32'd0, $sformatf("STATUS after a disable %0d cycles after the 1024th pair", offset));
+      reg_expect(DROPPED, 32'hFFFF_FFFF, expected_dropped, $sformatf("DROPPED after a disable %0d cycles after the 1024th pair", offset));
+      reg_expect(RESTARTS, 32'hFFFF_FFFF, 32'd0, $sformatf("RESTARTS after a disable %0d cycles after the 1024th pair", offset));
+      reg_write_word(DROPPED, 32'd0);
+      expected_dropped = 0;
+    end
+
+    // requests left unanswered until the number wraps
+    fillers = 15 - int'(last_request_id);
+    for (int n = 0; n < fillers; n++) begin
+      set_control(2'b01);
+      while (cap_req !== 1'b1)
+        @(cap_req);
+      set_control(2'b00);
+      wait_cap_req_low(64, "disable of an unanswered request");
+    end
+    if (last_request_id !== 4'd15)
+      fail($sformatf("bench order: the last request before the wrap carries %0d", last_request_id));
+
+    // Request 0 is answered after a late burst of request 15. The capture buffer is free only once
+    // a sweep has ended, so the PIM job that follows accumulates at once while the DPD job solves.
+    plan_job(DPD, DPD_RANDOM_0, ANSWER_LATE, 20, 1'b0);
+    program_setup(DPD, DPD_RANDOM_0);
+    set_control(2'b01);
+    while (requests_answered[DPD] < 1)
+      @(requests_answered[DPD]);
+    if (request_id !== 4'd0)
+      fail($sformatf("request after number 15 carries %0d", request_id));
+    program_setup(DPD, DPD_RANDOM_1);
+    plan_job(DPD, DPD_RANDOM_1, ANSWER_NORMAL, 0, 1'b0);
+    plan_job(PIM, PIM_RANDOM_0, ANSWER_NORMAL, 0, 1'b0);
+    while (captures_done[DPD] < 1)
+      @(captures_done[DPD]);
+    watch_rise = -1;
+    watch_fall = -1;
+    watch_armed = 1'b1;
+    set_control(2'b11);
+    while (watch_rise < 0)
+      @(watch_rise);
+    watch_armed = 1'b0;
+
+    // The PIM request rises a fixed number of cycles after the 1024th DPD pair, once the sweep
+    // has freed the capture buffer. A later DPD job uses this to aim a PIM disable at its decision.
+    sweep_rise = watch_rise - last_pair_cycle;
+    note($sformatf("a request that waits for the capture buffer rises %0d cycles after the 1024th pair of the sweep", sweep_rise));
+    while (captures_done[PIM] < 1)
+      @(captures_done[PIM]);
+    reg_expect(STATUS, 32'h0000_003F, 32'h0000_0006, "STATUS with the PIM job accumulating while the DPD job solves");
+    set_control(2'b01);
+    drop_pending_last(PIM);
+
+    // the next DPD job takes the freed buffer and half, and waits for the solver behind the held set
+    while (captures_done[DPD] < 2)
+      @(captures_done[DPD]);
+    reg_expect(STATUS, 32'h0000_003F, 32'h0000_0006, "STATUS with the second DPD job accumulating while the first solves");
+    ready_hold = 1'b1;
+    while (coef_valid !== 1'b1)
+      @(coef_valid);
+
+    // errors with a set stored, a sweep and an output running
+    reg_expect_error(1'b0, 10'h00E, 32'd0);
+    reg_expect_error(1'b0, 10'h22A, 32'd0);
+    reg_expect_error(1'b0, 10'h3FF, 32'd0);
+    reg_expect_error(1'b1, STATUS, 32'hFFFF_FFFF);
+    reg_expect_error(1'b1, set_seq_address(DPD), 32'h0000_0007);
+    reg_expect_error(1'b1, coefficient_address(DPD, 3, 0), 32'h0000_1234);
+    reg_expect(set_seq_address(DPD) + 10'd1, 32'hFFFF_FFFF, 32'd0, "reserved word with a set stored");
+    reg_expect(STATUS, 32'h0000_030E, 32'h0000_010A, "STATUS with the first DPD set held and the second accumulating");
+
+    wait_status(ACCUMULATING, 1'b0, 100, "second DPD accumulation");
+    reg_expect(STATUS, 32'h0000_000E, 32'h0000_0008, "STATUS with the second DPD job waiting for the solver");
+    set_control(2'b00);
+    drop_pending_last(DPD);
+    reg_expect(STATUS, 32'h0000_003F, 32'h0000_0008, "STATUS after a disable of the job that waits for the solver");
+    ready_hold = 1'b0;
+    while (sets_of_type[DPD] < 1)
+      @(sets_of_type[DPD]);
+    wait_core_cycles(100);
+    reg_expect(STATUS, 32'h0000_003F, 32'd0, "STATUS after the held set, with the waiting job dropped");
+    check_store(DPD, "set of request 0");
+    check_store(PIM, "PIM window after the PIM job was dropped");
+    check_counters("after request 0");
+
+    // a saturating DPD job disabled in its accumulation
+    program_setup(DPD, DPD_FULLSCALE);
+    plan_job(DPD, DPD_FULLSCALE, ANSWER_NORMAL, 0, 1'b0);
+    set_control(2'b01);
+    while (captures_done[DPD] < 3)
+      @(captures_done[DPD]);
+    wait_core_cycles(20000);
+    reg_expect(STATUS, 32'h0000_000E, 32'h0000_0002, "STATUS in the full-scale accumulation");
+    set_control(2'b00);
+    drop_pending_last(DPD);
+    settle();
+    reg_expect(STATUS, 32'h0000_003F, 32'd0, "STATUS after a disable in the accumulation");
+    check_saturation("after a disable in the accumulation");
+
+    // disable in the cycle before the first store write, with 1026 pairs back to back
+    program_setup(DPD, DPD_RANDOM_1);
+    aimed_capture(2'b01, DPD_RANDOM_1, latency - 93, 1'b0, launch, cycle);
+    check_fall(burst_last + 2, "burst of 1026 pairs");
+    reg_expect(DROPPED, 32'hFFFF_FFFF, expected_dropped, "DROPPED after the pairs in the two cycles after the 1024th");
+    offers = offer_cycles;
+
+    // the next DPD request comes during the solve, because the capture buffer and the other half are free
+    until_cycle(cycle - 100);
+    reg_expect(STATUS, 32'h0000_003F, 32'h0000_0005, "STATUS before the disable in the cycle before the first store write, with the next request up");
+    timed_control(2'b00, launch, cycle);
+    reg_expect(STATUS, 32'h0000_003F, 32'd0, "STATUS after the disable in the cycle before the first store write");
+    until_cycle(burst_last + latency + 20);
+    if (offer_cycles != offers)
+      fail("coefficients offered after a disable in the cycle before the first store write");
+    check_store(DPD, "store after a disable in the cycle before the first store write");
+    reg_expect(SEQUENCE, 32'hFFFF_FFFF, set_number, "SEQUENCE after a disable in the cycle before the first store write");
+
+    // disable in the cycle of the first store write
+    program_setup(DPD, DPD_RANDOM_0_ALT);
+    aimed_capture(2'b01, DPD_RANDOM_0_ALT, latency - 92, 1'b0, launch, cycle);
+    check_fall(burst_last + 2, "burst of the job disabled at its first store write");
+    pending_case[DPD][pending_tail[DPD] % 16] = DPD_RANDOM_0_ALT;
+    pending_optional[DPD][pending_tail[DPD] % 16] = 1'b0;
+    pending_tail[DPD] = pending_tail[DPD] + 1;
+    last_pair_cycle = burst_last;
+    latency_due = 1'b1;
+    until_cycle(cycle - 100);
+    reg_expect(STATUS, 32'h0000_003F, 32'h0000_0005, "STATUS before the disable in the cycle of the first store write, with the next request up");
+    timed_control(2'b00, launch, cycle);
+    reg_expect(STATUS, 32'h0000_000E, 32'h0000_0008, "STATUS after the disable in the cycle of the first store write");
+    while (sets_of_type[DPD] < 2)
+      @(sets_of_type[DPD]);
+    settle();
+    check_store(DPD, "set disabled in the cycle of its first store write");
+
+    // core reset between the first and the last store write, then during a solve
+    latency_check = 1'b1;
+    for (int trial = 0; trial < 2; trial++) begin
+      captures = captures_done[DPD];
+      plan_job(DPD, DPD_RANDOM_1, ANSWER_NORMAL, 0, 1'b0);
+      program_setup(DPD, DPD_RANDOM_1);
+      set_control(2'b01);
+      while (captures_done[DPD] == captures)
+        @(captures_done[DPD]);
+      first = last_pair_cycle + latency;
+      offers = offer_cycles;
+      if (trial == 0)
+        until_cycle(first - 92 + 45);
+      else begin
+        until_cycle(first - 10000);
+        reg_expect(STATUS, 32'h0000_000E, 32'h0000_0004, "STATUS before the core reset in the solve");
+      end
+      core_reset_assert();
+      #(reset_min_ns);
+      core_reset_release();
+      @(posedge reg_clk);
+      reg_access(1'b0, SEQUENCE, 32'd0, rdata, error, ended);
+      if (!ended || rdata !== 32'd0)
+        fail($sformatf("read in the first cycle after a core reset in the %s: ended %b error %b rdata %h",
+                       trial == 0 ? "store writes" : "solve", ended, error, rdata));
+      settle();
+      if (offer_cycles != offers)
+        fail($sformatf("coefficients offered from a set cut by a core reset in the %s", trial == 0 ? "store writes" : "solve"));
+      check_reset_values(trial == 0 ? "after a core reset in the store writes" : "after a core reset in the solve");
+      check_store(DPD, "after a core reset in a solve");
+    end
+
+    // A PIM request decided at the end of a DPD sweep, with PIM disabled from the next cycle, is
+    // up for one cycle. The DPD set is then abandoned on coefficient 0, because DPD is disabled
+    // after the first store write.
+    limit = 100;
+    reg_write_word(STALL_LIMIT, limit);
+    program_setup(DPD, DPD_RANDOM_0);
+    ready_script(-1);
+    aimed_capture(2'b01, DPD_RANDOM_0, sweep_rise - 1, 1'b0, launch, cycle);
+    pending_case[DPD][pending_tail[DPD] % 16] = DPD_RANDOM_0;
+    pending_optional[DPD][pending_tail[DPD] % 16] = 1'b0;
+    pending_tail[DPD] = pending_tail[DPD] + 1;
+    last_pair_cycle = burst_last;
+    latency_due = 1'b1;
+    first = burst_last + latency;
+    until_cycle(burst_last + 2000);
+    set_control(2'b11);
+    watch_rise = -1;
+    watch_fall = -1;
+    watch_armed = 1'b1;
+    id = last_request_id + 4'd1;
+    timed_control(2'b01, launch, cycle);
+    watch_armed = 1'b0;
+    if (watch_job != PIM || watch_rise != burst_last + sweep_rise || watch_fall != watch_rise + 1)
+      fail($sformatf("PIM disabled in the cycle after its capture was decided: request of job type %0d from cycle %0d to %0d, expected PIM in cycle %0d only",
+                     watch_job, watch_rise, watch_fall - 1, burst_last + sweep_rise));
+
+    // the burst that answers the one-cycle request
+    for (int n = 0; n < 8; n++) begin
+      drive_step();
+      drive_cap_valid = 1'b1;
+      drive_cap_first = n == 0;
+      drive_cap_id = id;
+      {drive_basis_i, drive_basis_q} = basis_pair(PIM_RANDOM_0, n);
+      {drive_target_i, drive_target_q} = target_pair(PIM_RANDOM_0, n);
+    end
+    drive_step();
+    drive_cap_valid = 1'b0;
+    drive_cap_first = 1'b0;
+    expected_dropped = expected_dropped + 8;
+    reg_expect(DROPPED, 32'hFFFF_FFFF, expected_dropped, "DROPPED after the burst that answers a one-cycle request");
+    until_cycle(first - 70);
+    earlier = abandons;
+    set_control(2'b00);
+    if (last_ack_cycle >= first)
+      fail("bench timing: the disable before coefficient 0 was acknowledged after its offer");
+    until_cycle(first + limit + 6);
+    expect_abandon(earlier, DPD, first + limit + 2, 0, 1'b0, "set held on coefficient 0 with its type disabled");
+    ready_mode = READY_RANDOM;
+    reg_expect(ABANDONED, 32'hFFFF_FFFF, 32'h0000_0001, "ABANDONED after the abandon of coefficient 0");
+    reg_expect(STATUS, 32'h0000_03FF, 32'h0000_0100, "STATUS after the abandon of coefficient 0");
+    check_store(DPD, "set abandoned on coefficient 0");
+    check_store(PIM, "stages end");
+    check_counters("stages end");
+    check_quiet("stages end");
+  endtask
+
   bit test_go = 1'b0;
 
   task automatic finish_run();
@@ -2857,6 +3319,14 @@ module quarto_ace_tb;
     end
   end
 
+  initial begin : run_stages
+    wait (test_go);
+    if (test_name == "stages") begin
+      test_stages();
+      finish_run();
+    end
+  end
+
   initial begin : main
     if ($value$plusargs("test=%s", test_name))
       ;
@@ -2883,6 +3353,7 @@ module quarto_ace_tb;
       "reset_cross": watchdog_us = 250.0;
       "abandon": watchdog_us = 250.0;
       "abandon_cases": watchdog_us = 300.0;
+      "stages": watchdog_us = 500.0;
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();

@@ -134,6 +134,17 @@ def fullscale_tone():
                              "basis": basis, "target": target}, None
 
 
+def quadrature_tone():
+    # A full-scale tone at a quarter of the sample rate makes every Gram entry of an odd tap
+    # distance purely imaginary, so its imaginary part clips (entry 86 sits in lane 2 at six
+    # lanes). The load of 2^33 keeps every pivot above the clipped entries.
+    tone = [cmath.exp(0.5j * math.pi * n) for n in range(SAMPLES)]
+    basis = quantize16(tone)
+    target = quantize16([0.9 * v for v in tone])
+    return "dpd_quadrature", {"job": model.DPD, "load": f32(2 ** 33), "scale": 14,
+                              "basis": basis, "target": target}, None
+
+
 def pim_pivot():
     # at -50 dBFS every term of order 3 and above rounds to zero, so with no
     # load the order 3 column of the Gram matrix is zero and its pivot fails
@@ -346,12 +357,14 @@ def build_cases():
     cases.append(random_job("pim_random_2", model.PIM, 1103, -11.0, 0.7, 1024, 17))
     cases.append(dpd_pivot_small())
     cases.append(dpd_sticky_tie())
+    cases.append(quadrature_tone())
     return cases
 
 
 EXPECTED = {
     "dpd_fullscale": {"outcome": 1, "column": 1, "saturated": 1},
     "pim_pivot": {"outcome": 1, "column": 1, "saturated": 0},
+    "dpd_quadrature": {"outcome": 0, "saturated": 1},
 }
 
 

@@ -1,0 +1,1 @@
+s/dropped_pulse <= valid_in & ~store;/dropped_pulse <= valid_in \& (~store | capture_abort);/

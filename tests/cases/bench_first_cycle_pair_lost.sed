@@ -1,0 +1,1 @@
+s/\.enable(cap_req),/.enable(request_seen),/

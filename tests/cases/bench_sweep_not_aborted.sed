@@ -1,0 +1,1 @@
+s/sweep_abort <= |(in_accumulation & aborted);/sweep_abort <= 1'b0;/
