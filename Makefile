@@ -48,7 +48,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-config ci-config lockstep capture-cases check-cases-rtl
+.PHONY: signoff-config ci-config lockstep capture-cases check-cases-rtl mutant-draws proofs bench-cases
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route eco fill final gds \
         views signoff signoff-run signoff-quick clock-report equivalence early checks check-flow check-flow-case check-floorplan \
         check-floorplan-cases check-tracks trunk-timing xcheck xcheck-final scan-shift macro-clock slvt check-cases bench ci picture power-split excerpt clean
@@ -314,12 +314,15 @@ macro-clock: $(FINAL_NETLIST)
 # the RTL in lockstep over every bench run, at the configuration's period, against release 1.2
 # (commit fcd69be) with every output and the registers that the 1.3 coefficient port corrects, or
 # at 128-bit capture words against release 1.4 (commit 010ccd7) with every output and every
-# register that the register port reads, in every cycle
+# register that the register port reads, in every cycle. At 128-bit capture words the capture-path
+# bench's abort and disable cases run in lockstep as well, and a held pair must be met at an
+# abort, a disable and a core reset.
 lockstep:
 	$(CHECK_ENV) scripts/lockstep.sh rtl
 
 # the held pair of the 128-bit capture words at an abort, a disable, a core reset and a restart,
-# with both capture organizations side by side in every cycle; the bench sets each copy's word
+# and the abort, the disable and both resets in mid-burst in every cycle position of a capture
+# word, with both capture organizations side by side in every cycle; the bench sets each copy's word
 # itself, so it runs the same under every CONFIG
 capture-cases:
 	$(CHECK_ENV) scripts/capture_cases.sh rtl
@@ -335,6 +338,7 @@ check-cases:
 	$(MAKE) --no-print-directory CONFIG=1100 check-cases-rtl
 	$(MAKE) --no-print-directory CONFIG=ram128 check-cases-rtl
 	$(CHECK_ENV) scripts/capture_cases.sh bad
+	$(CHECK_ENV) scripts/bench_cases.sh
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
 	@case=tests/cases/check_lef_tracks_obstruction_on_track.lef; \
@@ -428,6 +432,30 @@ signoff-quick: $(LAYOUT)/final.def
 # testbench through sign-off
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# mutant draws outside CI: the default draw and seeds 2 to 6 at both capture words, three side
+# by side, each in its own output folder, then their table
+DRAW_SEEDS := 0 2 3 4 5 6
+DRAWS := $(foreach design,quarto_ace quarto_ace_ram128,$(foreach seed,$(DRAW_SEEDS),draw-$(design)-$(seed)))
+
+draw-%:
+	@design=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); out=build/draws/$$design-$$seed; \
+	    if [ "$$seed" = 0 ]; then option=""; else option="--seed $$seed"; fi; \
+	    signoff run signoff/$$design.toml -j $(THREADS) --only lock,design,bench,coverage,mutants $$option \
+	        --out $$out > $$out.log 2>&1; status=$$?; echo "draw $$design seed $$seed: $$(tail -1 $$out.log)"; exit $$status
+
+mutant-draws:
+	@rm -rf build/draws; mkdir -p build/draws
+	-@$(MAKE) --no-print-directory -k -j3 $(DRAWS)
+	python3 scripts/draw_table.py build/draws | tee build/draws/table.rst
+
+# bad inputs of the sign-off bench's own cases
+bench-cases:
+	$(CHECK_ENV) scripts/bench_cases.sh
+
+# proofs that surviving mutants change no output, and their bad inputs
+proofs:
+	scripts/mutant_proof.sh
 
 # everything that continuous integration runs, each step counted: the bench and the checks'
 # bad inputs once, then the flow through detailed placement and its checks for each configuration,
