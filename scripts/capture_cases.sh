@@ -13,35 +13,55 @@ design=${1:-}
 [ -n "$design" ] || fail "no design given (rtl or bad)"
 rtl_files=${RTL_FILES:-$(ls rtl/*.v)}
 base=${CHECK_WORK:-build/quarto_ace_ram128/checks}
-cases="abort disable reset restart"
+cases="abort disable reset restart abort_word disable_word reset_word reg_reset_word"
 
-# bad inputs, each with the file that its edit changes and the cases that must catch it: the held
-# pair written into the odd half, the hold register loaded on odd pairs, the word write of pair
-# 1023 dropped, and the hold register loaded by the parity of the count, which misses the pair 0
-# of a restart after an odd count
+# Bad inputs, each with the file that its edit changes, the cases that must fail on it and, for
+# the mid-burst checks, the messages (separated by ;) that those cases must give. The last one
+# adds a synchronizer stage, so that the aimed core resets miss two cycle positions.
 if [ "$design" = bad ]; then
-    for entry in capture_cases_halves_swapped:capture.v:all capture_cases_hold_on_odd:capture.v:all \
-        capture_cases_last_word_dropped:capture.v:all capture_cases_hold_by_count:capture.v:restart; do
-        IFS=: read -r name changed needed <<< "$entry"
+    while IFS=: read -r name changed needed message; do
         work=$base/capture-cases-bad/$name
         rm -rf "$work"
         patched_rtl "tests/cases/$name.sed" "$work/rtl" "$changed"
         status=0
-        RTL_FILES=$sources CHECK_WORK=$work "$0" rtl > "$work/check.log" 2>&1 || status=$?
+        RTL_FILES=$sources CHECK_WORK=$work "$0" rtl < /dev/null > "$work/check.log" 2>&1 || status=$?
         cat "$work/check.log"
         grep -q '^build: ' "$work/check.log" || fail "the bench was not built for the bad input $name"
         [ "$needed" != all ] || needed=$cases
+        needed=${needed//,/ }
         caught=""
         for case in $needed; do
             grep -q "^case $case: checks failed" "$work/check.log" || fail "the bad input $name was not caught by the $case case"
             caught="$caught $case"
+        done
+        IFS=';' read -r -a messages <<< "$message"
+        for text in "${messages[@]}"; do
+            found=""
+            for case in $needed; do
+                if [ -z "$found" ] && grep -q "^FAIL .* \[$case\] .*$text" "$work/capture-cases/$case.log"; then
+                    found=$case
+                fi
+            done
+            [ -n "$found" ] || fail "no case gave '$text' for the bad input $name"
+            caught="$caught, '$text' in $found"
         done
         if [ "$status" -ne 0 ] && grep -q '^CAPTURE CASES FAIL: [0-9]* of [0-9]* cases failed' "$work/check.log"; then
             echo "CAPTURE CASES BAD INPUT CAUGHT: $name, by$caught"
         else
             fail "the bad input $name was not caught"
         fi
-    done
+    done <<'EOF'
+capture_cases_halves_swapped:capture.v:all:
+capture_cases_hold_on_odd:capture.v:all:
+capture_cases_last_word_dropped:capture.v:all:
+capture_cases_hold_by_count:capture.v:restart:
+capture_cases_abort_drops_pair:capture.v:abort_word,disable_word:the capture bus has given;stored by the pins, but the 128-bit copy;the capture bus has dropped
+capture_cases_abort_keeps_request:capture.v:abort_word,disable_word:two cycles after CONTROL was cleared;capture request of job type
+capture_cases_reset_keeps_request:capture.v:reset_word:after a core reset and before an enable
+capture_cases_reg_reset_reaches_core:quarto_ace.v:reg_reset_word:during a case with register resets alone
+capture_cases_reg_ack_kept:reg_port.v:reg_reset_word:register edges of reset;read held over the register reset
+capture_cases_reset_sync_slow:reset_sync.v:reset_word:struck in the position
+EOF
     exit 0
 fi
 
@@ -102,6 +122,10 @@ for case in $cases; do
         result="pass, ${summary#CASE $case: pass, }"
         access=$(grep -E 'first register access after each strike' "$log" | sed 's/.*strike, in core cycles: //' || true)
         result="$result; first register access ${access:-unknown} core cycles after each strike"
+        positions=$(grep -E 'strikes, by cycle position: ' "$log" | sed 's/.*\] //' || true)
+        released=$(grep -E 'first register access after the end of each reset' "$log" | sed 's/.*core cycles: //' || true)
+        [ -z "$positions" ] || result="$result; $positions"
+        [ -z "$released" ] || result="$result; first register access $released core cycles after the end of each reset"
     fi
     case $result in
         pass,*) ;;

@@ -111,11 +111,14 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 [ "${#runs[@]}" -gt 0 ] || fail "no bench runs in design.json"
 
 # No bench run resets the core while a pair is held, so at 128-bit capture words two more runs
-# of the core reset test do, with seeds at which the reset falls after an even pair, and at
-# least one such reset must be seen.
+# of the core reset test do, with seeds at which the reset falls after an even pair. No seed of
+# the bench was found to meet a held pair at an abort or a disable, so the capture-path bench's
+# abort and disable cases run in lockstep as well, further below.
 if [ "$capture_word" = 128 ]; then
     runs+=("+test=reset_core +seed=13" "+test=reset_core +seed=14")
 fi
+held_aborts=0
+held_disables=0
 held_resets=0
 failed=0
 mismatched=0
@@ -152,9 +155,13 @@ for index in "${!runs[@]}"; do
         activity=$(grep -E '^LOCKSTEP activity: ' "$log" | tail -1 || true)
         result="pass, ${summary#LOCKSTEP compared }; ${activity#LOCKSTEP activity: }"
         held=$(grep -E '^LOCKSTEP held pairs: ' "$log" | tail -1 || true)
-        if [[ $held =~ core\ reset\ ([0-9]+)$ ]]; then
+        if [[ $held =~ ^LOCKSTEP\ held\ pairs:\ abort\ ([0-9]+),\ disable\ ([0-9]+),\ .*core\ reset\ ([0-9]+)$ ]]; then
             result="$result; held pairs ${held#LOCKSTEP held pairs: }"
-            held_resets=$((held_resets + BASH_REMATCH[1]))
+            held_aborts=$((held_aborts + BASH_REMATCH[1]))
+            held_disables=$((held_disables + BASH_REMATCH[2]))
+            held_resets=$((held_resets + BASH_REMATCH[3]))
+        elif [ "$capture_word" = 128 ]; then
+            result="unparsed held pairs: ${held:-none}"
         fi
     fi
     case $result in
@@ -164,11 +171,84 @@ for index in "${!runs[@]}"; do
     echo "run $number (${runs[$index]}): $result, $seconds s"
 done
 
+total=${#runs[@]}
+
+# The capture-path bench drives both capture organizations, each through the lockstep against
+# the reference, and its abort and disable cases strike with a pair held.
+if [ "$capture_word" = 128 ]; then
+    cases_work=$work/capture-cases
+    mkdir -p "$cases_work"
+    {
+        echo "$capture_define"
+        echo "+define+CAPTURE_CASES_LOCKSTEP"
+        for file in tb/capture_cases_tb.sv tb/quarto_ace_lockstep.sv $current_copies $reference_copies \
+            sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v \
+            $rvt_files "$models/empty.v" "$work/cells_L.v" "$work/cells_SL.v"; do
+            [ -f "$file" ] || fail "source $file not found"
+            readlink -f "$file"
+        done
+    } > "$cases_work/files.f"
+    bench_build_seconds=$build_seconds
+    simulator_template capture_cases_tb "$cases_work"
+    build_bench "$cases_work" "${LOCKSTEP_BUILD_TIMEOUT:-1800}"
+    build_seconds=$((bench_build_seconds + build_seconds))
+    for case in abort disable abort_word disable_word; do
+        total=$((total + 1))
+        plusargs="+case=$case +period_ns=$period $lockstep_plusargs"
+        log=$cases_work/$case.log
+        command=${run_template//\{plusargs\}/$plusargs}
+        echo "$command" > "$cases_work/$case.command"
+        start=$SECONDS
+        status=0
+        timeout "${LOCKSTEP_TIMEOUT:-900}" bash -c "$command" > "$log" 2>&1 || status=$?
+        seconds=$((SECONDS - start))
+        run_seconds=$((run_seconds + seconds))
+
+        verdict=$(grep -E '^CAPTURE CASES (PASS|FAIL)$' "$log" | tail -1 || true)
+        summaries=$(grep -cE '^LOCKSTEP compared [1-9][0-9]* core cycles and [1-9][0-9]* register cycles, 0 with' "$log" || true)
+        first=$(grep -m1 '^LOCKSTEP MISMATCH' "$log" | sed 's/^LOCKSTEP MISMATCH //' || true)
+        held=$(grep -E '^LOCKSTEP held pairs: ' "$log" | tail -1 || true)
+        if [ -n "$first" ]; then
+            result="mismatch, first $first"
+            mismatched=$((mismatched + 1))
+        elif [ "$status" -eq 124 ]; then
+            result="timed out"
+        elif [ -z "$verdict" ]; then
+            result="no bench verdict"
+        elif [ "$verdict" != "CAPTURE CASES PASS" ]; then
+            result="bench failed, first $(grep -m1 '^FAIL ' "$log" | sed 's/^FAIL //' || true)"
+        elif [ "$status" -ne 0 ]; then
+            result="simulator exit $status"
+        elif [ "$summaries" -ne 2 ]; then
+            result="no comparison in both capture organizations"
+        elif [[ ! $held =~ ^LOCKSTEP\ held\ pairs:\ abort\ ([0-9]+),\ disable\ ([0-9]+),\ .*core\ reset\ ([0-9]+)$ ]]; then
+            result="unparsed held pairs: ${held:-none}"
+        else
+            held_aborts=$((held_aborts + BASH_REMATCH[1]))
+            held_disables=$((held_disables + BASH_REMATCH[2]))
+            held_resets=$((held_resets + BASH_REMATCH[3]))
+            result="pass, both capture organizations compared; held pairs ${held#LOCKSTEP held pairs: }"
+        fi
+        case $result in
+            pass,*) ;;
+            *) failed=$((failed + 1)) ;;
+        esac
+        echo "capture-path case $case: $result, $seconds s"
+    done
+fi
+
 if [ "$failed" -ne 0 ]; then
-    [ "$mismatched" -eq 0 ] || fail "$mismatched of ${#runs[@]} runs with a mismatch at $CORE_PERIOD_PS ps, $((failed - mismatched)) other failures, logs in $work"
-    fail "$failed of ${#runs[@]} runs failed at $CORE_PERIOD_PS ps, logs in $work"
+    [ "$mismatched" -eq 0 ] || fail "$mismatched of $total runs with a mismatch at $CORE_PERIOD_PS ps, $((failed - mismatched)) other failures, logs in $work"
+    fail "$failed of $total runs failed at $CORE_PERIOD_PS ps, logs in $work"
 fi
-if [ "$capture_word" = 128 ] && [ "$held_resets" -eq 0 ]; then
-    fail "no run reset the core while a pair was held, logs in $work"
+
+# each way of meeting a held pair must be seen at least once
+if [ "$capture_word" = 128 ]; then
+    missing=""
+    [ "$held_aborts" -gt 0 ] || missing="$missing abort"
+    [ "$held_disables" -gt 0 ] || missing="$missing disable"
+    [ "$held_resets" -gt 0 ] || missing="$missing core-reset"
+    [ -z "$missing" ] || fail "held-pair count zero for:$missing (aborts $held_aborts, disables $held_disables, core resets $held_resets), logs in $work"
+    echo "held pairs met: aborts $held_aborts, disables $held_disables, core resets $held_resets"
 fi
-echo "LOCKSTEP PASS: ${#runs[@]} runs at $CORE_PERIOD_PS ps, current RTL against $reference_name ($reference), build $build_seconds s, runs $run_seconds s"
+echo "LOCKSTEP PASS: $total runs at $CORE_PERIOD_PS ps, current RTL against $reference_name ($reference), build $build_seconds s, runs $run_seconds s"

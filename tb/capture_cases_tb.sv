@@ -1,5 +1,14 @@
 `timescale 1ns/1ps
 
+// under the lockstep each copy is a wrapper that holds the design beside its reference
+`ifdef CAPTURE_CASES_LOCKSTEP
+`define GRADE_CORE grade.current_design
+`define WIDE_CORE wide.current_design
+`else
+`define GRADE_CORE grade
+`define WIDE_CORE wide
+`endif
+
 module capture_cases_tb;
 
   // vector files
@@ -39,11 +48,19 @@ module capture_cases_tb;
   localparam int PACE_RATE = 0;
   localparam int PACE_FULL = 1;
   localparam int PACE_RANDOM = 2;
+  localparam int PACE_WORDS = 3;
+
+  // Bus slots of PACE_WORDS over eight cycles, bit k for cycle k of a burst. A burst that starts
+  // with pair 0 in cycle 0 gives four cycles with a pair on the bus in the cycle and the next:
+  // cycle 2 (pair 6m held, no store), 3 (store of the odd pair 6m + 1, the word write), 6 (the
+  // cycle after the word write of 6m + 3) and 7 (store of the even pair 6m + 4).
+  localparam logic [7:0] WORD_SLOTS = 8'hDD;
 
   // strikes
   localparam int STRIKE_ABORT = 0;
   localparam int STRIKE_RESET = 1;
   localparam int STRIKE_RESTART = 2;
+  localparam int STRIKE_REG_RESET = 3;
   localparam int STRIKES = 64;
 
   localparam real REG_PERIOD_NS = 5.0;
@@ -289,8 +306,8 @@ module capture_cases_tb;
 
   // The comparison starts once a reset of the domain has acted in both copies, because the
   // synchronizers have no reset of their own. Both domains are sampled at the falling edge.
-  wire core_in_reset = grade.reset | wide.reset;
-  wire reg_in_reset = grade.reg_reset | wide.reg_reset;
+  wire core_in_reset = `GRADE_CORE.reset | `WIDE_CORE.reset;
+  wire reg_in_reset = `GRADE_CORE.reg_reset | `WIDE_CORE.reg_reset;
   logic [1:0] core_pin_history = 2'b11;
   logic [1:0] reg_pin_history = 2'b11;
   bit core_reset_done = 1'b0;
@@ -298,13 +315,13 @@ module capture_cases_tb;
 
   always @(posedge core_clk) begin
     core_pin_history <= {core_pin_history[0], core_rst_n};
-    if (core_pin_history === 2'b00 && grade.reset === 1'b1 && wide.reset === 1'b1)
+    if (core_pin_history === 2'b00 && `GRADE_CORE.reset === 1'b1 && `WIDE_CORE.reset === 1'b1)
       core_reset_done <= 1'b1;
   end
 
   always @(posedge reg_clk) begin
     reg_pin_history <= {reg_pin_history[0], reg_rst_n};
-    if (reg_pin_history === 2'b00 && grade.reg_reset === 1'b1 && wide.reg_reset === 1'b1)
+    if (reg_pin_history === 2'b00 && `GRADE_CORE.reg_reset === 1'b1 && `WIDE_CORE.reg_reset === 1'b1)
       reg_reset_done <= 1'b1;
   end
 
@@ -338,7 +355,7 @@ module capture_cases_tb;
       coef_value_agreed = 1'b1;
 
     if (core_reset_done)
-      compare("core reset", grade.reset, wide.reset, "core", core_cycle);
+      compare("core reset", `GRADE_CORE.reset, `WIDE_CORE.reset, "core", core_cycle);
     if (core_reset_done && core_in_reset === 1'b0) begin
       core_compared = core_compared + 1;
 
@@ -357,25 +374,25 @@ module capture_cases_tb;
       end
 
       // every register of the map
-      compare("CONTROL", grade.u_reg_file.enable, wide.u_reg_file.enable, "core", core_cycle);
-      compare("STATUS", grade.u_reg_file.status, wide.u_reg_file.status, "core", core_cycle);
-      compare("STALL_LIMIT", grade.u_reg_file.stall_limit, wide.u_reg_file.stall_limit, "core", core_cycle);
-      compare("DPD_LOAD", grade.u_reg_file.dpd_load, wide.u_reg_file.dpd_load, "core", core_cycle);
-      compare("DPD_SCALE", grade.u_reg_file.dpd_scale, wide.u_reg_file.dpd_scale, "core", core_cycle);
-      compare("PIM_LOAD", grade.u_reg_file.pim_load, wide.u_reg_file.pim_load, "core", core_cycle);
-      compare("PIM_SCALE", grade.u_reg_file.pim_scale, wide.u_reg_file.pim_scale, "core", core_cycle);
-      compare("ERROR", grade.u_reg_file.error_flags, wide.u_reg_file.error_flags, "core", core_cycle);
-      compare("SATURATION", grade.u_reg_file.saturation, wide.u_reg_file.saturation, "core", core_cycle);
-      compare("RESTARTS", grade.u_reg_file.restarts, wide.u_reg_file.restarts, "core", core_cycle);
-      compare("DROPPED", grade.u_reg_file.dropped, wide.u_reg_file.dropped, "core", core_cycle);
-      compare("SEQUENCE", grade.u_reg_file.set_sequence, wide.u_reg_file.set_sequence, "core", core_cycle);
-      compare("ABANDONED", grade.u_reg_file.abandoned, wide.u_reg_file.abandoned, "core", core_cycle);
+      compare("CONTROL", `GRADE_CORE.u_reg_file.enable, `WIDE_CORE.u_reg_file.enable, "core", core_cycle);
+      compare("STATUS", `GRADE_CORE.u_reg_file.status, `WIDE_CORE.u_reg_file.status, "core", core_cycle);
+      compare("STALL_LIMIT", `GRADE_CORE.u_reg_file.stall_limit, `WIDE_CORE.u_reg_file.stall_limit, "core", core_cycle);
+      compare("DPD_LOAD", `GRADE_CORE.u_reg_file.dpd_load, `WIDE_CORE.u_reg_file.dpd_load, "core", core_cycle);
+      compare("DPD_SCALE", `GRADE_CORE.u_reg_file.dpd_scale, `WIDE_CORE.u_reg_file.dpd_scale, "core", core_cycle);
+      compare("PIM_LOAD", `GRADE_CORE.u_reg_file.pim_load, `WIDE_CORE.u_reg_file.pim_load, "core", core_cycle);
+      compare("PIM_SCALE", `GRADE_CORE.u_reg_file.pim_scale, `WIDE_CORE.u_reg_file.pim_scale, "core", core_cycle);
+      compare("ERROR", `GRADE_CORE.u_reg_file.error_flags, `WIDE_CORE.u_reg_file.error_flags, "core", core_cycle);
+      compare("SATURATION", `GRADE_CORE.u_reg_file.saturation, `WIDE_CORE.u_reg_file.saturation, "core", core_cycle);
+      compare("RESTARTS", `GRADE_CORE.u_reg_file.restarts, `WIDE_CORE.u_reg_file.restarts, "core", core_cycle);
+      compare("DROPPED", `GRADE_CORE.u_reg_file.dropped, `WIDE_CORE.u_reg_file.dropped, "core", core_cycle);
+      compare("SEQUENCE", `GRADE_CORE.u_reg_file.set_sequence, `WIDE_CORE.u_reg_file.set_sequence, "core", core_cycle);
+      compare("ABANDONED", `GRADE_CORE.u_reg_file.abandoned, `WIDE_CORE.u_reg_file.abandoned, "core", core_cycle);
 
       // the pair counting, the request and capture_done are those of the grade
-      compare("pair count", grade.u_capture.count, wide.u_capture.count, "core", core_cycle);
-      compare("capture done", grade.u_capture.capture_done, wide.u_capture.capture_done, "core", core_cycle);
-      compare("capture buffer free", grade.u_capture.buffer_free, wide.u_capture.buffer_free, "core", core_cycle);
-      compare("replay read", grade.u_capture.replay_read, wide.u_capture.replay_read, "core", core_cycle);
+      compare("pair count", `GRADE_CORE.u_capture.count, `WIDE_CORE.u_capture.count, "core", core_cycle);
+      compare("capture done", `GRADE_CORE.u_capture.capture_done, `WIDE_CORE.u_capture.capture_done, "core", core_cycle);
+      compare("capture buffer free", `GRADE_CORE.u_capture.buffer_free, `WIDE_CORE.u_capture.buffer_free, "core", core_cycle);
+      compare("replay read", `GRADE_CORE.u_capture.replay_read, `WIDE_CORE.u_capture.replay_read, "core", core_cycle);
     end
     if (core_mismatch)
       mismatch_cycles = mismatch_cycles + 1;
@@ -384,7 +401,7 @@ module capture_cases_tb;
   always @(negedge reg_clk) begin
     reg_mismatch = 1'b0;
     if (reg_reset_done)
-      compare("register reset", grade.reg_reset, wide.reg_reset, "register", reg_cycle);
+      compare("register reset", `GRADE_CORE.reg_reset, `WIDE_CORE.reg_reset, "register", reg_cycle);
     if (reg_reset_done && reg_in_reset === 1'b0) begin
       reg_compared = reg_compared + 1;
       compare("reg_ack", reg_ack, wide_reg_ack, "register", reg_cycle);
@@ -425,14 +442,14 @@ module capture_cases_tb;
         if (buffer_file < 0)
           fail("replay with no complete capture in the buffer");
         else begin
-          check_replay(GRADE, grade.u_capture.replay_pair, replay_due_index[replay_head % 4]);
-          check_replay(WIDE, wide.u_capture.replay_pair, replay_due_index[replay_head % 4]);
+          check_replay(GRADE, `GRADE_CORE.u_capture.replay_pair, replay_due_index[replay_head % 4]);
+          check_replay(WIDE, `WIDE_CORE.u_capture.replay_pair, replay_due_index[replay_head % 4]);
         end
         replays_checked = replays_checked + 1;
         replay_head = replay_head + 1;
       end
-      if (wide.u_capture.replay_read === 1'b1) begin
-        replay_pair_index = wide.u_capture.replay_first === 1'b1 ? 0 : replay_pair_index + 1;
+      if (`WIDE_CORE.u_capture.replay_read === 1'b1) begin
+        replay_pair_index = `WIDE_CORE.u_capture.replay_first === 1'b1 ? 0 : replay_pair_index + 1;
         if (replay_tail - replay_head >= 4)
           fail("more than four replay reads in flight");
         else begin
@@ -445,28 +462,41 @@ module capture_cases_tb;
   end
 
   // Strikes are read in the 128-bit copy: an abort in the cycle that it reaches the capture with
-  // the request still up, a core reset in the first cycle of the synchronized reset, and a
-  // restart in the cycle after a matching cap_first was on the pins, when the count is not 0.
+  // the request still up, a core reset in the first cycle of the synchronized reset, a restart in
+  // the cycle after a matching cap_first was on the pins, when the count is not 0, and a register
+  // reset in the core cycle in which reg_rst_n falls.
   bit strikes_armed = 1'b0;
   int strikes = 0;
   int strike_kind [STRIKES];
   int strike_pairs [STRIKES];
   longint strike_cycle [STRIKES];
   longint strike_access [STRIKES];
+  longint strike_release [STRIKES];
+  int strike_position [STRIKES];
+  bit strike_store [STRIKES];
+  bit strike_index_odd [STRIKES];
+  bit strike_count_odd [STRIKES];
+  logic [1:0] strike_enable_before [STRIKES];
+  logic [1:0] strike_enable_at [STRIKES];
   bit wide_reset_before = 1'b1;
   bit matching_first_before = 1'b0;
+  bit odd_count_intended = 1'b1;
+  bit reg_pin_before = 1'b1;
+  logic [1:0] enable_before = 2'b00;
+  logic [1:0] enable_two_before = 2'b00;
 
   function automatic string kind_name(input int kind);
     case (kind)
       STRIKE_ABORT: return "abort";
       STRIKE_RESET: return "core reset";
+      STRIKE_REG_RESET: return "register reset";
       default: return "restart";
     endcase
   endfunction
 
   function automatic void record_strike(input int kind);
     int pairs;
-    pairs = int'(wide.u_capture.count);
+    pairs = int'(`WIDE_CORE.u_capture.count);
     if (strikes >= STRIKES) begin
       fail("more strikes than the bench keeps");
       return;
@@ -475,32 +505,267 @@ module capture_cases_tb;
     strike_pairs[strikes] = pairs;
     strike_cycle[strikes] = core_cycle;
     strike_access[strikes] = -1;
+    strike_release[strikes] = -1;
+    strike_position[strikes] = -1;
+    strike_store[strikes] = `WIDE_CORE.u_capture.store === 1'b1;
+    strike_index_odd[strikes] = `WIDE_CORE.u_capture.write_index[0] === 1'b1;
+    strike_count_odd[strikes] = pairs % 2 == 1;
+    strike_enable_before[strikes] = enable_two_before;
+    strike_enable_at[strikes] = enable_before;
     strikes = strikes + 1;
-    if (pairs % 2 == 0)
+    if (odd_count_intended && pairs % 2 == 0)
       fail($sformatf("%s in cycle %0d with %0d pairs stored, where an odd count is intended", kind_name(kind), core_cycle, pairs));
   endfunction
 
   always @(negedge core_clk) begin
     if (strikes_armed) begin
-      if (wide.reset === 1'b1 && wide_reset_before === 1'b0)
+      if (`WIDE_CORE.reset === 1'b1 && wide_reset_before === 1'b0)
         record_strike(STRIKE_RESET);
-      if (wide.reset === 1'b0) begin
-        if (wide.u_capture.capture_abort === 1'b1 && wide.u_capture.cap_req === 1'b1)
+      if (`WIDE_CORE.reset === 1'b0) begin
+        if (`WIDE_CORE.u_capture.capture_abort === 1'b1 && `WIDE_CORE.u_capture.cap_req === 1'b1)
           record_strike(STRIKE_ABORT);
-        if (matching_first_before && wide.u_capture.count !== 10'd0)
+        if (matching_first_before && `WIDE_CORE.u_capture.count !== 10'd0)
           record_strike(STRIKE_RESTART);
       end
-
+      if (reg_rst_n === 1'b0 && reg_pin_before)
+        record_strike(STRIKE_REG_RESET);
     end
 
+    // end of each reset, the first cycle without it
+    for (int s = 0; s < strikes; s++)
+      if (strike_release[s] < 0 && core_cycle > strike_cycle[s]
+          && (strike_kind[s] == STRIKE_RESET && `WIDE_CORE.reset === 1'b0 || strike_kind[s] == STRIKE_REG_RESET && reg_rst_n === 1'b1))
+        strike_release[s] = core_cycle;
+
     // first register access that reaches the core in or after the strike cycle
-    if (grade.u_reg_file.access_valid === 1'b1)
+    if (`GRADE_CORE.u_reg_file.access_valid === 1'b1)
       for (int s = 0; s < strikes; s++)
         if (strike_access[s] < 0)
           strike_access[s] = core_cycle;
-    wide_reset_before = wide.reset === 1'b1;
+    wide_reset_before = `WIDE_CORE.reset === 1'b1;
+    reg_pin_before = reg_rst_n !== 1'b0;
+    enable_two_before = enable_before;
+    enable_before = `GRADE_CORE.u_reg_file.enable;
     matching_first_before = cap_valid === 1'b1 && cap_first === 1'b1 && cap_req === 1'b1 && cap_id === cap_req_id;
   end
+
+
+  // Capture bus as the interface specification gives it, from the pins alone. A pair on the pins
+  // in cycle t is decided at the falling edge of cycle t + 1, when cap_req of that cycle is known.
+  localparam int POSITION_EVEN = 0;
+  localparam int POSITION_ODD = 1;
+  localparam int POSITION_AFTER = 2;
+  localparam int POSITION_HELD = 3;
+  localparam int POSITIONS = 4;
+
+  function automatic string position_name(input int position);
+    case (position)
+      POSITION_EVEN: return "even pair stored";
+      POSITION_ODD: return "odd pair stored and word written";
+      POSITION_AFTER: return "cycle after the word write";
+      POSITION_HELD: return "pair held, no store";
+      default: return "other";
+    endcase
+  endfunction
+
+  int model_count = 0;
+  bit model_accepting = 1'b0;
+  int model_dropped = 0;
+  int model_uncertain = 0;
+  int model_restarts = 0;
+  bit model_known = 1'b0;
+  longint model_checked = 0;
+  longint rise_cycle = -100;
+  longint fall_cycle = -100;
+
+  // the core cycles in which core_rst_n falls and rises
+  always @(negedge core_rst_n)
+    fall_cycle = core_cycle;
+
+  always @(posedge core_rst_n)
+    rise_cycle = core_cycle;
+
+  // pins of the last eight cycles, and the number of each pair stored, -1 if none
+  bit pin_valid [8];
+  bit pin_first [8];
+  logic [3:0] pin_id [8];
+  bit pin_request [8];
+  logic [3:0] pin_request_id [8];
+  int pin_number [8];
+
+  // after a core reset cap_req and coef_valid stay 0 until an enable is written
+  bit request_held_low = 1'b0;
+  bit core_reset_forbidden = 1'b0;
+  int expected_dropped = 0;
+  int expected_restarts = 0;
+  longint last_pair_due = -1;
+
+  task automatic decide_pair(input longint t, input bit request_next);
+    int slot;
+    bit uncertain;
+    slot = int'(t % 8);
+    pin_number[slot] = -1;
+    uncertain = t >= rise_cycle + 1 && t <= rise_cycle + 4;
+    if (!pin_valid[slot])
+      return;
+    if (pin_request[slot] && request_next && pin_first[slot]) begin
+      model_accepting = pin_id[slot] == pin_request_id[slot];
+      if (model_accepting) begin
+        if (model_count != 0)
+          model_restarts = model_restarts + 1;
+        pin_number[slot] = 0;
+        model_count = 1;
+        return;
+      end
+    end else if (pin_request[slot] && request_next && model_accepting && model_count < 1024) begin
+      pin_number[slot] = model_count;
+      model_count = model_count + 1;
+      if (model_count == 1024)
+        last_pair_due = t + 2;
+      return;
+    end
+    if (uncertain)
+      model_uncertain = model_uncertain + 1;
+    else
+      model_dropped = model_dropped + 1;
+  endtask
+
+  // The strike position is read from the pins of cycles s - 2 to s + 1 and must agree with what
+  // the 128-bit copy did in cycle s.
+  task automatic classify_strike(input int s);
+    int number_one_back;
+    int number_two_back;
+    int position;
+    bit store;
+    longint t;
+    t = strike_cycle[s];
+    number_one_back = pin_number[int'((t - 1) % 8)];
+    number_two_back = pin_number[int'((t - 2) % 8)];
+    position = -1;
+    if (number_one_back >= 0)
+      position = number_one_back % 2 == 0 ? POSITION_EVEN : POSITION_ODD;
+    else if (!pin_valid[int'((t - 1) % 8)] && number_two_back >= 0)
+      position = number_two_back % 2 == 0 ? POSITION_HELD : POSITION_AFTER;
+    if (!pin_valid[int'(t % 8)] || !pin_valid[int'((t + 1) % 8)])
+      position = -1;
+    strike_position[s] = position;
+    store = strike_store[s];
+    case (position)
+      POSITION_EVEN: if (!store || strike_index_odd[s])
+        fail($sformatf("%s in cycle %0d: pair %0d stored by the pins, but the 128-bit copy stores %0b with an odd index %0b",
+                       kind_name(strike_kind[s]), t, number_one_back, store, strike_index_odd[s]));
+      POSITION_ODD: if (!store || !strike_index_odd[s])
+        fail($sformatf("%s in cycle %0d: pair %0d stored by the pins, but the 128-bit copy stores %0b with an odd index %0b",
+                       kind_name(strike_kind[s]), t, number_one_back, store, strike_index_odd[s]));
+      POSITION_HELD: if (store || !strike_count_odd[s])
+        fail($sformatf("%s in cycle %0d: pair %0d held by the pins, but the 128-bit copy stores %0b with an odd count %0b",
+                       kind_name(strike_kind[s]), t, number_two_back, store, strike_count_odd[s]));
+      POSITION_AFTER: if (store || strike_count_odd[s])
+        fail($sformatf("%s in cycle %0d: word of pair %0d written by the pins, but the 128-bit copy stores %0b with an odd count %0b",
+                       kind_name(strike_kind[s]), t, number_two_back, store, strike_count_odd[s]));
+      default: ;
+    endcase
+  endtask
+
+  always @(negedge core_clk) begin
+    int slot;
+    slot = int'(core_cycle % 8);
+    // The pair before the first reset cycle is still decided, because the capture can store it
+    // in that cycle, and so is the pair before the first cycle after the reset.
+    if (core_reset_done) begin
+      if (model_known && core_in_reset === 1'b0) begin
+        if (!pin_request[int'((core_cycle - 1) % 8)] && cap_req === 1'b1) begin
+          model_count = 0;
+          model_accepting = 1'b0;
+        end
+        if (`GRADE_CORE.u_capture.count !== 10'(model_count)) begin
+          fail($sformatf("pair count %0d in cycle %0d, the capture bus has given %0d", `GRADE_CORE.u_capture.count, core_cycle, model_count));
+          model_count = int'(`GRADE_CORE.u_capture.count);
+        end
+        model_checked = model_checked + 1;
+      end
+      if (model_known || core_in_reset === 1'b0)
+        decide_pair(core_cycle - 1, cap_req === 1'b1);
+    end
+    if (!core_reset_done || core_in_reset !== 1'b0) begin
+      model_count = 0;
+      model_accepting = 1'b0;
+      model_dropped = 0;
+      model_uncertain = 0;
+      model_restarts = 0;
+      model_known = 1'b0;
+      last_pair_due = -1;
+    end else
+      model_known = 1'b1;
+    if (last_pair_due == core_cycle) begin
+      if (cap_req !== 1'b0)
+        fail($sformatf("cap_req is still 1 in cycle %0d, two cycles after the 1024th pair", core_cycle));
+      last_pair_due = -1;
+    end
+
+    pin_valid[slot] = cap_valid === 1'b1;
+    pin_first[slot] = cap_first === 1'b1;
+    pin_id[slot] = cap_id;
+    pin_request[slot] = cap_req === 1'b1;
+    pin_request_id[slot] = cap_req_id;
+    pin_number[slot] = -1;
+
+    for (int k = 0; k < strikes; k++) begin
+      if (strike_cycle[k] == core_cycle - 1 && strike_position[k] < 0) begin
+        classify_strike(k);
+
+        // An abort or disable reaches the capture in cycle c + 1, where c is the first cycle in
+        // which CONTROL holds the cleared enable, and cap_req is 0 from c + 2, before reg_ack.
+        if (strike_kind[k] == STRIKE_ABORT && !odd_count_intended) begin
+          if (strike_enable_before[k][`GRADE_CORE.cap_job] !== 1'b1 || strike_enable_at[k][`GRADE_CORE.cap_job] !== 1'b0)
+            fail($sformatf("abort in cycle %0d with CONTROL %b and then %b in the two cycles before", core_cycle - 1,
+                           strike_enable_before[k], strike_enable_at[k]));
+          if (cap_req !== 1'b0 || reg_ack !== 1'b0)
+            fail($sformatf("cap_req %b and reg_ack %b in cycle %0d, two cycles after CONTROL was cleared", cap_req, reg_ack,
+                           core_cycle));
+        end
+      end
+
+      // cap_req is 0 from the third core edge after the fall of core_rst_n, the fourth if the
+      // synchronizer resolves late
+      if (strike_kind[k] == STRIKE_RESET && strike_cycle[k] == core_cycle - 1) begin
+        if (strike_cycle[k] - fall_cycle < 2 || strike_cycle[k] - fall_cycle > 3)
+          fail($sformatf("core reset acts in cycle %0d, %0d cycles after the fall of core_rst_n", strike_cycle[k],
+                         strike_cycle[k] - fall_cycle));
+        request_held_low = 1'b1;
+      end
+    end
+    if (core_reset_forbidden && core_in_reset !== 1'b0)
+      fail($sformatf("the core is in reset in cycle %0d, during a case with register resets alone", core_cycle));
+    if (request_held_low && `GRADE_CORE.u_reg_file.enable !== 2'b00 && core_in_reset === 1'b0)
+      request_held_low = 1'b0;
+    if (request_held_low && (cap_req !== 1'b0 || coef_valid !== 1'b0))
+      fail($sformatf("cap_req %b and coef_valid %b in cycle %0d, after a core reset and before an enable", cap_req, coef_valid,
+                     core_cycle));
+  end
+
+  task automatic check_model_counters(input string what);
+    logic [31:0] value;
+    reg_read(DROPPED, value);
+    if (value < model_dropped || value > model_dropped + model_uncertain)
+      fail($sformatf("%s: DROPPED reads %0d, the capture bus has dropped %0d and %0d more in the first cycles after a reset",
+                     what, value, model_dropped, model_uncertain));
+    reg_expect(RESTARTS, 32'hFFFF_FFFF, model_restarts, $sformatf("%s: RESTARTS against the capture bus", what));
+    expected_dropped = int'(value);
+    expected_restarts = model_restarts;
+  endtask
+
+  // the register port outputs are 0 from the third reg_clk edge after reg_rst_n falls, the
+  // fourth if the synchronizer resolves late
+  int reg_low_edges = 0;
+
+  always @(posedge reg_clk)
+    reg_low_edges <= reg_rst_n === 1'b0 ? reg_low_edges + 1 : 0;
+
+  always @(negedge reg_clk)
+    if (reg_low_edges >= 4 && {reg_ack, reg_error, reg_rdata, wide_reg_ack, wide_reg_error, wide_reg_rdata} !== 68'd0)
+      fail($sformatf("reg_ack %b reg_error %b reg_rdata %h after %0d register edges of reset", reg_ack, reg_error, reg_rdata,
+                     reg_low_edges));
 
   // coefficient consumer
   int ready_percent = 75;
@@ -561,6 +826,11 @@ module capture_cases_tb;
   // register port master
   realtime port_ready_at = 0.0;
   bit port_busy = 1'b0;
+  int reg_ack_edges = 0;
+  realtime reg_edge_time = 0.0;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
 
   // The request is raised at the next drive point, a while after a register edge, or at once
   // when the caller has set port_ready_at to the present.
@@ -592,6 +862,7 @@ module capture_cases_tb;
         ended = 1'b1;
         rdata = reg_rdata;
         error = reg_error;
+        reg_ack_edges = waited - 1;
       end
     end
     if (!ended)
@@ -639,8 +910,8 @@ module capture_cases_tb;
   int rate_accumulator = 0;
   longint last_pair_cycle = -1;
   logic [3:0] last_request_id = 4'd0;
-  int expected_dropped = 0;
-  int expected_restarts = 0;
+
+  int bus_phase = 0;
 
   task automatic pair_slot(input int pace);
     bit found;
@@ -648,8 +919,10 @@ module capture_cases_tb;
     while (!found) begin
       @(posedge core_clk);
       #(CORE_DRIVE_NS);
+      bus_phase = bus_phase + 1;
       case (pace)
         PACE_FULL: found = 1'b1;
+        PACE_WORDS: found = WORD_SLOTS[bus_phase % 8];
         PACE_RANDOM: found = next_random() % 4 != 0;
         default: begin
           rate_accumulator = rate_accumulator + 49152;
@@ -667,10 +940,17 @@ module capture_cases_tb;
     end
   endtask
 
+  // With burst_at_once the caller is at a drive point and the first pair goes in this cycle.
+  bit burst_at_once = 1'b0;
+
   task automatic send_burst(input int source, input logic [3:0] id, input int count, input bit marked, input int pace);
     rate_accumulator = 0;
+    bus_phase = -1;
     for (int n = 0; n < count; n++) begin
-      pair_slot(pace);
+      if (n == 0 && burst_at_once)
+        bus_phase = 0;
+      else
+        pair_slot(pace);
       cap_valid = 1'b1;
       cap_first = marked && n == 0;
       cap_id = id;
@@ -788,10 +1068,6 @@ module capture_cases_tb;
 
   // the complete capture, the job and the readback of its set
   task automatic complete_job(input int file, input logic [3:0] id);
-    int job;
-    int waited;
-    longint latency;
-    job = vector_job(file);
     buffer_file = file;
     set_file = file;
     first_valid_cycle = '{-1, -1};
@@ -805,6 +1081,15 @@ module capture_cases_tb;
       read_during_capture();
     join
     note($sformatf("%0d register reads during the complete capture", capture_reads));
+    finish_job(file);
+  endtask
+
+  // the set of the complete capture, its latency and its readback
+  task automatic finish_job(input int file);
+    int job;
+    int waited;
+    longint latency;
+    job = vector_job(file);
     waited = 0;
     while ((sets_seen[GRADE] < 1 || sets_seen[WIDE] < 1) && waited < 80000) begin
       @(posedge core_clk);
@@ -827,6 +1112,7 @@ module capture_cases_tb;
     reg_expect(ERROR, 32'h0000_0001, 32'd0, "ERROR after the job");
     reg_expect(RESTARTS, 32'hFFFF_FFFF, expected_restarts, "RESTARTS after the job");
     reg_expect(DROPPED, 32'hFFFF_FFFF, expected_dropped, "DROPPED after the job");
+    check_model_counters("after the job");
     reg_expect(10'h228 + 10'(job * 64), 32'hFFFF_FFFF, 32'd1, "SET_SEQ after the job");
     for (int k = 0; k < 20; k++) begin
       reg_expect(10'h200 + 10'(job * 64 + 2 * k), 32'hFFFF_FFFF, coefficient_register(file, k, 0), $sformatf("COEF_I of coefficient %0d", k));
@@ -1048,6 +1334,359 @@ module capture_cases_tb;
     complete_job(file, id);
   endtask
 
+  // Front end of the mid-burst cases. It answers each request in its first cycle and keeps
+  // sending in PACE_WORDS until it sees cap_req low at the drive point before, so that pairs are
+  // on the bus in the cycle in which a strike acts and in the next.
+  localparam int TRIALS = 40;
+
+  bit answering = 1'b0;
+  bit answer_in_burst = 1'b0;
+  int answer_job = DPD;
+  int answer_pairs = 0;
+  int answers = 0;
+
+  task automatic drive_junk(input bit first);
+    cap_valid = 1'b1;
+    cap_first = first;
+    {cap_basis_i, cap_basis_q, cap_target_i, cap_target_q} = {next_random(), next_random()};
+  endtask
+
+  task automatic drive_idle();
+    cap_valid = 1'b0;
+    cap_first = 1'b0;
+  endtask
+
+  task automatic answer_requests();
+    bit request_before;
+    request_before = 1'b0;
+    answer_in_burst = 1'b0;
+    while (answering) begin
+      @(posedge core_clk);
+      #(CORE_DRIVE_NS);
+      if (answer_in_burst && !request_before) begin
+        answer_in_burst = 1'b0;
+        drive_idle();
+      end
+      if (!answer_in_burst && answering && cap_req === 1'b1 && !request_before) begin
+        if (cap_job !== answer_job[0] || cap_req_id !== last_request_id + 4'd1)
+          fail($sformatf("capture request of job type %b with number %0d, expected job type %0d with number %0d", cap_job,
+                         cap_req_id, answer_job, last_request_id + 4'd1));
+        last_request_id = cap_req_id;
+        answer_in_burst = 1'b1;
+        answer_pairs = 1;
+        answers = answers + 1;
+        bus_phase = 0;
+        cap_id = cap_req_id;
+        drive_junk(1'b1);
+      end else if (answer_in_burst) begin
+        bus_phase = bus_phase + 1;
+        if (WORD_SLOTS[bus_phase % 8] && answer_pairs < 1023) begin
+          drive_junk(1'b0);
+          answer_pairs = answer_pairs + 1;
+        end else
+          drive_idle();
+      end
+      request_before = cap_req === 1'b1;
+    end
+    if (answer_in_burst)
+      drive_idle();
+    answer_in_burst = 1'b0;
+  endtask
+
+  function automatic bit positions_struck(input int kind);
+    bit found [POSITIONS];
+    found = '{default: 1'b0};
+    for (int s = 0; s < strikes; s++)
+      if (strike_kind[s] == kind && strike_position[s] >= 0)
+        found[strike_position[s]] = 1'b1;
+    for (int p = 0; p < POSITIONS; p++)
+      if (!found[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // the drive point of the next cycle in which the burst is at the given phase of WORD_SLOTS
+  task automatic wait_phase(input int phase, ref bit running);
+    do begin
+      @(posedge core_clk);
+      #(CORE_DRIVE_NS + 0.01);
+    end while (running && bus_phase % 8 != phase);
+  endtask
+
+  // abort: the capturing type's enable is cleared and the other type's set in one write
+  task automatic run_abort_word(output int file);
+    int job;
+    int trial;
+    logic [3:0] id;
+    file = PIM_RANDOM_0;
+    require_file(file, PIM);
+    power_on();
+    check_capability();
+    program_setup(file);
+
+    answering = 1'b1;
+    answer_job = DPD;
+    fork
+      answer_requests();
+    join_none
+    strikes_armed = 1'b1;
+    reg_write_word(CONTROL, 32'd1);
+    job = DPD;
+    trial = 0;
+    while (trial < 8 || (!positions_struck(STRIKE_ABORT) && trial < TRIALS)) begin
+      wait (answer_in_burst && answer_pairs >= 24);
+      wait_cycles(next_random() % 96);
+      answer_job = 1 - job;
+      reg_write_word(CONTROL, job == DPD ? 32'd2 : 32'd1);
+      check_model_counters("first access after the abort");
+      reg_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0001, "STATUS after the abort");
+      if (answers != trial + 2)
+        fail($sformatf("%0d requests answered after %0d aborts", answers, trial + 1));
+      job = 1 - job;
+      trial = trial + 1;
+    end
+    strikes_armed = 1'b0;
+    answering = 1'b0;
+    wait (!answer_in_burst);
+
+    reg_write_word(CONTROL, 32'd0);
+    check_model_counters("after the aborts");
+    reg_write_word(CONTROL, 32'd2);
+    wait_request(PIM, id);
+    complete_job(file, id);
+  endtask
+
+  // disable: both enables cleared, read back at once, and the next type enabled
+  task automatic run_disable_word(output int file);
+    int job;
+    int trial;
+    logic [3:0] id;
+    file = DPD_RANDOM_1;
+    require_file(file, DPD);
+    power_on();
+    check_capability();
+    program_setup(file);
+
+    answering = 1'b1;
+    fork
+      answer_requests();
+    join_none
+    strikes_armed = 1'b1;
+    trial = 0;
+    while (trial < 8 || (!positions_struck(STRIKE_ABORT) && trial < TRIALS)) begin
+      job = trial % 2 == 0 ? DPD : PIM;
+      answer_job = job;
+      reg_write_word(CONTROL, 32'd1 << job);
+      wait (answer_in_burst && answer_pairs >= 24);
+      wait_cycles(next_random() % 96);
+      reg_write_word(CONTROL, 32'd0);
+      if (cap_req !== 1'b0)
+        fail("cap_req is still 1 after reg_ack of the disable");
+      reg_expect(STATUS, 32'hFFFF_FFFF, 32'd0, "first access after the disable");
+      check_model_counters("after the disable");
+      trial = trial + 1;
+    end
+    strikes_armed = 1'b0;
+    answering = 1'b0;
+    wait (!answer_in_burst);
+
+    reg_write_word(CONTROL, 32'd1);
+    wait_request(DPD, id);
+    complete_job(file, id);
+  endtask
+
+  // Core reset at its minimum length, aimed two cycles ahead of the cycle position because the
+  // synchronizer takes two edges. The register access is first sampled at edge 2 after the rise,
+  // and eight pairs follow from the first core cycle after it.
+  task automatic loose_pairs(input int count);
+    for (int n = 0; n < count; n++) begin
+      @(posedge core_clk);
+      #(CORE_DRIVE_NS);
+      drive_junk(1'b0);
+    end
+    @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+    drive_idle();
+  endtask
+
+  task automatic run_reset_word(output int file);
+    int job;
+    int trial;
+    int reset_phase [4];
+    logic [3:0] id;
+    logic [31:0] rdata;
+    bit error;
+    bit ended;
+    reset_phase = '{0, 1, 4, 5};
+    file = PIM_RANDOM_1;
+    require_file(file, PIM);
+    power_on();
+    check_capability();
+
+    answering = 1'b1;
+    fork
+      answer_requests();
+    join_none
+    strikes_armed = 1'b1;
+    trial = 0;
+    while (trial < 8 || (!positions_struck(STRIKE_RESET) && trial < TRIALS)) begin
+      job = trial % 2 == 0 ? DPD : PIM;
+      answer_job = job;
+      reg_write_word(CONTROL, 32'd1 << job);
+      wait (answer_in_burst && answer_pairs >= 24 + trial);
+      wait_phase(reset_phase[trial % 4], answer_in_burst);
+      core_rst_n = 1'b0;
+      last_request_id = 4'd0;
+      #(reset_min_ns);
+      core_rst_n = 1'b1;
+
+      fork
+        loose_pairs(8);
+        begin
+          @(posedge reg_clk);
+          #(REG_DRIVE_NS);
+          port_ready_at = $realtime;
+          reg_access(1'b1, STALL_LIMIT, 32'h0000_0ACE, rdata, error, ended);
+        end
+      join
+      if (!ended)
+        fail("write at edge 2 after the core reset got no reg_ack");
+      else if (error && (rdata !== 32'd0 || reg_ack_edges != 1))
+        fail($sformatf("write at edge 2 after the core reset: reg_error with data %h after edge %0d, expected data 0 after edge 1",
+                       rdata, reg_ack_edges));
+      else if (!error && (reg_ack_edges < 4 || reg_ack_edges > 5))
+        fail($sformatf("write at edge 2 after the core reset served with reg_ack after edge %0d, expected 4 to 5", reg_ack_edges));
+      note($sformatf("write at edge 2 after the core reset: reg_error %b, reg_ack after edge %0d", error, reg_ack_edges));
+
+      check_model_counters("after the core reset");
+      reg_expect(STALL_LIMIT, 32'hFFFF_FFFF, error ? STALL_LIMIT_RESET : 32'h0000_0ACE, "STALL_LIMIT after the write at edge 2");
+      reg_expect(CONTROL, 32'hFFFF_FFFF, 32'd0, "CONTROL after the core reset");
+      reg_expect(STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS after the core reset");
+      reg_expect(SEQUENCE, 32'hFFFF_FFFF, 32'd0, "SEQUENCE after the core reset");
+      if (!error)
+        reg_write_word(STALL_LIMIT, STALL_LIMIT_RESET);
+      trial = trial + 1;
+    end
+    strikes_armed = 1'b0;
+    answering = 1'b0;
+    wait (!answer_in_burst);
+
+    program_setup(file);
+    reg_write_word(CONTROL, 32'd2);
+    wait_request(PIM, id);
+    complete_job(file, id);
+  endtask
+
+  // Register reset at its minimum length in each cycle position of the complete capture. The
+  // core must not see it, and a read raised at once after the rise is served normally.
+  task automatic run_reg_reset_word(output int file);
+    int trial;
+    int slot_phase [4];
+    logic [3:0] id;
+    logic [31:0] rdata;
+    bit error;
+    bit ended;
+    slot_phase = '{2, 3, 6, 7};
+    file = DPD_RANDOM_0;
+    require_file(file, DPD);
+    power_on();
+    check_capability();
+    program_setup(file);
+    reg_write_word(STALL_LIMIT, 32'h0003_0000);
+    reg_write_word(CONTROL, 32'd1);
+    wait_request(DPD, id);
+    core_reset_forbidden = 1'b1;
+
+    buffer_file = file;
+    set_file = file;
+    first_valid_cycle = '{-1, -1};
+    burst_running = 1'b1;
+    strikes_armed = 1'b1;
+    fork
+      begin
+        send_burst(file, id, 1024, 1'b1, PACE_WORDS);
+        burst_running = 1'b0;
+      end
+      for (trial = 0; trial < 8; trial++) begin
+        wait_cycles(16);
+
+        // in odd trials a read of STATUS is acknowledged and its request still held at the reset
+        if (trial % 2 == 1) begin
+          port_busy = 1'b1;
+          @(posedge reg_clk);
+          #(REG_DRIVE_NS);
+          reg_addr = STATUS;
+          reg_write = 1'b0;
+          reg_req = 1'b1;
+          ended = 1'b0;
+          for (int waited = 0; waited < 20 && !ended; waited++) begin
+            @(posedge reg_clk);
+            #0.1;
+            ended = reg_ack === 1'b1;
+          end
+          if (!ended)
+            fail("no reg_ack for the read held over the register reset");
+        end
+
+        wait_phase(slot_phase[trial % 4], burst_running);
+        if (!burst_running)
+          break;
+        reg_rst_n = 1'b0;
+        #(reset_min_ns);
+        reg_rst_n = 1'b1;
+        #0.01;
+        if ($realtime < reg_edge_time + REG_DRIVE_NS)
+          #(reg_edge_time + REG_DRIVE_NS - $realtime);
+
+        // the held request is served again as a new one
+        if (trial % 2 == 1) begin
+          ended = 1'b0;
+          for (int waited = 1; waited <= 12 && !ended; waited++) begin
+            @(posedge reg_clk);
+            #0.1;
+            if (reg_ack === 1'b1) begin
+              ended = 1'b1;
+              reg_ack_edges = waited - 1;
+              error = reg_error;
+              rdata = reg_rdata;
+            end
+          end
+          #(REG_DRIVE_NS - 0.1);
+          reg_req = 1'b0;
+          @(posedge reg_clk);
+          @(posedge reg_clk);
+          #(REG_DRIVE_NS);
+          port_busy = 1'b0;
+          if (!ended || error || rdata !== 32'h0000_0001)
+            fail($sformatf("read held over the register reset: ended %b, reg_error %b, data %h, expected STATUS 1", ended, error,
+                           rdata));
+          else if (reg_ack_edges < 5 || reg_ack_edges > 7)
+            fail($sformatf("read held over the register reset with reg_ack after edge %0d of the new request, expected 5 to 7",
+                           reg_ack_edges));
+          continue;
+        end
+
+        port_ready_at = $realtime;
+        reg_access(1'b0, trial % 4 == 0 ? STATUS : DROPPED, 32'd0, rdata, error, ended);
+        if (!ended || error)
+          fail($sformatf("read after the register reset: ended %b, reg_error %b", ended, error));
+        else if (reg_ack_edges < 5 || reg_ack_edges > 7)
+          fail($sformatf("read after the register reset with reg_ack after edge %0d, expected 5 to 7", reg_ack_edges));
+        else if (trial % 4 == 0 && rdata !== 32'h0000_0001)
+          fail($sformatf("STATUS reads %h after the register reset in mid-capture, expected 1", rdata));
+        else if (trial % 4 == 2 && rdata !== 32'd0)
+          fail($sformatf("DROPPED reads %0d after the register reset in mid-capture, expected 0", rdata));
+      end
+    join
+    strikes_armed = 1'b0;
+    if (trial < 8)
+      fail($sformatf("the complete capture ended after %0d register resets, 8 planned", trial));
+
+    finish_job(file);
+    core_reset_forbidden = 1'b0;
+    reg_expect(STALL_LIMIT, 32'hFFFF_FFFF, 32'h0003_0000, "STALL_LIMIT after the register resets");
+  endtask
+
   // watchdog
   initial begin : watchdog
     if ($value$plusargs("watchdog_us=%f", watchdog_us))
@@ -1086,8 +1725,34 @@ module capture_cases_tb;
       if (strike_access[s] - strike_cycle[s] == 1)
         first_cycle = 1'b1;
     end
-    if (kept != planned)
+    if (planned >= 0 && kept != planned)
       fail($sformatf("%0d strikes of kind %s, %0d planned", kept, kind_name(kind), planned));
+    if (planned < 0) begin
+      string struck;
+      string separator;
+      int hits;
+      struck = "";
+      separator = "";
+      for (int p = 0; p < POSITIONS; p++) begin
+        hits = 0;
+        for (int s = 0; s < strikes; s++)
+          hits = hits + (strike_position[s] == p);
+        if (hits == 0)
+          fail($sformatf("no %s struck in the position %s", kind_name(kind), position_name(p)));
+        struck = $sformatf("%s%s%s %0d", struck, separator, position_name(p), hits);
+        separator = ", ";
+      end
+      note($sformatf("%0d strikes, by cycle position: %s", kept, struck));
+      if (kind == STRIKE_RESET || kind == STRIKE_REG_RESET) begin
+        string released;
+        released = $sformatf("%0d", strike_access[0] - strike_release[0]);
+        for (int s = 1; s < strikes; s++)
+          released = $sformatf("%s %0d", released, strike_access[s] - strike_release[s]);
+        note($sformatf("first register access after the end of each reset, in core cycles: %s", released));
+      end
+      if (model_checked == 0)
+        fail("no pair count compared against the capture bus");
+    end
     if (need_first_cycle && !first_cycle)
       fail("no register access reached the core in the first cycle after a strike");
     if (replays_checked != 1024)
@@ -1136,8 +1801,29 @@ module capture_cases_tb;
         run_restart(file);
         report(file, STRIKE_RESTART, SWEEP + 4, 1'b1);
       end
+      "abort_word": begin
+        odd_count_intended = 1'b0;
+        run_abort_word(file);
+        report(file, STRIKE_ABORT, -1, 1'b0);
+      end
+      "disable_word": begin
+        odd_count_intended = 1'b0;
+        run_disable_word(file);
+        report(file, STRIKE_ABORT, -1, 1'b0);
+      end
+      "reset_word": begin
+        odd_count_intended = 1'b0;
+        run_reset_word(file);
+        report(file, STRIKE_RESET, -1, 1'b0);
+      end
+      "reg_reset_word": begin
+        odd_count_intended = 1'b0;
+        run_reg_reset_word(file);
+        report(file, STRIKE_REG_RESET, -1, 1'b0);
+      end
       default: begin
-        fail($sformatf("no case named '%s' (abort, disable, reset or restart)", case_name));
+        fail($sformatf("no case named '%s' (abort, disable, reset, restart, abort_word, disable_word, reset_word or reg_reset_word)",
+                       case_name));
         $display("CASE %s: fail, unknown", case_name);
         $display("CAPTURE CASES FAIL");
       end

@@ -1,5 +1,10 @@
+`ifndef QUARTO_ACE_CAPTURE_WORD
+`define QUARTO_ACE_CAPTURE_WORD 64
+`endif
+
 module quarto_ace #(
-    parameter LANES = 6
+    parameter LANES = 6,
+    parameter CAPTURE_WORD = `QUARTO_ACE_CAPTURE_WORD
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -55,7 +60,8 @@ module quarto_ace #(
 
     // current design, which drives the ports
     lockstep_new_quarto_ace #(
-        .LANES(LANES)
+        .LANES(LANES),
+        .CAPTURE_WORD(CAPTURE_WORD)
     ) current_design (
         .core_clk(core_clk),
         .core_rst_n(core_rst_n),
@@ -343,17 +349,20 @@ module quarto_ace #(
     end
 
     // At 128-bit capture words a pair is held while the pair count is odd. These count the
-    // aborts, restarts, capture starts and core resets that meet a held pair, a reset in the
-    // first cycle in which it has acted.
+    // aborts, disables, restarts, capture starts and core resets that meet a held pair, a reset
+    // in the first cycle in which it has acted. An abort reaches the capture through a cleared
+    // enable in both cases, so it counts as a disable when CONTROL holds no enable at all and as
+    // an abort when the other type stays enabled.
     bit count_held_pairs = 1'b0;
     longint unsigned held_aborts = 0;
+    longint unsigned held_disables = 0;
     longint unsigned held_restarts = 0;
     longint unsigned held_starts = 0;
     longint unsigned held_resets = 0;
     bit pair_held = 1'b0;
 
     initial begin
-        count_held_pairs = $test$plusargs("lockstep_held_pairs");
+        count_held_pairs = $test$plusargs("lockstep_held_pairs") && CAPTURE_WORD == 128;
     end
 
     always @(negedge core_clk) begin
@@ -362,8 +371,13 @@ module quarto_ace #(
             pair_held = 1'b0;
         end else if (core_reset_done) begin
             pair_held = (current_design.u_capture.count[0] === 1'b1);
-            held_aborts += (pair_held && current_design.u_capture.capture_abort === 1'b1
-                            && current_design.u_capture.cap_req === 1'b1);
+            if (pair_held && current_design.u_capture.capture_abort === 1'b1
+                && current_design.u_capture.cap_req === 1'b1) begin
+                if (current_design.u_reg_file.enable === 2'b00)
+                    held_disables++;
+                else
+                    held_aborts++;
+            end
             held_restarts += (pair_held && current_design.u_capture.store === 1'b1
                               && current_design.u_capture.match === 1'b1);
             held_starts += (pair_held && current_design.u_capture.capture_start === 1'b1);
@@ -376,8 +390,8 @@ module quarto_ace #(
         $display("LOCKSTEP activity: sets ended %0d, abandon cycles %0d, wait cycles %0d",
                  sets_ended, abandons, wait_cycles);
         if (count_held_pairs) begin
-            $display("LOCKSTEP held pairs: abort %0d, restart %0d, capture start %0d, core reset %0d",
-                     held_aborts, held_restarts, held_starts, held_resets);
+            $display("LOCKSTEP held pairs: abort %0d, disable %0d, restart %0d, capture start %0d, core reset %0d",
+                     held_aborts, held_disables, held_restarts, held_starts, held_resets);
         end
     end
 
