@@ -1977,6 +1977,16 @@ module quarto_ace_tb;
     check_quiet("numeric end");
   endtask
 
+  // first offer of a PIM coefficient after a given time
+  realtime offer_watch_from = 0.0;
+  realtime pim_first_offer = 0.0;
+  realtime disable_ack_time = 0.0;
+
+  always @(posedge core_clk) begin
+    if (offer_watch_from > 0.0 && pim_first_offer == 0.0 && coef_valid === 1'b1 && coef_job === 1'b1)
+      pim_first_offer = $realtime;
+  end
+
   // aborts, restarts, late bursts and stalls
   task automatic test_abort();
     logic [31:0] value;
@@ -2006,6 +2016,8 @@ module quarto_ace_tb;
     set_control(2'b01);
     wait (captures_done[DPD] >= 1);
     check_counters("after the late burst and the restart");
+    reg_write_word(STALL_LIMIT, 32'd200);
+    check_counters("after a write to STALL_LIMIT with restarts counted");
     reg_write_word(DROPPED, 32'd0);
     reg_write_word(RESTARTS, 32'd0);
     expected_dropped = 0;
@@ -2052,9 +2064,15 @@ module quarto_ace_tb;
     wait (captures_done[PIM] >= 1);
     set_control(2'b11);
     wait (requests_answered[DPD] >= 3);
+    offer_watch_from = $realtime;
+    pim_first_offer = 0.0;
     wait_status(SOLVING, 1'b1, 40, "R6: PIM solve");
     set_control(2'b01);
+    disable_ack_time = last_ack_time;
     wait (sets_of_type[DPD] >= 2);
+    if (sets_of_type[PIM] != 0 && (pim_first_offer == 0.0 || pim_first_offer > disable_ack_time))
+      fail($sformatf("R6: PIM set completed although its first coefficient came at %0.3f ns, after reg_ack of the disable at %0.3f ns",
+                     pim_first_offer, disable_ack_time));
     if (sets_of_type[PIM] == 0) begin
       if (pending(PIM) == 1 && pending_optional[PIM][pending_head[PIM] % 16])
         pending_head[PIM] = pending_head[PIM] + 1;
@@ -2178,6 +2196,83 @@ module quarto_ace_tb;
     check_quiet("reset_core end");
   endtask
 
+  // The master holds reg_req through a register reset, once while the access is pending and
+  // once while it is acknowledged, to show that the port itself returns to idle.
+  task automatic held_request_reset(input bit acknowledged, input logic [31:0] expected);
+    int ticket;
+    int edges;
+    realtime start;
+
+    ticket = port_ticket;
+    port_ticket = port_ticket + 1;
+    while (port_turn != ticket)
+      @(port_turn);
+    @(posedge reg_clk);
+    #0.1;
+    drive_reg_addr = STALL_LIMIT;
+    drive_reg_write = 1'b0;
+    drive_reg_wdata = 32'd0;
+    drive_reg_req = 1'b1;
+
+    // acknowledge held while reg_req is held
+    if (acknowledged) begin
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges <= 13) begin
+        @(posedge reg_clk);
+        #0.1;
+        edges = edges + 1;
+      end
+      if (reg_ack !== 1'b1)
+        fail("no reg_ack for the held read of STALL_LIMIT");
+      repeat (3) begin
+        @(posedge reg_clk);
+        #0.1;
+        if (reg_ack !== 1'b1)
+          fail("reg_ack fell while reg_req was held");
+      end
+    end else begin
+      @(posedge reg_clk);
+      #0.1;
+    end
+
+    // reset with the request held
+    reg_rst_n = 1'b0;
+    start = $realtime;
+    edges = 0;
+    while ($realtime - start < reset_min_ns) begin
+      @(posedge reg_clk);
+      #0.1;
+      edges = edges + 1;
+      if (edges >= 4 && (reg_ack !== 1'b0 || reg_error !== 1'b0 || reg_rdata !== 32'd0))
+        fail($sformatf("reg reset with reg_req held (%s): ack %b error %b rdata %h at edge %0d of the reset",
+                       acknowledged ? "acknowledged" : "pending", reg_ack, reg_error, reg_rdata, edges));
+    end
+    reg_rst_n = 1'b1;
+
+    // served again as a new request
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges <= 8) begin
+      @(posedge reg_clk);
+      #0.1;
+      edges = edges + 1;
+    end
+    if (reg_ack !== 1'b1 || reg_error !== 1'b0 || reg_rdata !== expected)
+      fail($sformatf("reg_req held through a reg reset: ack %b error %b rdata %h after %0d edges, expected %h",
+                     reg_ack, reg_error, reg_rdata, edges, expected));
+
+    // ack falls one edge after the edge that first samples the request low
+    drive_reg_req = 1'b0;
+    @(posedge reg_clk);
+    #0.1;
+    if (reg_ack !== 1'b1)
+      fail("reg_ack fell at the edge that first sampled reg_req low");
+    @(posedge reg_clk);
+    #0.1;
+    if (reg_ack !== 1'b0 || reg_error !== 1'b0 || reg_rdata !== 32'd0)
+      fail($sformatf("reg_ack %b error %b rdata %h one edge after reg_req was sampled low", reg_ack, reg_error, reg_rdata));
+    port_turn = port_turn + 1;
+  endtask
+
   // register reset alone while a job runs
   task automatic test_reset_reg();
     logic [31:0] rdata;
@@ -2205,6 +2300,8 @@ module quarto_ace_tb;
       fail($sformatf("read of CONTROL in the first cycle after reg reset: ended %b error %b rdata %h, expected 1", ended, error, rdata));
     reg_write_word(STALL_LIMIT, 32'h0000_0555);
     reg_expect(STALL_LIMIT, 32'hFFFF_FFFF, 32'h0000_0555, "STALL_LIMIT after reg reset");
+    held_request_reset(1'b0, 32'h0000_0555);
+    held_request_reset(1'b1, 32'h0000_0555);
 
     // during the coefficient output
     wait (coef_valid === 1'b1);
