@@ -453,9 +453,15 @@ mutant-draws:
 bench-cases:
 	$(CHECK_ENV) scripts/bench_cases.sh
 
-# proofs that surviving mutants change no output, and their bad inputs
+# proofs that surviving mutants change no output, and their bad inputs, four side by side
+PROOFS := $(patsubst proofs/%.sby,%,$(wildcard proofs/*.sby))
+
+proof-%:
+	@out=$$(PROOF_WORK=build/proofs scripts/mutant_proof.sh $* 2>&1); status=$$?; \
+	    echo "$$out" | grep -E '^(proof|PROOF FAIL)'; exit $$status
+
 proofs:
-	scripts/mutant_proof.sh
+	@$(MAKE) --no-print-directory -k -j4 $(addprefix proof-,$(PROOFS))
 
 # everything that continuous integration runs, each step counted: the bench and the checks'
 # bad inputs once, then the flow through detailed placement and its checks for each configuration,
