@@ -339,6 +339,7 @@ check-cases:
 	$(MAKE) --no-print-directory CONFIG=ram128 check-cases-rtl
 	$(CHECK_ENV) scripts/capture_cases.sh bad
 	$(CHECK_ENV) scripts/bench_cases.sh
+	$(MAKE) --no-print-directory $(addprefix proof-,$(filter caught_%,$(PROOFS)))
 	$(CHECK_ENV) scripts/scan_shift.sh bad
 	python3 scripts/slvt_share.py bad
 	@case=tests/cases/check_lef_tracks_obstruction_on_track.lef; \
@@ -409,8 +410,8 @@ signoff-config: $(BUILD)/final.gds $(VIEW_FILES)
 
 # every configuration, two side by side, each in its own folder and log, then the pins of the
 # LEFs against the 1.1 GHz grade's: equal for the 1250 grade and the memory derivative, moved
-# along their edges for the compact outline, and the capture-path bench. Two whole sign-offs
-# side by side peak at about 38 GB, so a third waits.
+# along their edges for the compact outline, then the capture-path bench and the mutant proofs.
+# Two whole sign-offs side by side peak at about 38 GB, so a third waits.
 signoff-%:
 	@echo "config $*: make signoff-config CONFIG=$*, log in build/signoff-$*.log"
 	@$(MAKE) --no-print-directory -j1 CONFIG=$* signoff-config > build/signoff-$*.log 2>&1; status=$$?; \
@@ -423,6 +424,7 @@ signoff:
 	    LEF_COMPARE_MODE=positions || status=1; \
 	$(MAKE) --no-print-directory CONFIG=ram128 lef-compare LEF_REFERENCE=build/quarto_ace/views/quarto_ace.lef || status=1; \
 	$(MAKE) --no-print-directory capture-cases || status=1; \
+	$(MAKE) --no-print-directory proofs || status=1; \
 	exit $$status
 
 # slack and electrical checks alone, between layouts
