@@ -25,6 +25,11 @@ the two specifications and the derivative's plan alone, with the held pair
 worked through an abort, a disable, a core reset, a restart and a start, and
 the channel supply, the power and the drop recomputed, and that review found
 M1 to M10. It found no case in which a wrong pair reaches a replayed word.
+For release 1.6 the verification itself was reviewed on the requirements, the
+interface specification and the specification's section Verification, with
+the benches and their runs, for cases at limits, errors and mode changes that
+no run reached. That review found B1 to B23, of which B20 to B23 are places
+where the interface specification left an outcome open.
 
 The last column names the testbench run (``+test=NAME``), the project's own
 check or the sign-off run that covers the case.
@@ -758,4 +763,164 @@ check or the sign-off run that covers the case.
      - low
      - Both specifications name it, with rows in the memory and SRAM clock
        gate tables.
+     - not applicable (wording)
+   * - B1
+     - A disable while the job waits for the lanes, accumulates or waits for
+       the solver. No run cleared an enable in these stages, and a design that
+       leaves the capture buffer full after such an abort would stop all later
+       captures.
+     - high
+     - Test added. The specification already gives the outcome of each stage.
+     - ``+test=stages``, bad inputs ``bench_sweep_not_aborted``,
+       ``bench_abort_misses_solve_wait``
+   * - B2
+     - A disable in each cycle around the 1,024th pair (c from t - 1 to t +
+       6). No abort came within 200 cycles of a last pair, and the abort must
+       win over the stage that ends.
+     - high
+     - Test added, with the fall of ``cap_req`` and the DROPPED count in each
+       position.
+     - ``+test=stages``, bad inputs ``bench_abort_keeps_buffer_full``,
+       ``bench_request_falls_late``
+   * - B3
+     - A disable in the cycle of the first store write and in the cycle before
+       it, the only boundary between a delivered and a discarded set.
+     - high
+     - Test added with a timed write aimed by the fixed job latency.
+     - ``+test=stages``, bad inputs ``bench_abort_misses_first_store``,
+       ``bench_abort_after_output_start``
+   * - B4
+     - A register reset while a coefficient window read waits in the core,
+       which would hand a stale word to the next access if the bridge kept it.
+     - high
+     - None. A window read waits in the core for a few cycles only, and a
+       register reset needs three register edges before the request falls, so
+       no input at the ports reaches this case.
+     - not covered (not reachable from the ports)
+   * - B5
+     - The capture request number wraps from 15 to 0. No run passed request 8.
+     - high
+     - Test added, with a late burst of request 15 after the wrap.
+     - ``+test=stages``, bad input ``bench_request_number_skips_zero``
+   * - B6
+     - A core reset while a window read waits in the arbiter.
+     - medium
+     - None. As for B4, the read cannot be held waiting from the ports; the
+       survivor ``reg_file.v:273`` rests on the same argument.
+     - not covered
+   * - B7
+     - A register window read that meets a solver write of the same word
+       within the hazard window.
+     - medium
+     - None. The interface specification gives the outcome but no port cycle
+       at which the read reaches the arbiter, so the read cannot be aimed at
+       the three-cycle window.
+     - not covered; survivor ``job_arbiter.v:330``
+   * - B8
+     - A flag clear that acts in the cycle of a new ERROR, SATURATION,
+       RESTARTS or DROPPED event. Only ABANDONED was tested at that edge.
+     - medium
+     - None. The ports give no cycle for the recording of these events, so a
+       one-cycle shift is not visible, and the specification's ordered
+       outcomes are checked instead.
+     - not covered
+   * - B9
+     - The pair after the 1,024th, and the exact cycle in which ``cap_req``
+       falls.
+     - medium
+     - Test added: 1,026 pairs back to back, ``cap_req`` 0 from t + 2, DROPPED
+       2.
+     - ``+test=stages``, ``+case=abort_word`` (capture-path bench)
+   * - B10
+     - ``cap_first`` without ``cap_valid`` in an accepted burst.
+     - medium
+     - Test added with the matching and another request number.
+     - ``+test=stages``, bad input ``bench_first_without_valid``
+   * - B11
+     - A disable that acts in the cycle after a capture of the same type is
+       decided, so that ``cap_req`` is 1 for one cycle.
+     - medium
+     - Test added, with the answering burst dropped and counted.
+     - ``+test=stages``, bad input ``bench_abort_lost_at_capture_start``
+   * - B12
+     - A core reset during a solve before its output, and between its store
+       writes.
+     - medium
+     - Test added, with a register read in the first register cycle after each
+       reset.
+     - ``+test=stages``
+   * - B13
+     - A register request raised during a register reset, or held across one
+       in each phase of the access.
+     - medium
+     - Test added.
+     - ``+test=stages``, ``+test=reset_reg``, ``+case=reg_reset_word``
+   * - B14
+     - Functional use after scan shift.
+     - medium
+     - None in the functional bench, which holds ``test_mode`` and ``scan_en``
+       low. The interface specification requires a core reset before
+       functional use, and the reset from a random start state
+       (``+test=reset_cross``) stands for the state that scan leaves.
+     - ``+test=reset_cross`` (random start)
+   * - B15
+     - A setup write that meets a capture start.
+     - low
+     - None. The interface specification allows either scale for a write
+       within the latency window, so only the ordered outcomes can be checked,
+       as they are.
+     - not covered
+   * - B16
+     - Error responses and the reserved word while a capture, a sweep, a solve
+       or an output runs, with a set stored.
+     - low
+     - Test added while a set is held and a sweep runs. Captures and solves
+       alone are not covered.
+     - ``+test=stages``
+   * - B17
+     - Counters at their ends: RESTARTS at 0xFFFF, DROPPED and SEQUENCE at
+       2^32, the stall counters.
+     - low
+     - None. RESTARTS saturation needs 65,536 restarts, and the 32-bit
+       counters cannot be reached from the ports.
+     - not covered
+   * - B18
+     - The abandon of coefficient 0.
+     - low
+     - Test added: the set is abandoned 102 cycles after coefficient 0 is
+       first offered.
+     - ``+test=stages``
+   * - B19
+     - A pair in the first cycle of ``cap_req``, with the request number
+       predicted.
+     - low
+     - Test added.
+     - ``+test=stages``, bad input ``bench_first_cycle_pair_lost``, capture-
+       path mid-burst cases
+   * - B20
+     - The text defined STATUS.capture stalled by the time since ``cap_req``
+       rose, which a larger STALL_LIMIT would clear. The RTL keeps the bit
+       until ``cap_req`` falls.
+     - medium
+     - The interface specification states that only the fall of ``cap_req``
+       clears the bit, as for STATUS.output stalled.
+     - ``+test=stages``, bad input ``bench_capture_stall_follows_limit``
+   * - B21
+     - The read data of a successful write was not stated.
+     - low
+     - The interface specification states 0, and every write of every run is
+       checked.
+     - every run, bad input ``bench_write_returns_data``
+   * - B22
+     - DROPPED for the pairs in the cycle of a disable and the next was stated
+       only across two sections.
+     - low
+     - The row of the table Disable by stage states that a pair taken in cycle
+       c is discarded uncounted and later pairs are counted.
+     - ``+test=stages``, bad input ``bench_disable_pair_counted``
+   * - B23
+     - Which half the next job takes after an abort was not stated.
+     - low
+     - The interface specification states that it is free and not visible at
+       the ports.
      - not applicable (wording)
