@@ -1612,17 +1612,101 @@ and numeric runs check it exactly.
    =====  ==============================
 
 The held pair of the memory derivative is tested by a bench of its own beside
-the locked one (``tb/capture_cases_tb.sv``, ``make capture-cases``). It builds
-the block at both capture words side by side, drives both with the same
+the sign-off bench (``tb/capture_cases_tb.sv``, ``make capture-cases``). It
+builds the block at both capture words side by side, drives both with the same
 capture bursts and register accesses, and compares every port and register of
-the two in every cycle. One run strikes each case of the table "The held pair
-at the end of a capture" (an abort, a disable, a core reset and a restart)
-with 1, 3, 511, 513 and 1,023 pairs stored, reads a register in the first
-cycle that the register port allows after the strike, and then completes a
-capture and a job whose coefficients must be bit-exact against a vector. Four
-bad inputs must fail it: the halves of a word swapped, the hold register
-loaded on odd pairs, the last word not written, and the hold register loaded
-by the parity of the count, which only the restart case shows.
+the two in every cycle. It also keeps its own account of the capture bus from
+the pins alone, by the rules of the interface specification (section Capture
+bus), and holds the pair count to it in every cycle, and DROPPED and RESTARTS
+after every strike and job.
+
+Four runs strike each case of the table "The held pair at the end of a
+capture" with 1, 3, 511, 513 and 1,023 pairs stored, and read a register in
+the first cycle that the register port allows after the strike. Four more runs
+strike in mid-burst. There the front end answers each request in its first
+cycle and sends six pairs in every eight cycles, so that a strike can act in
+each cycle position of a capture word with a pair on the bus in that cycle and
+the next. The positions are the store of an even pair, the store of an odd
+pair (the cycle of its word write), the cycle after the word write, and a
+cycle in which a pair is held and nothing is stored. The position is read from
+the pins and must agree with what the 128-bit copy does in that cycle, and
+every position must be struck.
+
+.. list-table:: Mid-burst runs of the capture-path bench
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - run
+     - strike
+     - next request
+     - outcome checked
+   * - abort_word
+     - the capturing type's enable cleared and the other type's set in one
+       write
+     - the other type's burst in the first cycle of its ``cap_req``, and a
+       register read in the first cycle after ``reg_ack`` falls
+     - ``cap_req`` is 0 from cycle c + 2 before ``reg_ack`` rises, the pair
+       of cycle c is stored, and later pairs are dropped and counted
+   * - disable_word
+     - both enables cleared
+     - a read of STATUS in the first cycle after ``reg_ack`` falls, then the
+       next type enabled
+     - as for the abort, with STATUS 0
+   * - reset_word
+     - core reset at its minimum length
+     - a write first sampled at register edge 2 after the rise, and eight
+       pairs from the first core cycle after it
+     - ``cap_req`` and ``coef_valid`` are 0 until an enable, the write ends
+       with an error and no effect or is served, and the next request carries
+       1
+   * - reg_reset_word
+     - register reset at its minimum length during the complete capture, with
+       a read acknowledged and its request held in half of the trials
+     - a read raised at once after the rise, or the held request
+     - the port's outputs are 0 during the reset, the read is served one or
+       two edges late, and the core and the capture are not affected
+
+Every run ends with a complete capture and a job whose coefficients must be
+bit-exact against a vector. Ten bad inputs must fail the bench. Four are for
+the held pair: the halves of a word swapped, the hold register loaded on odd
+pairs, the last word not written, and the hold register loaded by the parity
+of the count. Six are for the mid-burst runs, and each must give its own
+failure message: the pair of an abort's cycle dropped, ``cap_req`` kept up by
+an abort that meets a store, ``cap_req`` kept through a core reset, the core
+reset taken also from ``reg_rst_n``, ``reg_ack`` kept through a register reset,
+and a third synchronizer stage, with which the aimed core resets miss two
+positions.
+
+The lockstep of the memory derivative against release 1.4 also runs the abort
+and disable cases of this bench, with each capture organization in lockstep
+with the reference, because no run of the sign-off bench meets a held pair at
+an abort or a disable. It counts the aborts, disables, restarts, capture starts
+and core resets that meet a held pair, and fails when the count of aborts,
+disables or core resets is zero.
+
+The stages run of the sign-off bench (``+test=stages``) drives the capture bus
+and the register pins itself, one core cycle at a time, and reaches the limits
+and stage ends that the other runs leave out. It checks, cycle-exact where the
+interface specification gives the cycle:
+
+* a disable in each cycle from the one before the 1,024th pair to six after
+  it, with pairs on the bus after the 1,024th, the fall of ``cap_req`` and the
+  DROPPED count,
+* a disable in accumulation, in the wait for the solver, in the cycle of the
+  first store write and in the cycle before it,
+* a disable in the cycle after a capture of the same type is decided,
+* the request number's wrap from 15 to 0, with a late burst of request 15,
+* a pair in the first cycle of ``cap_req`` and ``cap_first`` without
+  ``cap_valid``,
+* STATUS.capture stalled after a larger STALL_LIMIT,
+* a register request raised in a register reset or held across one,
+* core resets during a solve and between its store writes,
+* error responses and the reserved word while a set is held and a sweep runs,
+* the abandon of coefficient 0.
+
+Every write of every run must return ``reg_rdata`` 0. Thirteen bad inputs of
+the RTL (``make bench-cases``, in ``make check-cases``) must each fail a run of
+the bench with their own message. The twelve runs take about 22 s together.
 
 The figures were measured in the testbench on commit a0c59dc, at four and five
 lanes in a build with the parameter changed. They include the sweep of
@@ -1669,71 +1753,350 @@ Surviving mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. A
 mutant that no run catches, and that the sign-off proof does not show
-equivalent within its fixed limit of 20 s of CPU time, is a survivor. Each
-survivor is answered below by a test, or by an argument that no input at the
-ports shows it. The default draw is the one that CI runs. The draw with seed 2
-is a probe, run outside CI with
+equivalent within its limit of about a minute, is a survivor. Each survivor is
+answered by a test that catches it, by a proof that no input at the ports
+shows it, or by a reason. A reason that rests on an argument alone is marked
+"argued". The default draw is the one that sign-off and CI run. Seeds 2 to 6
+are probes, run outside CI for both capture words by ``make mutant-draws``,
+which gives each draw its own output folder and writes the table of draws with
+``scripts/draw_table.py``.
 
-``signoff run signoff/quarto_ace.toml -j 4 --only lock,design,bench,coverage,mutants --seed 2``
+A proof is run by ``make proofs`` (in ``make signoff``). For each
+``proofs/NAME.sby`` the edit ``tests/cases/mutant_NAME.sed`` makes the
+survivor in a copy of the RTL, and SBY with abc pdr proves the mutated module,
+or the smallest cone that holds the change, equal to the original at every
+output in every cycle, or where the cone ends at a register that its reader
+samples only on a strobe, at that register in the cycles of the strobe. Inputs
+of the cone are free, which makes a proof stronger, and each proof states its
+start state. The proofs ``caught_control_reset_stage`` and
+``caught_solver_sequencer_start_part`` take mutants that the bench catches and
+must end with a counterexample, which ``make check-cases`` requires. A proof
+explains a survivor and does not change the count of the sign-off check.
 
-.. table:: Mutant draws
+.. list-table:: Mutant draws
+   :header-rows: 1
+   :widths: 10 22 38 15 15
 
-   =======  =================================  ===========  =============
-   draw     bench                              all modules  control logic
-   =======  =================================  ===========  =============
-   default  commit 572c2dc                     26 of 30     18 of 20
-   default  commit a0c59dc                     27 of 30     18 of 20
-   seed 2   commit f270b22                     24 of 30     20 of 20
-   seed 2   commit a0c59dc                     25 of 30     20 of 20
-   default  commit d0453fe (release 1.2)       27 of 30     18 of 20
-   seed 2   commit d0453fe (release 1.2)       25 of 30     20 of 20
-   default  commit e581bd8 (release 1.3)       27 of 30     18 of 20
-   seed 2   commit e581bd8 (release 1.3)       25 of 30     20 of 20
-   =======  =================================  ===========  =============
+   * - draw
+     - configuration
+     - bench
+     - all modules
+     - control logic
+   * - default
+     - quarto_ace
+     - commit 572c2dc
+     - 26 of 30
+     - 18 of 20
+   * - default
+     - quarto_ace
+     - commit a0c59dc
+     - 27 of 30
+     - 18 of 20
+   * - seed 2
+     - quarto_ace
+     - commit f270b22
+     - 24 of 30
+     - 20 of 20
+   * - seed 2
+     - quarto_ace
+     - commit a0c59dc
+     - 25 of 30
+     - 20 of 20
+   * - default
+     - quarto_ace
+     - commit d0453fe (release 1.2)
+     - 27 of 30
+     - 18 of 20
+   * - seed 2
+     - quarto_ace
+     - commit d0453fe (release 1.2)
+     - 25 of 30
+     - 20 of 20
+   * - default
+     - quarto_ace
+     - commit e581bd8 (release 1.3)
+     - 27 of 30
+     - 18 of 20
+   * - seed 2
+     - quarto_ace
+     - commit e581bd8 (release 1.3)
+     - 25 of 30
+     - 20 of 20
+   * - default
+     - quarto_ace
+     - commit 42a5128 (release 1.5)
+     - 27 of 30
+     - 18 of 20
+   * - seed 2
+     - quarto_ace
+     - commit 42a5128 (release 1.5)
+     - 25 of 30
+     - 20 of 20
+   * - seed 3
+     - quarto_ace
+     - commit 2f82f55 (the 1.5 bench)
+     - 25 of 30
+     - 17 of 20
+   * - seed 4
+     - quarto_ace
+     - commit 2f82f55 (the 1.5 bench)
+     - 23 of 30
+     - 16 of 20
+   * - seed 5
+     - quarto_ace
+     - commit 2f82f55 (the 1.5 bench)
+     - 27 of 30
+     - 16 of 20
+   * - seed 6
+     - quarto_ace
+     - commit 2f82f55 (the 1.5 bench)
+     - 24 of 30
+     - 15 of 20
+   * - default
+     - quarto_ace_ram128
+     - commit 42a5128 (release 1.5)
+     - 28 of 30
+     - 17 of 20
+   * - seed 2
+     - quarto_ace_ram128
+     - commit 42a5128 (release 1.5)
+     - 26 of 30
+     - 20 of 20
+   * - seed 3
+     - quarto_ace_ram128
+     - commit 42a5128 (release 1.5)
+     - 26 of 30
+     - 17 of 20
+   * - seed 4
+     - quarto_ace_ram128
+     - commit 42a5128 (release 1.5)
+     - 23 of 30
+     - 16 of 20
+   * - seed 5
+     - quarto_ace_ram128
+     - commit 42a5128 (release 1.5)
+     - 28 of 30
+     - 16 of 20
+   * - seed 6
+     - quarto_ace_ram128
+     - commit 2f82f55 (the 1.5 bench)
+     - 25 of 30
+     - 14 of 20
+   * - default
+     - quarto_ace
+     - commit 87e0071 (the 1.6 bench)
+     - 27 of 30
+     - 18 of 20
+   * - seed 2
+     - quarto_ace
+     - commit 87e0071 (the 1.6 bench)
+     - 25 of 30
+     - 20 of 20
+   * - seed 3
+     - quarto_ace
+     - commit 87e0071 (the 1.6 bench)
+     - 26 of 30
+     - 17 of 20
+   * - seed 4
+     - quarto_ace
+     - commit 87e0071 (the 1.6 bench)
+     - 26 of 30
+     - 16 of 20
+   * - seed 5
+     - quarto_ace
+     - commit 87e0071 (the 1.6 bench)
+     - 27 of 30
+     - 16 of 20
+   * - seed 6
+     - quarto_ace
+     - commit 87e0071 (the 1.6 bench)
+     - 25 of 30
+     - 16 of 20
+   * - default
+     - quarto_ace_ram128
+     - commit 87e0071 (the 1.6 bench)
+     - 28 of 30
+     - 17 of 20
+   * - seed 2
+     - quarto_ace_ram128
+     - commit 87e0071 (the 1.6 bench)
+     - 26 of 30
+     - 20 of 20
+   * - seed 3
+     - quarto_ace_ram128
+     - commit 87e0071 (the 1.6 bench)
+     - 27 of 30
+     - 17 of 20
+   * - seed 4
+     - quarto_ace_ram128
+     - commit 87e0071 (the 1.6 bench)
+     - 26 of 30
+     - 16 of 20
+   * - seed 5
+     - quarto_ace_ram128
+     - commit 87e0071 (the 1.6 bench)
+     - 28 of 30
+     - 16 of 20
+   * - seed 6
+     - quarto_ace_ram128
+     - commit 87e0071 (the 1.6 bench)
+     - 26 of 30
+     - 15 of 20
 
-The line numbers below are those of release 1.3. Both its draws have the
-same survivors as those of releases 1.1 and 1.2, with the error column at
-``solver.v:603`` (``solver.v:584`` in 1.2) and the register-port bank request
-at ``reg_file.v:273`` (``reg_file.v:267``). The coefficient port's new
-registers and their corrections drew no survivor. No mutant of that draw leaves an SRAM
-clock running: the two that fall on the SRAM gates (a bank's write clock stuck
-at 0 and a read gate's enable inverted) are caught by the numeric run. A
-mutant that only leaves an SRAM clock running would change nothing at the
-ports, and the macro clock check stands for that case.
+Every draw of ``quarto_ace_ram128`` draws two to five mutants into the capture
+unit. The 1.6 bench has the same RTL as release 1.5, so the draws at commit
+87e0071 are those of the release. Its new cases catch six survivors of the
+1.5 bench, in both configurations: the stages run catches the sweep abort that is never raised
+(``job_arbiter.v:255``, seed 4) and the bit 27 of the capture stall count
+(``job_arbiter.v:435``, seed 4), the quadrature vector the clip of lane 2
+(``mac_lane.v:124``, seed 4), the held register request the early fall of
+``reg_ack`` (``reg_port.v:73``, seed 3), and the abort run's new checks the
+RESTARTS clear by another register (``reg_file.v:235``, seed 6) and the solve
+abort raised only in reset (``job_arbiter.v:255``, seed 6).
 
-The bars are 26 of 30 and 14 of 20. The new tests are the vector
-``dpd_sticky_tie`` in the numeric run and the job latency check. The probe
-draw stays under the first bar, because three of its five remaining survivors
-are equivalent at the ports and two cannot be reached.
+The bars are 26 of 30 and 14 of 20. Every draw meets the second. Two draws of
+``quarto_ace`` catch 25 of 30, one under the first bar: seed 2, whose five
+survivors are two proved and three argued, and seed 6, whose nine survivors
+are five proved and four argued. The table below gives each
+survivor of the 1.6 draws, and the draws in which it survives (Q for
+``quarto_ace``, R for ``quarto_ace_ram128``, with the mutant's number). The
+line numbers are those of release 1.5, which are those of 1.6.
 
-.. table:: Survivors
+.. list-table:: Survivors of the 1.6 draws
+   :header-rows: 1
+   :widths: 52 24 24
 
-   =======  ================================================  ======================
-   draw     mutant                                            disposition
-   =======  ================================================  ======================
-   default  ``solver_fma.v:127``, trailing-one index 8 of     caught by the numeric
-            the addend read as 12                             run
-   default  ``solver_fma.v:91``, Inf - Inf taken as an        not reached, open
-            infinity and Inf + Inf as NaN
-   default  ``capture_ram.v:42``, RAM 2 wrapper loads after   equivalent
-            an idle cycle instead of after a read
-   both     ``solver_words.v:28``, write enable of word 30    equivalent
-            (default) or word 37 (seed 2) stuck at 1
-   default  ``solver.v:603``, error column loaded in every    equivalent
-            cycle
-   default  ``reg_file.v:273``, register-port bank request    equivalent
-            without its core reset
-   seed 2   ``capture_ram.v:42``, RAM 2 wrapper also loads    equivalent
-            after a write
-   seed 2   ``mac_lane.v:129``, saturation flag of lane 1     not reachable
-            stuck at 0
-   seed 2   ``solver_fma.v:75``, A operand with exponent 254  not reachable
-            read as special and 255 as finite
-   seed 2   ``reg_bridge.v:124``, ``reply_error`` loaded in   equivalent
-            every cycle but the done cycle
-   seed 2   ``solver.v:330``, write operations also wait for  caught by the job
-            their C word                                      latency check
-   =======  ================================================  ======================
+   * - mutant
+     - draws
+     - disposition
+   * - ``capture_ram.v:42``, RAM 2 wrapper loads after an idle cycle instead
+       of after a read
+     - Q default 13
+     - argued (Capture RAM read register)
+   * - ``capture_ram.v:42``, read register of RAM 2 or RAM 0 also loaded
+       after a write
+     - Q2 6, Q5 15
+     - proof ``capture_read_after_write``
+   * - ``capture_ram.v:41``, read register of RAM 3 loaded in every cycle
+     - Q6 17
+     - proof ``capture_read_every_cycle``
+   * - ``capture_ram.v:19``, RAM 2 enabled in test mode
+     - Q3 12
+     - proof ``capture_test_mode`` (functional mode)
+   * - ``capture_ram_wide.v:23``, wide RAM 0 enabled in every functional
+       cycle
+     - R default 106
+     - caught by the SRAM clock edge check (``make macro-clock``), argued at
+       the ports
+   * - ``capture_ram_wide.v:44``, wide RAM 0 read register also loaded after
+       a write
+     - R6 94
+     - argued (Wide capture RAM read register)
+   * - ``bank_ram.v:21``, bank read enable of lane 3 kept in test mode
+     - Q3 14, R3 13
+     - proof ``control_bank_test_mode`` (functional mode)
+   * - ``bank_ram.v:55``, bank read register of lane 2 loaded in every cycle
+     - Q6 15, R6 15
+     - proof ``control_bank_read_every_cycle``
+   * - ``reset_sync.v:21``, core reset select ignores ``core_rst_n`` in test
+       mode
+     - Q5 16, R5 16
+     - proof ``control_reset_select`` (functional mode)
+   * - ``reset_sync.v:19``, core reset select always takes the synchronizer
+     - Q6 94, R6 93
+     - proof ``control_reset_functional``
+   * - ``reset_sync.v:29``, register reset lost at the bridge's core-side
+       synchronizer
+     - Q3 13, R3 12
+     - argued (Register reset at the bridge)
+   * - ``reg_bridge.v:124``, reply registers loaded in every cycle but the
+       done cycle
+     - Q2 10, R2 10, Q5 108, R5 109, Q6 7, R6 7
+     - proof ``control_bridge_reply``
+   * - ``reg_bridge.v:84``, bridge idle instead of waiting for the request to
+       fall after a core reset
+     - Q3 104, R3 104
+     - argued (Bridge state after a core reset)
+   * - ``reg_file.v:273``, register-port bank request without its core reset
+     - Q default 98, R default 98
+     - argued (Register-port bank request)
+   * - ``job_arbiter.v:308``, error job and column loaded in every cycle but
+       the error cycle
+     - Q3 95, R3 95
+     - argued (Error column of the arbiter)
+   * - ``job_arbiter.v:330``, register bank read left out of the write hazard
+       check
+     - Q3 100, Q5 95, R3 100, R5 95
+     - not reached, open (Register read hazard)
+   * - ``job_arbiter.v:347``, bank operation pending without its core reset
+     - Q4 113, Q6 95, R4 112, R6 95
+     - argued (Pending bank operation)
+   * - ``job_arbiter.v:185``, half 1 taken as solving in SOLVE_WAIT
+     - Q5 29, R5 29
+     - not reachable, argued (Half 1 in the wait for the solver)
+   * - ``job_arbiter.v:355``, sweep hold raised at every commit, also outside
+       a sweep
+     - Q6 107, R6 107
+     - argued (Sweep hold outside a sweep)
+   * - ``solver_words.v:28``, write enable of word 30 (default) or 37 (seed
+       2) stuck at 1
+     - Q default 16, R default 16, Q2 14, R2 14
+     - argued (Operand file write enable)
+   * - ``solver_words.v:28``, words 44 and 45 loaded by every valid FMA write
+     - Q4 14 and 106, R4 13 and 105
+     - argued (Newton words)
+   * - ``solver_fma.v:91``, Inf - Inf taken as an infinity and Inf + Inf as
+       NaN
+     - Q default 27, R default 27
+     - needs an overflow in a passing solve, argued (Inf - Inf in the FMA)
+   * - ``solver_fma.v:75``, A operand with exponent 254 read as special and
+       255 as finite
+     - Q2 9, R2 9
+     - not reachable, argued (A operand exponent)
+   * - ``solver_fma.v:81``, infinite A operand read as finite
+     - Q4 3, R4 3
+     - not reachable, argued (Infinite and tiny operands)
+   * - ``solver_fma.v:73``, B operand with exponent 4 read as zero
+     - Q6 0, R6 0
+     - no input found, argued (Infinite and tiny operands)
+   * - ``solver_round.v:11``, NaN coefficient word read as a number
+       (``round_c``, ``round_b``)
+     - Q3 20, R3 20, Q4 13, R4 12
+     - needs an overflow, argued (Infinite and tiny operands)
+   * - ``solver.v:603``, error column loaded in every cycle
+     - Q default 95, R default 95
+     - argued (Error column)
+   * - ``solver_fetch.v:57``, segment-first flag stuck at 1
+     - Q4 8, R4 8
+     - argued (Segment-first flag)
+   * - ``solver_sequencer.v:411``, ``part`` cleared in the states that hold
+       it
+     - Q4 91, R4 91
+     - proof ``solver_sequencer_part_hold``
+   * - ``solver_sequencer.v:235``, offset bit 1 flipped in the forward
+       substitution
+     - Q4 95, R4 94
+     - proof ``solver_sequencer_forward_offset``
+   * - ``solver_sequencer.v:135``, ``op_part`` not held in reset
+     - Q5 100, R5 100
+     - proof ``solver_sequencer_reset_part``
+   * - ``solver_sequencer.v:135``, ``op_b_select`` not held in reset
+     - Q6 108, R6 108
+     - proof ``solver_sequencer_reset_b_select``
+   * - ``mac_lane.v:129``, saturation flag of lane 1 stuck at 0
+     - Q2 8, R2 8
+     - not reachable, argued (Saturation flag of lane 1)
+   * - ``crossbar.v:61``, abort flag of the sweep cleared outside reset
+     - Q5 106, R5 106
+     - argued (Abort flag of the crossbar)
+   * - ``basis_gen.v:215``, bit 3 of the low part of \|x\|^6 lost
+     - Q6 10, R6 10
+     - argued, every 12-bit sample checked (Low part of \|x\|^6)
+
+Two survivors of releases 1.1 to 1.3 are caught: the FMA's trailing-one index
+(``solver_fma.v:127``) by the vector ``dpd_sticky_tie`` in the numeric run,
+and the C-word wait of write operations (``solver.v:330``) by the job latency
+check.
 
 Sticky tie in the FMA
    The mutant drops the sticky bit of an addend whose last set bit is bit 8
@@ -1764,12 +2127,12 @@ Inf - Inf in the FMA
    2^15, and no input that overflows was found. The mutant stays a survivor.
 
 Capture RAM read register
-   With the first mutant the wrapper of capture RAM 2 loads the macro's read
-   data in the cycle after the first idle cycle that follows a read. With the
-   second it also loads after a write. The macro's read data holds from one
-   read to the next and a write leaves it unchanged, so the wrapper never
-   holds a value that the design would not hold, and during replay it holds
-   it at most one cycle late. Replay issues one read per sample, and the
+   With the mutant of the default draw the wrapper of capture RAM 2 loads the
+   macro's read data in the cycle after the first idle cycle that follows a
+   read. (The mutants that also load after a write, or in every cycle, are
+   proved.) The macro's read data holds from one read to the next and a write
+   leaves it unchanged, so the wrapper never holds a value that the design
+   would not hold, and during replay it holds it at most one cycle late. Replay issues one read per sample, and the
    terms of a pair enter the history at least S cycles after its read, of
    which the read, the wrapper register and the basis pipeline need sixteen.
    One more cycle fits at every lane count. Pair 0, whose margin is set by the priming at
@@ -1825,15 +2188,154 @@ A operand exponent
    designs, because its square enters that pivot, and all earlier checks see
    the same values.
 
-Reply error of the register bridge
-   With the mutant ``reply_error`` follows the register file's error bit in
-   every cycle but the done cycle of an access. That bit holds from the end
-   of one access to the end of the next, so ``reply_error`` takes the new
-   value one core cycle after the done cycle and keeps it. The register side
-   loads it only on the synchronized acknowledge, at least one register
-   clock period later.
+Reply registers of the register bridge
+   The proof takes the bridge and the register file of each copy, with every
+   core-side input of the register file free. The register clock is tied to
+   the core clock, because the bridge passes ``core_ack`` and the core reset
+   only through two-stage synchronizers on that clock, and those are equal at
+   any clock when their inputs are. The reply is compared from the second
+   core cycle after a done cycle until the next access is taken, because the
+   register side loads it only after the acknowledge has passed its
+   synchronizer and never once a new access has started. Every other output
+   of the bridge is compared in every cycle. The start state is all zeros,
+   and both resets are free.
 
 C-word wait of write operations
    With the mutant the write of D(k) waits until the imaginary part of y(k)
    is written, which makes a solve 80 cycles longer at six lanes. The job
    latency check catches it.
+
+Quadrature tone
+   The vector ``dpd_quadrature`` is a full-scale tone at a quarter of the
+   sample rate. Every Gram entry of an odd tap distance is then purely
+   imaginary and clips in its imaginary part (entry 86 in lane 2 at six
+   lanes). The load of 2^33 keeps every pivot, so the clipped entries reach
+   the coefficients.
+
+Sequencer proofs
+   The mutated sequencer is proved against the original with the inputs that
+   the solver drives left free and ``advance`` held at 1 while no op is
+   valid, as the solver drives it. Each copy starts from an arbitrary state
+   and is reset once. Op fields count only in the cycles in which the solver
+   reads them. The proof of a mutant that loads an op field in reset lets that
+   field take any value there, which covers the value that the drawn mutant
+   loads.
+
+Newton words
+   Words 44 and 45 hold the square and the correction of a Newton step. Each
+   is read by the next op of the chain, which issues as soon as the write
+   lands. The FMA has a fixed latency and issues in order, so no other result
+   is written between, and every later read of these words follows a new
+   write.
+
+Infinite and tiny operands
+   An infinite A operand, a NaN coefficient word and Inf - Inf all need an
+   overflow. In a solve that passes every pivot check no element of R or D
+   exceeds about 2^50. In a failing solve the first infinite value lies in
+   the row whose pivot fails, and that pivot fails in both designs. A B
+   operand below 2^-122 changes a result only where its product is not
+   rounded away, which needs a tiny update and a pivot near 2^-100 in the same
+   row, and no input that does this was found.
+
+Segment-first flag
+   The flag only lets the first buffer of an update segment load R(m,k) while
+   the factor register is empty. The register is emptied only at the row's
+   load step and at the end of each forward step, and the next buffer is then
+   always the first of a segment.
+
+Abort flag of the crossbar
+   With the mutant ``sweep_done`` also pulses seven cycles after an aborted
+   sweep. The aborted half has been free since the abort, and no sweep starts
+   while ``sweep_active`` is 1, so the pulse meets no half in accumulation and
+   the arbiter ignores it. A proof of the crossbar with the arbiter did not
+   finish within 15 minutes of CPU time.
+
+Low part of \|x\|^6
+   The lost bit changes the rounded \|x\|^6 only when the low 16 bits of the
+   product fall from 0x8000 to 0x8007. A check of all 2^24 sample values with
+   the model's rounding finds no such sample. The check is not part of the
+   project.
+
+Test mode
+   Three proved mutants change only what a wrapper or the core reset select
+   does while ``test_mode`` is 1. Their proofs hold ``test_mode`` at 0, as the
+   functional mode requires. In test mode the reset comes from the port and
+   the RAMs are not written, and no functional run enters it, so that part of
+   these mutants is not checked.
+
+SRAM wrapper proofs
+   The proofs of the SRAM wrappers include the project's SRAM models. Both
+   copies of a RAM start with the same contents, at zero. The read registers
+   start from any state and are compared from the edge at which the first read
+   loads them, because until then neither holds a word of the RAM.
+
+Wide capture RAM enable and read register
+   With the enable stuck at 1 the wide RAM's clock gate is open in every
+   functional cycle, which the SRAM clock edge check refuses (its bad input
+   with the capture RAM gates held open is the same change). At the ports the
+   RAM reads its address in every cycle without a write, and its read
+   register loads in every cycle. Between two replay reads the address and
+   the half do not change, and no capture writes while a replay runs, so the
+   register reloads the same half of the same word. With the write stuck the
+   register also loads after a capture write, with the half from the replay
+   address, which changes only at a replay read. The wrapper alone is not
+   equivalent for this mutant (with a free half input a proof finds a
+   counterexample in 7 steps), so it is argued at the capture unit.
+
+Register reset at the bridge
+   The mutant removes the register reset only from the bridge's core-side
+   synchronizer, so the bridge can take a request that reaches it in the same
+   core cycle as the register reset. The register port is still reset and
+   drops the request two register clock edges later, and the bridge then
+   drops the reply. The interface specification leaves it free whether a
+   write that meets the start of a register reset is done, so no outcome at
+   the ports tells the two apart.
+
+Bridge state after a core reset
+   With the mutant the bridge leaves a core reset in IDLE instead of REPLY, so
+   it would serve a request that is still high when the reset ends. At the
+   minimum core reset length this cannot happen. By the core chain of the
+   interface specification (Resets, Minimum reset length) the register side
+   drops its request 24.55 ns after ``core_rst_n`` falls, the bridge sees the
+   fall three core periods later, at 27.3 ns, and it leaves its reset two core
+   cycles after the 30 ns minimum ends, at about 31.8 ns.
+
+Pending bank operation
+   Without its reset ``op_pending`` survives a core reset. ``op_owner`` and
+   ``op_wait`` are still reset, so the arbiter counts ``op_wait`` down from 7
+   and then grants an operation with no read and no write, because the solver
+   and the register file hold no request after the reset. Commits wait for
+   that grant, at most eight cycles, which ends long before the first
+   register window read or the first sweep after the reset can ask for the
+   bank.
+
+Error column of the arbiter
+   With the mutant the arbiter loads the job and column in every cycle except
+   the cycle of ``solve_error``, so it holds the values of the cycle before.
+   The solver sets its column at the pivot error and raises ``solve_error``
+   only at the end of the solve, several cycles later, and keeps both until
+   the solve ends. The job of a solve does not change during it, and the
+   register file samples the column only at the error event.
+
+Sweep hold outside a sweep
+   With the mutant ``sweep_hold`` also rises at a commit outside a sweep. Its
+   only reader is the crossbar, which uses it to hold an emit, and the
+   crossbar emits only while it runs a sweep.
+
+Register read hazard
+   With the mutant a register window read is not held back by a pending
+   solver write of the same word. It shows only when the read is granted
+   within three core cycles of that write, which the register port cannot aim
+   at, and the interface specification accepts the old or the new word for a
+   readback that races a solve. A read that met the write at the bank would
+   trip the bank model's same-address assertion. No run reaches it.
+
+Half 1 in the wait for the solver
+   With the mutant a job of half 1 that waits for the solver is taken as
+   solving, so its disable raises the solve abort. A job waits for the solver
+   only while the solver delivers the set of the other half, and an abort
+   acts on the solver only before the set's first store write. A solve takes
+   far fewer cycles than an accumulation, so the other half's solve has
+   always reached its store writes when half 1 finishes its accumulation, and
+   the abort meets no solve. The stages run disables a job in this wait and
+   sees the other set delivered.
