@@ -12,7 +12,8 @@ source scripts/check_common.sh
 # Each proof proofs/NAME.sby compares the RTL with a copy in which tests/cases/mutant_NAME.sed
 # makes one surviving mutant, whose first line names the file that it changes. The copy's
 # modules are prefixed mutant_. A proof named caught_* is the bad input: its mutant is one that
-# the bench catches, and the proof must find a counterexample. The SRAM models of sim/ are
+# the bench catches, and the proof must find a counterexample. Every miter of proofs/ is copied
+# beside the proof, so that proofs of one module can share one. The SRAM models of sim/ are
 # copied unchanged to models/.
 rtl_files=$(ls rtl/*.v)
 base=${PROOF_WORK:-build/proofs}
@@ -45,10 +46,7 @@ for name in $names; do
     renamed_copy mutant_ "$work/mutant" $sources
     mkdir -p "$work/models"
     cp sim/*.v "$work/models/"
-    cp "proofs/$name.sby" "$work/"
-    for file in proofs/"$name"_*.sv; do
-        [ -f "$file" ] && cp "$file" "$work/"
-    done
+    cp "proofs/$name.sby" proofs/*.sv "$work/"
 
     start=$SECONDS
     status=0

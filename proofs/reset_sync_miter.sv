@@ -1,4 +1,4 @@
-module control_reset_functional_miter (
+module reset_sync_miter (
     input wire clk,
     input wire rst_n,
     input wire test_mode

@@ -1,4 +1,6 @@
-module control_bank_read_every_cycle_miter (
+module bank_ram_miter #(
+    parameter FUNCTIONAL = 0
+) (
     input wire        clk,
     input wire        reset,
     input wire        test_mode,
@@ -46,7 +48,10 @@ module control_bank_read_every_cycle_miter (
         read_seen[1] <= read_seen[0];
     end
 
+    // with FUNCTIONAL set, test_mode is held at 0 as in the functional mode
     always @(*) begin
+        if (FUNCTIONAL)
+            assume (!test_mode);
         if (read_seen[1]) begin
             assert (read_data_original == read_data_mutant);
         end

@@ -1,4 +1,4 @@
-module capture_read_every_cycle_miter (
+module capture_ram_miter (
     input wire        clk,
     input wire        test_enable,
     input wire        test_mode,
