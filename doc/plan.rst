@@ -1957,7 +1957,7 @@ abort raised only in reset (``job_arbiter.v:255``, seed 6).
 The bars are 26 of 30 and 14 of 20. Every draw meets the second. Two draws of
 ``quarto_ace`` catch 25 of 30, one under the first bar: seed 2, whose five
 survivors are two proved and three argued, and seed 6, whose nine survivors
-are five proved and four argued. The table below gives each
+are six proved and three argued. The table below gives each
 survivor of the 1.6 draws, and the draws in which it survives (Q for
 ``quarto_ace``, R for ``quarto_ace_ram128``, with the mutant's number). The
 line numbers are those of release 1.5, which are those of 1.6.
@@ -2091,7 +2091,7 @@ line numbers are those of release 1.5, which are those of 1.6.
      - argued (Abort flag of the crossbar)
    * - ``basis_gen.v:215``, bit 3 of the low part of \|x\|^6 lost
      - Q6 10, R6 10
-     - argued, every 12-bit sample checked (Low part of \|x\|^6)
+     - proof ``basis_power6_bit3``
 
 Two survivors of releases 1.1 to 1.3 are caught: the FMA's trailing-one index
 (``solver_fma.v:127``) by the vector ``dpd_sticky_tie`` in the numeric run,
@@ -2251,10 +2251,11 @@ Abort flag of the crossbar
    finish within 15 minutes of CPU time.
 
 Low part of \|x\|^6
-   The lost bit changes the rounded \|x\|^6 only when the low 16 bits of the
-   product fall from 0x8000 to 0x8007. A check of all 2^24 sample values with
-   the model's rounding finds no such sample. The check is not part of the
-   project.
+   The proof gives both copies one free \|x\|^2, held for a whole sample as
+   the replay pair holds it, and compares their rounded \|x\|^6 six pipeline
+   edges later for every 16-bit value, from any start state, by k-induction
+   on z3. The history loads order 7 only after thirteen edges of a held pair,
+   so no output can differ.
 
 Test mode
    Three proved mutants change only what a wrapper or the core reset select
@@ -2315,7 +2316,9 @@ Error column of the arbiter
    The solver sets its column at the pivot error and raises ``solve_error``
    only at the end of the solve, several cycles later, and keeps both until
    the solve ends. The job of a solve does not change during it, and the
-   register file samples the column only at the error event.
+   register file samples the column only at the error event. Proofs of this
+   mutant and of the solver's error column, with the pivot check and the FMA
+   cut to free inputs, did not finish within 15 minutes of CPU time.
 
 Sweep hold outside a sweep
    With the mutant ``sweep_hold`` also rises at a commit outside a sweep. Its
