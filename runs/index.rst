@@ -58,6 +58,10 @@ included, macros excluded. Area is the core outline.
    38   42a5128   6      1250 release sign-off   +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
    38   42a5128   6      compact release         +64.5     0         +10.0      21 gr       0      53,418 cells, 69.4%
    38   42a5128   6      ram128 release          +41.9     0         +8.8       0 gr        0      52,725 cells, 53.0%
+   39   0aa7075   6      1100 release sign-off   +32.1     0         +9.3       0 gr        0      52,912 cells, 53.1%
+   39   0aa7075   6      1250 release sign-off   +33.6     0         +8.5       0 gr        0      54,808 cells, 53.8%
+   39   0aa7075   6      compact release         +64.5     0         +10.0      21 gr       0      53,418 cells, 69.4%
+   39   0aa7075   6      ram128 release          +41.9     0         +8.8       0 gr        0      52,725 cells, 53.0%
    ===  ========  =====  ======================  ========  ========  =========  ==========  =====  ==============================
 
 "gp" is the global placer's final overflow and "gr" the global router's. Runs 1 to 5 had ideal
@@ -84,7 +88,10 @@ the new RAMs (and the missing record), run 36 signed it off and recorded it but 
 more supply pin shapes than the grade's, run 37, with the grades' capture keep-out, signed it
 off with the grade's pins and recorded its figures, and run 38 is the release run of all four
 configurations. For the memory derivative "gr" counts the gcell edges over the router's
-capacity, adjusted capacity included, after repair.
+capacity, adjusted capacity included, after repair. Run 39 is the release run of 1.6, which changed the benches and
+checks and not the design: its synthesized netlists and final DEFs equal those of run 38 byte for
+byte, and its sign-off ran the 12 runs of the 1.6 bench (22.0 s), the gate-level runs, coverage
+and the default mutant draw.
 
 Records:
 
@@ -109,6 +116,8 @@ Records:
 - ram128.rst: runs 35 to 38, the plan of the memory derivative, the macro derate, the capture
   keep-out kept for the grade's pins, its sign-off against the 1.1 GHz grade, and its mutant
   draws.
+- mutants-1.6.rst: the twelve mutant draws of the 1.6 bench, the survivors of 1.5 that its new
+  cases catch, and the proofs of the survivors.
 - signoff-excerpt_quarto_ace.rst and signoff-excerpt_quarto_ace_1250.rst: the worst paths
   and IR drop lines of the two grades in run 29; signoff-excerpt_quarto_ace_compact.rst those
   of the compact derivative in run 33; signoff-excerpt_quarto_ace_ram128.rst those of the

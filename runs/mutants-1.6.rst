@@ -92,6 +92,27 @@ the read register of capture RAM 3, the functional path of the core reset
 select, ``op_b_select`` in reset and the low part of \|x\|^6 (all proved), the
 sweep hold and ``op_pending`` without its reset (argued).
 
+The release run (run 39, commit 0aa7075) ran the default draw again inside each whole
+sign-off, with the same result. Its lines for the function checks, from the logs of
+``make signoff`` (the check's seconds are wall time with the other configuration's sign-off
+beside it):
+
+::
+
+   quarto_ace
+   PASS  coverage     3 of 3 items passed, 405 s
+   PASS  bench        16 of 16 items passed, 646 s
+   PASS  gatesim      24 of 24 items passed, 1146 s
+   PASS  mutants      2 of 2 items passed, 1242 s
+   SIGNOFF PASS quarto_ace: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   quarto_ace_ram128
+   PASS  bench        16 of 16 items passed, 435 s
+   PASS  coverage     3 of 3 items passed, 499 s
+   PASS  gatesim      24 of 24 items passed, 1147 s
+   PASS  mutants      2 of 2 items passed, 1236 s
+   SIGNOFF PASS quarto_ace_ram128: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Not run: the draws of the compact derivative and of the 1250 grade, whose RTL
 is that of ``quarto_ace``. A proof of the crossbar with the arbiter for the
 abort flag, and proofs of the solver's and the arbiter's error columns with the

@@ -25,25 +25,27 @@ tracks, which are too narrow to show at this scale. `runs/routed_quarto_ace_comp
 
 ## Targets and results
 
-The current release is 1.5 (`doc/release-1.5.rst`): the memory derivative beside the two grades
-and the compact derivative of 1.4, which stay as they are. It is signed off: `make signoff` on a clean checkout of
-commit 42a5128 with an empty build folder and an empty HOME (run 38 in `runs/index.rst`, 92 min)
-built the four configurations and ended SIGNOFF PASS with the release bars for each, with every
-own step passed on all four layouts, the 1250 and ram128 LEFs' pins equal to the 1100 LEF's,
-supply pins included, the compact LEF's pins in the same order on the same edges, and the
-capture-path bench passed. The final DEFs of the two grades are those of run 30, the compact
-derivative's that of run 33 and the memory derivative's that of run 37, its record run (commit
-acb179d), byte for byte, so the figures below are those of runs 30, 33, 37 and 38. The memory
-derivative's closure is recorded in `runs/ram128.rst`, and the worst paths and IR drop lines of
-each configuration in `runs/signoff-excerpt_NAME.rst`. Release 1.4 is rebuilt by `make signoff`
-on a clean checkout of commit 010ccd7, 1.3 on one of commit e7879d6, 1.2 on one of commit
+The current release is 1.6 (`doc/release-1.6.rst`), which changes the benches and checks and
+not the design: the four configurations have the RTL, netlists and layouts of 1.5. It is signed
+off: `make signoff` on a clean checkout of commit 0aa7075 with an empty build folder and an empty
+HOME (run 39 in `runs/index.rst`, 89 min) built the four configurations and ended SIGNOFF PASS with
+the release bars for each, with every own step passed on all four layouts, the 1250 and ram128
+LEFs' pins equal to the 1100 LEF's, supply pins included, the compact LEF's pins in the same
+order on the same edges, the capture-path bench's eight cases and the 15 mutant proofs passed.
+The synthesized netlists and final DEFs of the four configurations equal those of run 38 (release
+1.5), and through it those of runs 30, 33 and 37, byte for byte, so the layout figures below are
+those of runs 30, 33 and 37, and the bench, lockstep and mutant figures those of run 39.
+The memory derivative's closure is recorded in `runs/ram128.rst`, the mutant draws of 1.6 in
+`runs/mutants-1.6.rst`, and the worst paths and IR drop lines of each configuration in
+`runs/signoff-excerpt_NAME.rst`. Release 1.5 is rebuilt by `make signoff` on a clean checkout of
+commit 42a5128, 1.4 on one of commit 010ccd7, 1.3 on one of commit e7879d6, 1.2 on one of commit
 fcd69be, and 1.0 and 1.1 on one of commit 382ad91.
 
-| target | limit (1100 / 1250 / compact / ram128) | 1100 grade (runs 30, 38) | 1250 grade (runs 30, 38) | compact (runs 33, 38) | ram128 (runs 37, 38) | status |
+| target | limit (1100 / 1250 / compact / ram128) | 1100 grade (runs 30, 39) | 1250 grade (runs 30, 39) | compact (runs 33, 39) | ram128 (runs 37, 39) | status |
 |---|---|---|---|---|---|---|
-| bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | 15 of 15, gate-level 22 of 22 | met |
-| pins and registers as in the earlier release | every cycle | lockstep with 1.2 in 11 of 11 runs at 909 ps | lockstep with 1.2 in 11 of 11 runs at 800 ps | the 1100 RTL | lockstep with 1.4 in 13 of 13 runs at 909 ps | met (own check, `make lockstep`) |
-| held pair at an abort, a disable, a core reset and a restart | no port or register differs | -- | -- | -- | 4 of 4 cases, both organizations side by side | met (own check, `make capture-cases`) |
+| bit-exact coefficients, DPD and PIM jobs | every bench run, RTL and netlist | 16 of 16, gate-level 24 of 24 | 16 of 16, gate-level 24 of 24 | 16 of 16, gate-level 24 of 24 | 16 of 16, gate-level 24 of 24 | met |
+| pins and registers as in the earlier release | every cycle | lockstep with 1.2 in 12 of 12 runs at 909 ps | lockstep with 1.2 in 12 of 12 runs at 800 ps | the 1100 RTL | lockstep with 1.4 in 18 of 18 runs at 909 ps, a held pair met at aborts, disables and core resets | met (own check, `make lockstep`) |
+| held pair at an abort, a disable, a core reset and a restart, and each strike in every cycle position of a capture word | no port or register differs, outcomes as the interface specification states | -- | -- | -- | 8 of 8 cases, both organizations side by side | met (own check, `make capture-cases`) |
 | interval between coefficient sets | 48,936 cycles | 42,731 cycles | 42,731 cycles | 42,731 cycles | 42,731 cycles | met |
 | power on the workload, SRAMs at 4 mW each | 95 / 103 / 95 / 87 mW | 91.7 mW (estimate) | 99.1 mW (estimate) | 91.7 mW (estimate) | 83.3 mW (estimate) | met |
 | core clock setup at SS with 5% OCV | 909 / 800 / 909 / 909 ps, 3% uncertainty | +32.1 ps, shift +226.6 ps | +33.6 ps, shift +184.4 ps | +64.5 ps, shift +292.1 ps | +41.9 ps, shift +173.2 ps | met |
@@ -62,8 +64,10 @@ fcd69be, and 1.0 and 1.1 on one of commit 382ad91.
 | utilization, cells and macros over the core | 46% / 46% / 60% / 46% at the floorplan | 53.1% placed | 53.8% placed | 69.4% placed, cells 67.5% of the rows | 53.0% placed, cells 48.7% of the rows | met |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers | the same | the same | the same | met |
 | placed cells | about 53,000 (estimate) | 52,912 | 54,808 | 53,418 | 52,725 | met |
-| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 98.8%, 98.5% | the same RTL and draw | the same RTL and draw | 28 of 30, 17 of 21; 98.8%, 98.5% | met |
-| sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 12 of 12 own steps | the same | the same | the same | signed off (run 38) |
+| mutants, coverage | 85% and 70% of the draws, 90% lines and branches | 27 of 30, 18 of 20; 99.1%, 98.7% | the same RTL and draw | the same RTL and draw | 28 of 30, 17 of 20; 99.1%, 98.7% | met |
+| mutant probe draws, seeds 2 to 6 | 26 of 30 and 14 of 20 each | 25, 26, 26, 27, 25 of 30; control 15 of 20 or more | the same RTL | the same RTL | 26, 27, 26, 28, 26 of 30; control 15 of 20 or more | two draws one under, survivors proved or argued (`runs/mutants-1.6.rst`) |
+| bench time | 40 s over all runs (sign-off guidance) | 22.0 s over 12 runs | the same bench | the same bench | 25.6 s | met |
+| sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 12 of 12 own steps | the same | the same | the same | signed off (run 39) |
 
 Power by part (mW, runs 30, 33 and 37): SRAMs at 4 mW 40.00, 40.00, 40.00 and 32.00; lane
 banks (Liberty) 30.88, 34.91, 30.72 and 30.95; flip-flops 8.69, 9.93, 8.67 and 8.70; other
@@ -79,8 +83,8 @@ full RTL at six lanes with the coefficient port of 1.3, the testbench with cover
 mutants, constraints for both modes and every grade, the flow from synthesis to GDS with its
 routed ECO stage for all four configurations, the compact floorplan, pins and grid, the
 memory derivative's capture organization, floorplan and capture-path bench, the hand-off views
-with their checks, the integration notes (`doc/integration.rst`) and the release notes of 1.0
-to 1.5. The pending list is empty, and
+with their checks, the integration notes (`doc/integration.rst`), the mutant draws of both
+capture words with the proofs of their survivors, and the release notes of 1.0 to 1.6. The pending list is empty, and
 no locked limit was found misstated (the comment of the 1250 power goal gives 98.7 mW where
 its arithmetic gives 98.6 mW; the bound of 103 mW stands).
 
@@ -91,32 +95,34 @@ Known weaknesses:
   in the compact derivative (a scan link in the solver's operand file), and +7.1 ps in the
   1100 grade with a switching wire on every reserved M7 track. The memory derivative has
   +8.8 ps at FF (a lane's bank read register) and +7.4 ps with the trunk.
-- The memory derivative's capture-path bench strikes each case with the pair count steady;
-  after an abort or a disable the first register access reaches the core 36 to 37 cycles
-  later, when the disabling write's handshake has closed, and after a core reset 49 to 66
-  cycles later. Its lockstep against 1.4 meets a held pair only at core resets.
 - No mutant draw of the sign-off command reached the memory derivative's half select register
-  alone; the bad inputs of the capture-path bench and the lockstep cover a swapped half. A probe
-  draw with seed 4 on the derivative's RTL catches 23 of 30, with seven survivors in the solver,
-  the arbiter and a lane, which all four configurations share.
+  alone; the bad inputs of the capture-path bench and the lockstep cover a swapped half.
+- Two probe draws of `quarto_ace` (seeds 2 and 6) catch 25 of 30, one under the bar. Their
+  survivors are proved to change no output or argued not to reach the ports, and of the
+  survivors of all twelve draws many rest on written arguments alone (the specification's
+  Verification section, Surviving mutants). Three proofs hold `test_mode` at 0.
+- Review cases that no test covers: a register or core reset while a window read waits, a
+  read that meets a solver write of the same word, a flag clear in the cycle of a new event, a
+  setup write that meets a capture start, the counters at their ends, and error responses
+  during a capture or a solve alone (B4 to B8, B15 to B17 in the review table).
 - The compact derivative's VDD drop (2.68%) is 0.6 points over its plan's estimate, because
   its worst point lies at a bank's supply pins, which the estimate did not scale. Its global
   route leaves up to 21 gcell edges over the adjusted capacity (all with free tracks) in the
   strip under the capture RAMs, which detailed routing clears.
 - Two hold buffers of the 1250 grade still stand on paths within 60 ps of failing setup,
   where the loads behind them need the delay (`runs/grade-1250.rst`).
-- One mutant survives the bench: the FMA's Inf - Inf case, which needs an overflow in a
-  substitution of a solve that passes every pivot check (the specification's verification
-  section). A probe draw with seed 2 catches 25 of 30, under the bar of 26, because its five
-  survivors cannot be shown at the ports.
+- The default draw leaves five survivors, all argued: the FMA's Inf - Inf case, which needs an
+  overflow in a substitution of a solve that passes every pivot check, the read register of
+  capture RAM 2 after an idle cycle, the write enable of word 30, the solver's error column and
+  the register-port bank request without its reset (the specification's verification
+  section). Proofs of the error column did not finish.
 - A mutant that only leaves an SRAM clock running changes nothing at the ports, so the bench
   cannot catch it. The SRAM clock edge count of `make signoff` does.
 - The lockstep check compares the 1.3 RTL with that of 1.2 only in the cases the bench drives
-  (21 sets and 7 abandon cycles over the 11 runs), and on the RTL, not on the netlists.
+  (24 sets and 7 abandon cycles over the 12 runs), and on the RTL, not on the netlists.
 - The sign-off bench runs at 909 ps in all four configurations. At 800 ps the workload runs on the 1250
   netlist for power and for the SRAM clock edge count, and the lockstep runs every bench run on
   the RTL.
-- The bench took about 50 s of simulation over all runs, over the 40 s guidance.
 
 Not checked, with the reason:
 
@@ -136,8 +142,9 @@ The test command is
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command and the own checks' bad
-inputs in `tests/cases/` and the capture-path bench once, then for each of the four
+It runs the bench, coverage and mutants through the sign-off command, the own checks' bad
+inputs in `tests/cases/` (those of the sign-off bench's cases and of the mutant proofs among
+them) and the capture-path bench once, then for each of the four
 configurations side by side: the four-state reset check, the lockstep against the 1.2 RTL (the
 1.4 RTL for the memory derivative), the flow from synthesis through detailed placement
 with its floorplan, track and flow checks, scan shift, the SRAM clock edge count, the SLVT
@@ -155,7 +162,8 @@ and in the LEF, trunk timing in both modes, interface timing of the Liberty view
 reset, scan shift, SRAM clock edge count, SLVT share, clock report with the clock-path limit
 and its bad inputs, lockstep, equivalence), with a log for each in `build/`. It then compares
 the 1250 and ram128 LEFs' pins with the 1100 LEF's for equality and the compact LEF's in the
-moved-pins mode, and runs the capture-path bench. `make signoff-ram128` does one configuration.
+moved-pins mode, and runs the capture-path bench and the mutant proofs (`make proofs`).
+`make mutant-draws` runs the default mutant draw and seeds 2 to 6 for both capture words. `make signoff-ram128` does one configuration.
 `make lef-compare LEF_REFERENCE=...` (with `LEF_COMPARE_MODE=positions` for moved pins) and
 `make view-arcs-change VIEW_REFERENCE=...` compare the LEF and the view arcs with another
 layout, `make power-split` splits the workload's power by part, unit and cell,
@@ -165,7 +173,8 @@ sign-off.
 
 The project needs the installed sign-off command `signoff` (it judges every result; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools
-named in `tools/README.rst`, OpenROAD for pictures and Verilator. Everything that names those
+named in `tools/README.rst`, OpenROAD for pictures, Verilator, and SBY with Yosys and ABC for
+the mutant proofs. Everything that names those
 four tools lives in `tools/`. The two whole sign-off runs side by side took about 38 GB of
 memory at their peak (run 29).
 
