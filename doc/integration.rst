@@ -16,9 +16,11 @@ west edge, sends coefficient sets to the DPD actuator and the PIM canceller on
 its east edge, and is set up through a register port on its north edge. The
 ports, registers and protocols are given in the interface specification.
 
-These notes describe releases 1.3 to 1.5 and call the grades by their clock,
-1100 and 1250. The grades' layouts are those of 1.3 in releases 1.4 and 1.5 as
-well (the release runs of 1.4 and 1.5 rebuilt them equal byte for byte). Their figures come from
+These notes describe releases 1.3 to 1.6 and call the grades by their clock,
+1100 and 1250. Release 1.6 changes the benches and checks only, so its views
+are those of 1.5. The grades' layouts are those of 1.3 in releases 1.4 to 1.6
+as well (the release runs of 1.4, 1.5 and 1.6 rebuilt them equal byte for
+byte). Their figures come from
 the layouts of run 29 (commit 8cca7f0), their
 views and the whole sign-off run of each grade, unless a figure names another
 run. The release run, run 30 (commit e7879d6), rebuilt both layouts from a
