@@ -921,6 +921,9 @@ check or the sign-off run that covers the case.
    * - B23
      - Which half the next job takes after an abort was not stated.
      - low
-     - The interface specification states that it is free and not visible at
-       the ports.
-     - not applicable (wording)
+     - The interface specification states the rule of the specification
+       (section Job flow). The next capture takes half 0 when it is free, else
+       half 1, which shows at the ports in the order in which two waiting jobs
+       are solved.
+     - not covered. ``+test=abandon`` checks that the job in half 0 is solved
+       first, but no run frees both halves before a capture.

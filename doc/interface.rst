@@ -7,7 +7,7 @@ takes sample pairs from the digital front end. The coefficient bus on the east
 edge delivers coefficient sets to the DPD actuator and the PIM canceller. The
 register port on the north edge, on its own clock, carries setup, status and
 readback. The function and the number formats are given in the specification.
-This text describes releases 1.1 to 1.5, which behave the same at every
+This text describes releases 1.1 to 1.6, which behave the same at every
 port and register, and names the behaviour of release 1.0 where it differs.
 Release 1.3 comes in two speed grades with the same ports, pins and
 behaviour: ``quarto_ace`` at a core clock of 1.1 GHz (909 ps) and
@@ -47,7 +47,9 @@ Ports
      -
      - south
      -
-     - core clock, 909 ps or 800 ps by grade (10 ns in shift)
+     - core clock, 909 ps or 800 ps by grade (10 ns in shift). In
+       functional use it may be stopped while no register access is in
+       progress.
    * - ``core_rst_n``
      - in
      - 1
@@ -275,10 +277,13 @@ Protocol
 
 The block raises ``cap_req`` with ``cap_job`` and a new ``cap_req_id`` when
 it starts a capture. The request number is a 4-bit count that is incremented
-for every request and wraps. The front end answers with a burst of 1,024
-pairs on ``cap_valid``. The first pair carries ``cap_first`` = 1 and the
-request number on ``cap_id``. The pairs of a burst need not be in consecutive
-cycles.
+for every request and wraps. ``cap_req`` rises two cycles after the first
+cycle in which every condition of the capture holds (specification, Job flow,
+step 1). For example, a capture that waits only for the half of a delivered
+set raises ``cap_req`` four cycles after that set's last transfer. The front
+end answers with a burst of 1,024 pairs on ``cap_valid``. The first pair
+carries ``cap_first`` = 1 and the request number on ``cap_id``. The pairs of a
+burst need not be in consecutive cycles.
 
 A pair on the pins in cycle t is taken when ``cap_valid`` is 1 and
 ``cap_req`` is 1 at the pin in cycle t and still 1 in cycle t + 1. It is
@@ -319,9 +324,9 @@ Capture outcomes
      - The count restarts at 0 with this pair, which is stored as pair 0.
        RESTARTS is incremented when the count was not 0.
    * - A burst that stops short of 1,024 pairs
-     - ``cap_req`` stays 1. After STALL_LIMIT cycles STATUS.capture_stalled
-       is set. The front end can restart with ``cap_first``, or software can
-       clear the job type's enable, which drops the capture.
+     - ``cap_req`` stays 1, and STATUS.capture stalled is set by the rule
+       given under Registers. The front end can restart with ``cap_first``,
+       or software can clear the job type's enable, which drops the capture.
    * - The front end never answers
      - As for a short burst.
    * - A late burst of an aborted request
@@ -329,8 +334,9 @@ Capture outcomes
        4-bit number has wrapped, so it is dropped and counted.
 
 The front end must return the request number it was given. A burst that
-starts with ``cap_first`` before ``cap_req`` is seen is dropped whole, because
-its first pair is lost and its later pairs have no matching ``cap_first``.
+starts with ``cap_first`` before ``cap_req`` is 1 at the pin is dropped whole,
+because its first pair is lost and its later pairs have no matching
+``cap_first``.
 
 
 Coefficient bus
@@ -545,7 +551,8 @@ A write takes effect in the core before ``reg_ack`` rises, and its
 ``reg_rdata`` is 0. An access to an
 address that is not in the register map, or a write to a read-only register
 other than the clear actions in the map, ends with ``reg_error`` = 1 and read
-data 0, and changes nothing.
+data 0, and changes nothing. Every write to ERROR, SATURATION, ABANDONED,
+RESTARTS and DROPPED ends without an error, whatever its data.
 
 Latency
 -------
@@ -568,8 +575,9 @@ that resolves late.
      - 5 to 13
    * - any request while the port sees the core in reset
      - 1
-   * - the first request after ``reg_rst_n`` rises
-     - one or two edges more than the figures above
+   * - a request first sampled at the first or second ``reg_clk`` edge
+       after ``reg_rst_n`` rises
+     - up to two edges more than the figures above
 
 ``reg_ack`` falls just after the first edge that follows the edge at which
 ``reg_req`` = 0 is first sampled. ``reg_rdata`` and ``reg_error`` are 0
@@ -696,9 +704,10 @@ STATUS.solving is 1 while the solver works on a set, up to the cycle in which
 it issues the first write of the set into the coefficient store. STATUS.output
 active is 1 from the cycle after that write is issued, and 0 again from the
 cycle after the last transfer of the set or its abandon.
-STATUS.accumulating is 1 while a half is accumulated. STATUS.capture stalled
-is 1 while ``cap_req`` has been 1 for more than STALL_LIMIT cycles, and only
-the fall of ``cap_req`` clears it. A write that raises STALL_LIMIT while the
+STATUS.accumulating is 1 while a half is accumulated. While STALL_LIMIT keeps
+its value, STATUS.capture stalled is 1 in cycle t exactly when ``cap_req`` is
+1 in each of the STALL_LIMIT + 1 cycles t - STALL_LIMIT - 1 to t - 1. Only the
+fall of ``cap_req`` clears it. A write that raises STALL_LIMIT while the
 bit is 1 leaves it at 1 until ``cap_req`` falls, as for STATUS.output
 stalled.
 
@@ -725,8 +734,10 @@ the set.
 
 A write with bit 0 set clears the whole ERROR register, and a write with bit 0
 clear changes nothing. A write to SATURATION or ABANDONED clears each bit that
-it sets to 1 and leaves the others. ABANDONED bit J is set by the abandon of a
-set of type J, as given under Coefficient bus. In release 1.0 the address
+it sets to 1 and leaves the others. A bit of SATURATION is set when the sweep
+of a saturating job of its type ends, also for a job that then ends in a pivot
+error or is disabled while it waits for the solver. ABANDONED bit J is set by
+the abandon of a set of type J, as given under Coefficient bus. In release 1.0 the address
 0x00D was not in the map, and an access to it ended with ``reg_error``. A
 SCALE register reads back zero-extended. SEQUENCE and the sequence numbers
 count the sets of both job types together, start at 1 after a core reset and
@@ -777,13 +788,18 @@ places where two requests meet on one address or resource are these.
 Enables and job stages
 ----------------------
 
+When both job types are enabled, the captures alternate. After a capture of
+type J the next capture is of the other type if that type is enabled, else J
+again. After a core reset the first capture is DPD when DPD is enabled. A
+capture counts for the alternation from its request, also when it is aborted.
+
 Clearing CONTROL.enable[J] aborts the job of type J in whatever stage it is,
 up to the first store write of its set. In this section c is the first cycle
 in which CONTROL holds the cleared enable. The half of the job is free from
-cycle c + 1. Which free half the next job takes is not visible at the ports
-and is left to the design. The abort reaches the capture, the lanes and the solver in cycle
-c + 1, before ``reg_ack`` of the write rises, and it wins over a stage that
-ends in that cycle.
+cycle c + 1. The next capture takes half 0 when it is free, else half 1
+(specification, Job flow). The abort reaches the capture, the lanes and the
+solver in cycle c + 1, before ``reg_ack`` of the write rises, and it wins over
+a stage that ends in that cycle.
 
 .. list-table:: Disable by stage
    :header-rows: 1
@@ -992,9 +1008,10 @@ requested, because ``cap_req`` is 0. Pairs in the first four core cycles after `
 uncounted in DROPPED, because the counter is still held in reset when they
 reach it.
 
-After ``reg_rst_n`` rises, a request first sampled at the next ``reg_clk``
-edge is served normally, one or two edges later than usual while the
-register reset synchronizer releases.
+A request first sampled at the first or second ``reg_clk`` edge after
+``reg_rst_n`` rises is served with up to two edges more than the figures of the
+table Register port latency, while the register reset synchronizer releases.
+A request first sampled at the third edge or later has the usual latency.
 
 Minimum reset length
 --------------------

@@ -82,7 +82,9 @@ jobs alternate. A job passes through these stages:
    set is still on the bus.
 
 The arbiter alternates the captures. After a capture of type J the next capture
-is of the other type if that type is enabled, else J again.
+is of the other type if that type is enabled, else J again. After a core reset
+the first capture is DPD when DPD is enabled. A capture counts for the
+alternation from its request, also when it is aborted.
 
 Special cases are handled as follows. Every pivot is checked before its
 reciprocal square root, and a pivot that fails ends the job with an error. No
@@ -1564,8 +1566,8 @@ cycles per sample, so the target interval between sets is
 The capture of the next job can start only when replay has requested the last
 pair of the current one, so captures and accumulations follow each other while
 the solve of the previous job overlaps both. The testbench's sustained workload
-run measures the longest interval between the last coefficients of two
-successive sets after the first, together with LANES read from the CAPABILITY
+run measures the longest interval between the last coefficients of any two
+successive sets, together with LANES read from the CAPABILITY
 register. At six lanes it measured 42,731 cycles (commit de5281c), 6,205
 under the target. The interval is made of:
 
@@ -1597,9 +1599,11 @@ saturation flag is compared bit for bit. Each run of the bench is one plusarg
 entry of the design description. The numeric run holds solver rounding cases
 that random captures never meet.
 
-An uncontended job takes a fixed number of core cycles from its 1,024th pair
-on the capture bus to its first ``coef_valid``, whatever its data. The single
-and numeric runs check it exactly.
+A job is uncontended when, between its 1,024th pair on the capture bus and its
+first ``coef_valid``, it meets no sweep, solve or set output of another job and
+no register read of a stored coefficient window. An uncontended job takes
+exactly the number of core cycles in the table below over that span, whatever
+its data. The single and numeric runs check the figure to the cycle.
 
 .. table:: Uncontended job latency
 
