@@ -103,8 +103,9 @@ Known weaknesses:
   Verification section, Surviving mutants). Three proofs hold `test_mode` at 0.
 - Review cases that no test covers: a register or core reset while a window read waits, a
   read that meets a solver write of the same word, a flag clear in the cycle of a new event, a
-  setup write that meets a capture start, the counters at their ends, and error responses
-  during a capture or a solve alone (B4 to B8, B15 to B17 in the review table).
+  setup write that meets a capture start, the counters at their ends, error responses
+  during a capture or a solve alone, and the half that a capture takes when both halves are
+  free (B4 to B8, B15 to B17 and B23 in the review table).
 - The compact derivative's VDD drop (2.68%) is 0.6 points over its plan's estimate, because
   its worst point lies at a bank's supply pins, which the estimate did not scale. Its global
   route leaves up to 21 gcell edges over the adjusted capacity (all with free tracks) in the
