@@ -955,28 +955,36 @@ the outcome of either phase can occur.
        already taken completes. A ``reg_req`` still held after the reset is
        served as a new request, so whether a write is done again is free and
        must not be checked.
-     - The access is lost.
+     - The access is lost. A ``reg_req`` still held after the resets is
+       served as a new request, as in the row idle.
    * - answered
      - Ends normally with the read data when the acknowledge reaches the
        register side before the reset does, and otherwise as in the pending
        phase. A write is undone by the reset.
      - ``reg_ack`` stays 0. The write is done, and the core drops its answer.
        A ``reg_req`` still held after the reset is served as a new request.
-     - The access is lost.
+     - The access is lost. A ``reg_req`` still held after the resets is
+       served as a new request, as in the row idle.
    * - acknowledged
      - ``reg_ack``, ``reg_error`` and ``reg_rdata`` hold until ``reg_req``
        falls.
      - ``reg_ack`` falls. A ``reg_req`` still held after the reset is served
        as a new request.
-     - ``reg_ack`` falls.
+     - ``reg_ack`` falls. A ``reg_req`` still held after the resets is served
+       as a new request, as in the row idle.
    * - closing
      - The access ends normally.
      - ``reg_ack`` falls.
      - ``reg_ack`` falls.
 
-After a core reset the core waits for the request of an access cut by the
-reset to fall before it takes a new one, so a request raised before the
-reset is never served twice.
+After a core reset alone the core waits for the request of an access cut by
+the reset to fall before it takes a new one, so that request is never served
+twice. A register reset clears the register side's request to the core,
+which is the fall that the core waits for, so a ``reg_req`` held through a
+register reset, alone or with a core reset, is served again with the
+address, direction and data that the pins then carry. A master that holds
+``reg_req`` through a register reset keeps its address, direction and data
+valid until the new ``reg_ack``, as for any request.
 
 First access after a reset
 --------------------------
