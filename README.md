@@ -106,6 +106,10 @@ Known weaknesses:
   setup write that meets a capture start, the counters at their ends, error responses
   during a capture or a solve alone, and the half that a capture takes when both halves are
   free (B4 to B8, B15 to B17 and B23 in the review table).
+- No run of either bench holds `reg_req` through a core reset and a register reset together:
+  the runs that hold a request through a reset hold it through a register reset alone. That
+  such a request is served again as a new request (interface specification, Register access
+  and resets) is read from the RTL, not tested.
 - The compact derivative's VDD drop (2.68%) is 0.6 points over its plan's estimate, because
   its worst point lies at a bank's supply pins, which the estimate did not scale. Its global
   route leaves up to 21 gcell edges over the adjusted capacity (all with free tracks) in the
